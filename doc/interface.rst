@@ -1,0 +1,308 @@
+Interface
+=========
+
+Ullapool-CSIR takes decoded Enhanced Type II port-selection reports from a
+64-bit stream, keeps up to 32 layer reports, and on a solve command returns
+one 32 x 8 MMSE precoder per subband on a 128-bit stream. A daisy-chained
+register ring on its own clock sets the carrier number, the layer weights, the
+loading and the basis setup. The chip places eight instances west to east, so
+the report stream, the ring and the scan chains pass through every instance
+to its east neighbour.
+
+The arithmetic of every result is given in the arithmetic notes. This page
+gives what is seen at the ports.
+
+Ports
+-----
+
+=====================  ====  =====  ==========  =============================================
+port                   dir   width  clock       function
+=====================  ====  =====  ==========  =============================================
+``clk``                in    1                  core clock, 941 ps
+``ring_clk``           in    1                  ring clock, 8 ns, asynchronous to ``clk``
+``rst_n``              in    1      async       core reset, active low
+``ring_rst_n``         in    1      async       ring reset, active low
+``scan_en``            in    1                  scan shift enable, 0 in functional mode
+``scan_mode``          in    1                  scan test mode, 0 in functional mode
+``scan_in``            in    16                 scan chain inputs, west
+``scan_out``           out   16                 scan chain outputs, east
+``rpt_in_valid``       in    1      ``clk``     report beat valid, west
+``rpt_in_first``       in    1      ``clk``     first beat of a message
+``rpt_in_last``        in    1      ``clk``     last beat of a message
+``rpt_in_data``        in    64     ``clk``     report beat
+``rpt_in_ready``       out   1      ``clk``     beat accepted when valid and ready
+``rpt_out_valid``      out   1      ``clk``     repeated beat valid, east
+``rpt_out_first``      out   1      ``clk``     repeated first flag
+``rpt_out_last``       out   1      ``clk``     repeated last flag
+``rpt_out_data``       out   64     ``clk``     repeated beat
+``rpt_out_ready``      in    1      ``clk``     east neighbour accepts
+``ring_in_valid``      in    1      ring_clk    ring byte valid, west
+``ring_in_load``       in    1      ring_clk    load the shifted segment
+``ring_in_capture``    in    1      ring_clk    capture status into the segment
+``ring_in_data``       in    8      ring_clk    ring byte
+``ring_out_valid``     out   1      ring_clk    repeated, east
+``ring_out_load``      out   1      ring_clk    repeated, east
+``ring_out_capture``   out   1      ring_clk    repeated, east
+``ring_out_data``      out   8      ring_clk    the byte leaving the segment, east
+``pc_out_valid``       out   1      ``clk``     precoder beat valid, south
+``pc_out_last``        out   1      ``clk``     last beat of a subband
+``pc_out_exp``         out   4      ``clk``     block exponent of the subband
+``pc_out_data``        out   128    ``clk``     four precoder elements
+``pc_out_ready``       in    1      ``clk``     weight memory accepts
+=====================  ====  =====  ==========  =============================================
+
+Every output is driven by a flip-flop. ``rpt_out_ready`` and ``pc_out_ready``
+act on the same cycle, so that a refused beat is held and offered again.
+
+Report stream
+-------------
+
+A beat moves when valid and ready are both high. Messages are contiguous on
+the stream, start with ``rpt_in_first`` and end with ``rpt_in_last``. Every
+beat is repeated east one cycle or more later, unchanged and in order,
+whatever the carrier. Two beats can wait in the repeat slice.
+
+``rpt_in_ready`` is low only in these cases:
+
+- the repeat slice holds two beats because ``rpt_out_ready`` is low,
+- the unpacker's beat buffer is full (a run of layer reports for this
+  carrier arrives faster than two coefficients a cycle),
+- two solve commands wait in the queue,
+- the core is in reset.
+
+Layer report
+~~~~~~~~~~~~
+
+A layer report has a header beat and ``ceil(8 M / 9)`` coefficient beats, so 2
+to 5 beats for M = 1 to 4.
+
+=========  ===========  ==============================================
+bits       field        meaning
+=========  ===========  ==============================================
+1:0        type         0
+4:2        carrier      carrier number 0 to 7
+9:5        slot         slot 0 to 31
+12:10      beats        beats in the message, header included
+14:13      basis        M - 1, M basis vectors
+20:15      window       delay of basis vector 0
+25:21      sci          strongest coefficient, k = 0 to 8M - 1
+29:26      ref_amp      reference amplitude index
+31:30      reserved     ignored
+63:32      bitmap       selected ports, exactly 8 bits set
+=========  ===========  ==============================================
+
+Coefficient beat b (1 upward) carries fields k = 9(b - 1) to 9(b - 1) + 8, 7
+bits each, field k%9 at bits ``7(k%9) + 6 : 7(k%9)``. Bit 63 is ignored. Each
+field holds the differential amplitude in bits 2:0 and the 16-PSK phase in
+bits 6:3. Coefficient k belongs to local port ``p = k / M`` and basis vector
+``m = k % M``. Local port p is the p-th lowest set bit of the bitmap. Fields
+past 8M - 1 are ignored.
+
+Solve command
+~~~~~~~~~~~~~
+
+A solve command is one beat, with first and last both set.
+
+=========  ===========  ==============================================
+bits       field        meaning
+=========  ===========  ==============================================
+1:0        type         1
+4:2        carrier      carrier number
+10:5       count        subband count, 1 to 38
+50:11      slots        layer l uses the slot in bits 11 + 5l + 4 : 11 + 5l
+63:51      reserved     ignored
+=========  ===========  ==============================================
+
+Acceptance rules
+~~~~~~~~~~~~~~~~
+
+An instance acts only on messages whose carrier equals the configured one,
+and only while its core holds a valid configuration. Every other message is
+repeated and otherwise ignored, with no flag.
+
+================================================  ==================================================
+case                                              outcome
+================================================  ==================================================
+first beat while a message is open                the open message is discarded, framing flag; the
+                                                  new message starts
+beat without first while no message is open       discarded, framing flag (not after a reset, below)
+``rpt_in_last`` at a beat count other than the    discarded, framing flag
+header's
+type 2 or 3, beats field not ``1 + ceil(8M/9)``,  discarded, format flag
+bitmap without exactly 8 bits, sci >= 8M
+report for a slot of a queued or running solve    dropped at its header, locked flag; the slot keeps
+                                                  its contents
+clean report                                      slot valid, contents replaced
+solve naming an invalid or a repeated slot, or    dropped, solve flag
+a count outside 1 to 38
+clean solve                                       queued; its 8 slots are locked
+================================================  ==================================================
+
+A report clears its slot's valid bit at its header, so a report that is later
+discarded leaves the slot invalid. Valid is set once the last coefficient word
+of a clean report is in the coefficient store. Messages are handled in stream
+order, so a solve that follows a report for one of its slots sees that slot
+valid.
+
+After a core reset the unpacker has no open message. Beats before the next
+beat marked first are discarded without a flag, and a complete message that
+starts after the reset is used.
+
+Precoder stream
+---------------
+
+A solve gives one block of 64 beats per subband, in subband order, with
+``pc_out_last`` on beat 63. Beat b carries row ``P = b / 2`` (the port) and
+layers ``l = 4 (b % 2)`` to ``4 (b % 2) + 3``. Element k of the beat, for layer
+``4 (b % 2) + k``, is in bits ``32k + 15 : 32k`` (I) and ``32k + 31 : 32k + 16``
+(Q). ``pc_out_exp`` holds the block exponent over all 64 beats, and an element
+stands for ``out * 2^-(8 + pc_out_exp)``.
+
+A staging SRAM gives 64 bits a cycle, so beats leave at most every other
+cycle. A stall of any length on ``pc_out_ready`` holds the beat on the port;
+the solver stages the next subband in the other staging SRAM meanwhile, with
+its own row exponents, and then waits.
+
+Configuration ring
+------------------
+
+Each instance holds a segment of 24 bytes, a shift register on ``ring_clk``.
+On each cycle with ``ring_in_valid`` high, byte 0 takes ``ring_in_data``,
+byte k takes byte k - 1, and byte 23 leaves on ``ring_out_data`` on the next
+cycle with ``ring_out_valid``. ``ring_out_load`` and ``ring_out_capture`` are
+``ring_in_load`` and ``ring_in_capture`` one cycle later. The ring controller
+therefore sends the segment of the farthest instance first, and in each
+segment byte 23 first.
+
+Segment map
+~~~~~~~~~~~
+
+=======  ===========  ========  ============================================
+byte     field        format    meaning
+=======  ===========  ========  ============================================
+0        check        8 bits    must be 0xA5 for a load to take effect
+1        carrier      2:0       carrier number; bits 7:3 ignored
+2        f0           5:0       frequency unit of subband 0
+3        step         1:0       frequency units between subbands, less one
+4-5      loading      Q4.12     lambda, low byte first
+6-21     weight l     Q2.14     w_l for layer l = 0 to 7, low byte first
+22-23    reserved               ignored
+=======  ===========  ========  ============================================
+
+A cycle with ``ring_in_load`` high copies the segment to the ring's hold set
+when byte 0 is 0xA5. Otherwise the hold set is kept and the check flag is set,
+so a segment shifted by a byte is never used.
+
+Configuration sets
+~~~~~~~~~~~~~~~~~~
+
+The configuration passes through three sets:
+
+- the hold set in the ring domain, written by a load,
+- the shadow set in the core, copied from the hold set by a request and
+  acknowledge handshake with two-flop synchronizers,
+- the active set, copied from the shadow set when the IDFT starts the first
+  subband of a solve.
+
+Every load reaches the shadow set whole. A load during a transfer in flight
+is sent after it, and the later load wins. The core's set-valid flag is set by
+the first transfer after a core reset, and the instance matches no carrier
+until then. The core returns its set-valid level to the ring, and while the
+ring sees it low and holds a loaded set, with no transfer in flight, it sends
+the set again. A core reset of any length is therefore followed by a resend.
+
+The IDFT applies the weights of the active set as it fills a channel buffer,
+and copies the loading with that buffer. The matrix array uses the loading of
+the buffer that it reads, so a subband is always solved with the set that it
+was rebuilt with. The basis setup (f0, step) is taken from the active set.
+
+Status capture
+~~~~~~~~~~~~~~
+
+A cycle with ``ring_in_capture`` high asks the core for its status. Within 8
+``ring_clk`` cycles the segment is replaced by the status below, and the core's
+sticky flags and the ring's check flag are cleared. The ring controller must
+not shift, load or capture again in those 8 cycles.
+
+=======  ============================================================
+byte     status
+=======  ============================================================
+0        0x5A, so that a load straight after a capture is refused
+1        core flags, below
+2        bit 0 check flag, bit 1 core set-valid as the ring sees it
+3-4      completed solves, low byte first, wraps at 2^16
+5        bits 1:0 queued solves, bit 2 a solve is running
+6-7      solver wait cycles, low byte first, saturates at 0xFFFF
+8        ``LANES``, the number of matrix-array lanes
+9-23     0
+=======  ============================================================
+
+The solver wait count grows in every cycle in which the matrix array has
+finished a subband, another subband is due (the solve has more, or a further
+solve is queued or in the IDFT), and no filled channel buffer is ready for it.
+It is cleared by a capture and by a core reset.
+
+===  ==========  ===============================================
+bit  flag        set when
+===  ==========  ===============================================
+0    framing     a message is cut or a beat arrives outside one
+1    format      a message fails the format checks
+2    locked      a report names a slot of a queued or running solve
+3    solve       a solve command is dropped
+4    pivot       a pivot is raised to the floor of one LSB
+===  ==========  ===============================================
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous, and each domain's clock runs
+during its reset. Each is synchronized into its domain by two flip-flops.
+
+Core reset (``rst_n`` alone):
+
+- ``rpt_in_ready``, ``rpt_out_valid`` and ``pc_out_valid`` are low from the
+  first ``clk`` edge after ``rst_n`` falls, and stay low for one cycle after
+  the rest of the core leaves reset.
+- Beats in the repeat slice are lost. The message that they belonged to is
+  discarded downstream by the framing rules.
+- Slots, the solve queue, a running solve, the subband being streamed, the
+  sticky flags, the solve count and the shadow and active sets are cleared.
+  Set-valid falls, so the instance matches no carrier until the ring resends
+  its set.
+- The ring keeps running and resends its hold set.
+
+Ring reset (``ring_rst_n`` alone):
+
+- The segment, the hold set and the check flag are cleared, and
+  ``ring_out_valid``, ``ring_out_load`` and ``ring_out_capture`` are low.
+  ``ring_in_*`` is ignored while the ring is in reset.
+- No transfer is requested, and a transfer or capture in flight is dropped.
+  The core keeps its shadow and active sets and goes on with its solves.
+
+Requests that meet
+------------------
+
+=============================================  ==================================================
+requests                                       outcome
+=============================================  ==================================================
+report for slot s, s in a queued or running    report dropped, locked flag; the solve uses the
+solve                                          old contents
+unpacker write and IDFT read, coefficient      the IDFT reads first; the write waits in the
+store                                          unpacker's buffer
+ring load during a solve                       the running solve keeps its active set and buffer
+                                               copies; the next solve takes the new set
+ring capture during a solve                    status as of the snapshot; the solve goes on
+solve command with two solves queued           ``rpt_in_ready`` low until one starts
+IDFT and matrix array, one channel buffer      the IDFT fills only a free buffer; the array frees
+                                               it after the last read of the subband
+solver and streamer, one staging SRAM          the solver fills only a free SRAM; the streamer
+                                               frees it after beat 63
+=============================================  ==================================================
+
+Throughput
+----------
+
+A subband takes about ``3,200 / LANES + 250`` cycles in the matrix array,
+which bounds the interval between precoder blocks on an unstalled output. The
+IDFT fills a channel buffer in about 330 cycles, so the array never waits for
+one while a solve is queued or running.
