@@ -2,8 +2,7 @@ Arithmetic
 ==========
 
 Every result of the block is defined here to the bit. The reference model
-(``model/ullapool_model.py``) follows this page, and the RTL must match the
-model exactly. All values are two's complement unless marked unsigned.
+follows this page, and the RTL must match the model exactly. All values are two's complement unless marked unsigned.
 
 Notation
 --------

@@ -65,8 +65,8 @@ whatever the carrier. Two beats can wait in the repeat slice.
 ``rpt_in_ready`` is low only in these cases:
 
 - the repeat slice holds two beats because ``rpt_out_ready`` is low,
-- the unpacker's beat buffer is full (a run of layer reports for this
-  carrier arrives faster than two coefficients a cycle),
+- the unpacker's beat buffer is nearly full, while it converts a layer report
+  for this carrier at two coefficients a cycle,
 - two solve commands wait in the queue,
 - the core is in reset.
 
@@ -116,18 +116,24 @@ bits       field        meaning
 Acceptance rules
 ~~~~~~~~~~~~~~~~
 
-An instance acts only on messages whose carrier equals the configured one,
-and only while its core holds a valid configuration. Every other message is
+A message is open from its first beat until its last beat, or until the beat
+count of its header is reached, whichever comes first. A solve command counts
+one beat, and a message of type 2 or 3 stays open until its last beat. Every
+type carries its carrier in bits 4:2. An
+instance acts only on messages whose carrier equals the configured one, and
+only while its core holds a valid configuration. Every other message is
 repeated and otherwise ignored, with no flag.
 
 ================================================  ==================================================
 case                                              outcome
 ================================================  ==================================================
-first beat while a message is open                the open message is discarded, framing flag; the
-                                                  new message starts
-beat without first while no message is open       discarded, framing flag (not after a reset, below)
-``rpt_in_last`` at a beat count other than the    discarded, framing flag
-header's
+first beat while a message of this carrier is     the open message is discarded, framing flag; the
+open                                              new message starts
+beat without first while no message is open       discarded; framing flag while the core holds a
+(a stray beat)                                    valid configuration, whatever the carrier (not
+                                                  after a reset, below)
+``rpt_in_last`` before the header's beat count,   discarded, framing flag
+or the count reached without ``rpt_in_last``
 type 2 or 3, beats field not ``1 + ceil(8M/9)``,  discarded, format flag
 bitmap without exactly 8 bits, sci >= 8M
 report for a slot of a queued or running solve    dropped at its header, locked flag; the slot keeps
@@ -138,8 +144,12 @@ a count outside 1 to 38
 clean solve                                       queued; its 8 slots are locked
 ================================================  ==================================================
 
-A report clears its slot's valid bit at its header, so a report that is later
-discarded leaves the slot invalid. Valid is set once the last coefficient word
+A report that fails the format or lock check stays open for the framing
+check, so a wrong beat count is flagged as well.
+
+A report that passes the format and lock checks clears its slot's valid bit at
+its header, so a report that is later discarded leaves the slot invalid. A
+report that fails either check leaves the slot as it was. Valid is set once the last coefficient word
 of a clean report is in the coefficient store. Messages are handled in stream
 order, so a solve that follows a report for one of its slots sees that slot
 valid.
@@ -231,7 +241,7 @@ byte     status
 1        core flags, below
 2        bit 0 check flag, bit 1 core set-valid as the ring sees it
 3-4      completed solves, low byte first, wraps at 2^16
-5        bits 1:0 queued solves, bit 2 a solve is running
+5        bits 1:0 queued solves, bit 2 the IDFT holds a solve
 6-7      solver wait cycles, low byte first, saturates at 0xFFFF
 8        ``LANES``, the number of matrix-array lanes
 9-23     0

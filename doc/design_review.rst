@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time later from the plan alone. Each
+row below is a case that failed on the plan as it stood, the fix that the
+plan and the specification took, and the test or run that covers it. Bench
+runs are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The east neighbour drops ``rpt_out_ready`` for one cycle. With a
+       registered ready the slice moves on while the beat was refused, and the
+       receiver sees b4, b6, b6, b7. ``pc_out_ready`` alike.
+     - high
+     - ``rpt_out_ready`` and ``pc_out_ready`` drive the load enables on the
+       same cycle. Every output stays a flop output.
+     - ``ready_sweep``: one-cycle drops at every beat position of a message
+       and of a subband, beat for beat against the model, and the bench's
+       repeat-stream check in every run.
+   * - DR-2
+     - A report for slot 3 arrives during subband 11 of a solve on slots 0
+       to 7, and the IDFT reads half old and half new words. A ring load in
+       mid-solve changes the weights part of the way through a subband.
+     - high
+     - Slots of queued and running solves are locked, and such a report is
+       dropped with the locked flag. The active set is copied from the shadow
+       set at the first subband of a solve.
+     - ``locked``: a report for a locked slot, and a ring load in mid-solve,
+       against the model.
+   * - DR-3
+     - Rows are cut to 16 bits as they are written, but the subband maximum
+       is known only after row 31, so small rows keep few bits.
+     - medium
+     - Each row is narrowed with its own exponent, and the streamer aligns
+       the rows to the least exponent with round half to even.
+     - ``exponents``: small and widely spread row magnitudes, bit-exact.
+   * - DR-4
+     - A core reset of instance 3 loses the beats in its slice, and the
+       instances east of it merge two messages. In the first cycle of reset
+       a synchronously reset ``rpt_in_ready`` still reads 1.
+     - high
+     - Messages carry a beat count and a first-beat flag, and a cut message
+       is discarded and flagged. The port handshake flops are low from the
+       first edge of reset and release one cycle after the rest.
+     - ``core_reset``: a reset alone in mid-traffic, a beat offered at the
+       first edge of reset and in the first cycle after it; ``invalid``: a
+       cut message as an east neighbour of a reset instance sees it.
+   * - DR-5
+     - Only one instance's ``rst_n`` pulses. Its configuration is lost and
+       reaches the core again only on the next ring load.
+     - high
+     - Hold, shadow and active sets. Set-valid clears on a core reset, no
+       carrier matches until it is set, and the ring resends its set while it
+       sees set-valid low. A ring reset alone raises no request.
+     - ``core_reset`` (reports and a solve after a core reset alone);
+       ``ring_reset`` (ring reset alone during a solve).
+   * - DR-6
+     - A solve names slot 20, never written, and X reaches ``pc_out_data``. A
+       report cut two beats short has already overwritten its slot. A count
+       of 0 counts down through 64 subbands.
+     - high
+     - A valid bit for each slot, cleared at the header and set after a clean
+       last beat. A solve with an invalid or repeated slot, or a count
+       outside 1 to 38, is dropped with a flag.
+     - ``invalid``: each case, with the flags read back by a status capture.
+   * - DR-7
+     - Zero loading and a zero layer weight make a pivot exactly 0, and the
+       reciprocal has no defined value.
+     - medium
+     - Every pivot is raised to one LSB before its reciprocal, with the pivot
+       flag, in the specification, the model and the RTL.
+     - ``pivot``: zero weight with zero loading, a duplicated layer and a
+       negative pivot, bit-exact.
+   * - DR-8
+     - Flops behind a closed clock gate never see the synchronous reset, and
+       ``pc_out_valid`` is X after reset.
+     - medium
+     - The clock-gate wrapper opens the gate while its domain is in reset.
+     - Four-state reset simulation (every control output known after
+       reset).
+   * - DR-9
+     - M5 alone over a coefficient SRAM flush with the north edge drops
+       about 7% of the supply.
+     - high
+     - M6 straps at a 4 to 5 um pitch across every macro, joined to M5 and
+       M7. The plan derives each macro's drop.
+     - Sign-off drop check, and the derivation in the plan.
+   * - DR-10
+     - A clock trunk tapped along its length from the south puts 73 to
+       102 ps between the north and south registers.
+     - medium
+     - An unbranched root to a central tap and an H-tree of equal branches,
+       gates at one level, LVT clock cells, M5 wire RC.
+     - Clock insertion and skew script at SS, and the sign-off clocks check.
+   * - DR-11
+     - Substitution has a four-cycle result-to-operand chain, so 11 rows a
+       lane take 803 cycles and a subband 1,534 at 3 lanes.
+     - medium
+     - A second accumulator in each lane interleaves two rows. The weights
+       are applied in the IDFT, so a row is 64 MACs.
+     - ``workload``: ``subband_cycles`` against the throughput goal.
+
+Lesser findings of the first review:
+
+- The 4-lane figure of the plan was wrong. It is about 1,060 cycles, which
+  needs the LDL^H of one subband to overlap the Gram of the next to reach
+  1,050. Covered by the ``workload`` run at the chosen ``LANES``.
+- A beat leaves a staging SRAM at most every other cycle. The interface notes
+  say so, and ``stall`` and ``ready_sweep`` run against it.
+- The SRAM inputs need about 3,000 hold buffers at FF. The pin channels are
+  sized for them in the floorplan.
+- The port budgets of two abutted instances do not add up by themselves. A
+  flat timing run of two abutted instances covers the repeat, ring and scan
+  pins.
+- One instance's back-pressure stops all eight carriers. The interface notes
+  list its causes: a full repeat slice, a full beat buffer and two queued
+  solves.
+- ``solver_wait_cycles`` counts back-to-back solves, and the IDFT starts the
+  next queued solve's first subband as soon as a buffer is free. The count is
+  read from the status capture in the ``workload`` run.
+- The Newton step holds one iteration, so the seed table has a 9-bit index.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - The next solve's set is copied into the active set when the IDFT starts
+       it, while the matrix array still solves the last subband of the
+       previous solve with the old weights and loading.
+     - high
+     - The IDFT applies the weights as it fills a channel buffer, and the
+       loading travels with the buffer, so the array uses the set that each
+       subband was rebuilt with.
+     - ``locked``: a new set loaded while solve 1 runs and solve 2 waits,
+       bit-exact.
+   * - R2-2
+     - One set of row exponents serves both staging SRAMs, so a long output
+       stall lets the next subband overwrite the exponents of the one on the
+       port.
+     - high
+     - Two banks of row exponents and block exponents, switched with the
+       staging SRAMs.
+     - ``stall``: a 1,000-cycle stall while the next subband is staged.
+   * - R2-3
+     - A report loses its last beat to an upstream reset, and the next
+       one-beat solve command, with its last flag, is taken as that beat.
+     - high
+     - A first-beat flag on the stream. A first beat discards any open
+       message.
+     - ``invalid``: a cut report followed by a one-beat solve.
+   * - R2-4
+     - A core reset of four cycles falls between two ring clock edges, so
+       the ring never sees the core-ready level fall, and does not resend.
+     - high
+     - The core returns its set-valid level, and the ring resends while it
+       sees it low.
+     - ``core_reset``: a four-cycle core reset followed by reports and a
+       solve.
+   * - R2-5
+     - After a reset with an idle stream the unpacker discards up to the next
+       last beat, so the first complete message is lost.
+     - high
+     - After a reset the unpacker discards only beats before the next first
+       beat.
+     - ``core_reset``: the first message after an idle reset is used.

@@ -1,0 +1,218 @@
+Plan
+====
+
+Ullapool-CSIR rebuilds the downlink channel of up to 32 layers from Enhanced
+Type II port-selection reports and solves the regularized MMSE precoder of 8
+co-scheduled layers, one 32 x 8 precoder per subband, for up to 38 subbands a
+solve. It is hardened as one flat ASAP7 macro, ``ullapool``, at 1.0625 GHz
+(941 ps). The chip places eight instances west to east, one per 100 MHz
+carrier of a 64T64R radio, and the report stream, the configuration ring and
+the scan chains pass from each instance to its east neighbour by abutment.
+
+The ports, messages, ring map and reset behaviour are specified in the
+interface notes, and every number that the block computes in the arithmetic
+notes. This page covers how the block is built: units, schedule, pipelines,
+clocks, memories and floorplan.
+
+We keep one level with no hardened partition. A partition boundary would
+fall inside either the operand broadcast or the factor loop, which are the two
+paths that set the clock.
+
+Units and data flow
+-------------------
+
+Data moves north to south through the floorplan in the order of this table.
+
+=====================  ==========================================================  ==========================
+unit                   function                                                    storage
+=====================  ==========================================================  ==========================
+report slice           two-entry register slice from the west pins to the east      flops
+                       pins, with a copy of each beat for the unpacker
+unpacker               framing, checks, coefficient conversion (two a cycle),       flops, small ROMs
+                       slot valid bits, solve commands
+solve queue            two queued solves, the running solve, slot locks             flops
+coefficient store      32 slots of 16 words                                         2 x fakeram_256x64
+IDFT                   one complex MAC lane and the weight multiply, rebuilds 8     flops, cosine ROM
+                       layers x 32 ports a subband
+channel buffer         two ping-pong subband buffers, each two SRAMs split by       4 x fakeram7_128x64
+                       port, one read gives four elements
+matrix array           ``LANES`` complex MAC lanes with 40-bit accumulators, the    flops, seed ROM
+                       LDL^H sequencer, the Newton reciprocal
+factor store           A, then E, L and the reciprocals, one complex entry a word   1 x fakeregfile_64x64
+output stage           row exponents in two banks, two staging SRAMs, streamer      2 x fakeram7_128x64
+configuration ring     ring-domain segment and hold set, handshake into the core,   flops
+                       status capture
+=====================  ==========================================================  ==========================
+
+A solve runs subband by subband. The IDFT pops a solve, copies the shadow set
+into the active set, and rebuilds each subband into whichever channel buffer
+is free, applying the layer weights as it writes. The matrix array reads a
+full buffer, forms the Gram matrix, factors it, solves the 32 port rows and
+hands each row to the output stage, which narrows it with its own exponent
+into a free staging SRAM. The streamer sends the subband south with the block
+exponent. The IDFT starts the next queued solve as soon as a buffer is free,
+so back-to-back solves leave no gap in the array.
+
+Subband schedule
+----------------
+
+``LANES`` is the size parameter, 2 to 4. The array's lanes work in lockstep,
+so one factor-store or channel-buffer read a cycle is broadcast to all of
+them.
+
+==================================================  ============  ============  ============  ============
+phase                                               complex MACs  2 lanes       3 lanes       4 lanes
+==================================================  ============  ============  ============  ============
+Gram, 36 entries of 32 terms                        1,152         576           384           288
+LDL^H, 8 pivots on the factor loop                  84            143           143           143
+substitution, 32 rows of 64 MACs, two rows a lane   2,048         1,024         704           512
+phase changes                                                     about 100     about 100     about 100
+total                                                             about 1,843   about 1,331   about 1,043
+==================================================  ============  ============  ============  ============
+
+The throughput goal is ``subband_cycles * LANES <= 4,200``, that is 2,100,
+1,400 and 1,050 cycles at 2, 3 and 4 lanes. The LDL^H and the phase changes do
+not scale with the lanes, so the margin shrinks as lanes are added, and at 4
+lanes it is gone unless the LDL^H of one subband overlaps the Gram of the next.
+
+For the Gram matrix, the array reads group q (four ports) of layer i once and
+broadcasts it, then reads group q of each lane's own layer j. Each lane holds
+its four elements and makes four MACs from them while the next groups are
+read, so a lane makes one MAC a cycle from a bus that carries four elements a
+cycle.
+
+Substitution has a dependency chain: each z or y feeds the next term of its
+row a few cycles later. Each lane therefore keeps a second accumulator and
+interleaves two rows. The rows of all lanes take the same step at the same
+time, so one factor-store read of ``L_ik`` serves every lane.
+
+The IDFT takes about 330 cycles a subband (256 MACs at M = 4, and 64 buffer
+writes), a quarter of the array's time, so a free buffer is filled long
+before the array asks for it.
+
+Pipelines
+---------
+
+Operand broadcast
+   The channel buffer output (218 ps clock to output in the kit's typical-only
+   view, derated by 10%) is registered next to the SRAMs and driven as a
+   128-bit bus to every lane, where it is registered again. No logic sits
+   between the two registers.
+
+Accumulate
+   Each lane's 16 x 24 complex multiply is pipelined in two stages, and only
+   the 40-bit saturating add and its feedback select sit in the one-cycle
+   loop.
+
+Factor loop
+   From the column read in the factor store to the write of the reciprocal
+   pivot takes at most 16 cycles without contention: 2 for the read and its
+   register, 3 for the complex multiply and subtract, 1 for the clamp and
+   normalization, 1 for the seed table, 5 for the Newton step (multiply,
+   subtract, multiply) and 2 for scaling and the write, 14 in all. An
+   assertion in the RTL checks the bound on every pivot.
+
+Ports
+   Every output is a flop output, and every data input reaches a flop through
+   at most one gate. ``rpt_out_ready`` and ``pc_out_ready`` are the
+   exceptions: they drive their slice's load enables directly, because a
+   registered ready would repeat or drop a beat.
+
+Clocks, resets and modes
+------------------------
+
+==============  ================  ===========================================
+clock           period            domain
+==============  ================  ===========================================
+``clk``         941 ps            everything except the ring
+``ring_clk``    8 ns, async       ring segment, hold set, status capture
+==============  ================  ===========================================
+
+In mode ``shift`` both clocks run at 10 ns, with ``scan_en`` and
+``scan_mode`` at 1. In ``func`` both are 0. Scan uses 16 chains, each in one
+clock domain and balanced in length, and the reset synchronizers are outside
+the chains.
+
+Each reset is synchronized into its domain by two flops with an asynchronous
+clear, and every other flop uses the result synchronously, because no ASAP7
+scan flop has an asynchronous reset. A third flop delays the release for the
+port handshake flops (``rpt_in_ready``, ``rpt_out_valid``, ``pc_out_valid``),
+which are cleared at the first clock edge of reset together with the rest and
+released one cycle after it. ``scan_mode`` bypasses the synchronizers. Clock
+gates open while their domain is in reset, so gated flops see the reset.
+
+The only crossings are the configuration transfer (ring to core) and the
+status capture (core to ring), each a four-phase request and acknowledge
+through two-flop synchronizers, with the data held stable while the request
+is up, and the core's set-valid level back to the ring through a two-flop
+synchronizer.
+
+Memories
+--------
+
+=====================  ===================  ===================================================
+instance               macro                ports used
+=====================  ===================  ===================================================
+coefficient store, 2   fakeram_256x64       unpacker writes, IDFT reads; the IDFT wins, and a
+                                            write to the other SRAM goes ahead in that cycle
+channel buffer, 4      fakeram7_128x64      IDFT writes one buffer while the array reads the
+                                            other
+factor store, 1        fakeregfile_64x64    one read and one write a cycle
+output staging, 2      fakeram7_128x64      the output stage writes one while the streamer
+                                            reads the other
+=====================  ===================  ===================================================
+
+Every macro sits behind a wrapper, and each has a behavioural model of our
+own in the testbench, because the kit's models OR the write data into the
+word, and some ship none. A channel buffer uses addresses 0 to 63 of its 128,
+since one subband is 256 elements and a read must return four.
+
+Floorplan
+---------
+
+Size
+   The macros take 3,806 um2 (2 x 16.72 x 42.0, 6 x 16.72 x 21.6 and
+   8.36 x 28.0). With about 7,000 um2 of cells at 52% starting utilization
+   over the core less the 144 um2 keep-out, the core is about 20,900 um2, and
+   the outline, 1.5 times as tall as wide, about 118 x 177 um. The first
+   synthesis fixes it (runs/).
+
+Keep-out
+   12 x 12 um at the north-west corner, a placement and routing blockage on
+   every layer, which holds the chip's process-and-voltage monitor.
+
+Pins
+   The west pins (report input, ring input, scan inputs) sit in one band below
+   the keep-out on M4 and M6. Each east pin has the layer and offset of its
+   west partner, so that neighbours abut without routing. The precoder
+   stream, both clocks, the resets and the scan controls are on the south
+   edge on M5, with ``clk`` at the middle of the edge.
+
+Macros
+   Macros face their logic in pairs, with their pins toward a shared channel,
+   and lie flush with the die edge or at least 14 um from it, so that no
+   short row is left without taps. The coefficient store lies next to the
+   unpacker and the IDFT near the north edge. The four channel buffer SRAMs
+   sit in a row above the lanes, so that the broadcast runs a short distance
+   south. The factor store sits beside the LDL^H logic, and the staging SRAMs
+   above their south pins.
+
+Power grid
+   M1 and M2 rails, M5 straps, M6 straps at a 4 to 5 um pitch across every
+   macro, joined to M5 below and to M7 above, and M7 straps as the block's
+   supply pins under the chip's M8 and M9 grid. The macros block M1 to M4 and
+   have horizontal M4 supply pins, which the M5 straps reach.
+
+Clock tree
+   The ``clk`` root runs unbranched from the south pin to one tap near the
+   middle of the sink mass, and an H-tree of equal branch lengths feeds the
+   unit taps. Every clock gate sits at the same tree level, and ungated
+   branches get a matching buffer. Clock cells are LVT, with M5 wire RC for
+   the tree, and the SRAM clock pins hang on the register tree. The budget is
+   about 280 ps of insertion (root 50, H-tree 80, gate 50, leaf levels 75)
+   and 60 ps of skew at SS, against the 350 and 80 ps limits.
+
+Hold buffers
+   The 728 SRAM input pins need about 55 ps of hold at FF against about 30 ps
+   from a flop, so we budget about 3,000 hold buffers in the pin channels,
+   and the channels between facing macros are sized for them.
