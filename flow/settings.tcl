@@ -1,0 +1,84 @@
+# KIT
+set kit [file join $::env(FLOW_HOME) platforms asap7]
+set design_top ullapool
+set site asap7sc7p5t
+set thresholds {LVT RVT SLVT}
+set tap_master TAPCELL_ASAP7_75t_R
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+proc kit_libraries {corner} {
+  global kit thresholds
+  set dated {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
+  set files {}
+  foreach threshold $thresholds {
+    foreach {group date} $dated {
+      lappend files $kit/lib/NLDM/asap7sc7p5t_${group}_${threshold}_${corner}_nldm_${date}.lib.gz
+    }
+    lappend files $kit/lib/NLDM/asap7sc7p5t_SEQ_${threshold}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+set macro_masters {fakeram_256x64 fakeram7_128x64 fakeregfile_64x64}
+set tech_lef $kit/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap tag {R L SL} { string cat $kit/lef/asap7sc7p5t_28_ ${tag} _1x_220121a.lef }]
+set macro_lefs [lmap master $macro_masters { string cat $kit/lef/ $master .lef }]
+set macro_libs [lmap master $macro_masters { string cat $kit/lib/NLDM/ $master .lib }]
+
+# SYNTHESIS
+# The kit's weakest cells (xp, x1p) are barred to ease routing, as in its own flow. Flops with Q
+# only (DFFHQx4, DFFLQx4) have no scan twin, so the scan swap could not take them.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_* DFFLQx4_*}
+set synth_corner SS
+
+# FLOORPLAN
+set utilization 0.52
+set aspect 1.5                                ;# die height over width
+set die_width {}                              ;# empty derives it from the netlist; the height follows
+set width_step 1.728                          ;# sites, M1, M3, M5 and M7 pitches all divide it
+set height_step 2.16                          ;# rows and the M4 pitch divide it
+set core_margin 1.08
+set keepout 12.0                              ;# square at the north-west corner
+set macro_edge 14.0                           ;# least distance from a die edge unless flush
+set macro_channel 14.4                        ;# between the two macros of a facing pair
+set macro_halo 2.0
+set tap_distance 25
+set macro_grid {0.008 0.048}                  ;# divides the macro widths and the die step; the M4 pitch
+set idft_band 24.0                            ;# logic between the coefficient and buffer rows
+
+# Macro roles by master and instance name
+set macro_roles {
+  coefficient {fakeram_256x64 *}
+  buffer      {fakeram7_128x64 *channel*}
+  staging     {fakeram7_128x64 *output*}
+  factor      {fakeregfile_64x64 *}
+}
+
+# PINS
+set pin_pitch 0.384                           ;# per layer; two layers interleave on the side edges
+set pin_length 0.4
+set pin_gap 1.0                               ;# below the keep-out
+set side_layers {M4 M6}
+set south_layer M5
+set south_pitch 0.192
+set west_groups {
+  {rpt_in_valid rpt_in_first rpt_in_last rpt_in_data[*] rpt_in_ready}
+  {ring_in_valid ring_in_load ring_in_capture ring_in_data[*]}
+  {scan_in[*]}
+}
+set south_controls {ring_clk rst_n ring_rst_n scan_en scan_mode}
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 1.44 offset centred}   ;# clk gets the gap at the middle
+set m6_strap {width 0.288 spacing 0.096 pitch 4.32 offset 1.5}
+set m7_strap {width 0.544 spacing 0.224 pitch 4.32 offset 2.0}
+set m7_cut_pitch {0.08 0.08}
+set power_nets {VDD VSS}
+set macro_power {fakeram_256x64 0.003 fakeram7_128x64 0.002 fakeregfile_64x64 0.002}   ;# W, for the drop
+
+# PLACEMENT
+set place_density 0.62
+set signal_layers {M2 M6}
+set clock_layers {M4 M6}
+set max_utilization 0.70                      ;# placed cells and macros, with room left for the tree
