@@ -1,6 +1,6 @@
 // Ullapool-CSIR top: CSI reconstruction and MMSE precoder solver.
 module ullapool #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         ring_clk,

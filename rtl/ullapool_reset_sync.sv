@@ -29,8 +29,34 @@ module ullapool_reset_sync (
     port_stage <= second_stage;
   end
 
-  // Scan test drives the resets straight from the port
-  assign rst_n      = scan_mode ? raw_rst_n : second_stage;
-  assign port_rst_n = scan_mode ? raw_rst_n : (second_stage & port_stage);
+  // SCAN BYPASS
+  // Scan test drives the resets straight from the port. The selects are kit
+  // cells so that synthesis keeps them apart from the logic that they reset,
+  // and case analysis on scan_mode then blocks the raw reset in function mode.
+  logic scan_mode_n;
+  logic port_release;
+
+  assign port_release = second_stage & port_stage;
+
+  INVx1_ASAP7_75t_R u_scan_mode_n (
+    .A(scan_mode),
+    .Y(scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_rst_select (
+    .A1(scan_mode),
+    .A2(raw_rst_n),
+    .B1(scan_mode_n),
+    .B2(second_stage),
+    .Y (rst_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_port_rst_select (
+    .A1(scan_mode),
+    .A2(raw_rst_n),
+    .B1(scan_mode_n),
+    .B2(port_release),
+    .Y (port_rst_n)
+  );
 
 endmodule
