@@ -20,6 +20,10 @@ set_design_rules -same_polarity
 # DESIGN
 read_rtl -top $design_top {*}$rtl_files
 link_design
+
+# The reset bypass selects stay whole, so that case analysis on scan_mode blocks the raw reset
+set_dont_touch [get_cells -hierarchical {*u_rst_select *u_port_rst_select *u_scan_mode_n}]
+
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 synthesize
