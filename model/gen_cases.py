@@ -768,7 +768,7 @@ RUNS = {
 
 def main():
     parser = argparse.ArgumentParser(description="Write the bench cases from the reference model.")
-    parser.add_argument("--lanes", type=int, default=3)
+    parser.add_argument("--lanes", type=int, default=2)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                        "..", "tests", "cases"))
     parser.add_argument("runs", nargs="*", default=list(RUNS))

@@ -1,0 +1,40 @@
+#!/bin/bash
+# Runs every CI step, even after a failure, and ends with a count line.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    echo "=== ci step: $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== ci step $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "=== ci step $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# MODEL AND BENCH
+step model python3 model/test_model.py
+step cases make check-cases
+step function signoff run signoff/ullapool.toml --only lock,design,bench,mutants
+
+# FLOW TO PLACEMENT
+step place make place
+step floorplan make check-floorplan
+step equivalence make eqcheck
+step early make early
+
+echo "ci: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+    echo "ci: failed steps:$failures"
+    exit 1
+fi
