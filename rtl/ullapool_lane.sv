@@ -415,7 +415,7 @@ module ullapool_lane (
                          round24(shift_quotient[0], shift_up[0])};
 
   always_ff @(posedge clk) begin
-    if (narrow_write && scale_write) assert (narrow_row != scale_row);
+    if (rst_n && narrow_write && scale_write) assert (narrow_row != scale_row);
   end
 
 endmodule
