@@ -12,6 +12,13 @@ set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
+# ON-CHIP VARIATION
+# 5% early and late on every cell and net; the SRAM macros have only a typical view, so 10% on them
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram* */fakeregfile*}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram* */fakeregfile*}]
+
 # PORT GROUPS
 set clocks       [get_ports {clk ring_clk}]
 set report_in    [get_ports {rpt_in_valid rpt_in_first rpt_in_last rpt_in_data[*] rpt_out_ready}]

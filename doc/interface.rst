@@ -52,7 +52,8 @@ port                   dir   width  clock       function
 =====================  ====  =====  ==========  =============================================
 
 Every output is driven by a flip-flop. ``rpt_out_ready`` and ``pc_out_ready``
-act on the same cycle, so that a refused beat is held and offered again.
+act on the same cycle, so that a refused beat is held and offered again. Data,
+first, last and exponent outputs are defined only while their valid is high.
 
 Report stream
 -------------
@@ -272,7 +273,9 @@ Core reset (``rst_n`` alone):
 
 - ``rpt_in_ready``, ``rpt_out_valid`` and ``pc_out_valid`` are low from the
   first ``clk`` edge after ``rst_n`` falls, and stay low for one cycle after
-  the rest of the core leaves reset.
+  the rest of the core leaves reset. A beat offered at that first edge still
+  sees ``rpt_in_ready`` high, so the west neighbour counts it as sent, and it
+  is lost with the slice.
 - Beats in the repeat slice are lost. The message that they belonged to is
   discarded downstream by the framing rules.
 - Slots, the solve queue, a running solve, the subband being streamed, the
@@ -284,7 +287,8 @@ Core reset (``rst_n`` alone):
 Ring reset (``ring_rst_n`` alone):
 
 - The segment, the hold set and the check flag are cleared, and
-  ``ring_out_valid``, ``ring_out_load`` and ``ring_out_capture`` are low.
+  ``ring_out_valid``, ``ring_out_load`` and ``ring_out_capture`` are low from
+  the first ``ring_clk`` edge after ``ring_rst_n`` falls.
   ``ring_in_*`` is ignored while the ring is in reset.
 - No transfer is requested, and a transfer or capture in flight is dropped.
   The core keeps its shadow and active sets and goes on with its solves.

@@ -5,4 +5,5 @@ foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.1}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
