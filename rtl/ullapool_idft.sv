@@ -559,8 +559,13 @@ module ullapool_idft (
       cb_write_data    <= assembly;
       assembly         <= 128'd0;
     end else if (head_place) begin
-      assembly[32 * head_index[1:0] +: 32] <= queue_element[queue_read_pointer];
-      group_layer                          <= head_layer;
+      // One constant slice per element, since a computed slice start reads
+      // differently in the mutation reader
+      for (int element = 0; element < 4; element++) begin
+        if (head_index[1:0] == 2'(element))
+          assembly[32 * element +: 32] <= queue_element[queue_read_pointer];
+      end
+      group_layer <= head_layer;
     end
     if (!rst_n)
       assembly <= 128'd0;
