@@ -461,10 +461,17 @@ module ullapool_output_stage (
   always_ff @(posedge clk) begin
     if (port_load) begin
       port_solve_last <= port_entry[133];
-      pc_out_last     <= port_entry[132];
       pc_out_exp      <= port_entry[131:128];
       pc_out_data     <= port_entry[127:0];
     end
+  end
+
+  // The last flag is a control output, so it is known from reset on
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pc_out_last <= 1'b0;
+    else if (port_load)
+      pc_out_last <= port_entry[132];
   end
 
   always_ff @(posedge clk) begin
