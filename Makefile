@@ -11,15 +11,25 @@ BUILD_DIR := $(abspath $(BUILD))
 export FLOW_HOME BUILD_DIR THREADS
 
 include tools/flow.mk
+include scripts/checks/checks.mk
 
 # The build folder may be a link to a cache that does not exist yet
 $(shell mkdir -p "$$(readlink -m $(BUILD))")
 
 .PHONY: synth floorplan place picture check-floorplan clean FORCE
+.PHONY: scan cts route eco final gds views
+.PHONY: equivalence early check-cases ci signoff
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
 picture: $(BUILD)/place/$(TOP).png
+scan: $(BUILD)/stitch/$(TOP).odb
+cts: $(BUILD)/cts/$(TOP).odb $(BUILD)/cts/$(TOP).png
+route: $(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).png
+eco: $(BUILD)/eco/$(TOP).odb
+final: $(BUILD)/final/$(TOP).odb
+gds: $(BUILD)/final/$(TOP).gds
+views: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).lef $(BUILD)/final/$(TOP).odb
 
 # CONTENT STAMPS
 # A stamp holds the hashes of a step's inputs and is rewritten only when they change, so a step
@@ -64,6 +74,52 @@ $(BUILD)/place/inputs.sha256: $(BUILD)/pdn/$(TOP).odb flow/place.tcl constraints
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha256
 	$(call run_stage,flow/place.tcl,$(@D)/log.txt)
 
+$(BUILD)/stitch/inputs.sha256: $(BUILD)/place/$(TOP).odb flow/scan_stitch.tcl constraints/func.sdc $(COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/stitch/$(TOP).odb: $(BUILD)/stitch/inputs.sha256
+	$(call run_stage,flow/scan_stitch.tcl,$(@D)/log.txt)
+
+$(BUILD)/cts/inputs.sha256: $(BUILD)/stitch/$(TOP).odb flow/cts.tcl constraints/func.sdc $(COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256
+	$(call run_stage,flow/cts.tcl,$(@D)/log.txt)
+
+$(BUILD)/grt/inputs.sha256: $(BUILD)/cts/$(TOP).odb flow/route_global.tcl constraints/func.sdc $(COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/grt/$(TOP).odb: $(BUILD)/grt/inputs.sha256
+	$(call run_stage,flow/route_global.tcl,$(@D)/log.txt)
+
+$(BUILD)/route/inputs.sha256: $(BUILD)/grt/$(TOP).odb flow/route_detail.tcl constraints/func.sdc $(COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
+	$(call run_stage,flow/route_detail.tcl,$(@D)/log.txt)
+
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb flow/eco.tcl constraints/func.sdc $(COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
+	$(call run_stage,flow/eco.tcl,$(@D)/log.txt)
+
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(TOP).odb flow/final.tcl constraints/func.sdc $(COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha256
+	$(call run_stage,flow/final.tcl,$(@D)/log.txt)
+
+# VIEWS
+# The GDS merge runs in KLayout, on the list of layouts and LEFs that the final stage writes
+run_merge = TMPDIR=/tmp $(PIN) klayout -zz -r $(1) -rd inputs=$(BUILD_DIR)/final/merge.txt -rd def_file=$(2) -rd gds_file=$(3)
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py
+	$(call run_merge,flow/gds.py,$(BUILD_DIR)/final/$(TOP).def,$(abspath $@)) 2>&1 | tee $(BUILD)/final/gds.txt
+
+$(BUILD)/final/$(TOP).lef: $(BUILD)/final/$(TOP).odb flow/views.tcl
+	$(call run_stage,flow/views.tcl,$(BUILD)/final/views.txt)
+
 # PICTURE AND CHECKS
 $(BUILD)/picture/inputs.sha256: $(BUILD)/place/$(TOP).odb flow/picture.tcl $(COMMON) FORCE
 	$(stamp)
@@ -71,9 +127,44 @@ $(BUILD)/picture/inputs.sha256: $(BUILD)/place/$(TOP).odb flow/picture.tcl $(COM
 $(BUILD)/place/$(TOP).png: $(BUILD)/picture/inputs.sha256
 	PICTURE_DEF=$(BUILD_DIR)/place/$(TOP).def PICTURE_PNG=$(abspath $@) $(call run_view,flow/picture.tcl)
 
+$(BUILD)/cts/$(TOP).png: $(BUILD)/cts/$(TOP).odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD_DIR)/cts/$(TOP).def PICTURE_PNG=$(abspath $@) $(call run_view,flow/picture.tcl)
+
+$(BUILD)/route/$(TOP).png: $(BUILD)/route/$(TOP).odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD_DIR)/route/$(TOP).def PICTURE_PNG=$(abspath $@) $(call run_view,flow/picture.tcl)
+
 check-floorplan: $(BUILD)/place/$(TOP).odb
 	CHECK_STAGE=floorplan $(call run_stage,flow/check_floorplan.tcl,$(BUILD)/floorplan/check.txt)
 	CHECK_STAGE=place $(call run_stage,flow/check_floorplan.tcl,$(BUILD)/place/check.txt)
 
+# CHECKS AGAINST THE RTL, THE CONSTRAINTS AND THE MODEL
+# The equivalence check compares the placed netlist with the RTL, in functional mode
+equivalence: $(BUILD)/place/$(TOP).odb
+	$(run_equivalence)
+
+$(BUILD)/place/$(TOP).def: $(BUILD)/place/$(TOP).odb
+	$(call run_stage,flow/write_def.tcl,$(BUILD)/place/def.txt)
+
+early: $(BUILD)/place/$(TOP).def
+	signoff run signoff/$(TOP).toml --early $< -j $(THREADS)
+
+check-cases:
+	rm -rf $(BUILD)/cases
+	python3 model/gen_cases.py --out $(BUILD)/cases
+	diff -r --exclude=README.rst tests/cases $(BUILD)/cases
+
+ci:
+	scripts/ci.sh
+
+# WHOLE SIGN-OFF
+# The sign-off command and the project's own checks both run, and either failing fails the target
+signoff: final gds views
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/picture
+	rm -rf $(BUILD)/stitch $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/final
+	rm -rf $(BUILD)/equivalence $(BUILD)/cases

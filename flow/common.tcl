@@ -76,3 +76,112 @@ proc strap_settings {strap die_x margin} {
   set offset [expr {($die_x / 2 - $margin + $pitch / 2 - $centre) % $pitch}]
   return [dict replace $strap offset [format %.3f [expr {double($offset) / $dbu}]]]
 }
+
+# Slow and fast corners from one session; the macros have one view, which serves both
+proc read_corners {} {
+  global tech_lef cell_lefs macro_lefs macro_libs corners
+  define_corners {*}[dict keys $corners]
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  dict for {corner kit_corner} $corners {
+    foreach lib [concat [kit_libraries $kit_corner] $macro_libs] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Timing at both corners, clocks and limits, into the stage's report.txt and the log
+proc report_stage {stage} {
+  global corners
+  report_timing_summary [file join $::env(BUILD_DIR) $stage timing.txt]
+  with_output_to_variable text {
+    foreach corner [dict keys $corners] {
+      puts "CORNER $corner"
+      report_clock_latency -corner $corner -digits 1
+      report_clock_skew -corner $corner -digits 1
+      report_clock_skew -hold -corner $corner -digits 1
+      report_checks -path_delay max -corner $corner -digits 1
+      report_checks -path_delay min -corner $corner -digits 1
+    }
+    report_tns -max -digits 1
+    report_tns -min -digits 1
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_check_types -violators -max_slew -max_capacitance -max_fanout
+    report_design_area
+  }
+  set channel [open [file join $::env(BUILD_DIR) $stage report.txt] w]
+  puts $channel $text
+  close $channel
+  puts $text
+}
+
+# A stage after placement: both corners, the previous stage's database
+proc load_stage {stage} {
+  read_corners
+  read_db [stage_file $stage odb]
+  # The fast libraries have arcs that some slow cells lack, which the timer reports at its first
+  # run; that run is taken here so that the constraints read clean
+  utl::redirectStringBegin
+  report_worst_slack -max
+  utl::redirectStringEnd
+}
+
+# Clock port that a net's clock comes from, through buffers and clock gates
+proc clock_root {net} {
+  set root {}
+  foreach term [$net getBTerms] {
+    set root [$term getName]
+  }
+  if {$root eq {}} {
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} continue
+      set inst [$term getInst]
+      set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set root [clock_root [$input getNet]]
+      }
+    }
+  }
+  return $root
+}
+
+# Clock of the first flop that a scan input reaches through its buffers
+proc scan_clock {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      if {[$inst findITerm SI] eq $term} {
+        return [clock_root [[$inst findITerm CLK] getNet]]
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  return {}
+}
+
+# The functional constraints with the shift paths timed: scan_en is freed, and only its setup is
+# left out, since shift gives it the whole period. Shift times both clocks as one, so once the tree
+# stands a scan input whose chain runs on another clock than its own is also held against that clock.
+proc read_flow_constraints {} {
+  read_constraints constraints/func.sdc
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    foreach port [get_ports scan_in*] {
+      set clock [scan_clock [get_full_name $port]]
+      if {$clock ni [list {} $::scan_port_clock]} {
+        set_input_delay {*}[at_mean_arrival $clock] -min 0 -add_delay $port
+      }
+    }
+    set_propagated_clock [all_clocks]
+  }
+}

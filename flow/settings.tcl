@@ -82,3 +82,40 @@ set place_density 0.62
 set signal_layers {M2 M6}
 set clock_layers {M4 M6}
 set max_utilization 0.70                      ;# placed cells and macros, with room left for the tree
+
+# SCAN
+set scan_chains 16
+set clock_ports {clk ring_clk}
+set scan_excluded {*.u_sync_*}                ;# bit synchronizers stay out of the chains
+set scan_column_flops 16                      ;# flops in one column of a chain's snake
+set scan_port_buffer BUFx3_ASAP7_75t_R
+set scan_port_clock clk                       ;# the clock that the constraints give the scan ports
+
+# TIMING CORNERS
+set corners {slow SS fast FF}
+
+# CLOCK TREE
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_max_skew 40                           ;# ps, half the limit, for routing and the macro pins
+set cts_wire_layer M5
+set cts_macro_buffer BUFx12f_ASAP7_75t_L      ;# leaf buffer of each macro clock pin, for its 25 fF
+set hold_margin 10                            ;# ps at FF, above the macros' own 50 ps
+set setup_margin 10                           ;# ps at SS, for routing
+
+# ROUTING
+# Share of each layer's tracks kept from the global router. M6 has no cell pins to reach, and over the
+# macros it is the only horizontal layer left, so it keeps less.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.10}
+
+# FILL AND VIEWS
+# Fillers of each threshold voltage, since each row segment takes its neighbours' implant. No decap,
+# whose M1 can come too near the wires.
+set fill_cells [concat {*}[lmap tag {R L SL} { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]
+set netlist_skip [concat $fill_cells [lmap tag {R L SL} { string cat TAPCELL_ASAP7_75t_ $tag }]]
+set klayout_tech $kit/KLayout/asap7.lyt
+set cell_gds [lmap tag {R L SL} { string cat $kit/gds/asap7sc7p5t_28_ $tag _220121a.gds }]
+set gds_empty {fake.*}                        ;# the kit's SRAMs have no layout
+
+# ECO
+set eco_parasitics build/signoff/ullapool/parasitics ;# the sign-off's extraction, used when newer than the route

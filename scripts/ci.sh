@@ -30,7 +30,7 @@ step function signoff run signoff/ullapool.toml --only lock,design,bench,mutants
 # FLOW TO PLACEMENT
 step place make place
 step floorplan make check-floorplan
-step equivalence make eqcheck
+step equivalence make equivalence
 step early make early
 
 echo "ci: $passed passed, $failed failed"

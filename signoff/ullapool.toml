@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/ullapool.v"
-def = "build/place/ullapool.def"
+def = "build/final/ullapool.def"
+gds = "build/final/ullapool.gds"
 
 [[mode]]
 name = "func"
