@@ -11,3 +11,7 @@ run_stage = $(TOOL_ENV) $(PIN) laypnr -exit -no_splash -threads $(THREADS) $(1) 
 
 # run_view SCRIPT: the open layout viewer, for pictures
 run_view = $(TOOL_ENV) QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -no_splash -exit $(1)
+
+# run_equivalence: the placed netlist against the RTL in build/equivalence, within EQUIV_WALL seconds
+EQUIV_WALL ?= 900
+run_equivalence = $(TOOL_ENV) EQUIV_WALL=$(EQUIV_WALL) $(PIN) tools/eqcheck.sh $(RTL) 2>&1 | tee $(BUILD)/equivalence.txt

@@ -26,7 +26,8 @@ set_dont_touch [get_cells -hierarchical {*u_rst_select *u_port_rst_select *u_sca
 
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is
+synthesize -stages $out_dir/stages
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
 report_estimate > $out_dir/estimate.txt
