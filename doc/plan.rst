@@ -71,7 +71,12 @@ total                                                             about 1,843   
 ==================================================  ============  ============  ============  ============
 
 The throughput goal is ``subband_cycles * LANES <= 4,200``, that is 2,100,
-1,400 and 1,050 cycles at 2, 3 and 4 lanes. The LDL^H and the phase changes do
+1,400 and 1,050 cycles at 2, 3 and 4 lanes. The design runs at two lanes
+(runs, first synthesis), where the ``workload`` bench run measures 1,771
+cycles a subband (Gram 590, LDL^H 146, substitution 1,035) and no solver
+wait. The unit bench of the matrix array measured 1,324 cycles at three lanes
+and 981 at four. Substitution goes in whole passes of two rows a lane, so at
+three lanes it takes 768 cycles rather than 704. The LDL^H and the phase changes do
 not scale with the lanes, so the margin shrinks as lanes are added, and at 4
 lanes it is gone unless the LDL^H of one subband overlaps the Gram of the next.
 
@@ -109,8 +114,9 @@ Factor loop
    pivot takes at most 16 cycles without contention: 2 for the read and its
    register, 3 for the complex multiply and subtract, 1 for the clamp and
    normalization, 1 for the seed table, 5 for the Newton step (multiply,
-   subtract, multiply) and 2 for scaling and the write, 14 in all. An
-   assertion in the RTL checks the bound on every pivot.
+   subtract, multiply) and 2 for scaling and the write, 14 in all. The RTL
+   takes 15, with the read port registered and the Newton step in four
+   stages, and an assertion checks the bound on every pivot.
 
 Ports
    Every output is a flop output, and every data input reaches a flop through
@@ -172,10 +178,14 @@ Floorplan
 
 Size
    The macros take 3,806 um2 (2 x 16.72 x 42.0, 6 x 16.72 x 21.6 and
-   8.36 x 28.0). With about 7,000 um2 of cells at 52% starting utilization
-   over the core less the 144 um2 keep-out, the core is about 20,900 um2, and
-   the outline, 1.5 times as tall as wide, about 118 x 177 um. The first
-   synthesis fixes it (runs/).
+   8.36 x 28.0). The planned 50,000 cells at about 7,000 um2 would give a
+   core of about 20,900 um2 at 52% starting utilization over the core less the
+   144 um2 keep-out, and an outline of about 118 x 177 um. The first synthesis
+   at two lanes gave about 70,000 cells and 13,900 um2, so the outline is
+   derived from the netlist: the width is rounded to 1.728 um (every x pitch
+   and the site divide it) and the height, 1.5 times the width, to 2.16 um
+   (rows and the M4 pitch), which gives 136.512 x 205.200 um. The routed block
+   holds 76,110 cells and 15,612 um2 at 57% (runs, clock tree and routing).
 
 Keep-out
    12 x 12 um at the north-west corner, a placement and routing blockage on
@@ -198,21 +208,46 @@ Macros
    above their south pins.
 
 Power grid
-   M1 and M2 rails, M5 straps, M6 straps at a 4 to 5 um pitch across every
-   macro, joined to M5 below and to M7 above, and M7 straps as the block's
-   supply pins under the chip's M8 and M9 grid. The macros block M1 to M4 and
-   have horizontal M4 supply pins, which the M5 straps reach.
+   M1 and M2 rails, M5 straps (0.12 um at a 1.44 um pitch), M6 straps
+   (0.288 um at 4.32 um) across every macro, joined to M5 below and to M7
+   above, and M7 straps (0.544 um at 4.32 um) as the block's supply pins under
+   the chip's M8 and M9 grid. The macros block M1 to M4 and have horizontal M4
+   supply pins, which the M5 straps reach. A macro draws its current through
+   V4 into the M5 straps over it, along M5 to the nearest M6 strap, along M6
+   to the nearest M7 strap and through V5 and V6. With the kit's resistances
+   (M5 3.86 ohm/um and M6 1.32 ohm/um at these widths) the drop of each macro
+   alone is:
+
+   ===================  =======  ========  ========
+   macro                current  drop      of 0.7 V
+   ===================  =======  ========  ========
+   fakeram_256x64       4.29 mA  0.27 mV   0.039%
+   fakeram7_128x64      2.86 mA  0.35 mV   0.050%
+   fakeregfile_64x64    2.86 mA  0.58 mV   0.083%
+   ===================  =======  ========  ========
+
+   The macros' share is small because the M6 and M7 straps cross every macro
+   at 4.32 um. Most of the drop is the cells' own current in the M1 and M2
+   rails and the M5 straps between them, and the sign-off's drop over the
+   whole net is the figure held to the 2% limit. The chip's M8 and M9 grid
+   adds its own drop above the block's pins, so the chip's budget must leave
+   room for the block's figure.
 
 Clock tree
    The ``clk`` root runs unbranched from the south pin to one tap near the
-   middle of the sink mass, and an H-tree of equal branch lengths feeds the
-   unit taps. Every clock gate sits at the same tree level, and ungated
-   branches get a matching buffer. Clock cells are LVT, with M5 wire RC for
-   the tree, and the SRAM clock pins hang on the register tree. The budget is
-   about 280 ps of insertion (root 50, H-tree 80, gate 50, leaf levels 75)
-   and 60 ps of skew at SS, against the 350 and 80 ps limits.
+   middle of the sink mass, and a balanced tree feeds the units from there.
+   Clock cells are LVT, with M5 wire RC for the tree, and the SRAM clock pins
+   hang on the register tree, each behind a buffer of its own beside the pin.
+   The budget was about 280 ps of insertion and 60 ps of skew at SS, against
+   the 350 and 80 ps limits. The routed tree gives 199 to 236 ps at SS over
+   every sink, SRAM pins included, and 123 to 146 ps at FF. The tree builder
+   balances by delay rather than by equal branch length, so the tree below the
+   central tap is not a literal H-tree as first drawn, and 12 of the 14 clock
+   gates sit at 157 to 163 ps at SS, with the configuration shadow gate at
+   138 ps.
 
 Hold buffers
    The 728 SRAM input pins need about 55 ps of hold at FF against about 30 ps
-   from a flop, so we budget about 3,000 hold buffers in the pin channels,
-   and the channels between facing macros are sized for them.
+   from a flop, so we budgeted about 3,000 hold buffers in the pin channels,
+   and the channels between facing macros are 14.4 um wide. The routed block
+   needed 1,403.

@@ -39,5 +39,27 @@ clocks before the clock tree. Hold is at FF once a clock tree exists.
      - 69,592
      - 13,740
 
+   * - `clock_tree_and_routing`_ (first routed)
+     - fe8bc92
+     - GDS
+     - +32.0
+     - 0
+     - -11.3 (shift)
+     - 0
+     - 0
+     - 76,025
+     - 15,608
+   * - `clock_tree_and_routing`_ (final)
+     - fe8bc92
+     - GDS
+     - +29.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 76,110
+     - 15,612
+
 .. _first_synthesis: first_synthesis.rst
 .. _two_lanes: two_lanes.rst
+.. _clock_tree_and_routing: clock_tree_and_routing.rst
