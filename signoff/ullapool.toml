@@ -33,4 +33,43 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,ready=always"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_core.capture_acknowledge", "u_config_core.transfer_acknowledge", "u_ring.capture_request", "u_ring.transfer_request", "u_config_core.cfg_valid"]
+reason = "four-phase request and acknowledge of the configuration transfer and the status capture, and the core's set-valid level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+modes = ["func"]
+reason = "outside pin, asynchronous core reset into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.first_stage", "u_ring_reset.second_stage"]
+modes = ["func"]
+reason = "outside pin, asynchronous ring reset into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.transfer_weights", "u_ring.transfer_step", "u_ring.transfer_lambda", "u_ring.transfer_f0", "u_ring.transfer_carrier"]
+to = ["u_config_core.cfg_weights", "u_config_core.cfg_step", "u_config_core.cfg_lambda", "u_config_core.cfg_f0", "u_config_core.cfg_carrier"]
+reason = "the ring's send set is held from one ring cycle before the transfer request until the handshake is idle; the core's shadow set is clocked only on the rising edge of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_core.status_flags", "u_config_core.status_queue", "u_config_core.status_running", "u_config_core.status_solves", "u_config_core.status_wait"]
+to = ["u_ring.segment"]
+reason = "the core's status snapshot is held from the capture request until the handshake is idle; the ring writes it into the segment only at the edge where the synchronized acknowledge is first seen"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring.ring_out_valid"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last flop of the ring-clock scan chain drives scan_out[15], which carries data only in shift mode, where both clocks come from one tester clock; in function mode the port is a constant chain tail"
