@@ -29,7 +29,7 @@ route: $(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).png
 eco: $(BUILD)/eco/$(TOP).odb
 final: $(BUILD)/final/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
-views: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).lef $(BUILD)/final/$(TOP).odb
+views: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).lef $(BUILD)/final/$(TOP).odb liberty
 
 # CONTENT STAMPS
 # A stamp holds the hashes of a step's inputs and is rewritten only when they change, so a step

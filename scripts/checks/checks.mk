@@ -42,11 +42,15 @@ check-ir-macros:
 
 # BLOCK VIEWS
 # Each corner's view is written in a session of its own, and read back in another
-check-views:
+# The three Liberty models are hand-off views as well: build/checks/views/ullapool_CORNER.lib
+.PHONY: liberty
+liberty:
 	@mkdir -p $(CHECKS_DIR)/views
 	@for corner in SS TT FF; do \
 	  VIEW_CORNER=$$corner VIEW_STEP=write $(call check_layout,scripts/checks/views.tcl,$(CHECKS_DIR)/views/write_$$corner.log) || exit 1; \
 	done
+
+check-views: liberty
 	@failed=0; \
 	for corner in SS TT FF; do \
 	  VIEW_CORNER=$$corner VIEW_STEP=compare $(call check_layout,scripts/checks/views.tcl,$(CHECKS_DIR)/views/compare_$$corner.log) || failed=1; \
