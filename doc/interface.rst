@@ -51,7 +51,9 @@ port                   dir   width  clock       function
 ``pc_out_ready``       in    1      ``clk``     weight memory accepts
 =====================  ====  =====  ==========  =============================================
 
-Every output is driven by a flip-flop. ``rpt_out_ready`` and ``pc_out_ready``
+Every output is driven by a flip-flop. ``scan_out`` is driven by the last flop
+of its chain once the chains are stitched in the layout, and the RTL ties it
+low. ``rpt_out_ready`` and ``pc_out_ready``
 act on the same cycle, so that a refused beat is held and offered again. Data,
 first, last and exponent outputs are defined only while their valid is high.
 
