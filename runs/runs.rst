@@ -60,6 +60,11 @@ clocks before the clock tree. Hold is at FF once a clock tree exists.
      - 76,110
      - 15,612
 
+Whole sign-off runs on the final layout are in `whole_signoff`_, and the
+project's own checks in `own_checks`_.
+
 .. _first_synthesis: first_synthesis.rst
 .. _two_lanes: two_lanes.rst
 .. _clock_tree_and_routing: clock_tree_and_routing.rst
+.. _whole_signoff: whole_signoff.rst
+.. _own_checks: own_checks.rst

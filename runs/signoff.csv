@@ -11,6 +11,7 @@ ullapool,hold_slack_ns,0.009756
 ullapool,lane_cycles_per_subband,3542
 ullapool,max_delays_ns,18.941
 ullapool,period_ns,0.941
+ullapool,power_mw,77.5877
 ullapool,setup_slack_ns,0.034344
 ullapool,synth_cells,70310
 ullapool,timed_endpoints,54789

@@ -1,0 +1,51 @@
+Whole sign-off
+==============
+
+Two whole runs of the sign-off command were made on the routed, filled layout
+with GDS, in both modes at every corner, with ``--record``.
+
+The first (commit 2c2ae4c) failed three checks on its configuration alone::
+
+   ERROR power   power.workload is plusargs, or one of the bench's runs
+   ERROR ir      (the same)
+   FAIL  crossings  unlisted/func: 205 crossings with no [[crossing]] entry
+
+The workload was named ``test=workload`` where the run is
+``test=workload,ready=always``, and the configuration listed no crossing. The
+crossings are the configuration transfer and status capture handshakes
+(two-flop synchronizers), the held configuration and status words that they
+qualify, the two raw resets into their synchronizers, and the tail of the
+ring-clock scan chain on ``scan_out[15]``, which carries data only in mode
+``shift``. Partial runs on the fixed configuration then passed crossings (8 of
+8), power and the static drop.
+
+The second (commit 848bb29, configuration only changed) passed every check::
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   figures: setup_slack_ns=0.034344 hold_slack_ns=0.009756 power_mw=77.588
+            lane_cycles_per_subband=3542 synth_cells=70310
+   SIGNOFF PASS ullapool: 28 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+
+Notes that the run printed, and what they leave out:
+
+- The SRAMs have typical timing views only, so paths through them, their
+  power and the drop are estimates (10% derate on them in the SDC).
+- The DRC deck ran on 59 of the die's 294 windows; 70,797 markers lie in 15
+  rules that stock blocks break too, and are not judged.
+- ASAP7 has no LVS deck: the GDS's metal and vias were traced to the cells'
+  pins, and no device was extracted. The SRAMs are black boxes.
+- Equivalence compares only with ``scan_en`` and ``scan_mode`` at 0. The scan
+  chains are checked by our own shift simulation.
+- The mutants check leaves three survivors (README, open items).
+
+The block is not signed off while one of the project's own checks fails:
+the Liberty views miss 4 of 650 boundary arcs (own checks record).

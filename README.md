@@ -10,8 +10,11 @@ instance to its east neighbour.
 
 <img src="runs/final_layout.png" width="300" alt="Routed layout">
 
-The block is **not signed off**. The open items stand in `signoff/pending`
-with their figures, and the table below says what was measured and where.
+The whole sign-off run gives **SIGNOFF PASS** (28 checks, `runs/whole_signoff.rst`),
+but the block is **not signed off**: one of the project's own checks, the
+Liberty views against the flat timing, misses 4 of 650 arcs. The open items
+stand in `signoff/pending` with their figures, and the table below says what
+was measured and where.
 
 ## Targets and results
 
