@@ -61,7 +61,7 @@ SEQUENTIAL = [
     (r"DFFASRHQNx\d+", "output QN; input D, RESETN, SETN, CLK; logic q;\n"
      "  always_ff @(posedge CLK or negedge RESETN or negedge SETN)\n"
      "    if (!RESETN) q <= 1'b0; else if (!SETN) q <= 1'b1; else q <= D;\n  assign QN = ~q;"),
-    (r"ICGx\d+(?:DC)?", "output GCLK; input ENA, SE, CLK; logic open;\n"
+    (r"ICGx\d+(?:p\d+)?(?:DC)?", "output GCLK; input ENA, SE, CLK; logic open;\n"
      "  always_latch if (!CLK) open = ENA | SE;\n  assign GCLK = CLK & open;"),
     (r"D([HL])Lx\d+", "output Q; input D, CLK; logic q;\n  always_latch if ({level}CLK) q = D;\n  assign Q = q;"),
 ]
@@ -69,7 +69,7 @@ SEQUENTIAL = [
 
 def sequential_model(name):
     for pattern, body in SEQUENTIAL:
-        match = re.fullmatch(pattern + r"_ASAP7_75t_R", name)
+        match = re.fullmatch(pattern + r"_ASAP7_75t_(?:R|L|SL)", name)
         if match:
             side = match.group(1) if match.lastindex else "H"
             body = body.format(edge="posedge" if side == "H" else "negedge", level="" if side == "H" else "!")
