@@ -49,3 +49,21 @@ Notes that the run printed, and what they leave out:
 
 The block is not signed off while one of the project's own checks fails:
 the Liberty views miss 4 of 650 boundary arcs (own checks record).
+
+Clean rebuild
+-------------
+
+``make signoff`` was run once from a clean clone at commit 0d7d467 with four
+threads: the flow rebuilt the layout to GDS and the views in about 6 minutes,
+and the whole run then gave the same figures as the recorded one (setup
++34.3 ps, hold +9.8 ps, 3,542 lane cycles a subband). It ended::
+
+   FAIL  record  1 figures are not in runs/signoff.csv (--record writes them): power_mw
+   SIGNOFF FAIL ullapool (not signed off): 27 passed; failed: record
+
+because that clone's record predated the second run, which added
+``power_mw``; the lock check read N/A there, since the clone stood outside
+the project's folder. Of the own checks, ``check-views`` failed as listed, and
+``check-scan`` stopped on ``ICGx5p33DC``, a clock gate size that its model list
+did not name. With the list widened, ``check-scan`` passed on that netlist.
+The whole target took 71 minutes.
