@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                      # ceiling: twice the estimate of 50,000 placed cells
+cells = 100000                      # ceiling: twice the estimate of 50,000 placed cells (about 70,000 at two lanes)
 
 [limits]
 ir_drop_pct = 2                     # static drop per rail
@@ -101,3 +101,9 @@ max = 4
 [[goal]]
 figure = "bench_solver_wait_cycles"
 max = 0
+
+# Outline at RTL freeze: 52% starting utilization over the core less the keep-out,
+# 136.512 x 205.200 um, 1.5 times as tall as wide
+[[goal]]
+figure = "die_area_um2"
+max = 28013
