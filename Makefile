@@ -137,6 +137,11 @@ check-floorplan: $(BUILD)/place/$(TOP).odb
 	CHECK_STAGE=floorplan $(call run_stage,flow/check_floorplan.tcl,$(BUILD)/floorplan/check.txt)
 	CHECK_STAGE=place $(call run_stage,flow/check_floorplan.tcl,$(BUILD)/place/check.txt)
 
+# The frozen pin table is written once from the placed layout and committed
+.PHONY: pin-table
+pin-table: $(BUILD)/place/$(TOP).odb
+	PIN_TABLE_WRITE=1 CHECK_STAGE=place $(call run_stage,flow/check_floorplan.tcl,$(BUILD)/place/pin_table.txt)
+
 # CHECKS AGAINST THE RTL, THE CONSTRAINTS AND THE MODEL
 # The equivalence check compares the placed netlist with the RTL, in functional mode
 equivalence: $(BUILD)/place/$(TOP).odb

@@ -34,7 +34,7 @@ set synth_corner SS
 # FLOORPLAN
 set utilization 0.52
 set aspect 1.5                                ;# die height over width
-set die_width {}                              ;# empty derives it from the netlist; the height follows
+set die_width 136.512                         ;# frozen at RTL freeze; the height follows from the aspect
 set width_step 1.728                          ;# sites, M1, M3, M5 and M7 pitches all divide it
 set height_step 2.16                          ;# rows and the M4 pitch divide it
 set core_margin 1.08
@@ -55,6 +55,7 @@ set macro_roles {
 }
 
 # PINS
+set pin_table flow/pins.txt                   ;# frozen pin offsets, held by the floorplan check
 set pin_pitch 0.384                           ;# per layer; two layers interleave on the side edges
 set pin_length 0.4
 set pin_gap 1.0                               ;# below the keep-out
