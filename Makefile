@@ -80,25 +80,25 @@ $(BUILD)/stitch/inputs.sha256: $(BUILD)/place/$(TOP).odb flow/scan_stitch.tcl co
 $(BUILD)/stitch/$(TOP).odb: $(BUILD)/stitch/inputs.sha256
 	$(call run_stage,flow/scan_stitch.tcl,$(@D)/log.txt)
 
-$(BUILD)/cts/inputs.sha256: $(BUILD)/stitch/$(TOP).odb flow/cts.tcl constraints/func.sdc $(COMMON) FORCE
+$(BUILD)/cts/inputs.sha256: $(BUILD)/stitch/$(TOP).odb flow/cts.tcl constraints/func.sdc constraints/shift.sdc $(COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/cts/$(TOP).odb: $(BUILD)/cts/inputs.sha256
 	$(call run_stage,flow/cts.tcl,$(@D)/log.txt)
 
-$(BUILD)/grt/inputs.sha256: $(BUILD)/cts/$(TOP).odb flow/route_global.tcl constraints/func.sdc $(COMMON) FORCE
+$(BUILD)/grt/inputs.sha256: $(BUILD)/cts/$(TOP).odb flow/route_global.tcl constraints/func.sdc constraints/shift.sdc $(COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/grt/$(TOP).odb: $(BUILD)/grt/inputs.sha256
 	$(call run_stage,flow/route_global.tcl,$(@D)/log.txt)
 
-$(BUILD)/route/inputs.sha256: $(BUILD)/grt/$(TOP).odb flow/route_detail.tcl constraints/func.sdc $(COMMON) FORCE
+$(BUILD)/route/inputs.sha256: $(BUILD)/grt/$(TOP).odb flow/route_detail.tcl constraints/func.sdc constraints/shift.sdc $(COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
 	$(call run_stage,flow/route_detail.tcl,$(@D)/log.txt)
 
-$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb flow/eco.tcl constraints/func.sdc $(COMMON) FORCE
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256

@@ -27,14 +27,22 @@ set precoder_in  [get_ports pc_out_ready]
 set precoder_out [get_ports {pc_out_valid pc_out_last pc_out_exp[*] pc_out_data[*]}]
 set ring_in      [get_ports {ring_in_valid ring_in_load ring_in_capture ring_in_data[*]}]
 set ring_out     [get_ports {ring_out_valid ring_out_load ring_out_capture ring_out_data[*]}]
-set scan_in      [get_ports {scan_in[*] scan_en scan_mode}]
-set scan_out     [get_ports {scan_out[*]}]
+# Chains 0 to 14 shift on clk and chain 15 on ring_clk; each scan port is timed on its own chain's clock
+set scan_in      [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+                             scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
+                             scan_en scan_mode}]
+set scan_out     [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+                             scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
+                             scan_out[14]}]
+set ring_scan_in  [get_ports {scan_in[15]}]
+set ring_scan_out [get_ports {scan_out[15]}]
 set core_reset   [get_ports rst_n]
 set ring_reset   [get_ports ring_rst_n]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y $clocks
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $report_in $precoder_in $ring_in $scan_in $core_reset $ring_reset]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $report_in $precoder_in $ring_in $scan_in $ring_scan_in $core_reset \
+  $ring_reset]
 set_load 5.0 [all_inputs]
 set_load 5.0 [all_outputs]
 
@@ -67,8 +75,10 @@ set_input_delay {*}$core -max 376.4 [concat $scan_in $core_reset]
 set_input_delay {*}$core -min 0 [concat $scan_in $core_reset]
 set_output_delay {*}$core -max 376.4 $scan_out
 set_output_delay {*}$core -min 0 $scan_out
-set_input_delay {*}$ring -max 3200 $ring_reset
-set_input_delay {*}$ring -min 0 $ring_reset
+set_input_delay {*}$ring -max 3200 [concat $ring_scan_in $ring_reset]
+set_input_delay {*}$ring -min 0 [concat $ring_scan_in $ring_reset]
+set_output_delay {*}$ring -max 3200 $ring_scan_out
+set_output_delay {*}$ring -min 0 $ring_scan_out
 
 # RESETS
 # rst_n and ring_rst_n are asynchronous and reach only the clear pins of their two-flop reset

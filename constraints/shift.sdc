@@ -19,10 +19,17 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram* */fakeregfil
 
 # PORT GROUPS
 set clocks     [get_ports {clk ring_clk}]
-set core_in    [get_ports {rpt_in_valid rpt_in_first rpt_in_last rpt_in_data[*] rpt_out_ready pc_out_ready scan_in[*] scan_en scan_mode}]
-set core_out   [get_ports {rpt_out_valid rpt_out_first rpt_out_last rpt_out_data[*] rpt_in_ready pc_out_valid pc_out_last pc_out_exp[*] pc_out_data[*] scan_out[*]}]
-set ring_in    [get_ports {ring_in_valid ring_in_load ring_in_capture ring_in_data[*]}]
-set ring_out   [get_ports {ring_out_valid ring_out_load ring_out_capture ring_out_data[*]}]
+# Scan chains 0 to 14 shift on clk and chain 15 on ring_clk
+set core_in    [get_ports {rpt_in_valid rpt_in_first rpt_in_last rpt_in_data[*] rpt_out_ready pc_out_ready scan_en scan_mode
+                           scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+                           scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_out   [get_ports {rpt_out_valid rpt_out_first rpt_out_last rpt_out_data[*] rpt_in_ready pc_out_valid pc_out_last
+                           pc_out_exp[*] pc_out_data[*]
+                           scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+                           scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
+                           scan_out[14]}]
+set ring_in    [get_ports {ring_in_valid ring_in_load ring_in_capture ring_in_data[*] scan_in[15]}]
+set ring_out   [get_ports {ring_out_valid ring_out_load ring_out_capture ring_out_data[*] scan_out[15]}]
 set core_reset [get_ports rst_n]
 set ring_reset [get_ports ring_rst_n]
 

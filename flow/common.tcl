@@ -102,8 +102,11 @@ proc report_stage {stage} {
       report_clock_latency -corner $corner -digits 1
       report_clock_skew -corner $corner -digits 1
       report_clock_skew -hold -corner $corner -digits 1
-      report_checks -path_delay max -corner $corner -digits 1
-      report_checks -path_delay min -corner $corner -digits 1
+    }
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+      puts "SCENE $scene"
+      report_checks -path_delay max -scene $scene -digits 1
+      report_checks -path_delay min -scene $scene -digits 1
     }
     report_tns -max -digits 1
     report_tns -min -digits 1
@@ -148,40 +151,27 @@ proc clock_root {net} {
   return $root
 }
 
-# Clock of the first flop that a scan input reaches through its buffers
-proc scan_clock {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  while {$net ne "NULL"} {
-    set next "NULL"
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} continue
-      set inst [$term getInst]
-      if {[$inst findITerm SI] eq $term} {
-        return [clock_root [[$inst findITerm CLK] getNet]]
-      }
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        set next [[$inst findITerm Y] getNet]
-      }
-    }
-    set net $next
-  }
-  return {}
-}
-
 # The functional constraints with the shift paths timed: scan_en is freed, and only its setup is
-# left out, since shift gives it the whole period. Shift times both clocks as one, so once the tree
-# stands a scan input whose chain runs on another clock than its own is also held against that clock.
+# left out, since shift gives it the whole period
 proc read_flow_constraints {} {
+  set_mode func
   read_constraints constraints/func.sdc
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    foreach port [get_ports scan_in*] {
-      set clock [scan_clock [get_full_name $port]]
-      if {$clock ni [list {} $::scan_port_clock]} {
-        set_input_delay {*}[at_mean_arrival $clock] -min 0 -add_delay $port
-      }
-    }
     set_propagated_clock [all_clocks]
   }
+}
+
+# Scan shift as a second mode at both corners once the tree stands, so that repairs and reports
+# see its paths too (the two clocks timed as one, and the resets as data under scan_mode)
+proc read_shift_mode {} {
+  global corners macro_libs
+  set_mode shift
+  dict for {corner kit_corner} $corners {
+    define_scene shift_$corner -mode shift -liberty [concat [kit_libraries $kit_corner] $macro_libs]
+  }
+  read_constraints constraints/shift.sdc
+  set_propagated_clock [all_clocks]
+  set_mode func
 }

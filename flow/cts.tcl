@@ -125,6 +125,7 @@ puts $tree_report
 # Port budgets now count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_flow_constraints
+read_shift_mode
 estimate_parasitics -placement
 
 # REPAIR

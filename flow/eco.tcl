@@ -7,37 +7,16 @@ set_thread_count $threads
 load_stage route
 set ::clock_tree_built 1
 read_flow_constraints
+read_shift_mode
 source $kit/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
 # PARASITICS
-# The sign-off's extraction serves when it is newer than the routed layout, else our own
-proc signoff_parasitics {} {
-  global eco_parasitics corners
-  set routed [file mtime [stage_file route def]]
-  set found [dict create]
-  dict for {corner kit_corner} $corners {
-    set path [file join $eco_parasitics $kit_corner.spef]
-    if {![file exists $path] || [file mtime $path] < $routed} {
-      return {}
-    }
-    dict set found $corner $path
-  }
-  return $found
-}
+# Our own extraction of the routed layout, so that the result depends on nothing but its inputs
 set_extraction_rules_file $kit/rcx_patterns.rules
-set spef_files [signoff_parasitics]
-if {[dict size $spef_files]} {
-  dict for {corner path} $spef_files {
-    read_spef -corner $corner $path
-  }
-  puts "parasitics from the sign-off: [dict values $spef_files]"
-} else {
-  extract_parasitics -for_timing
-  puts "parasitics extracted here"
-}
+extract_parasitics -for_timing
 
 # VIOLATIONS
 proc violations {} {
@@ -45,6 +24,22 @@ proc violations {} {
   set limit_count [llength [regexp -all -inline -line {VIOLATED} $limits]]
   return [list [sta::worst_slack -max] [sta::worst_slack -min] $limit_count]
 }
+# Each signal net's pins with their cells, masters and places
+proc net_connections {} {
+  global block
+  set found [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      lappend pins [list [$inst getName] [[$term getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
 lassign [violations] setup hold limits
 puts [format "before: setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold $limits]
 
@@ -57,6 +52,7 @@ if {$setup < 0 || $hold < 0 || $limits > 0} {
       lappend standing [$inst getName]
     }
   }
+  set connections [net_connections]
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0
@@ -74,6 +70,18 @@ if {$setup < 0 || $hold < 0 || $limits > 0} {
       $inst setPlacementStatus PLACED
     }
   }
+  # Nets whose pins were added, removed, moved or resized lose their wires and are routed afresh
+  set changed 0
+  dict for {name pins} [net_connections] {
+    if {![dict exists $connections $name] || [dict get $connections $name] ne $pins} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr changed
+      }
+    }
+  }
+  puts "wires taken off $changed changed nets"
   global_route -end_incremental
   detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
     -output_drc [file join $::env(BUILD_DIR) eco drc.rpt] -verbose 1

@@ -7,6 +7,7 @@ set_thread_count $threads
 load_stage grt
 set ::clock_tree_built 1
 read_flow_constraints
+read_shift_mode
 source $kit/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -226,6 +226,29 @@ check_placement -verbose
 estimate_parasitics -placement
 report_timing_summary [file join $::env(BUILD_DIR) stitch timing.txt]
 
+# CHAIN CLOCKS
+# The constraints give each scan port the clock of its own chain; a port budget on another clock
+# would leave the port's path an untimed crossing
+proc path_clock {paths property} {
+  foreach path $paths {
+    set clock [get_property $path $property]
+    if {$clock ne {}} {
+      return [get_name $clock]
+    }
+  }
+  return {}
+}
+set index 0
+foreach chain $chains {
+  set clock [lindex $chain 0]
+  set in_clock [path_clock [find_timing_paths -from [get_ports "scan_in\[$index\]"] -path_delay max] startpoint_clock]
+  set out_clock [path_clock [find_timing_paths -to [get_ports "scan_out\[$index\]"] -path_delay max] endpoint_clock]
+  if {$in_clock ne $clock || $out_clock ne $clock} {
+    fail "chain $index shifts on $clock, but the constraints time scan_in\[$index\] on '$in_clock' and scan_out\[$index\] on '$out_clock'"
+  }
+  incr index
+}
+
 set channel [open [file join $::env(BUILD_DIR) stitch report.txt] w]
 set index 0
 foreach chain $chains {

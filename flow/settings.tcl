@@ -90,7 +90,6 @@ set clock_ports {clk ring_clk}
 set scan_excluded {*.u_sync_*}                ;# bit synchronizers stay out of the chains
 set scan_column_flops 16                      ;# flops in one column of a chain's snake
 set scan_port_buffer BUFx3_ASAP7_75t_R
-set scan_port_clock clk                       ;# the clock that the constraints give the scan ports
 
 # TIMING CORNERS
 set corners {slow SS fast FF}
@@ -118,5 +117,3 @@ set klayout_tech $kit/KLayout/asap7.lyt
 set cell_gds [lmap tag {R L SL} { string cat $kit/gds/asap7sc7p5t_28_ $tag _220121a.gds }]
 set gds_empty {fake.*}                        ;# the kit's SRAMs have no layout
 
-# ECO
-set eco_parasitics build/signoff/ullapool/parasitics ;# the sign-off's extraction, used when newer than the route

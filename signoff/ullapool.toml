@@ -66,10 +66,3 @@ scheme = "qualified"
 from = ["u_config_core.status_flags", "u_config_core.status_queue", "u_config_core.status_running", "u_config_core.status_solves", "u_config_core.status_wait"]
 to = ["u_ring.segment"]
 reason = "the core's status snapshot is held from the capture request until the handshake is idle; the ring writes it into the segment only at the edge where the synchronized acknowledge is first seen"
-
-[[crossing]]
-scheme = "other"
-from = ["u_ring.ring_out_valid"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "the last flop of the ring-clock scan chain drives scan_out[15], which carries data only in shift mode, where both clocks come from one tester clock; in function mode the port is a constant chain tail"
