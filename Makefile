@@ -117,8 +117,39 @@ run_merge = TMPDIR=/tmp $(PIN) klayout -zz -r $(1) -rd inputs=$(BUILD_DIR)/final
 $(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py
 	$(call run_merge,flow/gds.py,$(BUILD_DIR)/final/$(TOP).def,$(abspath $@)) 2>&1 | tee $(BUILD)/final/gds.txt
 
-$(BUILD)/final/$(TOP).lef: $(BUILD)/final/$(TOP).odb flow/views.tcl
+# The abstract writer's obstructions are replaced and checked against the layout by flow/abstract.py
+$(BUILD)/final/$(TOP).lef $(BUILD)/final/$(TOP).spef &: $(BUILD)/final/$(TOP).odb flow/views.tcl flow/abstract.py
 	$(call run_stage,flow/views.tcl,$(BUILD)/final/views.txt)
+	python3 flow/abstract.py write $(BUILD)/final/abstract_raw.lef $(BUILD)/final/layout_pins.txt \
+	  $(BUILD)/final/$(TOP).lef 2>&1 | tee $(BUILD)/final/abstract.txt
+
+# The final stage writes its netlist and DEF with the database
+$(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).def: $(BUILD)/final/$(TOP).odb ;
+
+# HAND-OFF
+# Every view from the final database in one folder, with a manifest
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FINAL := $(addprefix $(HANDOFF)/$(TOP).,gds lef v spef)
+HANDOFF_CORNERS := $(patsubst $(CHECKS_DIR)/views/%,$(HANDOFF)/%,$(LIBERTY_FILES) $(CLOCK_FILES))
+HANDOFF_SDC := $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
+
+views: $(HANDOFF)/manifest.txt
+
+$(HANDOFF_FINAL): $(HANDOFF)/%: $(BUILD)/final/%
+	@mkdir -p $(@D)
+	cp -p $< $@
+
+$(HANDOFF_CORNERS): $(HANDOFF)/%: $(CHECKS_DIR)/views/%
+	@mkdir -p $(@D)
+	cp -p $< $@
+
+# Each mode's constraints with their reference pins resolved, then read alone and timed against the original
+$(HANDOFF_SDC): $(HANDOFF)/%.sdc: $(BUILD)/final/$(TOP).odb constraints/%.sdc flow/handoff_sdc.tcl
+	SDC_MODE=$* SDC_STEP=write $(call run_stage,flow/handoff_sdc.tcl,$(BUILD)/final/handoff_$*.txt)
+	SDC_MODE=$* SDC_STEP=check $(call run_stage,flow/handoff_sdc.tcl,$(BUILD)/final/handoff_$*_check.txt)
+
+$(HANDOFF)/manifest.txt: $(HANDOFF_FINAL) $(HANDOFF_CORNERS) $(HANDOFF_SDC) flow/manifest.py
+	python3 flow/manifest.py $(HANDOFF) $(TOP) > $@
 
 # PICTURE AND CHECKS
 $(BUILD)/picture/inputs.sha256: $(BUILD)/place/$(TOP).odb flow/picture.tcl $(COMMON) FORCE

@@ -41,18 +41,24 @@ check-ir-macros:
 	BUILD_DIR=$(BUILD_DIR) TOP=$(TOP) FLOW_HOME=$(FLOW_HOME) python3 scripts/checks/ir_macros.py
 
 # BLOCK VIEWS
-# Each corner's view is written in a session of its own, and read back in another
-# The three Liberty models are hand-off views as well: build/checks/views/ullapool_CORNER.lib
+# Each corner's view is written from the final database in a session of its own, and read back in
+# another. The Liberty models and clock figures go to the hand-off as well.
+VIEW_CORNERS := SS TT FF
+LIBERTY_FILES := $(foreach corner,$(VIEW_CORNERS),$(CHECKS_DIR)/views/$(TOP)_$(corner).lib)
+CLOCK_FILES := $(foreach corner,$(VIEW_CORNERS),$(CHECKS_DIR)/views/clocks_$(corner).txt)
+
 .PHONY: liberty
-liberty:
+liberty: $(LIBERTY_FILES)
+
+$(LIBERTY_FILES) $(CLOCK_FILES) &: $(BUILD)/final/$(TOP).odb scripts/checks/views.tcl scripts/checks/common.tcl constraints/func.sdc
 	@mkdir -p $(CHECKS_DIR)/views
-	@for corner in SS TT FF; do \
+	@for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner VIEW_STEP=write $(call check_layout,scripts/checks/views.tcl,$(CHECKS_DIR)/views/write_$$corner.log) || exit 1; \
 	done
 
 check-views: liberty
 	@failed=0; \
-	for corner in SS TT FF; do \
+	for corner in $(VIEW_CORNERS); do \
 	  VIEW_CORNER=$$corner VIEW_STEP=compare $(call check_layout,scripts/checks/views.tcl,$(CHECKS_DIR)/views/compare_$$corner.log) || failed=1; \
 	done; \
 	exit $$failed

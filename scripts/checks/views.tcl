@@ -8,6 +8,7 @@ set step $::env(VIEW_STEP)
 set out [file join $::env(BUILD_DIR) checks views]
 set flat_file [file join $out flat_$corner.txt]
 set view_file [file join $out ${design_top}_$corner.lib]
+set clock_file [file join $out clocks_$corner.txt]
 set sdc_file [file join $out func_no_drivers.sdc]
 file mkdir $out
 
@@ -30,36 +31,99 @@ proc port_figures {} {
   return $figures
 }
 
-# SDC WITHOUT DRIVERS AND DERATES
+# SDC VARIANT OF THE VIEWS
 # write_timing_model counts the clock port's driving cell into every arc, so the views come from a copy
 # of the functional constraints without set_driving_cell. Derates are left out too, because the top
 # applies its own to the view's arcs.
+# The latency-free bounds of rst_n and ring_rst_n are left out as well. A view can only state an input
+# against its clock pin, with the tree's latency folded in, so both the flat block and the view time
+# the two resets as a recovery check against their own clock, latency included. Their hold stays a
+# false path on both sides.
+set reset_ports {rst_n ring_rst_n}
+
 proc write_sdc_variant {path} {
+  global reset_ports
   set channel [open constraints/func.sdc]
   set lines [split [read $channel] "\n"]
   close $channel
+
+  # Port groups of the file, so that a bound given by a group's name can be traced to its ports
+  set groups {}
+  foreach line $lines {
+    if {[regexp {^\s*set\s+(\w+)\s+\[get_ports\s+\{?([^\]\}]*)\}?\]\s*$} $line -> name ports]} {
+      dict set groups $name $ports
+    }
+  }
+
   set kept {}
-  set dropped 0
+  set drivers 0
+  set bounds {}
   set continued 0
   foreach line $lines {
     if {$continued || [regexp {^\s*(set_driving_cell|set_timing_derate)\y} $line]} {
       set continued [string match {*\\} $line]
-      incr dropped
+      incr drivers
       continue
+    }
+    set from {^\s*set_max_delay\y.*-ignore_clock_latency\y.*-from\s+(?:\$(\w+)|\[get_ports\s+\{?([^\]\}]*)\}?\])}
+    if {[regexp $from $line -> group ports]} {
+      if {$group ne "" && [dict exists $groups $group]} {
+        set ports [dict get $groups $group]
+      }
+      set others [lsearch -all -inline -not -regexp $ports "^([join $reset_ports |])\$"]
+      if {[llength $ports] && ![llength $others]} {
+        lappend bounds {*}$ports
+        continue
+      }
     }
     lappend kept $line
   }
-  if {!$dropped} {
+  if {!$drivers} {
     check_fail views "constraints/func.sdc has no set_driving_cell to leave out"
+  }
+  foreach port $reset_ports {
+    if {$port ni $bounds} {
+      check_fail views "constraints/func.sdc has no latency-free bound from $port to leave out, so the reset arcs of the views need a new review"
+    }
   }
   set channel [open $path w]
   puts $channel [join $kept "\n"]
   close $channel
 }
 
+# CLOCK SINKS
+# Register clock pins that are no clock gates, and the clock pins of the macros, each once
+proc clock_sinks {clock} {
+  set sinks {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set outputs [get_pins -of_objects [$pin instance] -filter "direction == output"]
+    if {1 ni [lmap output $outputs { get_property $output is_clock }]} {
+      dict set sinks [get_full_name $pin] $pin
+    }
+  }
+  set macros 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if {[get_property $pin is_clock] && $clock in [lmap other [get_property $pin clocks] { get_name $other }]} {
+        dict set sinks [get_full_name $pin] $pin
+        incr macros
+      }
+    }
+  }
+  return [list [dict values $sinks] $macros]
+}
+
 if {$step eq "write"} {
   # FLAT BLOCK AT ONE CORNER
-  set database [newest_database views {final route}]
+  # The final stage's database, or the one that CHECK_DB names
+  set database [stage_file final odb]
+  if {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne ""} {
+    set database $::env(CHECK_DB)
+  }
+  if {![file exists $database]} {
+    check_fail views "$database does not exist"
+  }
   puts "views: $corner from $database"
   write_sdc_variant $sdc_file
   read_kit $corner
@@ -77,14 +141,46 @@ if {$step eq "write"} {
     puts $channel $figure
   }
   close $channel
-  puts "views: wrote $view_file and $flat_file"
+
+  # CLOCK INSERTION
+  # Rising edge from the clock port to each sink. The least insertion is the earliest early arrival
+  # and the greatest the latest late one, as the view's clock tree paths state them.
+  set channel [open $clock_file w]
+  set source [file join {*}[lrange [file split $database] end-1 end]]
+  puts $channel "Clock insertion of $design_top at $corner in ps, from $source with $parasitics parasitics and no derates."
+  puts $channel "The rising edge is ideal at the port and reaches the register clock pins and the macro clock pins."
+  puts $channel "Least is the earliest early arrival and greatest the latest late one. Mean and skew are over the late arrivals.\n"
+  puts $channel [format "%-10s %7s %10s %9s %9s %9s %9s" clock sinks macro_pins least greatest mean skew]
+  foreach clock $clock_ports {
+    lassign [clock_sinks $clock] sinks macros
+    if {![llength $sinks]} {
+      check_fail views "$clock reaches no sink"
+    }
+    set source_early [get_property [get_ports $clock] arrival_min_rise]
+    set source_late [get_property [get_ports $clock] arrival_max_rise]
+    set early {}
+    set late {}
+    foreach pin $sinks {
+      lappend early [expr {[get_property $pin arrival_min_rise] - $source_early}]
+      lappend late [expr {[get_property $pin arrival_max_rise] - $source_late}]
+    }
+    set least [tcl::mathfunc::min {*}$early]
+    set greatest [tcl::mathfunc::max {*}$late]
+    set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+    set skew [expr {$greatest - [tcl::mathfunc::min {*}$late]}]
+    puts $channel [format "%-10s %7d %10d %9.1f %9.1f %9.1f %9.1f" $clock [llength $sinks] $macros $least $greatest $mean $skew]
+  }
+  close $channel
+  puts "views: wrote $view_file, $flat_file and $clock_file"
   exit 0
 }
 
 # VIEW IN A SHELL
 # The view stands as the only cell of a shell with the block's ports, timed by the same constraints
-if {![file exists $view_file] || ![file exists $flat_file]} {
-  check_fail views "no view or flat figures for $corner; the write step has not run"
+foreach path [list $view_file $flat_file $clock_file] {
+  if {![file exists $path]} {
+    check_fail views "$path is missing; the write step has not run"
+  }
 }
 set channel [open $flat_file]
 set flat {}
@@ -97,10 +193,10 @@ foreach line [split [string trim [read $channel]] "\n"] {
 close $channel
 
 set ports {}
-foreach name [concat clk ring_clk [dict keys $flat]] {
+foreach name [concat $clock_ports [dict keys $flat]] {
   set base [regsub {\[\d+\]$} $name ""]
   set index [expr {[regexp {\[(\d+)\]$} $name -> bit] ? $bit : -1}]
-  set direction [expr {$name in {clk ring_clk} ? "input" : [lindex [dict get $flat $name] 0]}]
+  set direction [expr {$name in $clock_ports ? "input" : [lindex [dict get $flat $name] 0]}]
   if {![dict exists $ports $base] || $index > [lindex [dict get $ports $base] 1]} {
     dict set ports $base [list $direction $index]
   }
@@ -122,6 +218,19 @@ link_design ${design_top}_shell
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 
+# ARCS LEFT OUT
+# An arc that neither side times must have its reason here, and a reason whose arc is timed fails too
+set reset_reason "is asynchronous and reaches only the clear pins of its two-flop synchronizer, which takes\
+  any release time, so its hold (removal) is a false path in the flat block and in the view"
+set scan_reason "is held at 0 by case analysis in func, so no path starts at it"
+set untimed [dict create \
+  {rst_n hold} "rst_n $reset_reason" \
+  {ring_rst_n hold} "ring_rst_n $reset_reason" \
+  {scan_en setup} "scan_en $scan_reason" \
+  {scan_en hold} "scan_en $scan_reason" \
+  {scan_mode setup} "scan_mode $scan_reason" \
+  {scan_mode hold} "scan_mode $scan_reason"]
+
 # COMPARISON
 # Each port's setup and hold slack through the view against the flat block's; the same constraints on
 # both sides make a slack difference the difference of the arc
@@ -129,6 +238,7 @@ set worst 0.0
 set worst_port ""
 set faults {}
 set compared 0
+set left_out 0
 foreach figure [port_figures] {
   lassign $figure name direction setup hold
   if {![dict exists $flat $name]} {
@@ -140,11 +250,23 @@ foreach figure [port_figures] {
   foreach {kind view_slack flat_slack} [list setup $setup $flat_setup hold $hold $flat_hold] {
     set view_timed [expr {[string is double -strict $view_slack] && abs($view_slack) < 1e9}]
     set flat_timed [expr {[string is double -strict $flat_slack] && abs($flat_slack) < 1e9}]
+    set reason [expr {[dict exists $untimed [list $name $kind]] ? [dict get $untimed [list $name $kind]] : ""}]
     if {$view_timed != $flat_timed} {
       lappend faults "$name $kind timed in [expr {$view_timed ? "the view" : "the flat block"}] alone"
       continue
     }
-    if {!$view_timed} continue
+    if {!$view_timed} {
+      if {$reason eq ""} {
+        lappend faults "$name $kind is timed on neither side and has no written reason"
+      } else {
+        puts "views: $name $kind left out: $reason"
+        incr left_out
+      }
+      continue
+    }
+    if {$reason ne ""} {
+      lappend faults "$name $kind is timed, but listed as left out"
+    }
     incr compared
     set difference [expr {$view_slack - $flat_slack}]
     if {abs($difference) > abs($worst)} {
@@ -161,12 +283,50 @@ dict for {name figure} $flat {
     lappend faults "$name is missing from the view"
   }
 }
-puts [format "views: %s %d arcs compared, largest difference %.1f ps at %s, %d outside 5 ps or 3%%" \
-  $corner $compared $worst $worst_port [llength $faults]]
+
+# CLOCK INSERTION IN THE VIEW
+# The timer must read the view's clock tree paths as the latency inside the block, and they must
+# equal the flat block's least and greatest insertion
+with_output_to_variable report { report_clock_latency -include_internal_latency -digits 2 }
+set report [split $report "\n"]
+set channel [open $clock_file]
+set clock_lines [split [read $channel] "\n"]
+close $channel
+foreach clock $clock_ports {
+  set line [lsearch -inline -regexp $clock_lines "^$clock\\s+\\d"]
+  if {[llength $line] != 7} {
+    lappend faults "$clock has no figures in $clock_file"
+    continue
+  }
+  lassign $line -> sinks macros flat_least flat_greatest
+
+  # Rising edge, the first latency line of the clock's section
+  set view_least {}
+  set at [lsearch -exact $report "Clock $clock"]
+  if {$at >= 0 && [lindex $report $at+1] eq "rise -> rise"} {
+    foreach text [lrange $report $at+2 end] {
+      if {[regexp {^\s*([-\d.]+)\s+([-\d.]+)\s+latency$} $text -> view_least view_greatest]} break
+    }
+  }
+  if {$view_least eq ""} {
+    lappend faults "the timer reports no latency of $clock through the view"
+    continue
+  }
+  puts [format "views: %s insertion through the view %.1f to %.1f ps, flat %.1f to %.1f ps" \
+    $clock $view_least $view_greatest $flat_least $flat_greatest]
+  foreach {kind view_value flat_value} [list least $view_least $flat_least greatest $view_greatest $flat_greatest] {
+    if {abs($view_value - $flat_value) > max(5.0, 0.03 * $flat_value)} {
+      lappend faults [format "%s %s insertion: view %.1f ps, flat %.1f ps" $clock $kind $view_value $flat_value]
+    }
+  }
+}
+
+puts [format "views: %s %d arcs compared, %d left out with reasons, largest difference %.1f ps at %s, %d faults" \
+  $corner $compared $left_out $worst $worst_port [llength $faults]]
 if {[llength $faults]} {
   foreach fault [lrange $faults 0 19] {
     puts "views: $fault"
   }
-  check_fail views "$corner view differs from the flat block at [llength $faults] arcs"
+  check_fail views "$corner view differs from the flat block: [llength $faults] faults"
 }
 puts "views: $corner PASS"
