@@ -25,7 +25,7 @@ step() {
 # MODEL AND BENCH
 step model python3 model/test_model.py
 step cases make check-cases
-step function signoff run signoff/ullapool.toml --only lock,design,bench,mutants
+step function signoff run signoff/ullapool.toml --only lock,design,bench,coverage,mutants
 
 # FLOW TO PLACEMENT
 step place make place
