@@ -184,3 +184,59 @@ Second review
      - After a reset the unpacker discards only beats before the next first
        beat.
      - ``core_reset``: the first message after an idle reset is used.
+
+Review of the routed block
+--------------------------
+
+A read of the constraints, the flow and the run records after the first
+sign-off found the faults below. Each changed the constraints or the flow,
+and none changed the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - ``scan_in[15]`` and ``scan_out[15]`` belong to the ``ring_clk`` chain
+       but were timed on ``clk``. In ``func`` their paths were bounded
+       crossings with no hold check, the first routed run missed shift hold
+       on ``scan_in[15]`` by 11.3 ps, and the Liberty views read their setup
+       up to 225 ps optimistic.
+     - high
+     - Each scan port is timed on its own chain's clock in both modes, at 40%
+       of the period in ``func``. The stitch fails when a chain's ports are
+       timed on another clock, and the crossing entry on ``scan_out`` went.
+     - The sign-off's crossings and slack checks, ``check-views`` and
+       ``check-abutted`` on the release run.
+   * - R3-2
+     - The views stated ``rst_n`` and ``ring_rst_n`` against the clock pin
+       with the tree's latency, while the flat block bounded them without
+       latency, so the comparison read 146 to 225 ps apart.
+     - medium
+     - The views and the flat block are both timed without the latency-free
+       reset bounds, as recovery checks against their own clock. Their hold
+       is left out on both sides with a written reason, and the integration
+       notes give the chip's constraints.
+     - ``check-views`` at SS, TT and FF.
+   * - R3-3
+     - The flow repaired and reported ``func`` alone, so a hold miss in
+       ``shift`` reached a sign-off run. The ECO stage read the sign-off's
+       extraction when it was newer than the routed layout, so its result
+       depended on file dates.
+     - medium
+     - Scan shift is a second timing mode of the flow at SS and FF from the
+       clock tree on. The ECO stage always extracts the layout itself.
+     - The ECO stage on a rebuilt shift-hold miss (runs, ECO stage on a real
+       hold miss).
+   * - R3-4
+     - The floorplan derived the die from the netlist, so any later netlist
+       change moved the outline and the pins after RTL freeze.
+     - medium
+     - The die width is fixed in the settings, and the floorplan check holds
+       the outline and every pin to the committed pin table.
+     - ``check-floorplan``, seen to fail on a moved pin and a wider die.
