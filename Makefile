@@ -203,4 +203,4 @@ signoff: final gds views
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/picture
 	rm -rf $(BUILD)/stitch $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/final
-	rm -rf $(BUILD)/equivalence $(BUILD)/cases
+	rm -rf $(BUILD)/equivalence $(BUILD)/cases $(BUILD)/handoff $(BUILD)/checks
