@@ -68,6 +68,7 @@
       "+test=exponents +ready=always",
       "+test=core_reset +ready=random +seed=5",
       "+test=ring_reset +ready=always",
+      "+test=mid_reset +ready=random +seed=13",
       "+test=invalid +ready=always",
       "+test=pivot +ready=random +seed=11",
       "+test=stall +ready=stall",

@@ -269,15 +269,34 @@ Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous, and each domain's clock runs
-during its reset. Each is synchronized into its domain by two flip-flops.
+during its reset. A fall takes effect at once, because it clears the
+domain's two-flop synchronizer, so a low pulse that holds no clock edge
+resets the domain as fully as a long one. The release is synchronized. The
+table counts the edges of the domain's clock after the rise, for a rise at
+least a setup time before the next edge.
+
+==========  =================================  =================================
+edge        core (``clk``)                     ring (``ring_clk``)
+==========  =================================  =================================
+1 and 2     in reset                           in reset, ``ring_in_*`` ignored
+3           core logic runs                    ring runs, ``ring_in_*`` taken
+4           ``rpt_in_ready`` rises
+5           a beat that waits is taken
+==========  =================================  =================================
+
+A beat offered on ``rpt_in`` from the first cycle after the rise is
+therefore taken at the fifth edge. ``rpt_out_valid`` and ``pc_out_valid`` stay
+low until a beat or a subband is due to leave, so ``rpt_out_ready`` and
+``pc_out_ready`` have no effect in those cycles. A byte, load or capture on
+the ring at the first or second edge is ignored, and one at the third edge is
+taken.
 
 Core reset (``rst_n`` alone):
 
 - ``rpt_in_ready``, ``rpt_out_valid`` and ``pc_out_valid`` are low from the
-  first ``clk`` edge after ``rst_n`` falls, and stay low for one cycle after
-  the rest of the core leaves reset. A beat offered at that first edge still
-  sees ``rpt_in_ready`` high, so the west neighbour counts it as sent, and it
-  is lost with the slice.
+  first ``clk`` edge after ``rst_n`` falls until the fourth edge after it
+  rises. A beat offered at that first edge still sees ``rpt_in_ready`` high,
+  so the west neighbour counts it as sent, and it is lost with the slice.
 - Beats in the repeat slice are lost. The message that they belonged to is
   discarded downstream by the framing rules.
 - Slots, the solve queue, a running solve, the subband being streamed, the
@@ -290,10 +309,17 @@ Ring reset (``ring_rst_n`` alone):
 
 - The segment, the hold set and the check flag are cleared, and
   ``ring_out_valid``, ``ring_out_load`` and ``ring_out_capture`` are low from
-  the first ``ring_clk`` edge after ``ring_rst_n`` falls.
-  ``ring_in_*`` is ignored while the ring is in reset.
+  the first ``ring_clk`` edge after ``ring_rst_n`` falls until the ring runs
+  again. They then repeat ``ring_in_*`` one cycle later, as in normal
+  operation.
 - No transfer is requested, and a transfer or capture in flight is dropped.
   The core keeps its shadow and active sets and goes on with its solves.
+
+With ``scan_mode`` high both synchronizers are bypassed, and all the logic of
+a domain, the handshake flops included, takes its reset pin as it is at each
+clock edge. The logic then runs from the first edge after the rise, and a
+pulse that holds no clock edge has no effect. The functional mode keeps
+``scan_mode`` low.
 
 Requests that meet
 ------------------

@@ -251,3 +251,59 @@ Hold buffers
    from a flop, so we budgeted about 3,000 hold buffers in the pin channels,
    and the channels between facing macros are 14.4 um wide. The routed block
    needed 1,403.
+
+Test plan
+---------
+
+Each reset is tested alone, with the other domain running, at four points of
+the traffic, and every port is used in the first cycle after each reset ends.
+The expected precoder blocks, repeated beats and status captures come from
+the model. The testbench also checks at every edge, from its own copy of the
+release table in the interface notes, that no port moves a transfer while the
+flops behind it are in reset, that ``rpt_in_ready`` returns at exactly the
+fourth ``clk`` edge after ``rst_n`` rises, and that the ring takes its inputs
+again at exactly the third ``ring_clk`` edge. A reset that runs beside other
+commands is started by the bench at a set cycle of its own clock.
+
+=====================  ================================================  ================================================
+case                   core reset alone (``rst_n``)                      ring reset alone (``ring_rst_n``)
+=====================  ================================================  ================================================
+report traffic         ``core_reset``: mid-message, a beat at its first  ``mid_reset``: 3 ring cycles under eight
+                       edge. ``mid_reset``: the same under random        reports
+                       ``rpt_out_ready``
+solve                  ``core_reset``: 16 cycles in the second           ``ring_reset``: 3 cycles in a 3-subband solve.
+                       subband. ``mid_reset``: 24 one-cycle resets, 3    ``mid_reset``: 2 cycles while the second
+                       cycles apart, across the end of the second fill,  subband is solved
+                       with the array on the first subband
+output streaming       ``mid_reset``: a pulse between two edges, 20      ``mid_reset``: 2 cycles, 30 beats into a block,
+                       beats into a block, random ``pc_out_ready``       random ``pc_out_ready``
+ring shift             ``mid_reset``: 8 cycles while a new set is        ``mid_reset``: 2 cycles in a shift, then a
+                       shifted in and loaded                             whole set loaded and used
+first cycle after      ``mid_reset``: a beat waits on ``rpt_in`` from    ``mid_reset``: a capture, a load and two bytes
+the reset              the release and is taken at the fifth edge.       at the first edges after the release are
+                       ``rpt_out_ready`` and ``pc_out_ready`` toggle     ignored, and a set shifted in after them is
+                       at random through every release of                used. Beats cross every ring release in
+                       ``core_reset`` and ``mid_reset``, and ring bytes  report traffic.
+                       cross a core release in ``mid_reset``.
+scan mode              ``mid_reset``: a beat waiting at the release is   ``mid_reset``: a capture at the first edge
+                       taken at the second edge, and a pulse between     after the release is taken.
+                       two edges clears nothing.
+=====================  ================================================  ================================================
+
+Three mutants of the sign-off's draw survived the first bench, and two are
+now caught by ``mid_reset``:
+
+- The core reset select stuck in scan mode releases the core logic at the
+  raw release and ignores a pulse that holds no ``clk`` edge. The pulse in
+  mid-stream finds it, because the subband goes on streaming and the solve
+  count survives.
+- The IDFT's twiddle valid stuck at 1 lets stale operations, left in its
+  pipeline by a short reset, reach the element queue. Only a reset within a
+  few cycles of the end of a layer shows at the ports (a spurious channel
+  buffer fill, or a corrupted group), so the sweep steps the reset across the
+  end of the second fill.
+- The inverted clock on the unpacker's fourth write-buffer gate captures
+  half a cycle early, and no port shows it in functional mode. An entry is
+  written only while it is empty, because the issue limit keeps at most five
+  words between the conversion pipeline and the buffer, so the early capture
+  is never read.

@@ -20,6 +20,10 @@ OP_RING_RESET = 0x08
 OP_WAIT_RING_SETTLE = 0x09
 OP_CUT = 0x0A
 OP_BEAT_AT_RESET = 0x0B
+OP_WAIT_BEATS = 0x0C
+OP_RESET_LATER = 0x0D
+OP_BEAT_AT_RELEASE = 0x0E
+OP_SCAN_MODE = 0x0F
 
 RING_CYCLE = 8.5                     # core cycles in a ring cycle, rounded up
 IDFT_CYCLES = 330
@@ -27,6 +31,8 @@ STREAM_CYCLES = 128
 FLAG_SETTLE = 32                     # core cycles between the last beat and a capture
 LOCK_WINDOW = 700                    # core cycles in which a fresh solve surely holds its locks
 STALL_CYCLES = 1000
+RESET_SWEEP_FIRST = 494              # core cycles from a solve to the first reset of the sweep
+RESET_SWEEP_STEPS = 24
 
 FULL = 0xFF
 
@@ -87,6 +93,7 @@ class Case:
 
     def settle(self):
         self.command(OP_WAIT_RING_SETTLE)
+        self.model.ring_idle(40)
         self.now += 40 * RING_CYCLE
 
     def configure(self, config, during_solve=False):
@@ -96,6 +103,7 @@ class Case:
 
     def idle(self, cycles):
         self.command(OP_IDLE, cycles)
+        self.model.ring_idle(int(cycles // RING_CYCLE))
         self.now += cycles
 
     def beat(self, first, last, data):
@@ -156,40 +164,81 @@ class Case:
             self.received += step
             self.release()
 
-    def capture(self, exact_queue=False):
+    def capture(self, exact_queue=False, settle=True):
         assert not any(block.pivots for block in self.model.pending), \
             f"{self.name}: capture while a clamped subband is due"
         if exact_queue:
             assert self.model.running is None or self.surely_locked(self.model.running)
-        self.idle(FLAG_SETTLE)
+        if settle:
+            self.idle(FLAG_SETTLE)
         busy = bool(self.model.pending or self.model.running or self.model.queue)
+        taken = self.model.ring_quiet == 0
         value = self.model.ring_capture()
+        self.model.ring_idle(10)
         for _ in range(model.SEGMENT_BYTES):
             self.model.ring_byte(0)
         mask = [FULL] * model.SEGMENT_BYTES
-        if not self.check_wait:
+        if taken and not self.check_wait:
             mask[6] = mask[7] = 0
-        if busy and not exact_queue:
+        if taken and busy and not exact_queue:
             mask[3] = mask[4] = mask[5] = 0
         self.command(OP_RING_CAPTURE, len(self.status))
         self.status.append((value, mask))
         self.now += 37 * RING_CYCLE
 
-    def core_reset(self, cycles, at_reset=None):
+    def core_reset(self, cycles, at_reset=None, at_release=None, known=False):
+        # With known, every listed block is taken as received or dropped, as after a reset mid-block
         if at_reset is not None:
             self.beat_at_reset(*at_reset)
-        if self.model.pending:
-            self.counting_lost = True
+        if at_release is not None:
+            self.command(OP_BEAT_AT_RELEASE, int(at_release[0]) << 65 | int(at_release[1]) << 64 | at_release[2])
+            self.beats += 1
         self.command(OP_CORE_RESET, (self.model.next_tag - 1) << 32 | cycles)
+        if cycles == 0 and self.model.scan_mode:
+            self.model.core_reset(pulse=True)
+        else:
+            self.after_core_reset(known)
+        self.now += cycles + model.PORT_RUN_EDGE
+        if at_release is not None:
+            self.model.beat(*at_release)
+            self.now += 1
+
+    def after_core_reset(self, known):
+        if known:
+            self.received = self.listed()
+        elif self.model.pending:
+            self.counting_lost = True
         self.model.core_reset()
         self.block_ends = self.block_ends[:self.received]
         self.array_free = self.now
-        self.now += cycles + 2
 
-    def ring_reset(self, cycles):
-        self.command(OP_RING_RESET, cycles)
+    def ring_reset(self, cycles, access_at_release=False):
+        self.command(OP_RING_RESET, int(access_at_release) << 32 | cycles)
         self.model.ring_reset()
-        self.now += (cycles + 5) * RING_CYCLE
+        if not access_at_release:
+            self.model.ring_idle(model.RING_RUN_EDGE + 1)
+        self.now += (cycles + model.RING_RUN_EDGE + 2) * RING_CYCLE
+
+    def reset_later(self, cycles, delay, ring=False):
+        # The bench starts the reset and goes on with the next commands, so nothing after it may depend on its timing
+        tag = self.model.next_tag - 1
+        self.command(OP_RESET_LATER, delay << 48 | int(ring) << 40 | tag << 32 | cycles)
+        if ring:
+            self.model.ring_reset()
+            self.model.ring_idle(model.RING_RUN_EDGE)
+        else:
+            self.after_core_reset(known=not self.model.pending)
+
+    def scan_mode(self, level):
+        self.command(OP_SCAN_MODE, int(level))
+        self.model.scan_mode = level
+        self.now += 1
+
+    def wait_beats(self, beats):
+        # Waits for a beat of the next block, so a reset after it meets the stream
+        self.command(OP_WAIT_BEATS, self.received * model.BLOCK_BEATS + beats)
+        start = self.block_ends[self.received] - STREAM_CYCLES
+        self.now = max(self.now, start + 2 * beats)
 
     def end(self):
         if self.counting_lost:
@@ -463,6 +512,95 @@ def run_core_reset(lanes):
     for slot in range(8):
         case.report(random_report(rng, slot, 1))
     case.solve(1, 1, range(8))
+    case.end()
+    return case
+
+
+def run_mid_reset(lanes):
+    rng = random.Random(1212)
+    case = Case("mid_reset", lanes)
+    case.configure(random_config(rng, carrier=3))
+    case.capture()
+
+    # core reset in report traffic, a beat at its first edge and one waiting at its release
+    for slot in range(8):
+        case.report(random_report(rng, slot, 3))
+    words = random_report(rng, 20, 3, m=4).beats()
+    case.send(words[:2], last=False)
+    case.core_reset(6, at_reset=(False, False, words[2]), at_release=(False, False, words[3]))
+    case.beat(False, True, words[4])
+    case.settle()
+    case.capture()
+
+    # one-cycle core resets across the end of the second fill, while the array solves the first subband
+    for offset in range(RESET_SWEEP_FIRST, RESET_SWEEP_FIRST + 3 * RESET_SWEEP_STEPS, 3):
+        for slot in range(8):
+            case.report(random_report(rng, slot, 3))
+        case.idle(64)
+        case.solve(3, 3, range(8))
+        case.idle(offset)
+        case.core_reset(1, known=True)
+        case.settle()
+        case.idle(2000)
+    for slot in range(8):
+        case.report(random_report(rng, slot, 3))
+    case.solve(3, 2, range(8))
+    case.wait_blocks()
+
+    # a core reset pulse between two clk edges, while a block leaves under random pc_out_ready
+    case.solve(3, 2, range(8))
+    case.wait_beats(20)
+    case.core_reset(0, known=True)
+    case.settle()
+    case.capture()
+
+    # core reset while a new set is shifted in
+    case.reset_later(8, 20)
+    case.configure(random_config(rng, carrier=3))
+    case.capture()
+
+    # ring resets in report traffic, then in a solve while its first block leaves
+    case.reset_later(3, 1, ring=True)
+    for slot in range(8, 16):
+        case.report(random_report(rng, slot, 3))
+    case.solve(3, 2, range(8, 16))
+    case.wait_beats(30)
+    case.reset_later(2, 0, ring=True)
+    case.wait_blocks()
+
+    # ring reset in a shift, then a whole set
+    case.reset_later(2, 6, ring=True)
+    config = random_config(rng, carrier=3)
+    case.segment(config.segment())
+    case.configure(config)
+    case.capture()
+
+    # a capture and a load at the first ring edge after a ring reset are ignored
+    case.beat(False, True, 0x55)
+    case.ring_reset(2, access_at_release=True)
+    case.capture(settle=False)
+    case.capture()
+    case.ring_reset(2, access_at_release=True)
+    case.load()
+    case.capture()
+
+    # scan mode: the first edge after a release runs, and a pulse between edges does nothing
+    case.scan_mode(True)
+    case.core_reset(2, at_release=(False, False, 0x1234))
+    case.configure(random_config(rng, carrier=3))
+    for slot in range(8, 16):
+        case.report(random_report(rng, slot, 3))
+    case.beat(False, True, 0x66)
+    case.core_reset(0)
+    case.ring_reset(2, access_at_release=True)
+    case.capture(settle=False)
+    case.scan_mode(False)
+
+    # bytes at the first ring edges after a release, then a set that is used
+    case.ring_reset(2, access_at_release=True)
+    case.ring_bytes([0x3C, 0xC3])
+    case.configure(random_config(rng, carrier=3))
+    case.solve(3, 1, range(8, 16))
     case.end()
     return case
 
@@ -758,6 +896,7 @@ RUNS = {
     "exponents": run_exponents,
     "core_reset": run_core_reset,
     "ring_reset": run_ring_reset,
+    "mid_reset": run_mid_reset,
     "invalid": run_invalid,
     "pivot": run_pivot,
     "stall": run_stall,

@@ -264,6 +264,21 @@ def test_status():
     assert device.ring_capture()[2] == 2
 
 
+def test_ring_release():
+    device = configured_device()
+    device.ring_reset()
+    assert device.hold is None and device.shadow is not None
+    device.ring_load()
+    device.ring_byte(0x11)
+    assert not device.check and device.segment == [0] * model.SEGMENT_BYTES
+    device.ring_byte(0x22)
+    assert device.segment[:2] == [0x22, 0]
+    device.ring_reset()
+    assert device.ring_capture() == [0] * model.SEGMENT_BYTES
+    device.ring_idle(model.RING_RUN_EDGE)
+    assert device.ring_capture()[0] == 0x5A
+
+
 def main():
     tests = [(name, value) for name, value in globals().items() if name.startswith("test_")]
     failed = []

@@ -16,6 +16,13 @@ FLAG_PIVOT = 0x10
 TYPE_REPORT = 0
 TYPE_SOLVE = 1
 
+# Release after a reset, in edges of the domain's clock counted from the rise
+# of its reset pin. A fall clears the synchronizer at once, so a pulse that
+# holds no clock edge still resets the whole domain.
+PORT_RUN_EDGE = 4                    # rpt_in_ready is high after this edge
+RING_RUN_EDGE = 3                    # the ring takes ring_in_* from this edge
+SCAN_RUN_EDGE = 1                    # either domain in scan mode, where a pulse between edges does nothing
+
 
 # NARROWING
 
@@ -432,6 +439,8 @@ class Ullapool:
         self.segment = [0] * SEGMENT_BYTES
         self.hold = None
         self.check = False
+        self.ring_quiet = 0          # edges after a ring reset that still ignore ring_in
+        self.scan_mode = False
 
         # core
         self.shadow = None
@@ -451,12 +460,25 @@ class Ullapool:
 
     # RING
 
+    def ring_edge(self):
+        if self.ring_quiet:
+            self.ring_quiet -= 1
+            return False
+        return True
+
+    def ring_idle(self, cycles):
+        self.ring_quiet = max(0, self.ring_quiet - cycles)
+
     def ring_byte(self, value):
+        if not self.ring_edge():
+            return None
         leaving = self.segment[-1]
         self.segment = [value & 0xFF] + self.segment[:-1]
         return leaving
 
     def ring_load(self):
+        if not self.ring_edge():
+            return
         if self.segment[0] != 0xA5:
             self.check = True
             return
@@ -467,6 +489,9 @@ class Ullapool:
         self.shadow = self.hold
 
     def ring_capture(self):
+        # A capture in reset leaves the segment to be shifted out as it is
+        if not self.ring_edge():
+            return list(self.segment)
         status = self.status()
         self.segment = list(status)
         self.flags = 0
@@ -477,6 +502,7 @@ class Ullapool:
         self.segment = [0] * SEGMENT_BYTES
         self.hold = None
         self.check = False
+        self.ring_quiet = (SCAN_RUN_EDGE if self.scan_mode else RING_RUN_EDGE) - 1
 
     def status(self):
         status = [0] * SEGMENT_BYTES
@@ -493,7 +519,9 @@ class Ullapool:
 
     # CORE RESET
 
-    def core_reset(self):
+    def core_reset(self, pulse=False):
+        if pulse and self.scan_mode:
+            return
         self.shadow = None
         self.contents = [None] * SLOTS
         self.valid = [False] * SLOTS

@@ -18,6 +18,10 @@ module ullapool_tb;
   localparam logic [7:0] OP_WAIT_RING_SETTLE = 8'h09;
   localparam logic [7:0] OP_CUT = 8'h0A;
   localparam logic [7:0] OP_BEAT_AT_RESET = 8'h0B;
+  localparam logic [7:0] OP_WAIT_BEATS = 8'h0C;
+  localparam logic [7:0] OP_RESET_LATER = 8'h0D;
+  localparam logic [7:0] OP_BEAT_AT_RELEASE = 8'h0E;
+  localparam logic [7:0] OP_SCAN_MODE = 8'h0F;
 
   localparam int BLOCK_BEATS = 64;
   localparam int SEGMENT_BYTES = 24;
@@ -28,7 +32,9 @@ module ullapool_tb;
   localparam int RING_PERIOD_PS = 8000;
   localparam int RING_OFFSET_PS = 1313;    // odd phase against clk
   localparam int RING_HOLD_PS = 1000;
-  localparam int RELEASE_READY_CYCLES = 16;
+  localparam int PORT_RUN_EDGE = 4;          // clk edges after rst_n rises
+  localparam int RING_RUN_EDGE = 3;          // ring_clk edges after ring_rst_n rises
+  localparam int SCAN_RUN_EDGE = 1;          // either domain, synchronizers bypassed
   localparam int REPEAT_DRAIN_CYCLES = 2000;
   localparam int CYCLES_PER_BLOCK = 8000;   // four subbands at two lanes
 
@@ -282,12 +288,23 @@ module ullapool_tb;
   // CORE RESET
   bit        reset_beat_pending = 1'b0;
   logic [95:0] reset_beat = '0;
+  bit        release_beat_pending = 1'b0;
+  logic [95:0] release_beat = '0;
   bit        drop_pending = 1'b0;
   logic [7:0] drop_tag = '0;
   int        core_resets = 0;
 
-  // Reset edges fall between clock edges: assertion at 30% of the period, release at 70%
+  task automatic pull_rst_n(logic [7:0] tag);
+    drop_tag = tag;
+    drop_pending = 1'b1;
+    rst_n = 1'b0;
+    core_resets++;
+  endtask
+
+  // Reset edges fall between clock edges: assertion at 30% of the period, release at 70%.
+  // A reset of zero cycles is a pulse that holds no clk edge.
   task automatic core_reset(int unsigned cycles, logic [7:0] tag);
+    longint unsigned taken;
     enter_clk_domain();
     if (reset_beat_pending) begin
       rpt_in_valid = 1'b1;
@@ -298,19 +315,76 @@ module ullapool_tb;
       rpt_in_valid = 1'b0;
     end
     #((clk_period_ps * 3 / 10 - clk_hold_ps) * 1ps);
-    drop_tag = tag;
-    drop_pending = 1'b1;
-    rst_n = 1'b0;
-    core_resets++;
+    pull_rst_n(tag);
+
+    if (cycles == 0) begin
+      #((clk_period_ps * 4 / 10) * 1ps);
+      rst_n = 1'b1;
+      next_clk();
+      rpt_in_valid = 1'b0;
+      reset_beat_pending = 1'b0;
+      // Scan mode samples rst_n at the edges alone, so a pulse between them drops nothing
+      if (scan_mode)
+        drop_pending = 1'b0;
+      return;
+    end
 
     next_clk();
     rpt_in_valid = 1'b0;
     reset_beat_pending = 1'b0;
-    repeat ((cycles > 1) ? cycles - 1 : 0)
+    repeat (cycles - 1)
       next_clk();
     #((clk_period_ps * 7 / 10 - clk_hold_ps) * 1ps);
     rst_n = 1'b1;
     clk_aligned = 1'b0;
+
+    // Offered from the release on, so the first edge after it already sees the beat
+    if (release_beat_pending) begin
+      release_beat_pending = 1'b0;
+      rpt_in_valid = 1'b1;
+      rpt_in_first = release_beat[65];
+      rpt_in_last = release_beat[64];
+      rpt_in_data = release_beat[63:0];
+      taken = rpt_in_taken;
+      do
+        next_clk();
+      while (rpt_in_taken == taken);
+    end
+  endtask
+
+  // A reset of either domain that runs beside the commands
+  task automatic reset_later(logic [95:0] command);
+    int unsigned cycles;
+    int unsigned delay;
+    cycles = command[31:0];
+    delay = command[63:48];
+    if (command[40]) begin
+      repeat (delay)
+        @(posedge ring_clk);
+      #(RING_PERIOD_PS * 3 / 10 * 1ps);
+      ring_rst_n = 1'b0;
+      if (cycles == 0) begin
+        #(RING_PERIOD_PS * 4 / 10 * 1ps);
+      end else begin
+        repeat (cycles)
+          @(posedge ring_clk);
+        #(RING_PERIOD_PS * 7 / 10 * 1ps);
+      end
+      ring_rst_n = 1'b1;
+    end else begin
+      repeat (delay)
+        @(posedge clk);
+      #(clk_period_ps * 3 / 10 * 1ps);
+      pull_rst_n(command[39:32]);
+      if (cycles == 0) begin
+        #(clk_period_ps * 4 / 10 * 1ps);
+      end else begin
+        repeat (cycles)
+          @(posedge clk);
+        #(clk_period_ps * 7 / 10 * 1ps);
+      end
+      rst_n = 1'b1;
+    end
   endtask
 
   // RING DRIVER
@@ -333,18 +407,26 @@ module ullapool_tb;
       next_ring_clk();
   endtask
 
-  task automatic ring_reset(int unsigned cycles);
+  // With access_at_release the next ring command is driven at once, so the first edge after the release samples it
+  task automatic ring_reset(int unsigned cycles, bit access_at_release);
     enter_ring_domain();
     #((RING_PERIOD_PS * 3 / 10 - RING_HOLD_PS) * 1ps);
     ring_rst_n = 1'b0;
-    repeat (cycles)
-      @(posedge ring_clk);
-    #(RING_PERIOD_PS * 7 / 10 * 1ps);
+    if (cycles == 0) begin
+      #(RING_PERIOD_PS * 4 / 10 * 1ps);
+    end else begin
+      repeat (cycles)
+        @(posedge ring_clk);
+      #(RING_PERIOD_PS * 7 / 10 * 1ps);
+    end
     ring_rst_n = 1'b1;
-
-    // Let the ring's own synchronizer release before the next ring command
-    repeat (4)
-      next_ring_clk();
+    if (access_at_release) begin
+      ring_aligned = 1'b1;
+      clk_aligned = 1'b0;
+    end else begin
+      repeat (RING_RUN_EDGE + 1)
+        next_ring_clk();
+    end
   endtask
 
   // STATUS CAPTURE
@@ -509,14 +591,42 @@ module ullapool_tb;
   endtask
 
   // CLK DOMAIN MONITOR
-  bit   reset_seen = 1'b0;                 // rst_n was low at the previous edge
-  int   release_wait = -1;
+  // Reset state of this edge, as the design's synchronizer sees it. A fall of
+  // rst_n clears the synchronizer at once, so a pulse between two edges counts.
+  bit   core_fell = 1'b0;                 // rst_n fell since the last edge
+  bit   core_reset_edge = 1'b0;           // the core is cleared at this edge
+  bit   port_reset_edge = 1'b0;           // the handshake flops are cleared at this edge
+  bit   port_was_reset = 1'b0;            // the same for the previous edge
+  int   release_edge = -1;                // k at the k-th edge after rst_n rose, 0 in reset, -1 long after
+
   bit   rpt_hold = 1'b0;
   int   rpt_refused = 0;                  // cycles with a refused beat
   int   pc_refused = 0;
   logic [65:0] rpt_held = '0;
   bit   pc_hold = 1'b0;
   logic [132:0] pc_held = '0;
+  int   exact_releases = 0;
+  int   port_run_edge = PORT_RUN_EDGE;
+
+  always @(negedge rst_n)
+    core_fell = 1'b1;
+
+  task automatic track_core_reset();
+    port_was_reset = port_reset_edge;
+    if (scan_mode)
+      core_fell = 1'b0;
+    core_reset_edge = !rst_n || core_fell;
+    if (!rst_n)
+      release_edge = 0;
+    else if (core_fell)
+      release_edge = 1;
+    else if (release_edge >= 0 && release_edge <= port_run_edge)
+      release_edge++;
+    else
+      release_edge = -1;
+    core_fell = 1'b0;
+    port_reset_edge = core_reset_edge || (release_edge >= 1 && release_edge < port_run_edge);
+  endtask
 
   task automatic check_clk_edge();
     // X on the outputs
@@ -527,20 +637,26 @@ module ullapool_tb;
     if (pc_out_valid && $isunknown({pc_out_last, pc_out_exp, pc_out_data}))
       fail("X on a valid pc_out beat");
 
-    // Handshake outputs low through a core reset
-    if (reset_seen && (rpt_in_ready !== 1'b0 || rpt_out_valid !== 1'b0 || pc_out_valid !== 1'b0))
-      fail($sformatf("core reset: rpt_in_ready %b rpt_out_valid %b pc_out_valid %b, expected low",
-                     rpt_in_ready, rpt_out_valid, pc_out_valid));
+    // No handshake while the flops behind the ports are in reset, and rpt_in_ready back at an exact edge
+    if (port_was_reset && (rpt_in_ready !== 1'b0 || rpt_out_valid !== 1'b0 || pc_out_valid !== 1'b0))
+      fail($sformatf("core reset, edge %0d after release: rpt_in_ready %b rpt_out_valid %b pc_out_valid %b, expected low",
+                     release_edge, rpt_in_ready, rpt_out_valid, pc_out_valid));
+    if (release_edge == port_run_edge + 1) begin
+      exact_releases++;
+      if (rpt_in_ready !== 1'b1 || rpt_out_valid !== 1'b0 || pc_out_valid !== 1'b0)
+        fail($sformatf("core reset, edge %0d after release: rpt_in_ready %b rpt_out_valid %b pc_out_valid %b, expected 1 0 0",
+                       release_edge, rpt_in_ready, rpt_out_valid, pc_out_valid));
+    end
 
     // Refused beats are held
-    if (rst_n && rpt_hold && (rpt_out_valid !== 1'b1 || {rpt_out_first, rpt_out_last, rpt_out_data} !== rpt_held))
+    if (rpt_hold && (rpt_out_valid !== 1'b1 || {rpt_out_first, rpt_out_last, rpt_out_data} !== rpt_held))
       fail("rpt_out changed while refused");
-    if (rst_n && pc_hold && (pc_out_valid !== 1'b1 || {pc_out_last, pc_out_exp, pc_out_data} !== pc_held))
+    if (pc_hold && (pc_out_valid !== 1'b1 || {pc_out_last, pc_out_exp, pc_out_data} !== pc_held))
       fail("pc_out changed while refused");
-    rpt_hold = rst_n && rpt_out_valid && !rpt_out_ready;
+    rpt_hold = !port_reset_edge && rpt_out_valid && !rpt_out_ready;
     rpt_refused += rpt_hold;
     rpt_held = {rpt_out_first, rpt_out_last, rpt_out_data};
-    pc_hold = rst_n && pc_out_valid && !pc_out_ready;
+    pc_hold = !port_reset_edge && pc_out_valid && !pc_out_ready;
     pc_refused += pc_hold;
     pc_held = {pc_out_last, pc_out_exp, pc_out_data};
 
@@ -551,37 +667,25 @@ module ullapool_tb;
       check_pc_beat();
     if (rpt_in_valid && rpt_in_ready === 1'b1) begin
       rpt_in_taken++;
-      if (rst_n)
+      if (!core_reset_edge)
         repeat_queue.push_back({rpt_in_first, rpt_in_last, rpt_in_data});
     end
 
     // Beats in the design are lost at a core reset
-    if (!rst_n) begin
+    if (core_reset_edge) begin
       repeat_queue.delete();
       repeat_position = 0;
       if (drop_pending)
         drop_expected();
     end
-
-    // rpt_in_ready rises soon after a core reset, so a beat offered then is taken
-    if (!rst_n)
-      release_wait = 0;
-    else if (release_wait >= 0) begin
-      if (rpt_in_ready === 1'b1)
-        release_wait = -1;
-      else if (++release_wait > RELEASE_READY_CYCLES) begin
-        fail($sformatf("rpt_in_ready still low %0d cycles after the core reset", RELEASE_READY_CYCLES));
-        release_wait = -1;
-      end
-    end
   endtask
 
   always @(posedge clk) begin
     cycle++;
+    track_core_reset();
     // Nothing is judged before the power-on reset has acted
     if (core_ready_for_checks)
       check_clk_edge();
-    reset_seen = !rst_n;
   end
 
   // RING DOMAIN MONITOR
@@ -592,30 +696,38 @@ module ullapool_tb;
   logic previous_valid = 1'b0;
   logic previous_load = 1'b0;
   logic previous_capture = 1'b0;
-  int   ring_reset_edges = 0;
-  int   ring_quiet = 0;
+  bit   ring_fell = 1'b0;
+  int   ring_release_edge = -1;            // as release_edge, for ring_rst_n
+  int   ring_inputs_ignored = 0;
+
+  always @(negedge ring_rst_n)
+    ring_fell = 1'b1;
 
   always @(posedge ring_clk) begin
-    if (ring_ready_for_checks && $isunknown({ring_out_valid, ring_out_load, ring_out_capture}))
-      fail("X on ring_out_valid, ring_out_load or ring_out_capture");
-    // The ring may take its reset through its synchronizer, so outputs are judged from the third edge on
-    if (ring_reset_edges >= 3 && {ring_out_valid, ring_out_load, ring_out_capture} !== 3'b000)
-      fail("ring reset: ring_out_valid, ring_out_load or ring_out_capture high");
+    bit ring_reset_edge;
+    int run_edge;
+    run_edge = scan_mode ? SCAN_RUN_EDGE : RING_RUN_EDGE;
+    if (scan_mode)
+      ring_fell = 1'b0;
+    if (!ring_rst_n)
+      ring_release_edge = 0;
+    else if (ring_fell)
+      ring_release_edge = 1;
+    else if (ring_release_edge >= 0 && ring_release_edge < run_edge)
+      ring_release_edge++;
+    else
+      ring_release_edge = -1;
+    ring_reset_edge = !ring_rst_n || ring_fell || (ring_release_edge >= 1 && ring_release_edge < run_edge);
+    ring_fell = 1'b0;
 
-    // The segment is cleared by a ring reset, and the ring is left alone while its synchronizer releases
-    if (!ring_rst_n || ring_quiet != 0) begin
-      ring_quiet = ring_rst_n ? ring_quiet - 1 : 4;
-      for (int k = 0; k < SEGMENT_BYTES; k++) begin
-        segment[k] = 8'h00;
-        segment_known[k] = 1'b1;
-      end
-      previous_valid = 1'b0;
-      previous_load = 1'b0;
-      previous_capture = 1'b0;
-    end else begin
-      if ({ring_out_valid, ring_out_load, ring_out_capture} !== {previous_valid, previous_load, previous_capture})
-        fail($sformatf("ring_out valid/load/capture %b%b%b, expected %b%b%b one ring cycle after ring_in",
-                       ring_out_valid, ring_out_load, ring_out_capture, previous_valid, previous_load, previous_capture));
+    // ring_out follows ring_in by one cycle, and is low after an edge in reset
+    if (ring_ready_for_checks) begin
+      if ($isunknown({ring_out_valid, ring_out_load, ring_out_capture}))
+        fail("X on ring_out_valid, ring_out_load or ring_out_capture");
+      else if ({ring_out_valid, ring_out_load, ring_out_capture} !== {previous_valid, previous_load, previous_capture})
+        fail($sformatf("ring_out valid/load/capture %b%b%b, expected %b%b%b (ring reset edge %0d)",
+                       ring_out_valid, ring_out_load, ring_out_capture, previous_valid, previous_load, previous_capture,
+                       ring_release_edge));
       if (ring_out_valid === 1'b1) begin
         if ($isunknown(ring_out_data))
           fail("X on a valid ring_out byte");
@@ -624,7 +736,20 @@ module ullapool_tb;
         if (capture_collecting && capture_count < SEGMENT_BYTES)
           capture_bytes[capture_count++] = ring_out_data;
       end
+    end
 
+    // In reset the segment is cleared and every ring input is ignored
+    if (ring_reset_edge) begin
+      if (ring_in_valid || ring_in_load || ring_in_capture)
+        ring_inputs_ignored++;
+      for (int k = 0; k < SEGMENT_BYTES; k++) begin
+        segment[k] = 8'h00;
+        segment_known[k] = 1'b1;
+      end
+      previous_valid = 1'b0;
+      previous_load = 1'b0;
+      previous_capture = 1'b0;
+    end else begin
       previous_valid = ring_in_valid;
       previous_load = ring_in_load;
       previous_capture = ring_in_capture;
@@ -642,7 +767,6 @@ module ullapool_tb;
         for (int k = 0; k < SEGMENT_BYTES; k++)
           segment_known[k] = 1'b0;
     end
-    ring_reset_edges = ring_rst_n ? 0 : ring_reset_edges + 1;
   end
 
   // READY MODES
@@ -712,11 +836,12 @@ module ullapool_tb;
     for (int i = 0; i < command_count; i++) begin
       command = commands[i];
       case (command[95:88])
-        OP_BEAT, OP_BEAT_AT_RESET, OP_CUT: clk_cycles += 20;
+        OP_BEAT, OP_BEAT_AT_RESET, OP_BEAT_AT_RELEASE, OP_CUT: clk_cycles += 20;
         OP_IDLE: clk_cycles += 64'(command[31:0]);
         OP_CORE_RESET: clk_cycles += 64'(command[31:0]) + 40;
         OP_RING_BYTE, OP_RING_LOAD: ring_cycles += 2;
         OP_RING_RESET: ring_cycles += 64'(command[31:0]) + 10;
+        OP_RESET_LATER: clk_cycles += 64'(command[31:0]) + 64'(command[63:48]) * (command[40] ? 9 : 1) + 40;
         OP_RING_CAPTURE, OP_WAIT_RING_SETTLE: ring_cycles += 50;
         default: clk_cycles += 20;
       endcase
@@ -760,7 +885,7 @@ module ullapool_tb;
         OP_CORE_RESET:
           core_reset(command[31:0], command[39:32]);
         OP_RING_RESET:
-          ring_reset(command[31:0]);
+          ring_reset(command[31:0], command[32]);
         OP_WAIT_RING_SETTLE:
           idle_ring(40);
         OP_CUT:
@@ -768,6 +893,26 @@ module ullapool_tb;
         OP_BEAT_AT_RESET: begin
           reset_beat = command;
           reset_beat_pending = 1'b1;
+        end
+        OP_BEAT_AT_RELEASE: begin
+          release_beat = command;
+          release_beat_pending = 1'b1;
+        end
+        OP_WAIT_BEATS: begin
+          idle_clk(1);
+          while (expect_index < int'(command[31:0]))
+            next_clk();
+        end
+        OP_SCAN_MODE: begin
+          enter_clk_domain();
+          scan_mode = command[0];
+          port_run_edge = scan_mode ? SCAN_RUN_EDGE : PORT_RUN_EDGE;
+        end
+        OP_RESET_LATER: begin
+          automatic logic [95:0] later = command;
+          fork
+            reset_later(later);
+          join_none
         end
         default:
           fail($sformatf("unknown opcode %02h", command[95:88]));
@@ -787,8 +932,8 @@ module ullapool_tb;
       fail($sformatf("%0d offered beats never left on rpt_out", repeat_queue.size()));
     if (expect_index < expected_count)
       fail($sformatf("%0d expected precoder beats never arrived", expected_count - expect_index));
-    if (reset_beat_pending)
-      fail("BEAT_AT_RESET with no CORE_RESET after it");
+    if (reset_beat_pending || release_beat_pending)
+      fail("BEAT_AT_RESET or BEAT_AT_RELEASE with no CORE_RESET after it");
 
     if (test_name == "workload") begin
       if (last_beats > 1)
@@ -802,7 +947,8 @@ module ullapool_tb;
     $display("SUMMARY test %s: %0d commands, %0d beats accepted, %0d repeated, %0d precoder beats (%0d wrong), %0d blocks received, %0d dropped, %0d captures, %0d core resets",
              test_name, command_count, rpt_in_taken, beats_repeated, pc_beats, wrong_beats, blocks_received,
              blocks_dropped, captures_checked, core_resets);
-    $display("SUMMARY refused cycles: rpt_out %0d, pc_out %0d; %0d errors", rpt_refused, pc_refused, errors);
+    $display("SUMMARY refused cycles: rpt_out %0d, pc_out %0d; %0d releases timed; %0d ring inputs in reset; %0d errors",
+             rpt_refused, pc_refused, exact_releases, ring_inputs_ignored, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else
