@@ -5,7 +5,7 @@ SHELL := bash
 TOP := ullapool
 BUILD ?= build
 RTL := $(sort $(wildcard rtl/*.sv))
-THREADS ?= 4
+THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR := $(abspath $(BUILD))
 export FLOW_HOME BUILD_DIR THREADS
