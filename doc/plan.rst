@@ -181,11 +181,13 @@ Size
    8.36 x 28.0). The planned 50,000 cells at about 7,000 um2 would give a
    core of about 20,900 um2 at 52% starting utilization over the core less the
    144 um2 keep-out, and an outline of about 118 x 177 um. The first synthesis
-   at two lanes gave about 70,000 cells and 13,900 um2, so the outline is
-   derived from the netlist: the width is rounded to 1.728 um (every x pitch
+   at two lanes gave about 70,000 cells and 13,900 um2, so the outline was
+   derived from that netlist: the width is rounded to 1.728 um (every x pitch
    and the site divide it) and the height, 1.5 times the width, to 2.16 um
-   (rows and the M4 pitch), which gives 136.512 x 205.200 um. The routed block
-   holds 76,110 cells and 15,612 um2 at 57% (runs, clock tree and routing).
+   (rows and the M4 pitch), which gives 136.512 x 205.200 um. The outline was
+   frozen with the RTL, and the settings now fix the width, so a later
+   netlist cannot move the die or the pins. The release layout holds 76,990
+   cells at 57.3% of the core (runs, release).
 
 Keep-out
    12 x 12 um at the north-west corner, a placement and routing blockage on
@@ -239,18 +241,19 @@ Clock tree
    Clock cells are LVT, with M5 wire RC for the tree, and the SRAM clock pins
    hang on the register tree, each behind a buffer of its own beside the pin.
    The budget was about 280 ps of insertion and 60 ps of skew at SS, against
-   the 350 and 80 ps limits. The routed tree gives 199 to 236 ps at SS over
-   every sink, SRAM pins included, and 123 to 146 ps at FF. The tree builder
+   the 350 and 80 ps limits. The release layout's tree gives 209 to 237 ps at
+   SS over every sink, SRAM pins included, with the clock port's driver
+   (runs, release). The tree builder
    balances by delay rather than by equal branch length, so the tree below the
-   central tap is not a literal H-tree as first drawn, and 12 of the 14 clock
-   gates sit at 157 to 163 ps at SS, with the configuration shadow gate at
-   138 ps.
+   central tap is not a literal H-tree as first drawn. In the first routed
+   run, 12 of the 14 clock gates sat at 157 to 163 ps at SS, with the
+   configuration shadow gate at 138 ps (runs, clock tree and routing).
 
 Hold buffers
    The 728 SRAM input pins need about 55 ps of hold at FF against about 30 ps
    from a flop, so we budgeted about 3,000 hold buffers in the pin channels,
-   and the channels between facing macros are 14.4 um wide. The routed block
-   needed 1,403.
+   and the channels between facing macros are 14.4 um wide. The first routed
+   block needed 1,403 (runs, clock tree and routing).
 
 Test plan
 ---------

@@ -60,11 +60,34 @@ clocks before the clock tree. Hold is at FF once a clock tree exists.
      - 76,110
      - 15,612
 
+   * - `eco_shift_hold`_ (rebuilt shift-hold miss, ECO stage)
+     - ab0e5b0
+     - ECO
+     - +29.7
+     - 0
+     - -22.6 to +10.7
+     - not run
+     - 0
+     - 76,221
+     - not run
+   * - `whole_signoff`_ (scan ports on their own clock, two-mode repair)
+     - ab0e5b0
+     - GDS
+     - +36.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 76,990
+     - 15,635
+
 Whole sign-off runs on the final layout are in `whole_signoff`_, and the
-project's own checks in `own_checks`_.
+project's own checks in `own_checks`_. The slack of the last row is the
+sign-off's; the flow's own extraction read +29.8 ps and +7.0 ps.
 
 .. _first_synthesis: first_synthesis.rst
 .. _two_lanes: two_lanes.rst
 .. _clock_tree_and_routing: clock_tree_and_routing.rst
 .. _whole_signoff: whole_signoff.rst
 .. _own_checks: own_checks.rst
+.. _eco_shift_hold: eco_shift_hold.rst

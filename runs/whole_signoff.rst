@@ -67,3 +67,50 @@ the project's folder. Of the own checks, ``check-views`` failed as listed, and
 ``check-scan`` stopped on ``ICGx5p33DC``, a clock gate size that its model list
 did not name. With the list widened, ``check-scan`` passed on that netlist.
 The whole target took 71 minutes.
+
+After the closing changes
+-------------------------
+
+The scan ports on their own chain's clock, the two-mode repair and the frozen
+outline changed the layout, so the flow was run again from synthesis at eight
+threads (commit ab0e5b0; the netlist of synthesis was the same). Two whole
+runs were made on that layout.
+
+The first (commit ab0e5b0, without ``--record``) passed every check but the
+record::
+
+   FAIL  record  18 of 19 items passed
+         excepted_endpoints: 2886, recorded as 2890 (within 0.02)
+   SIGNOFF FAIL ullapool (not signed off): 27 passed; failed: record
+
+The exceptions now cover four endpoints fewer, because ``scan_in[15]`` and
+``scan_out[15]`` are no longer bounded crossings. That is the intended change,
+so the second run (commit 52f8337, with the ``mid_reset`` bench run in)
+recorded the new figures and passed::
+
+   PASS  crossings    7 of 7 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  mutants      2 of 2 items passed
+         all 96.667 % (29 of 30), control 100 % (20 of 20)
+   figures: setup_slack_ns=0.036548 hold_slack_ns=0.005993 power_mw=77.319
+            excepted_endpoints=2886 wire_length_um=431810
+   SIGNOFF PASS ullapool: 28 passed; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+
+The crossings check has 7 items, one fewer than before, since the entry for
+the ring-clock scan chain's tail went with its cause. Hold at FF is 3.8 ps
+lower than in the earlier layout (+6.0 ps against +9.8 ps); the flow's own
+extraction reads +7.0 ps. Every own check passed on this layout
+(``make checks``, 2 min 38 s).
+
+========================  ==============  ==============
+figure                    848bb29         52f8337
+========================  ==============  ==============
+setup slack, SS           +34.3 ps        +36.5 ps
+hold slack, FF            +9.8 ps         +6.0 ps
+placed cells              76,110          76,990
+power on the workload     77.6 mW         77.3 mW
+excepted endpoints        2,890           2,886
+mutants caught            93%, 95%        96.7%, 100%
+Liberty view arcs         646 of 650      652 of 652
+========================  ==============  ==============

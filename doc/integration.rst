@@ -1,0 +1,538 @@
+Integration
+===========
+
+The chip places eight instances of ``ullapool`` in one row, west to east,
+with their edges abutted and every instance unflipped (R0). Each instance is
+136.512 x 205.200 um, so the row is 1,092.096 x 205.200 um. The report
+stream, the configuration ring and the 16 scan chains pass from each instance
+to its east neighbour through pins that meet at the shared edge, so the chip
+routes none of them between instances. The clocks, resets, scan controls and
+the precoder stream enter or leave every instance on its south edge, and the
+supplies come down from the chip's M8 and M9 grid onto the block's M7 straps.
+
+Every figure below comes from the release run (runs, release): the layout
+that ``make signoff`` built from a clean checkout, its whole sign-off, the
+project's own checks and the hand-off views made from it. Pin offsets are
+frozen in the pin table of the flow, which the floorplan check holds. Offsets
+are in um from the south-west corner of the instance.
+
+Array
+-----
+
+We number the instances 0 (west end) to 7 (east end). Instance k drives its
+``rpt_out_*``, ``ring_out_*``, ``scan_out`` and ``rpt_in_ready`` into the
+``rpt_in_*``, ``ring_in_*``, ``scan_in`` and ``rpt_out_ready`` of instance
+k + 1. The carrier of an instance is set over the ring and does not depend on
+its place in the row.
+
+At the ends of the row the chip connects:
+
+- the west pins of instance 0 to its report source, ring controller and scan
+  inputs,
+- ``rpt_out_*`` of instance 7 to whatever takes the stream further. If
+  nothing does, ``rpt_out_ready`` of instance 7 must be tied high, because a
+  low ready there fills each slice in turn and stops the stream at every
+  instance,
+- ``ring_out_*`` of instance 7 back to the ring controller, since a status
+  capture is read out of that end,
+- ``scan_out`` of instance 7 to the tester.
+
+Abutment
+--------
+
+Report stream
+~~~~~~~~~~~~~
+
+Each instance takes a beat from the west into a two-entry register slice and
+offers it east from a flop in the next cycle, unchanged and in order, so an
+unstalled beat takes one cycle per instance and eight cycles along the row.
+``rpt_in_ready`` is a flop output. ``rpt_out_ready`` is the one abutment input
+that acts in the cycle it arrives, because it drives the slice's load selects
+directly. While it is low the slice holds up to two beats and then drops
+``rpt_in_ready``, so a stall at one instance spreads west one instance at a
+time.
+
+Timing across the joint was checked on a flat pair of instances with both
+clock pins on one net (check-abutted, runs, release):
+
+==========  ==============  ==============
+mode        setup at SS     hold at FF
+==========  ==============  ==============
+``func``    +201.1 ps       +88.8 ps
+``shift``   +9,148.0 ps     +68.4 ps
+==========  ==============  ==============
+
+Any skew that the chip's clock tree leaves between the clock pins of two
+neighbours comes out of these margins. A later clock at the east instance
+takes from the hold margin, and an earlier one from the setup margin.
+
+Pins
+~~~~
+
+West pins lie in one band from 170.000 to 192.156 um, just below the
+keep-out, on M4 and M6 in turn. Each of the 95 east pins has exactly the
+layer and offset of its west partner, in the layout and in the LEF abstract. Every pin is
+0.4 um long from the die edge, 0.024 um wide on M4 and M5 and 0.032 um on
+M6. The offset of a west or east pin is the y of its centre, and
+that of a south pin the x of its centre.
+
+A bus is one row. M4 and M6 pins step at 0.384 um on each layer, but M6 pins
+keep off the M6 straps, so an M6 bus takes a longer step (1.216 or 1.28 um)
+where it passes a strap. The first and last offsets in the table are exact,
+and the LEF abstract gives every pin.
+
+.. list-table:: West and east pins (frozen pin table)
+   :header-rows: 1
+   :widths: 26 6 16 22 10 8 22
+
+   * - West pin / east pin
+     - West dir
+     - Layer
+     - First offset
+     - Pitch
+     - Count
+     - Last offset
+   * - ``rpt_in_valid`` / ``rpt_out_valid``
+     - in
+     - M4
+     - 192.156
+     -
+     - 1
+     -
+   * - ``rpt_in_first`` / ``rpt_out_first``
+     - in
+     - M6
+     - 191.952
+     -
+     - 1
+     -
+   * - ``rpt_in_last`` / ``rpt_out_last``
+     - in
+     - M4
+     - 191.772
+     -
+     - 1
+     -
+   * - ``rpt_in_data`` / ``rpt_out_data``
+     - in
+     - M6 even bits, M4 odd bits
+     - 191.568 (bit 0), 191.388 (bit 1)
+     - 0.384
+     - 64
+     - 177.104 (bit 62), 179.484 (bit 63)
+   * - ``rpt_in_ready`` / ``rpt_out_ready``
+     - out
+     - M6
+     - 176.720
+     -
+     - 1
+     -
+   * - ``ring_in_valid`` / ``ring_out_valid``
+     - in
+     - M4
+     - 179.100
+     -
+     - 1
+     -
+   * - ``ring_in_load`` / ``ring_out_load``
+     - in
+     - M6
+     - 176.336
+     -
+     - 1
+     -
+   * - ``ring_in_capture`` / ``ring_out_capture``
+     - in
+     - M4
+     - 178.716
+     -
+     - 1
+     -
+   * - ``ring_in_data`` / ``ring_out_data``
+     - in
+     - M6 even bits, M4 odd bits
+     - 175.120 (bit 0), 178.332 (bit 1)
+     - 0.384
+     - 8
+     - 173.968 (bit 6), 177.180 (bit 7)
+   * - ``scan_in`` / ``scan_out``
+     - in
+     - M6 even bits, M4 odd bits
+     - 173.584 (bit 0), 176.796 (bit 1)
+     - 0.384
+     - 16
+     - 170.000 (bit 14), 174.108 (bit 15)
+
+The south pins are all on M5 at a 0.192 um track pitch, and they keep off
+the M5 straps, which lengthens a step to 0.528 or 0.672 um where a strap
+passes. ``clk`` sits at the middle of the edge and splits
+``pc_out_data`` between bits 60 and 61.
+
+.. list-table:: South pins, M5 (frozen pin table)
+   :header-rows: 1
+   :widths: 24 8 18 10 8 18
+
+   * - Pin
+     - Dir
+     - First offset
+     - Pitch
+     - Count
+     - Last offset
+   * - ``pc_out_valid``
+     - out
+     - 49.212
+     -
+     - 1
+     -
+   * - ``pc_out_last``
+     - out
+     - 49.404
+     -
+     - 1
+     -
+   * - ``pc_out_exp``
+     - out
+     - 49.596
+     - 0.192
+     - 4
+     - 50.652
+   * - ``pc_out_data``
+     - out
+     - 50.844
+     - 0.192
+     - 128
+     - 87.276
+   * - ``clk``
+     - in
+     - 68.172
+     -
+     - 1
+     -
+   * - ``pc_out_ready``
+     - in
+     - 87.948
+     -
+     - 1
+     -
+   * - ``ring_clk``
+     - in
+     - 89.388
+     -
+     - 1
+     -
+   * - ``rst_n``
+     - in
+     - 89.580
+     -
+     - 1
+     -
+   * - ``ring_rst_n``
+     - in
+     - 89.772
+     -
+     - 1
+     -
+   * - ``scan_en``
+     - in
+     - 89.964
+     -
+     - 1
+     -
+   * - ``scan_mode``
+     - in
+     - 90.156
+     -
+     - 1
+     -
+
+No pin lies on the north edge.
+
+Keep-out
+~~~~~~~~
+
+The square from (0, 193.2) to (12, 205.2) um at the north-west corner of
+every instance is kept free on every layer, vias and M8 and M9 included, and
+holds the chip's process and voltage monitor. The block has no cell, wire or
+strap in it, and its M7 straps below it stop at 193.128 um. The north-east
+corner has no keep-out, so the monitor of instance k + 1 sits against the
+north-east corner of instance k.
+
+Clocks
+------
+
+``clk`` (941 ps) and ``ring_clk`` (8 ns, asynchronous to ``clk``) each enter
+on one south pin and feed their own tree inside the block. The table gives
+the insertion delay from the clock pin to every sink, the register clock pins
+and the nine SRAM clock pins of ``clk`` included, with extracted parasitics
+and no derates, for an ideal edge at the pin. Least is the earliest early
+arrival, greatest the latest late one, and mean and skew are over the late
+arrivals (``build/handoff/clocks_CORNER.txt``, runs, release). The Liberty
+views state the same least and greatest figures as the clock tree paths of
+``clk`` and ``ring_clk``.
+
+.. list-table:: Insertion delay in ps
+   :header-rows: 1
+   :widths: 14 10 10 12 12 12 12
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Least
+     - Greatest
+     - Mean
+     - Skew
+   * - ``clk``
+     - SS
+     - 12,752
+     - 174.0
+     - 211.4
+     - 197.0
+     - 27.9
+   * - ``clk``
+     - TT
+     - 12,752
+     - 135.8
+     - 164.5
+     - 153.9
+     - 22.7
+   * - ``clk``
+     - FF
+     - 12,752
+     - 112.0
+     - 137.3
+     - 128.9
+     - 20.7
+   * - ``ring_clk``
+     - SS
+     - 531
+     - 176.6
+     - 190.9
+     - 189.5
+     - 6.4
+   * - ``ring_clk``
+     - TT
+     - 531
+     - 139.3
+     - 151.6
+     - 150.2
+     - 3.9
+   * - ``ring_clk``
+     - FF
+     - 531
+     - 117.6
+     - 130.4
+     - 128.5
+     - 5.2
+
+With the specification's driver on the clock pin (``BUFx8_ASAP7_75t_R``)
+the greatest insertion of ``clk`` at SS is 236.9 ps and its skew 28.0 ps,
+against the limits of 350 and 80 ps (check-clock-tree, runs, release).
+The two modes use the same tree and give the same figures.
+
+The block's port budgets are counted from the mean arrival at its
+registers, so the chip should balance its tree to the mean of each corner.
+
+Resets
+------
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are asynchronous and active low,
+and the clock of each domain must run while its reset is asserted. Each
+reset clears the two synchronizer flops of its domain at once and is released
+through them on the domain's clock. Every other register uses the
+synchronized reset synchronously, so it is cleared at the next edge of its
+clock. The port handshake flops (``rpt_in_ready``, ``rpt_out_valid``,
+``pc_out_valid``) are low from the first ``clk`` edge after ``rst_n`` falls
+and leave reset one cycle after the rest of the core.
+
+Because the synchronizer clears without a clock, a pulse shorter than a
+clock period still resets the domain, and the bench runs one that holds no
+``clk`` edge (``mid_reset``). The kit's Liberty gives no pulse width for the
+clear pin, so we ask the chip to hold each reset low for at least one period
+of its domain's clock (941 ps for ``rst_n``, 8 ns for ``ring_rst_n``). After
+the rise, the core takes its first beat at the fifth ``clk`` edge and the
+ring its first input at the third ``ring_clk`` edge (interface notes,
+Resets).
+
+The interface notes (Resets) give the behaviour at the ports in full. A core
+reset of one instance (``rst_n`` alone):
+
+- drops ``rpt_in_ready``, ``rpt_out_valid`` and ``pc_out_valid`` for the
+  length of the reset. A beat offered at the first edge still sees ready
+  high, so the west neighbour counts it as sent, and it is lost.
+- loses the beats in the repeat slice. The instances to the east see the
+  message cut and discard it by the framing rules, and the instances to the
+  west stall behind the low ready until the reset ends.
+- clears the slots, the solve queue, the running solve, the subband being
+  streamed south, the flags, the solve count and the configuration in the
+  core. A precoder block can therefore stop without ``pc_out_last``.
+- leaves the ring running. The ring sees the core's set-valid low and resends
+  its held configuration, and until then the instance matches no carrier.
+
+A ring reset of one instance (``ring_rst_n`` alone) clears its segment, held
+set and check flag, holds ``ring_out_valid``, ``ring_out_load`` and
+``ring_out_capture`` low and ignores ``ring_in_*``. Bytes shifted during the
+reset do not reach the instances to the east, so the controller must shift
+and load the whole ring again afterwards. A transfer or capture in flight is
+dropped. The core keeps its configuration and goes on with its solves.
+
+The block's own constraints bound each reset by one period of its clock with
+the clock latency left out (941 ps for ``rst_n``, 8 ns for ``ring_rst_n``)
+and check no hold on them, since each reaches only the clear pins of its
+synchronizer. In mode ``shift`` the bound is 10 ns.
+
+A Liberty view can state an input only against its clock pin with the tree's
+latency folded in, so the views give each reset a setup (recovery) arc
+against ``clk`` or ``ring_clk`` at the block's pin and no hold arc. The chip
+constrains the two resets as follows:
+
+- time the release of ``rst_n`` against ``clk`` and of ``ring_rst_n``
+  against ``ring_clk`` through the views. The block's budget leaves 376.4 ps
+  of the 941 ps period to the chip for ``rst_n``, and 3.2 ns of 8 ns for
+  ``ring_rst_n``.
+- declare the hold (removal) of both a false path, since the synchronizer
+  takes any release time, and give the assertion no timing.
+- not apply the block's latency-free bound through the views, which cannot
+  state it.
+
+Scan
+----
+
+The block has 16 scan chains. Chain i runs from ``scan_in[i]`` on the west
+edge to ``scan_out[i]`` on the east edge, so in the row ``scan_out[i]`` of
+instance k feeds ``scan_in[i]`` of instance k + 1. The chip sees 16 chains,
+each the eight instance chains joined west to east. Lengths come from the
+scan stitch of the release layout (runs, release), and the row
+lengths are eight times those.
+
+======  ==============  ===================  =================
+chain   clock           flops per instance   flops in the row
+======  ==============  ===================  =================
+0-13    ``clk``         849                  6,792
+14      ``clk``         850                  6,800
+15      ``ring_clk``    523                  4,184
+======  ==============  ===================  =================
+
+A full load therefore takes 6,800 shift cycles. Each scan port is timed on
+its own chain's clock in both modes, so ``scan_in[15]`` and ``scan_out[15]``
+are on ``ring_clk``. Each link of a chain runs
+from QN to SI and inverts, so a chain of odd length (every chain but 14)
+passes its data inverted through one instance. The 10 bit synchronizer flops
+and the 4 reset synchronizer flops of each instance are outside the chains.
+
+=============  ============  ===========  =====================================================
+port           ``func``      ``shift``    role
+=============  ============  ===========  =====================================================
+``scan_en``    0             1            selects SI on every scan flop and opens every clock
+                                          gate, so that gated flops shift
+``scan_mode``  0             1            bypasses both reset synchronizers, so that ``rst_n``
+                                          and ``ring_rst_n`` reach every register directly
+=============  ============  ===========  =====================================================
+
+In mode ``shift`` the tester drives ``clk`` and ``ring_clk`` of every
+instance from one 100 MHz clock. It must hold ``rst_n`` and ``ring_rst_n``
+still while it shifts and change them only between loads, because under
+``scan_mode`` they act on every register.
+
+Power
+-----
+
+The block's supply pins are vertical M7 straps of ``VDD`` and ``VSS``. The
+chip's M8 and M9 grid must land on them, and M7 in the block holds nothing
+else (signals use M1 to M6).
+
+.. list-table:: M7 supply straps (release layout, runs, release)
+   :header-rows: 1
+   :widths: 10 18 10 10 10 24
+
+   * - Net
+     - First centre (x)
+     - Pitch
+     - Count
+     - Width
+     - Extent (y)
+   * - ``VSS``
+     - 3.080
+     - 4.32
+     - 31
+     - 0.544
+     - 1.071 to 204.129
+   * - ``VDD``
+     - 3.848
+     - 4.32
+     - 31
+     - 0.544
+     - 1.071 to 204.129
+
+The straps at x = 3.080, 7.400 and 11.720 (``VSS``) and 3.848 and 8.168
+(``VDD``) stop at 193.128 um, below the keep-out. The pattern starts again in
+each instance, so across a joint the ``VDD`` strap at 133.448 um is followed
+by the next instance's ``VSS`` strap 6.144 um away, where the pairs inside
+an instance repeat every 4.32 um.
+
+The block's static drop was computed with ideal supplies on its 31 M7 pin
+shapes of each net (runs, release):
+
+=======  ========  ========  ===============================  =================
+rail     drop      of 0.7 V  worst at                         share of 2% limit
+=======  ========  ========  ===============================  =================
+``VDD``  3.68 mV   0.525%    factor store, (132.332, 89.52)   26%
+``VSS``  3.52 mV   0.503%    factor store, (132.332, 89.52)   25%
+=======  ========  ========  ===============================  =================
+
+The chip's grid above the M7 pins therefore has about 1.47% of its 2% budget
+left on ``VDD`` and 1.50% on ``VSS``.
+
+The SRAMs' power is an assumption. The sign-off adds 3 mW for each
+``fakeram_256x64`` and 2 mW for each other macro (20 mW over the nine) to the
+power that the kit's typical views give them on the workload, and the drop
+uses the same figures. On that basis the nine macros take 49.8 mW of the
+block's 77.3 mW at TT on the workload (runs, release). The chip
+should redo this with the power of its own SRAMs.
+
+What rests on estimates
+-----------------------
+
+- The kit's SRAMs have typical timing views only. The same view serves SS
+  and FF, with their cell delays derated by 10% early and late in both modes,
+  so every path through an SRAM is an estimate, as are their power and drop.
+- The DRC deck ran 258 rules on 59 of the die's 294 windows and found no
+  violation in the rules it judges. The 70,199 markers in 14 rules that the
+  kit's stock blocks also break were not judged (runs, release). The other
+  235 windows were not checked.
+- ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
+  pins with no device extracted, and gave no short, no open among 82,276 nets
+  and a label on each of the 333 ports (runs, release).
+- The SRAMs are black boxes, checked as their LEF pins, and their cells are
+  empty in the GDS. The chip merges its own SRAM layouts.
+- Equivalence with the RTL was proved with ``scan_en`` and ``scan_mode`` at
+  0 (runs, release). The chains were checked by our own shift simulation of
+  all 16 chains (check-scan, runs, release).
+- Switching activity comes from a simulation without cell delays, so glitch
+  power is left out of the 77.3 mW (runs, release).
+- The Liberty views were compared with the extracted flat block at SS, TT
+  and FF: 652 arcs at each corner, all within 0.5 ps (check-views, runs,
+  release). Six arcs are timed on neither side, each with its reason: the
+  hold of the two resets, and ``scan_en`` and ``scan_mode``, which ``func``
+  holds at 0. The views give no arcs for mode ``shift``.
+
+Hand-off views
+--------------
+
+``make views`` builds every view from the final routed database into
+``build/handoff/``, with ``manifest.txt`` giving each file, the stage and
+corner it came from and the commit. None of them is committed.
+
+==================  ==========================================================
+view                content
+==================  ==========================================================
+GDS                 the routed layout merged with the kit's cells, SRAM cells
+                    empty
+LEF abstract        signal pins as routed, ``VDD`` and ``VSS`` as the M7
+                    straps, obstructions over the rest of M1 to M7, the
+                    keep-out free on every layer
+Liberty SS, TT, FF  timing model of the block, one per corner
+netlist             the routed netlist with its scan chains
+SPEF                extracted parasitics, one file for every corner
+SDC                 the ``func`` and ``shift`` constraints, standing alone
+clock reports       insertion delay of ``clk`` and ``ring_clk`` per corner
+==================  ==========================================================

@@ -10,63 +10,94 @@ instance to its east neighbour.
 
 <img src="runs/final_layout.png" width="300" alt="Routed layout">
 
-The whole sign-off run gives **SIGNOFF PASS** (28 checks, `runs/whole_signoff.rst`),
-but the block is **not signed off**: one of the project's own checks, the
-Liberty views against the flat timing, misses 4 of 650 arcs. The open items
-stand in `signoff/pending` with their figures, and the table below says what
-was measured and where.
+The whole sign-off gives **SIGNOFF PASS** (28 checks) on the layout of commit
+52f8337, and every one of the project's own checks passes on it
+(`runs/whole_signoff.rst`, `runs/own_checks.rst`). `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs recorded in `runs/signoff.csv`
-(commits 2c2ae4c and 848bb29, configuration only between them) and from the
-project's own checks on the same layout (`runs/own_checks.rst`). Timing is at
-SS with 5% on-chip variation unless a fast corner is named.
+Every figure comes from the whole sign-off at commit 52f8337, recorded in
+`runs/signoff.csv`, and the project's own checks on the same layout. Timing is
+at SS with 5% on-chip variation unless a fast corner is named.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Core clock, setup | 941 ps, slack at least 0 | +34.3 ps | sign-off slack |
-| Hold, `func` | slack at least 0 at FF | +9.8 ps | sign-off slack |
-| Scan shift, 100 MHz | slack at least 0 | setup +4.93 ns, hold +9.8 ps | sign-off slack |
-| Port budgets | 376 ps report and precoder, 4 ns ring | met | sign-off sdc and slack |
-| Clock insertion at SS | at most 350 ps | 233 ps over every sink | `check-clock-tree` |
-| Clock skew at SS | at most 80 ps | 18.7 ps (SRAM pins included) | `check-clock-tree` |
-| SLVT share | at most 32% | 8.0% | `check-vt` |
-| Starting utilization | 52% | 51.9% (57% routed) | `check-floorplan` |
+| Core clock, setup | 941 ps, slack at least 0 | +36.5 ps | sign-off slack |
+| Hold, `func` | slack at least 0 at FF | +6.0 ps | sign-off slack |
+| Scan shift, 100 MHz | slack at least 0 | setup +4.96 ns, hold +6.0 ps (FF) | sign-off slack |
+| Port budgets | 376 ps report and precoder, 4 ns ring | met, port skew 8.2 ps | sign-off sdc, clocks and slack |
+| Clock insertion at SS | at most 350 ps | 236.9 ps over every sink | `check-clock-tree` |
+| Clock skew at SS | at most 80 ps | 28.0 ps (SRAM pins included) | `check-clock-tree` |
+| SLVT share | at most 32% | 7.3% | `check-vt` |
+| Outline | 1.5 times as tall as wide, at most 28,013 um2 | 136.512 x 205.200 um, 28,012 um2 | sign-off goals, `check-floorplan` |
+| Starting utilization | 52% | 51.3% at the floorplan (57.3% routed) | `check-floorplan`, sign-off placement |
 | Static drop | at most 2% per rail | 0.53% (3.7 mV) | sign-off ir |
-| Liberty views against flat timing | 5 ps or 3% | 646 of 650 arcs; 4 miss | `check-views`, open |
+| Liberty views against flat timing | 5 ps or 3% | 652 arcs at each of SS, TT and FF, all within 0.5 ps | `check-views` |
 | Throughput | `subband_cycles * lanes` at most 4,200 | 1,771 x 2 = 3,542 | bench `workload` |
 | Solver wait | 0 cycles | 0 | bench `workload` |
 | Lanes | 2 to 4 | 2 | bench `workload` |
-| Size | about 50,000 cells | 70,310 synthesized, 76,110 placed | sign-off size, flow |
-| Abutted pair | slack at least 0 across the joint | setup +295 ps, hold +52 ps | `check-abutted` |
+| Size | about 50,000 placed cells (estimate) | 70,310 synthesized (`runs/two_lanes.rst`), 76,990 placed (sign-off at 52f8337); the estimate was low at two lanes, the smallest accepted lane count | sign-off size and placement |
+| Abutted pair | slack at least 0 across the joint | setup +201.1 ps, hold +68.4 ps | `check-abutted` |
 | Full scan | 16 chains | 16 chains of 523 to 850 flops, flushed | `check-scan` |
 | DRC, LVS | clean | pass | sign-off drc, lvs |
 | Coverage | 90% lines and branches | 99.4%, 99.1% | sign-off coverage |
-| Mutants | 85% and 70% caught | 93%, 95% | sign-off mutants |
+| Mutants | 85% and 70% caught | 96.7% (29 of 30), 100% (20 of 20) | sign-off mutants |
 
-The die is 136.512 x 205.200 um with the core at (1.08, 1.08) to
-(135.432, 204.12) um. Power on the workload is 77.6 mW, an estimate since the
-SRAMs have only typical views. RTL freeze is at commit 6809063; a later RTL
-change needs a reason from a report, a review or a failing test.
+The placed count includes the scan, clock tree and repair buffers. The
+locked size ceiling of 100,000 cells is twice the estimate.
+
+RTL freeze is at commit 6809063, and the outline was frozen with it. A later
+RTL change needs a reason from a report, a review or a failing test, and none
+has been made.
 
 ## Open items
 
-- The Liberty views miss 4 of 650 boundary arcs: the setup of `rst_n`,
-  `ring_rst_n`, `scan_in[15]` and `scan_out[15]` reads 146 to 225 ps
-  optimistic. Their flat timing is a bound that ignores clock latency, which
-  a view cannot state. Listed in `signoff/pending`.
-- The locked cell count is twice the specification's estimate, which
-  loosens the size check; listed in `signoff/pending`.
-- Three mutants survive the bench, within the bars: the core reset bypass
-  select stuck in scan mode (it releases the core logic two cycles early, which
-  the ports do not show), an inverted clock on one write-buffer clock gate of
-  the unpacker (a capture half a cycle early of data that is already stable),
-  and the IDFT's twiddle valid stuck at 1. No better test for them has been
-  written yet.
+- The mutant `u_unpacker.g_write[3].u_gate.u_cell` with an inverted clock
+  survives the bench, and no test can catch it: it is equivalent at every
+  port. Entry 3 of the unpacker's write buffer then loads at the falling edge
+  instead of the next rising edge, from flops that do not change within the
+  cycle. The entry is read only through the store's write address and data,
+  and only when the write count and the output pointer select it. The issue
+  limit keeps at most five words between the conversion pipeline and the
+  buffer, so an entry is loaded only while it is free and no reader selects
+  it, and the early value is never read. At the first edge of a core reset
+  the gate also opens on the falling reset, so the store may write another
+  word, but into a slot that the reset has just invalidated, and a slot is
+  used only after a clean report has rewritten all 16 of its words. In shift
+  mode the RTL has no chains and ties `scan_out` low, so both give the same
+  ports.
+- The bench catches the IDFT's twiddle valid stuck at 1 only with a short
+  core reset within a few cycles of the end of a layer. Two of the 24 steps of
+  the reset sweep in `mid_reset` catch it, so a change of the RTL's timing can
+  let it escape again.
 - The clock tree is the builder's balanced tree below a central tap, not a
   literal H-tree of equal branches.
-- The ECO stage has only run with nothing to repair.
+- The SRAMs have typical timing views only, so every path through them, and
+  their power and drop, are estimates.
+- The Liberty views are written for mode `func` only; the chip times scan
+  shift across the instances from the netlist or its own flat timing.
+- The thinnest margin is hold at FF, +6.0 ps in both modes.
+
+## Release 1.0
+
+Release 1.0 is the layout that `make signoff` builds at the release commit.
+`make views` builds its hand-off views from the final routed database into
+`build/handoff/`, with a manifest that gives each file's stage, corner,
+checksum and commit. None of them is committed. The integration notes say
+how the chip uses them.
+
+| View | Corners | Content |
+|---|---|---|
+| `ullapool.gds` | | routed layout merged with the kit's cells; the SRAM cells are empty, and the chip merges its own SRAM layouts |
+| `ullapool.lef` | | abstract: pins where the layout has them, VDD and VSS as the M7 straps, M1 to M6 closed over the outline and M7 between the straps, the 12 x 12 um keep-out free on every layer |
+| `ullapool_SS.lib`, `_TT.lib`, `_FF.lib` | SS, TT, FF | timing models, each written alone, with the clock insertion as clock tree paths |
+| `ullapool.v` | | the routed netlist with its 16 scan chains |
+| `ullapool.spef` | every corner | extracted parasitics (the kit has one set of rules) |
+| `func.sdc`, `shift.sdc` | | constraints of both modes, standing alone, with the reference pins resolved |
+| `clocks_SS.txt`, `_TT.txt`, `_FF.txt` | SS, TT, FF | insertion delay and skew of `clk` and `ring_clk` |
+
+The open items are those listed above. The tools that build the release are
+listed in `tools/README.rst`.
 
 ## Documents
 
@@ -77,6 +108,8 @@ change needs a reason from a report, a review or a failing test.
 - `doc/arithmetic.rst`: every number the block computes, to the bit.
 - `doc/design_review.rst`: the review findings, their fixes and the tests
   that cover them.
+- `doc/integration.rst`: integration notes for the chip team: abutment
+  and pins, clocks, resets, scan, power and the hand-off views.
 - `runs/`: the table of runs and a record of each run that decided
   something.
 
@@ -98,18 +131,16 @@ change needs a reason from a report, a review or a failing test.
 
 `bash .ci/run` installs what CI needs and runs `make ci`, the test command.
 It runs the model's self-test, checks that the generated cases are current,
-runs the sign-off's lock, design, bench and mutant checks, takes the flow
+runs the sign-off's lock, design, bench, coverage and mutant checks, takes the flow
 through placement, checks the floorplan rules, proves the placed netlist
 equal to the RTL and runs the sign-off's early check on the placed layout.
 It ends with a line `ci: N passed, N failed`.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, runs the
 whole sign-off and then the project's own checks (`make checks`). Other
-targets: `synth`, `place`, `cts`, `route`, `final`, `gds`, `views`,
-`picture`, `checks`. `make views` builds the hand-off views: the GDS, the LEF
-abstract, the netlist, the SPEF and the SDC in `build/final/`, and the
-Liberty models at SS, TT and FF in `build/checks/views/`. None of them is
-committed.
+targets: `synth`, `place`, `cts`, `route`, `eco`, `final`, `gds`, `views`,
+`picture`, `checks`, `pin-table`. Runs use eight threads unless `THREADS`
+says otherwise, and the recorded layouts were made at eight.
 
 The tools needed are the machine's `signoff` command, which is the project's
 sign-off, OpenROAD, KLayout, Verilator, Yosys, Python 3 and the ASAP7 kit
