@@ -81,9 +81,21 @@ clocks before the clock tree. Hold is at FF once a clock tree exists.
      - 76,990
      - 15,635
 
+   * - `release`_ (``make signoff`` from a clean clone)
+     - c53a042
+     - GDS
+     - +36.5
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 76,990
+     - 15,635
+
 Whole sign-off runs on the final layout are in `whole_signoff`_, and the
-project's own checks in `own_checks`_. The slack of the last row is the
-sign-off's; the flow's own extraction read +29.8 ps and +7.0 ps.
+project's own checks in `own_checks`_. The slack of the last two rows is the
+sign-off's; the flow's own extraction read +29.8 ps and +7.0 ps. The release
+run rebuilt the layout of the row above it byte for byte.
 
 .. _first_synthesis: first_synthesis.rst
 .. _two_lanes: two_lanes.rst
@@ -91,3 +103,4 @@ sign-off's; the flow's own extraction read +29.8 ps and +7.0 ps.
 .. _whole_signoff: whole_signoff.rst
 .. _own_checks: own_checks.rst
 .. _eco_shift_hold: eco_shift_hold.rst
+.. _release: release.rst

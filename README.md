@@ -10,14 +10,17 @@ instance to its east neighbour.
 
 <img src="runs/final_layout.png" width="300" alt="Routed layout">
 
-The whole sign-off gives **SIGNOFF PASS** (28 checks) on the layout of commit
-52f8337, and every one of the project's own checks passes on it
-(`runs/whole_signoff.rst`, `runs/own_checks.rst`). `signoff/pending` is empty.
+Release 1.0 is signed off at commit c53a042. `make signoff` from a clean
+clone of that commit rebuilt the layout to GDS, the whole sign-off gave
+**SIGNOFF PASS** (29 checks), and every one of the project's own checks
+passed. The sign-off with its release bars (`--release`) also gave SIGNOFF
+PASS (`runs/release.rst`). `signoff/pending` is empty.
 
 ## Targets and results
 
-Every figure comes from the whole sign-off at commit 52f8337, recorded in
-`runs/signoff.csv`, and the project's own checks on the same layout. Timing is
+Every figure comes from the release run at commit c53a042: the whole
+sign-off and the project's own checks. Its layout is byte for byte that of
+the run recorded in `runs/signoff.csv` (commit 52f8337). Timing is
 at SS with 5% on-chip variation unless a fast corner is named.
 
 | Target | Limit | Measured | From |
@@ -36,7 +39,7 @@ at SS with 5% on-chip variation unless a fast corner is named.
 | Throughput | `subband_cycles * lanes` at most 4,200 | 1,771 x 2 = 3,542 | bench `workload` |
 | Solver wait | 0 cycles | 0 | bench `workload` |
 | Lanes | 2 to 4 | 2 | bench `workload` |
-| Size | about 50,000 placed cells (estimate) | 70,310 synthesized (`runs/two_lanes.rst`), 76,990 placed (sign-off at 52f8337); the estimate was low at two lanes, the smallest accepted lane count | sign-off size and placement |
+| Size | about 50,000 placed cells (estimate) | 70,310 synthesized (`runs/two_lanes.rst`), 76,990 placed (release run); the estimate was low at two lanes, the smallest accepted lane count | sign-off size and placement |
 | Abutted pair | slack at least 0 across the joint | setup +201.1 ps, hold +68.4 ps | `check-abutted` |
 | Full scan | 16 chains | 16 chains of 523 to 850 flops, flushed | `check-scan` |
 | DRC, LVS | clean | pass | sign-off drc, lvs |
@@ -80,7 +83,7 @@ has been made.
 
 ## Release 1.0
 
-Release 1.0 is the layout that `make signoff` builds at the release commit.
+Release 1.0 is the layout that `make signoff` builds at commit c53a042.
 `make views` builds its hand-off views from the final routed database into
 `build/handoff/`, with a manifest that gives each file's stage, corner,
 checksum and commit. None of them is committed. The integration notes say
