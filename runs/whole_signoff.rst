@@ -113,4 +113,14 @@ power on the workload     77.6 mW         77.3 mW
 excepted endpoints        2,890           2,886
 mutants caught            93%, 95%        96.7%, 100%
 Liberty view arcs         646 of 650      652 of 652
+abutted ``func``, SS      +295.3 ps       +201.1 ps
+abutted ``func``, FF      +76.0 ps        +88.8 ps
+abutted ``shift``, SS     +9,169.6 ps     +9,148.0 ps
+abutted ``shift``, FF     +52.1 ps        +68.4 ps
 ========================  ==============  ==============
+
+The abutted rows are the worst setup at SS and the worst hold at FF across the
+joint of two instances (``check-abutted``). The ``func`` setup margin fell by
+94 ps with the new layout and stays well inside the period. Its worst path
+now runs from the east instance's ``rpt_in_ready`` to the west instance's
+repeat slice. The cause of the change was not traced.
