@@ -12,6 +12,7 @@ export FLOW_HOME BUILD_DIR THREADS
 
 include tools/flow.mk
 include scripts/checks/checks.mk
+include tools/power.mk
 
 # The build folder may be a link to a cache that does not exist yet
 $(shell mkdir -p "$$(readlink -m $(BUILD))")
@@ -203,4 +204,4 @@ signoff: final gds views
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/picture
 	rm -rf $(BUILD)/stitch $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/final
-	rm -rf $(BUILD)/equivalence $(BUILD)/cases $(BUILD)/handoff $(BUILD)/checks
+	rm -rf $(BUILD)/equivalence $(BUILD)/cases $(BUILD)/handoff $(BUILD)/checks $(BUILD)/power

@@ -310,3 +310,102 @@ now caught by ``mid_reset``:
   written only while it is empty, because the issue limit keeps at most five
   words between the conversion pipeline and the buffer, so the early capture
   is never read.
+
+Power plan
+----------
+
+Release 1.0 draws 77.3 mW at TT on the power workload (``workload`` with
+``rpt_out_ready`` and ``pc_out_ready`` held high), and release 1.1 must draw
+at most 69.5 mW on the same workload with the function, throughput, outline
+and pins unchanged. The sign-off adds a fixed 20.0 mW for the nine macros
+(3.0 mW for each ``fakeram_256x64`` and 2.0 mW for each other macro), so the
+figure that the design can move is 57.3 mW, and the target takes 7.8 mW of
+it. The breakdown below is taken from the sign-off's per-instance power table
+by the power breakdown script (runs, power of release 1.0).
+
+===========================  =======  =======
+group                        cells    mW
+===========================  =======  =======
+SRAM macros                  9        29.81
+flops                        13,273   15.77
+clock tree and clock gates   532      6.31
+other buffers and inverters  20,377   2.00
+other logic                  42,808   3.44
+===========================  =======  =======
+
+Leakage is 1.24 mW of the total. Synthesis flattens the logic, so the
+combinational cells carry no unit name and fall under the top level. By
+unit, the flops and macros of the channel buffer draw 12.23 mW, the output
+stage 7.83 mW, the coefficient store 5.98 mW, the factor store 5.87 mW, each
+lane 3.6 mW, the LDL^H 2.89 mW and the IDFT 2.16 mW.
+
+SRAM clocks
+   The macros' views charge 1.345 pJ on each clock edge whatever the enable,
+   so every macro clock pin costs 2.86 mW at 1.0625 GHz (the register file
+   has two), while the workload accesses the macros in at most a third of the
+   cycles. A macro with its enable low neither reads nor writes and keeps its
+   output, so its clock can stop in those cycles with no change of function.
+   Each macro clock, and each port clock of the register file, gets a clock
+   gate driven by that macro's enable. The gate is the project's clock gate
+   cell, opened by ``scan_en`` and held open while the core is in reset, as
+   the existing gates are, so reset and scan behave as in 1.0.
+
+===================================  ========  ========  ==========  ==========
+macro                                accesses  reads     used reads  saving mW
+===================================  ========  ========  ==========  ==========
+channel buffer 0 to 3, each          0.150     0.133     0.116       2.43
+coefficient store bank 0             0.062     0.056     0.056       2.68
+coefficient store bank 1             0         0         0           2.86
+factor store read port               0.336     0.336     0.336       1.90
+factor store write port              0.050     0         0           2.72
+output stage 0 and 1, each           0.069     0.034     0.034       2.66
+===================================  ========  ========  ==========  ==========
+
+   Accesses are per ``clk`` cycle over the workload, from the RTL run of the
+   workload (runs, power of release 1.0). A read is used when the reader
+   takes the returned word at the next edge, and for the channel buffer when
+   the word also reaches a lane. At two lanes, 64 of the 496 channel buffer
+   reads of a subband fetch the high word of a layer that no lane takes in
+   the substitution passes. Those reads cost about 0.2 mW once the clocks are
+   gated, so we leave the read sequence as it is. The estimated saving is
+   25.2 mW less a few microwatts for the nine gates, so this step alone
+   should bring the block to about 52 mW. The gated macro clock arrives one
+   gate delay (about 30 ps at SS) after the registers, which costs setup on
+   the read data paths and gives it back on the address and data paths.
+
+Register banks
+   A flop whose output never moves draws 0.92 uW at TT, almost all of it on
+   its clock pin, and the average flop 1.21 uW. The matrix array, the LDL^H,
+   the IDFT, the output stage and the channel buffer have no clock gates, so
+   every one of their flops is clocked in every cycle, while the RTL run of
+   the workload shows that their banks change value in few of them.
+
+   ========================  =======  ===============  ==============
+   unit                      flops    cycles changed   saving mW, at
+                                      (flop-weighted)  most
+   ========================  =======  ===============  ==============
+   each lane                 2,664    23%              1.9
+   LDL^H with reciprocal     2,183    17%              1.7
+   IDFT                      1,694    6%               1.5
+   output stage              1,492    2.5%             1.3
+   ========================  =======  ===============  ==============
+
+   The saving is the idle flop's power in the cycles where a bank holds, so
+   it is an upper bound that one gate a bank would reach. The LDL^H is busy in
+   only 7.8% of the cycles, yet its ``data`` bank (256 flops) takes the
+   factor store's read word in every cycle and changes in 62% of them, since
+   the substitution also reads the factor store. Gating these banks means a
+   gate for each bank with its own enable, each on a scan chain behind a gate,
+   so we hold it back unless the SRAM step falls short.
+
+Threshold recovery
+   Leakage is 1.24 mW in all, so swapping SLVT and LVT cells for slower ones
+   on paths with slack can recover a few hundred microwatts at most.
+
+We make the SRAM clock gates first, since their saving alone meets the
+target with a wide margin. Register-bank gates and threshold recovery follow
+only if the routed block misses the target. The same RTL change rewrites the
+round bit of the output stage's narrowing, which synthesis reports as a read
+past the end of ``aligned`` when the shift is 0 (SV-276). The read is masked
+by the test of the shift beside it, and the new index stays inside the vector
+for every shift.
