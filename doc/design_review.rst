@@ -240,3 +240,90 @@ and none changed the RTL.
      - The die width is fixed in the settings, and the floorplan check holds
        the outline and every pin to the committed pin table.
      - ``check-floorplan``, seen to fail on a moved pin and a wider die.
+
+Review of the power plan
+------------------------
+
+The power plan was read against the specification before the RTL changed,
+by a reviewer who had not worked on it, with the 1.0 sign-off's timing tables
+at hand. The faults below were found, and each changed the plan, the RTL or
+the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - The project's clock gate is the kit's weakest gate. Left as drawn, it
+       drives a 25 fF macro clock pin in about 200 ps with a 400 ps slew at
+       SS, so the macro pins arrive at about 420 ps, past the 350 ps
+       insertion limit, the 80 ps skew limit and the macro's own slew limit.
+       The flow's leaf buffer beside each macro pin no longer applies, since
+       the pins leave the root nets.
+     - high
+     - The plan requires the repair to size the gate up and the tree builder
+       to balance the gate's delay against the register leaves. The flow does
+       both unchanged: every macro gate became an 8x gate beside its macro,
+       and the macro pins arrive inside the register spread.
+     - ``check-clock-tree`` at SS, with the macro pins' arrival range, and the
+       sign-off's clocks and electrical checks (runs, power of release 1.1).
+   * - P-2
+     - A gate one level above the leaves makes the macro clock late by its
+       delay (46 ps at SS and 23 ps at FF for a small gate). Hold at the macro
+       inputs then drops by as much, and 145 of 660 macro inputs would miss
+       hold at FF.
+     - medium
+     - As P-1, the gated macro pins are balanced with the registers, so the
+       macro inputs keep the hold of 1.0.
+     - The hold cells of the clock tree stage against 1.0, and hold at FF in
+       both modes in the sign-off (runs, power of release 1.1).
+   * - P-3
+     - A macro gate held open in reset opens only in cycles where the
+       macro's enable is already low, so a mutant of its reset term cannot be
+       caught, and the reset is then the only asynchronous input to a macro
+       clock.
+     - low
+     - The macro gates take a constant 1 in place of the reset, as the status
+       snapshot gate does. A macro has no reset and its enables come from
+       flops that reset low.
+     - The sign-off's mutants check, ``core_reset``, ``mid_reset`` and
+       ``check-reset-x``.
+   * - P-4
+     - The register file's two ports are clocked by two gates, with no arc
+       between them in the macro's view. A read that meets a write of its own
+       word on one edge would depend on which gated edge comes first.
+     - low
+     - An assertion in the factor store stops any bench run in which a read
+       and a write of one word meet on an edge, and the interface notes list
+       the case. Reads and writes of different words do meet on one edge.
+     - Every bench run. The assertion was seen to fail in the ``stall``,
+       ``random`` and ``ring`` runs with its test turned to different words.
+   * - P-5
+     - The round-bit rewrite came with no expression and no argument that it
+       keeps the function.
+     - low
+     - The plan gives both expressions and the argument by cases. The
+       netlist is proved equal to the new RTL.
+     - ``exponents`` and ``workload``, bit for bit against the model, and the
+       equivalence check.
+   * - P-6
+     - The plan counted nine gates for ten macro clocks, gave 1.21 uW for the
+       average flop where the table gives 1.19, and did not say that the
+       second coefficient bank's saving comes from the workload's slots.
+     - low
+     - Corrected in the plan and the run record.
+     - This page and the plan's power plan.
+   * - P-7
+     - ``scan_en`` is fixed by case analysis in both modes, so no path from it
+       is timed, and the 10 new gate test pins add to those paths. A capture
+       cycle that switches ``scan_en`` at speed would be untimed.
+     - low
+     - Left as in 1.0: ``scan_en`` is a static test signal. The integration
+       notes now state that it must settle for one shift period before a
+       capture edge. The flow times it for hold in ``func``.
+     - Open. No run times a capture cycle.

@@ -339,6 +339,8 @@ IDFT and matrix array, one channel buffer      the IDFT fills only a free buffer
                                                it after the last read of the subband
 solver and streamer, one staging SRAM          the solver fills only a free SRAM; the streamer
                                                frees it after beat 63
+factor store read and write on one edge        always of different words, since the two ports
+                                               are clocked by separate gates; asserted in the RTL
 =============================================  ==================================================
 
 Throughput

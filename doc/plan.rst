@@ -346,9 +346,12 @@ SRAM clocks
    cycles. A macro with its enable low neither reads nor writes and keeps its
    output, so its clock can stop in those cycles with no change of function.
    Each macro clock, and each port clock of the register file, gets a clock
-   gate driven by that macro's enable. The gate is the project's clock gate
-   cell, opened by ``scan_en`` and held open while the core is in reset, as
-   the existing gates are, so reset and scan behave as in 1.0.
+   gate driven by that macro's enable, 10 gates in all. The gate is the
+   project's clock gate cell, opened by ``scan_en`` so that shift clocks the
+   macros as in 1.0. Unlike the register-bank gates it is not opened by
+   reset. A macro has no reset, every macro enable comes from flops that reset
+   low, and an open gate in reset would only leave a term that no test can
+   see.
 
 ===================================  ========  ========  ==========  ==========
 macro                                accesses  reads     used reads  saving mW
@@ -368,14 +371,23 @@ output stage 0 and 1, each           0.069     0.034     0.034       2.66
    reads of a subband fetch the high word of a layer that no lane takes in
    the substitution passes. Those reads cost about 0.2 mW once the clocks are
    gated, so we leave the read sequence as it is. The estimated saving is
-   25.2 mW less a few microwatts for the nine gates, so this step alone
-   should bring the block to about 52 mW. The gated macro clock arrives one
-   gate delay (about 30 ps at SS) after the registers, which costs setup on
-   the read data paths and gives it back on the address and data paths.
+   25.2 mW less a few microwatts for the gates, so this step alone should
+   bring the block to about 52 mW. The second coefficient bank's 2.86 mW is
+   saved only because the workload keeps to slots 0 to 15.
+
+   The gate's kit cell is the weakest clock gate, which would drive a macro
+   pin of 25 fF with about 200 ps of delay at SS. The repair must size it
+   up, and the tree builder must count its delay when it balances the tree,
+   so that the macro pins stay inside the spread of the register leaves, as
+   the leaf buffer beside each pin kept them in 1.0. Otherwise the macro
+   inputs lose hold at FF by the gate delay, and the read data paths lose
+   setup at SS. The enable must meet setup at the gate's clock pin, one level
+   above the leaves. The worst macro enable has 186 ps of setup slack at SS
+   in 1.0, so that level costs no repair.
 
 Register banks
    A flop whose output never moves draws 0.92 uW at TT, almost all of it on
-   its clock pin, and the average flop 1.21 uW. The matrix array, the LDL^H,
+   its clock pin, and the average flop 1.19 uW. The matrix array, the LDL^H,
    the IDFT, the output stage and the channel buffer have no clock gates, so
    every one of their flops is clocked in every cycle, while the RTL run of
    the workload shows that their banks change value in few of them.
@@ -404,8 +416,12 @@ Threshold recovery
 
 We make the SRAM clock gates first, since their saving alone meets the
 target with a wide margin. Register-bank gates and threshold recovery follow
-only if the routed block misses the target. The same RTL change rewrites the
-round bit of the output stage's narrowing, which synthesis reports as a read
-past the end of ``aligned`` when the shift is 0 (SV-276). The read is masked
-by the test of the shift beside it, and the new index stays inside the vector
-for every shift.
+only if the routed block misses the target.
+
+The same RTL change rewrites the round bit of the output stage's narrowing,
+which synthesis reports as a read past the end of ``aligned`` when the shift
+is 0. The bit was ``aligned[5'(shift) - 5'd1]``, which reads bit 31 of a
+31-bit vector at shift 0, where the test ``shift != 4'd0`` beside it masks
+it. It becomes ``aligned[shift - 4'd1]``, whose index is 4 bits wide and
+stays inside the vector. For every shift from 1 to 15 both read bit
+``shift - 1``, and at shift 0 both are masked, so the function is unchanged.

@@ -53,7 +53,7 @@ configuration core                0.06          0.06
 
 Each macro draws 2.86 mW on its clock pin alone (1.345 pJ an edge in its
 view, whatever its enable), plus 0.13 mW of leakage. The register file has two
-clock pins. A flop whose output never moves draws 0.92 uW, against 1.21 uW for
+clock pins. A flop whose output never moves draws 0.92 uW, against 1.19 uW for
 the average flop, so about three quarters of the flop power is clock power.
 
 Workload activity
