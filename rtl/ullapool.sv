@@ -273,6 +273,7 @@ module ullapool #(
 
   ullapool_coef_store u_coef_store (
     .clk             (clk),
+    .scan_en         (scan_en),
     .cs_write_valid  (cs_write_valid),
     .cs_write_address(cs_write_address),
     .cs_write_data   (cs_write_data),
@@ -328,6 +329,7 @@ module ullapool #(
   ullapool_channel_buffer u_channel_buffer (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .cb_fill_ready   (cb_fill_ready),
     .cb_write_enable (cb_write_enable),
     .cb_write_address(cb_write_address),
@@ -358,6 +360,7 @@ module ullapool #(
   ) u_matrix_array (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .cb_read_ready   (cb_read_ready),
     .cb_read_lambda  (cb_read_lambda),
     .cb_read_last    (cb_read_last),
@@ -383,6 +386,7 @@ module ullapool #(
     .clk             (clk),
     .rst_n           (core_rst_n),
     .port_rst_n      (core_port_rst_n),
+    .scan_en         (scan_en),
     .st_row_valid    (st_row_valid),
     .st_row_ready    (st_row_ready),
     .st_row_index    (st_row_index),

@@ -2,6 +2,7 @@
 module ullapool_channel_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // FILL SIDE
   output logic         cb_fill_ready,
@@ -97,6 +98,7 @@ module ullapool_channel_buffer (
 
     ullapool_sram_128x64 u_sram (
       .clk       (clk),
+      .scan_en   (scan_en),
       .enable    (writing || reading),
       .write     (writing),
       .address   ({1'b0, writing ? cb_write_address : cb_read_address}),

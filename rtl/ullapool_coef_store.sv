@@ -1,6 +1,7 @@
 // Coefficient store of 32 slots in two SRAMs, read by the IDFT and written by the unpacker.
 module ullapool_coef_store (
   input  logic        clk,
+  input  logic        scan_en,
 
   // UNPACKER WRITE
   input  logic        cs_write_valid,
@@ -30,6 +31,7 @@ module ullapool_coef_store (
 
     ullapool_sram_256x64 u_sram (
       .clk       (clk),
+      .scan_en   (scan_en),
       .enable    (bank_read || bank_write),
       .write     (bank_write),
       .address   (bank_read ? cs_read_address[7:0] : cs_write_address[7:0]),

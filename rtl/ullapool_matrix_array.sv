@@ -4,6 +4,7 @@ module ullapool_matrix_array #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         cb_read_ready,
   input  logic [15:0]  cb_read_lambda,
@@ -771,6 +772,8 @@ module ullapool_matrix_array #(
   // FACTOR STORE
   ullapool_factor_store u_factor_store (
     .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .ldl_active          (phase == FACTOR),
     .array_read_enable   (slot_read),
     .array_read_address  (slot_address),

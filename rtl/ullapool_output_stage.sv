@@ -3,6 +3,7 @@ module ullapool_output_stage (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         port_rst_n,
+  input  logic         scan_en,
 
   // ROWS FROM THE MATRIX ARRAY
   input  logic         st_row_valid,
@@ -124,7 +125,7 @@ module ullapool_output_stage (
     shift     = ~exponent;
     shifted   = 16'($signed(aligned) >>> shift);
     below     = (31'd1 << shift) - 31'd1;
-    round_bit = shift != 4'd0 && aligned[5'(shift) - 5'd1];
+    round_bit = shift != 4'd0 && aligned[shift - 4'd1];
     sticky    = |(aligned & (below >> 1));
     return {round_bit && (sticky || shifted[0]), shifted};
   endfunction
@@ -491,6 +492,7 @@ module ullapool_output_stage (
 
     ullapool_sram_128x64 u_sram (
       .clk       (clk),
+      .scan_en   (scan_en),
       .enable    (writing || reading),
       .write     (writing),
       .address   (writing ? stage_address : read_address),
