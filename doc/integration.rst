@@ -10,9 +10,11 @@ routes none of them between instances. The clocks, resets, scan controls and
 the precoder stream enter or leave every instance on its south edge, and the
 supplies come down from the chip's M8 and M9 grid onto the block's M7 straps.
 
-Every figure below comes from the release run (runs, release): the layout
-that ``make signoff`` built from a clean checkout, its whole sign-off, the
-project's own checks and the hand-off views made from it. Pin offsets are
+Every figure below is that of release 1.1 and comes from its release run
+(runs, release 1.1): the layout that ``make signoff`` built from a clean
+checkout, its whole sign-off, the project's own checks and the hand-off views
+made from it. Release 1.1 has the outline, pins and abstract of release 1.0,
+so an instance of either release can stand in any place of the row. Pin offsets are
 frozen in the pin table of the flow, which the floorplan check holds. Offsets
 are in um from the south-west corner of the instance.
 
@@ -53,13 +55,13 @@ directly. While it is low the slice holds up to two beats and then drops
 time.
 
 Timing across the joint was checked on a flat pair of instances with both
-clock pins on one net (check-abutted, runs, release):
+clock pins on one net (check-abutted, runs, release 1.1):
 
 ==========  ==============  ==============
 mode        setup at SS     hold at FF
 ==========  ==============  ==============
-``func``    +201.1 ps       +88.8 ps
-``shift``   +9,148.0 ps     +68.4 ps
+``func``    +312.1 ps       +64.7 ps
+``shift``   +9,125.9 ps     +67.3 ps
 ==========  ==============  ==============
 
 Any skew that the chip's clock tree leaves between the clock pins of two
@@ -263,10 +265,12 @@ Clocks
 ``clk`` (941 ps) and ``ring_clk`` (8 ns, asynchronous to ``clk``) each enter
 on one south pin and feed their own tree inside the block. The table gives
 the insertion delay from the clock pin to every sink, the register clock pins
-and the nine SRAM clock pins of ``clk`` included, with extracted parasitics
-and no derates, for an ideal edge at the pin. Least is the earliest early
-arrival, greatest the latest late one, and mean and skew are over the late
-arrivals (``build/handoff/clocks_CORNER.txt``, runs, release). The Liberty
+and the 10 macro clock pins of ``clk`` included, with extracted parasitics
+and no derates, for an ideal edge at the pin. Each macro clock pin is fed by
+a clock gate of its own that opens only for an access, and in mode ``shift``
+every gate is open. Least is the earliest early arrival, greatest the latest
+late one, and mean and skew are over the late arrivals
+(``build/handoff/clocks_CORNER.txt``, runs, release 1.1). The Liberty
 views state the same least and greatest figures as the clock tree paths of
 ``clk`` and ``ring_clk``.
 
@@ -284,49 +288,50 @@ views state the same least and greatest figures as the clock tree paths of
    * - ``clk``
      - SS
      - 12,752
-     - 174.0
-     - 211.4
-     - 197.0
-     - 27.9
+     - 180.1
+     - 209.9
+     - 199.2
+     - 18.1
    * - ``clk``
      - TT
      - 12,752
-     - 135.8
-     - 164.5
-     - 153.9
-     - 22.7
+     - 140.0
+     - 164.4
+     - 154.5
+     - 16.8
    * - ``clk``
      - FF
      - 12,752
-     - 112.0
-     - 137.3
-     - 128.9
-     - 20.7
+     - 116.2
+     - 138.8
+     - 129.3
+     - 16.4
    * - ``ring_clk``
      - SS
      - 531
-     - 176.6
-     - 190.9
-     - 189.5
-     - 6.4
+     - 180.9
+     - 196.3
+     - 194.8
+     - 4.4
    * - ``ring_clk``
      - TT
      - 531
-     - 139.3
-     - 151.6
-     - 150.2
-     - 3.9
+     - 141.6
+     - 154.1
+     - 152.4
+     - 4.5
    * - ``ring_clk``
      - FF
      - 531
-     - 117.6
+     - 117.7
      - 130.4
-     - 128.5
-     - 5.2
+     - 128.4
+     - 7.5
 
 With the specification's driver on the clock pin (``BUFx8_ASAP7_75t_R``)
-the greatest insertion of ``clk`` at SS is 236.9 ps and its skew 28.0 ps,
-against the limits of 350 and 80 ps (check-clock-tree, runs, release).
+the greatest insertion of ``clk`` at SS is 234.5 ps and its skew 18.2 ps,
+against the limits of 350 and 80 ps, with the macro clock pins between 216.4
+and 222.6 ps (check-clock-tree, runs, release 1.1).
 The two modes use the same tree and give the same figures.
 
 The block's port budgets are counted from the mean arrival at its
@@ -401,7 +406,7 @@ The block has 16 scan chains. Chain i runs from ``scan_in[i]`` on the west
 edge to ``scan_out[i]`` on the east edge, so in the row ``scan_out[i]`` of
 instance k feeds ``scan_in[i]`` of instance k + 1. The chip sees 16 chains,
 each the eight instance chains joined west to east. Lengths come from the
-scan stitch of the release layout (runs, release), and the row
+scan stitch of the release layout (runs, release 1.1), and the row
 lengths are eight times those.
 
 ======  ==============  ===================  =================
@@ -431,7 +436,9 @@ port           ``func``      ``shift``    role
 In mode ``shift`` the tester drives ``clk`` and ``ring_clk`` of every
 instance from one 100 MHz clock. It must hold ``rst_n`` and ``ring_rst_n``
 still while it shifts and change them only between loads, because under
-``scan_mode`` they act on every register.
+``scan_mode`` they act on every register. ``scan_en`` is a static test
+signal and no path from it is timed in either mode, so the tester must let
+it settle for one shift period (10 ns) before a capture edge and after it.
 
 Power
 -----
@@ -440,7 +447,7 @@ The block's supply pins are vertical M7 straps of ``VDD`` and ``VSS``. The
 chip's M8 and M9 grid must land on them, and M7 in the block holds nothing
 else (signals use M1 to M6).
 
-.. list-table:: M7 supply straps (release layout, runs, release)
+.. list-table:: M7 supply straps (release layout, runs, release 1.1)
    :header-rows: 1
    :widths: 10 18 10 10 10 24
 
@@ -469,25 +476,29 @@ each instance, so across a joint the ``VDD`` strap at 133.448 um is followed
 by the next instance's ``VSS`` strap 6.144 um away, where the pairs inside
 an instance repeat every 4.32 um.
 
-The block's static drop was computed with ideal supplies on its 31 M7 pin
-shapes of each net (runs, release):
+Each instance draws 52.2 mW at TT on the sign-off's power workload, so the
+row of eight draws about 417 mW (release 1.0: 77.3 mW and 619 mW). The
+block's static drop was computed with ideal supplies on its 31 M7 pin shapes
+of each net (runs, release 1.1):
 
 =======  ========  ========  ===============================  =================
 rail     drop      of 0.7 V  worst at                         share of 2% limit
 =======  ========  ========  ===============================  =================
-``VDD``  3.68 mV   0.525%    factor store, (132.332, 89.52)   26%
-``VSS``  3.52 mV   0.503%    factor store, (132.332, 89.52)   25%
+``VDD``  1.52 mV   0.217%    factor store, (132.332, 89.52)   11%
+``VSS``  1.46 mV   0.208%    factor store, (132.332, 89.52)   10%
 =======  ========  ========  ===============================  =================
 
-The chip's grid above the M7 pins therefore has about 1.47% of its 2% budget
-left on ``VDD`` and 1.50% on ``VSS``.
+The chip's grid above the M7 pins therefore has about 1.78% of its 2% budget
+left on ``VDD`` and 1.79% on ``VSS``.
 
 The SRAMs' power is an assumption. The sign-off adds 3 mW for each
 ``fakeram_256x64`` and 2 mW for each other macro (20 mW over the nine) to the
 power that the kit's typical views give them on the workload, and the drop
-uses the same figures. On that basis the nine macros take 49.8 mW of the
-block's 77.3 mW at TT on the workload (runs, release). The chip
-should redo this with the power of its own SRAMs.
+uses the same figures. On that basis the nine macros take 24.6 mW of the
+block's 52.2 mW at TT on the workload, of which 20 mW is that allowance
+(runs, release 1.1). The kit's views charge each clock edge at a macro pin
+whatever the enable, and the gates stop the edges of the cycles with no
+access. The chip should redo this with the power of its own SRAMs.
 
 What rests on estimates
 -----------------------
@@ -496,22 +507,22 @@ What rests on estimates
   and FF, with their cell delays derated by 10% early and late in both modes,
   so every path through an SRAM is an estimate, as are their power and drop.
 - The DRC deck ran 258 rules on 59 of the die's 294 windows and found no
-  violation in the rules it judges. The 70,199 markers in 14 rules that the
-  kit's stock blocks also break were not judged (runs, release). The other
+  violation in the rules it judges. The 70,094 markers in 15 rules that the
+  kit's stock blocks also break were not judged (runs, release 1.1). The other
   235 windows were not checked.
 - ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
-  pins with no device extracted, and gave no short, no open among 82,276 nets
-  and a label on each of the 333 ports (runs, release).
+  pins with no device extracted, and gave no short, no open among 81,960 nets
+  and a label on each of the 333 ports (runs, release 1.1).
 - The SRAMs are black boxes, checked as their LEF pins, and their cells are
   empty in the GDS. The chip merges its own SRAM layouts.
 - Equivalence with the RTL was proved with ``scan_en`` and ``scan_mode`` at
-  0 (runs, release). The chains were checked by our own shift simulation of
-  all 16 chains (check-scan, runs, release).
+  0 (runs, release 1.1). The chains were checked by our own shift simulation of
+  all 16 chains (check-scan, runs, release 1.1).
 - Switching activity comes from a simulation without cell delays, so glitch
-  power is left out of the 77.3 mW (runs, release).
+  power is left out of the 52.2 mW (runs, release 1.1).
 - The Liberty views were compared with the extracted flat block at SS, TT
-  and FF: 652 arcs at each corner, all within 0.5 ps (check-views, runs,
-  release). Six arcs are timed on neither side, each with its reason: the
+  and FF: 652 arcs at each corner, all within 0.7 ps (check-views, runs,
+  release 1.1). Six arcs are timed on neither side, each with its reason: the
   hold of the two resets, and ``scan_en`` and ``scan_mode``, which ``func``
   holds at 0. The views give no arcs for mode ``shift``.
 

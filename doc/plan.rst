@@ -238,22 +238,31 @@ Power grid
 Clock tree
    The ``clk`` root runs unbranched from the south pin to one tap near the
    middle of the sink mass, and a balanced tree feeds the units from there.
-   Clock cells are LVT, with M5 wire RC for the tree, and the SRAM clock pins
-   hang on the register tree, each behind a buffer of its own beside the pin.
-   The budget was about 280 ps of insertion and 60 ps of skew at SS, against
-   the 350 and 80 ps limits. The release layout's tree gives 209 to 237 ps at
-   SS over every sink, SRAM pins included, with the clock port's driver
-   (runs, release). The tree builder
-   balances by delay rather than by equal branch length, so the tree below the
-   central tap is not a literal H-tree as first drawn. In the first routed
-   run, 12 of the 14 clock gates sat at 157 to 163 ps at SS, with the
-   configuration shadow gate at 138 ps (runs, clock tree and routing).
+   Clock cells are LVT, with M5 wire RC for the tree. In 1.0 the SRAM clock
+   pins hung on the register tree, each behind a buffer of its own beside the
+   pin. The budget was about 280 ps of insertion and 60 ps of skew at SS,
+   against the 350 and 80 ps limits. The 1.0 release layout's tree gives 209
+   to 237 ps at SS over every sink, SRAM pins included, with the clock port's
+   driver (runs, release). The tree builder balances by delay rather than by
+   equal branch length, so the tree below the central tap is not a literal
+   H-tree as first drawn. In the first routed run, 12 of the 14 clock gates
+   sat at 157 to 163 ps at SS, with the configuration shadow gate at 138 ps
+   (runs, clock tree and routing).
+
+   From 1.1 each macro clock pin is fed by a clock gate of its own (power
+   plan). The tree builder balances each gate with its macro pin against the
+   register leaves, and the clock tree stage sizes each gate to the 8x cell.
+   The 1.1 release layout gives 216.4 to 222.6 ps at the 10 macro pins and
+   234.5 ps at the latest sink, with 18.2 ps of skew at SS (runs, release
+   1.1).
 
 Hold buffers
    The 728 SRAM input pins need about 55 ps of hold at FF against about 30 ps
    from a flop, so we budgeted about 3,000 hold buffers in the pin channels,
    and the channels between facing macros are 14.4 um wide. The first routed
-   block needed 1,403 (runs, clock tree and routing).
+   block needed 1,403 (runs, clock tree and routing). With the macro pins
+   balanced behind their gates, the clock tree stage of 1.1 added 409 hold
+   cells against 714 in 1.0 (runs, power of release 1.1).
 
 Test plan
 ---------

@@ -92,10 +92,23 @@ clocks before the clock tree. Hold is at FF once a clock tree exists.
      - 76,990
      - 15,635
 
+   * - `power_1_1`_ (SRAM clock gates, whole sign-off, 52.2 mW)
+     - c844d0b
+     - GDS
+     - +36.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 76,677
+     - 15,618
+
 Whole sign-off runs on the final layout are in `whole_signoff`_, and the
-project's own checks in `own_checks`_. The slack of the last two rows is the
-sign-off's; the flow's own extraction read +29.8 ps and +7.0 ps. The release
-run rebuilt the layout of the row above it byte for byte.
+project's own checks in `own_checks`_. The slack of the last three rows is the
+sign-off's; the flow's own extraction read +29.8 ps and +7.0 ps for 1.0 and
++29.4 ps and +9.5 ps for 1.1. The release run rebuilt the layout of the row
+above it byte for byte. The power of each release is broken down in
+`power_1_0`_ and `power_1_1`_.
 
 .. _first_synthesis: first_synthesis.rst
 .. _two_lanes: two_lanes.rst
@@ -104,3 +117,5 @@ run rebuilt the layout of the row above it byte for byte.
 .. _own_checks: own_checks.rst
 .. _eco_shift_hold: eco_shift_hold.rst
 .. _release: release.rst
+.. _power_1_0: power_1_0.rst
+.. _power_1_1: power_1_1.rst
