@@ -102,11 +102,21 @@ clocks before the clock tree. Hold is at FF once a clock tree exists.
      - 0
      - 76,677
      - 15,618
+   * - `release_1_1`_ (``make signoff`` from a clean clone)
+     - 9545ed6
+     - GDS
+     - +36.8
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 76,677
+     - 15,618
 
 Whole sign-off runs on the final layout are in `whole_signoff`_, and the
-project's own checks in `own_checks`_. The slack of the last three rows is the
+project's own checks in `own_checks`_. The slack of the last four rows is the
 sign-off's; the flow's own extraction read +29.8 ps and +7.0 ps for 1.0 and
-+29.4 ps and +9.5 ps for 1.1. The release run rebuilt the layout of the row
++29.4 ps and +9.5 ps for 1.1. Each release run rebuilt the layout of the row
 above it byte for byte. The power of each release is broken down in
 `power_1_0`_ and `power_1_1`_.
 
@@ -119,3 +129,4 @@ above it byte for byte. The power of each release is broken down in
 .. _release: release.rst
 .. _power_1_0: power_1_0.rst
 .. _power_1_1: power_1_1.rst
+.. _release_1_1: release_1_1.rst

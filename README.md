@@ -14,19 +14,24 @@ Release 1.1 cuts the block's power on the sign-off's workload from 77.3 mW to
 52.2 mW and keeps the function, throughput, outline, pins and LEF abstract of
 release 1.0, so a 1.1 instance can stand in any place of the row beside 1.0
 instances. Each SRAM clock, and each port clock of the register file, now
-stops in the cycles where the macro is not accessed. `make signoff` from a
-clean clone of the 1.1 commit rebuilds the layout to GDS, runs the whole
-sign-off and the project's own checks (`runs/release_1_1.rst`). Release 1.0
-stays at commit c53a042 (`runs/release.rst`). `signoff/pending` is empty.
+stops in the cycles where the macro is not accessed.
+
+Release 1.1 is signed off at commit 9545ed6. `make signoff` from a clean
+clone of that commit rebuilt the layout to GDS, the whole sign-off gave
+**SIGNOFF PASS** (29 checks), and every one of the project's own checks
+passed. The sign-off with its release bars (`--release`) also gave SIGNOFF
+PASS (`runs/release_1_1.rst`). Release 1.0 stays at commit c53a042
+(`runs/release.rst`). `signoff/pending` is empty.
 
 ## Targets and results
 
 The 1.0 figures come from the release run at commit c53a042, and the 1.1
-figures from the whole sign-off and own checks of the 1.1 layout, recorded in
-`runs/signoff.csv` at commit c844d0b (`runs/power_1_1.rst`). Timing is at SS
+figures from the release run at commit 9545ed6, whose layout is byte for
+byte the one recorded in `runs/signoff.csv` from the RTL of c844d0b
+(`runs/power_1_1.rst`). Timing is at SS
 with 5% on-chip variation unless a fast corner is named.
 
-| Target | Limit | 1.0 (c53a042) | 1.1 (c844d0b) | From |
+| Target | Limit | 1.0 (c53a042) | 1.1 (9545ed6) | From |
 |---|---|---|---|---|
 | Power on the workload, TT | 1.1: at most 69.5 mW | 77.3 mW | 52.2 mW | sign-off power |
 | Core clock, setup | 941 ps, slack at least 0 | +36.5 ps | +36.8 ps | sign-off slack |
@@ -138,7 +143,7 @@ Synthesis flattens the logic, so only flops and macros keep their unit. The
 
 ## Release 1.1
 
-Release 1.1 is the layout that `make signoff` builds at the 1.1 commit.
+Release 1.1 is the layout that `make signoff` builds at commit 9545ed6.
 What changed from 1.0:
 
 - RTL: a clock gate on each of the nine SRAM clocks and on each port clock of
