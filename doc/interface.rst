@@ -247,13 +247,39 @@ byte     status
 5        bits 1:0 queued solves, bit 2 the IDFT holds a solve
 6-7      solver wait cycles, low byte first, saturates at 0xFFFF
 8        ``LANES``, the number of matrix-array lanes
-9-23     0
+9-10     output wait cycles, low byte first, saturates at 0xFFFF
+         (release 1.2; 0 in release 1.1)
+11-23    0
 =======  ============================================================
 
 The solver wait count grows in every cycle in which the matrix array has
 finished a subband, another subband is due (the solve has more, or a further
 solve is queued or in the IDFT), and no filled channel buffer is ready for it.
-It is cleared by a capture and by a core reset.
+The output wait count grows in every ``clk`` cycle in which ``pc_out_valid``
+is high and ``pc_out_ready`` is low, that is, in which the weight memory holds
+off the precoder stream.
+
+Both counts are taken into the core's snapshot at the same ``clk`` edge, the
+first edge at which the core sees the synchronized capture request, and they
+restart there. A count taken at snapshot edge s holds the wait cycles sampled
+at the previous snapshot edge and at every edge after it up to s - 1. A wait
+cycle sampled at edge s itself is counted in the next capture. Below
+saturation every wait cycle is therefore counted in exactly one capture. The
+snapshot edge is the third ``clk`` edge after the ``ring_clk`` edge that takes
+``ring_in_capture``.
+
+A core reset clears both counts. A capture that the core does not answer
+within 6 ``ring_clk`` cycles, as when the core is held in reset, returns 0 in
+every core field, bytes 6-7 and 9-10 included. A capture offered in the first
+``ring_clk`` cycle after a core reset therefore returns 0 in bytes 9-10,
+whether it expires or is answered, since ``pc_out_valid`` stays low until the
+first subband leaves and the count has nothing to count before then.
+
+A ring reset alone clears neither count. A capture offered at the first or
+second ``ring_clk`` edge after a ring reset is ignored (see Resets), so the
+segment keeps the zeros that the reset left. The first capture taken after a
+ring reset returns the wait cycles since the last snapshot that the core took,
+even one whose segment the ring reset dropped.
 
 ===  ==========  ===============================================
 bit  flag        set when
