@@ -434,3 +434,89 @@ is 0. The bit was ``aligned[5'(shift) - 5'd1]``, which reads bit 31 of a
 it. It becomes ``aligned[shift - 4'd1]``, whose index is 4 bits wide and
 stays inside the vector. For every shift from 1 to 15 both read bit
 ``shift - 1``, and at shift 0 both are masked, so the function is unchanged.
+
+Functional ECO of release 1.2
+-----------------------------
+
+Release 1.2 adds the output wait count to status bytes 9-10 (Interface,
+Status capture). The change is made on the routed 1.1 database, as a block
+team changes a signed-off layout, so the 1.1 RTL, constraints and flow stay
+as they are and ``make`` still rebuilds the 1.1 layout byte for byte. The
+RTL, bench and model changes are patches in ``eco/``, which ``make`` applies
+to a copy under ``build/r12/src``.
+
+RTL change
+   The configuration core gets a 16-bit count of the cycles with
+   ``pc_out_valid`` high and ``pc_out_ready`` low, written as the solver wait
+   count is: cleared by the core reset, restarted at the snapshot edge with
+   that edge's own wait cycle, saturating at 0xFFFF. A 16-bit snapshot
+   register beside ``status_wait`` takes it on the status gate's clock. The
+   ring takes the snapshot into segment bytes 9 and 10 when the capture is
+   answered, and zeros when it expires, as for bytes 3 to 7.
+
+Finding the changed logic
+   We resynthesize the patched RTL with the 1.1 synthesis script and
+   compare it with the 1.1 netlist register by register. Both netlists are
+   simulated on 512 random words given to the registers, ports and macro
+   outputs by name, so that equal logic gives equal words whatever its
+   structure. A register is changed when it is new or when the words at its
+   D or clock pin differ. The patch script (``scripts/eco/patch_cones.py``)
+   finds 32 new registers (``output_wait_count`` and ``status_output_wait``)
+   and 16 changed ones (``u_ring.segment[72]`` to ``[87]``, bytes 9 and 10),
+   and fails if a changed register lies outside ``u_config_core`` and
+   ``u_ring``. It writes the fan-in cones of those 48 registers, 80 cells,
+   and takes a cone net from the layout wherever the 1.1 netlist has a net
+   with the same words under a name that the layout still holds (7 nets,
+   among them the snapshot strobe and the ring's answer terms). A structural
+   comparison was tried first and called 9,799 registers changed, because
+   the two syntheses buffer and invert the same logic differently.
+
+   We chose the resynthesis over a hand-made netlist because it gives the
+   cells that synthesis would give, and because the same netlist is the
+   reference of the sign-off's equivalence check.
+
+ECO stage
+   ``flow/functional_eco.tcl`` reads the routed 1.1 database before fill
+   (stage ``eco``) and the patch file, and:
+
+   - creates the 80 cone cells and the 32 new flops, the flops as the scan
+     flops that the 1.1 swap uses (``SDFH``, polarity kept), with ``SE`` on
+     ``scan_en``;
+   - moves the D pins of the 16 segment flops to their new cones and removes
+     the old D logic that nothing else reads;
+   - places each new cell at the mean position of the cells it connects to,
+     then legalizes with every 1.1 cell locked, so that no start cell moves;
+   - connects each new flop's clock to the leaf net of the nearest 1.1 flop
+     with the same clock source (the core clock ungated for the count, the
+     status gate for the snapshot), so that no new tree branch is built;
+   - splices the new flops into the scan chain of the nearest
+     ``u_config_core`` flop on the core clock, between that flop and its
+     successor, so there are still 16 chains and every flop is on one;
+   - repairs design rules, setup and hold on new nets only (every 1.1 cell
+     is set dont-touch during the repair), routes incrementally (the wires of
+     every net whose pins changed are taken off first), and writes the
+     database. The stage ``final`` then fills and writes DEF, netlist, GDS
+     and parasitics for the ECO'd block, and the views follow as for 1.1.
+
+Timing
+   ``pc_out_ready`` arrives 376 ps after the mean clock arrival, so the count
+   has 941 - 376 - 28 = 537 ps for three gate levels (stall, increment
+   select, D) at SS. Its minimum input delay of 0 meets a flop clocked about
+   220 ps after the port, so hold at FF needs delay on that path, as it does
+   on the output stage's own ``pc_out_ready`` paths, and the hold repair
+   adds it. The count's increment is a 16-bit ripple of and-or cells with
+   about 700 ps of setup budget at SS (flop to flop), and the segment paths
+   are on the 8 ns ring clock. The snapshot's path from the count crosses no
+   domain. The snapshot to the segment is a ring crossing, held by the
+   capture handshake as for the other status fields, and listed with them.
+
+Sign-off of the ECO
+   ``signoff/ullapool_eco.toml`` (name ``ullapool_eco``) includes the
+   locked limits, reads the patched design and bench, takes the
+   resynthesized netlist as the reference of ``equiv``, and judges the ECO'd
+   layout under ``build/r12``. Its ``[frozen]`` table starts from the routed
+   1.1 database before fill and keeps ``pins``, ``pin_order``, ``outline``
+   and ``placement``. The old D cells of the segment flops are removed by
+   the ECO and listed under ``except`` by name. Goals: ``cells_moved`` 0,
+   ``cells_added`` at most twice the cells that the patch synthesizes to,
+   ``nets_rerouted`` recorded. The own checks run on both layouts.
