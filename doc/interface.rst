@@ -262,24 +262,29 @@ off the precoder stream.
 Both counts are taken into the core's snapshot at the same ``clk`` edge, the
 first edge at which the core sees the synchronized capture request, and they
 restart there. A count taken at snapshot edge s holds the wait cycles sampled
-at the previous snapshot edge and at every edge after it up to s - 1. A wait
-cycle sampled at edge s itself is counted in the next capture. Below
-saturation every wait cycle is therefore counted in exactly one capture. The
-snapshot edge is the third ``clk`` edge after the ``ring_clk`` edge that takes
-``ring_in_capture``.
+from the previous snapshot edge, or from the release of the core reset, up to
+edge s - 1. A wait cycle sampled at edge s itself is counted in the next
+capture. Between core resets, and below saturation, every wait cycle is
+therefore counted in exactly one snapshot. The snapshot edge is the third or
+fourth ``clk`` edge after the ``ring_clk`` edge that takes ``ring_in_capture``,
+depending on where the request falls in the ``clk`` cycle.
 
-A core reset clears both counts. A capture that the core does not answer
-within 6 ``ring_clk`` cycles, as when the core is held in reset, returns 0 in
-every core field, bytes 6-7 and 9-10 included. A capture offered in the first
-``ring_clk`` cycle after a core reset therefore returns 0 in bytes 9-10,
-whether it expires or is answered, since ``pc_out_valid`` stays low until the
-first subband leaves and the count has nothing to count before then.
+A core reset clears both counts but not the snapshot. A capture that the core
+does not answer in time expires at the seventh ``ring_clk`` edge after it was
+taken, and returns 0 in every core field, bytes 6-7 and 9-10 included. The
+core cannot answer while it is held in reset, since the reset holds its
+acknowledge low. A capture offered in the first ``ring_clk`` cycle after
+``rst_n`` rises therefore returns 0 in bytes 9-10, whether it expires or is
+answered, since ``pc_out_valid`` stays low until the first subband leaves and
+the count has nothing to count before then.
 
 A ring reset alone clears neither count. A capture offered at the first or
-second ``ring_clk`` edge after a ring reset is ignored (see Resets), so the
-segment keeps the zeros that the reset left. The first capture taken after a
-ring reset returns the wait cycles since the last snapshot that the core took,
-even one whose segment the ring reset dropped.
+second ``ring_clk`` edge after ``ring_rst_n`` rises is ignored (see Resets),
+so the segment keeps the zeros that the reset left. If a ring reset drops a
+capture after the core has taken its snapshot, the wait cycles of that
+snapshot are lost. The first capture taken after the ring reset then returns
+the wait cycles since that snapshot, or since the one before it if the core
+had not yet seen the dropped request.
 
 ===  ==========  ===============================================
 bit  flag        set when
@@ -326,9 +331,9 @@ Core reset (``rst_n`` alone):
 - Beats in the repeat slice are lost. The message that they belonged to is
   discarded downstream by the framing rules.
 - Slots, the solve queue, a running solve, the subband being streamed, the
-  sticky flags, the solve count and the shadow and active sets are cleared.
-  Set-valid falls, so the instance matches no carrier until the ring resends
-  its set.
+  sticky flags, the solve count, both wait counts and the shadow and active
+  sets are cleared. Set-valid falls, so the instance matches no carrier until
+  the ring resends its set. The status snapshot is not cleared.
 - The ring keeps running and resends its hold set.
 
 Ring reset (``ring_rst_n`` alone):

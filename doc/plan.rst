@@ -443,80 +443,111 @@ Status capture). The change is made on the routed 1.1 database, as a block
 team changes a signed-off layout, so the 1.1 RTL, constraints and flow stay
 as they are and ``make`` still rebuilds the 1.1 layout byte for byte. The
 RTL, bench and model changes are patches in ``eco/``, which ``make`` applies
-to a copy under ``build/r12/src``.
+to a copy of the sources under ``build/r12/src``. Every stage of 1.2 runs in
+``build/r12``.
 
 RTL change
    The configuration core gets a 16-bit count of the cycles with
    ``pc_out_valid`` high and ``pc_out_ready`` low, written as the solver wait
    count is: cleared by the core reset, restarted at the snapshot edge with
    that edge's own wait cycle, saturating at 0xFFFF. A 16-bit snapshot
-   register beside ``status_wait`` takes it on the status gate's clock. The
-   ring takes the snapshot into segment bytes 9 and 10 when the capture is
-   answered, and zeros when it expires, as for bytes 3 to 7.
+   register beside ``status_wait`` takes it on the status gate's clock, whose
+   gate already has ``scan_en`` as its test enable. The ring takes the
+   snapshot into segment bytes 9 and 10 when the capture is answered, and
+   zeros when it expires, as for bytes 3 to 7. No new clock gate is needed.
 
 Finding the changed logic
    We resynthesize the patched RTL with the 1.1 synthesis script and
    compare it with the 1.1 netlist register by register. Both netlists are
-   simulated on 512 random words given to the registers, ports and macro
-   outputs by name, so that equal logic gives equal words whatever its
-   structure. A register is changed when it is new or when the words at its
-   D or clock pin differ. The patch script (``scripts/eco/patch_cones.py``)
-   finds 32 new registers (``output_wait_count`` and ``status_output_wait``)
-   and 16 changed ones (``u_ring.segment[72]`` to ``[87]``, bytes 9 and 10),
-   and fails if a changed register lies outside ``u_config_core`` and
-   ``u_ring``. It writes the fan-in cones of those 48 registers, 80 cells,
-   and takes a cone net from the layout wherever the 1.1 netlist has a net
-   with the same words under a name that the layout still holds (7 nets,
-   among them the snapshot strobe and the ring's answer terms). A structural
-   comparison was tried first and called 9,799 registers changed, because
-   the two syntheses buffer and invert the same logic differently.
+   simulated on random words given to the registers, ports and macro outputs
+   by name, so that equal logic gives equal words whatever its structure.
+   Each leaf gets 3,072 bits: a third unbiased, a third 1 with probability
+   1/8 and a third 7/8, so that wide AND and OR terms such as the saturation
+   test see both values. A register is changed when it is new or when the
+   words at its D or clock pin differ. The patch script
+   (``scripts/eco/patch_cones.py``) finds 32 new registers
+   (``output_wait_count`` and ``status_output_wait``) and 16 changed ones
+   (``u_ring.segment[72]`` to ``[87]``, bytes 9 and 10), and fails if a
+   changed register lies outside ``u_config_core`` and ``u_ring``.
 
-   We chose the resynthesis over a hand-made netlist because it gives the
-   cells that synthesis would give, and because the same netlist is the
-   reference of the sign-off's equivalence check.
+   It writes the fan-in cones of those 48 registers. A cone net is taken from
+   the layout where the 1.1 netlist has a net with the same words under a
+   name that the layout still holds, and whose words show both values in at
+   least 1/64 of every third. The first version of the script took nearly
+   constant words too, and wired twelve carry terms of the count to two
+   output-stage nets that are also nearly constant (E-1). With the rule, 5
+   nets are taken (the snapshot strobe, the core reset select and three ring
+   answer terms), and 93 cells are built. A structural comparison was tried
+   first and called 9,799 registers changed, because the two syntheses buffer
+   and invert the same logic differently.
+
+   The words only propose the cones. The sign-off's ``equiv`` proves the
+   ECO'd netlist equal to the resynthesized one, and ``rtl`` compares it with
+   the patched RTL. We chose the resynthesis over a hand-made netlist because
+   it gives the cells that synthesis would give, and because the same netlist
+   is the reference of ``equiv``.
+
+Size of the patch
+   The patch's logic synthesizes to 125 cells: the 32 new registers and the
+   93 cone cells that the 1.1 netlist does not already hold. Traced back to
+   registers and ports without taking any layout net, the cones hold 109
+   cells. The goal for ``cells_added`` is twice 125, that is 250, and it
+   counts every cell that the ECO adds, repair buffers included.
 
 ECO stage
    ``flow/functional_eco.tcl`` reads the routed 1.1 database before fill
    (stage ``eco``) and the patch file, and:
 
-   - creates the 80 cone cells and the 32 new flops, the flops as the scan
-     flops that the 1.1 swap uses (``SDFH``, polarity kept), with ``SE`` on
-     ``scan_en``;
+   - creates the cone cells and the new flops, the flops as the scan flops
+     that the 1.1 swap uses (``SDFH``, polarity kept);
    - moves the D pins of the 16 segment flops to their new cones and removes
-     the old D logic that nothing else reads;
-   - places each new cell at the mean position of the cells it connects to,
-     then legalizes with every 1.1 cell locked, so that no start cell moves;
-   - connects each new flop's clock to the leaf net of the nearest 1.1 flop
-     with the same clock source (the core clock ungated for the count, the
-     status gate for the snapshot), so that no new tree branch is built;
-   - splices the new flops into the scan chain of the nearest
-     ``u_config_core`` flop on the core clock, between that flop and its
-     successor, so there are still 16 chains and every flop is on one;
-   - repairs design rules, setup and hold on new nets only (every 1.1 cell
-     is set dont-touch during the repair), routes incrementally (the wires of
-     every net whose pins changed are taken off first), and writes the
-     database. The stage ``final`` then fills and writes DEF, netlist, GDS
-     and parasitics for the ECO'd block, and the views follow as for 1.1.
+     the old D logic that nothing else reads (16 NOR2 cells);
+   - places each new cell at the weighted mean position of the cells it
+     connects to (a port's net and a flop's clock gate weigh 8), then
+     legalizes with every 1.1 cell locked, so that no start cell moves;
+   - takes each layout net that a new cell reads from the copy of that net,
+     behind its buffers, that runs nearest;
+   - connects each new flop's clock and scan enable to the nets of the
+     nearest 1.1 flop with the same clock source (the free core clock for
+     the count, the status gate for the snapshot), skipping leaves that
+     already hold 64 sinks, the most of any 1.1 leaf;
+   - splices the new flops into the chain of the nearest configuration-core
+     flop that the 1.1 chain file lists, between it and its successor in
+     that file, and writes the new chain file; there are still 16 chains;
+   - routes the changed nets incrementally, then repairs on the extracted
+     routes in rounds, each legalized and routed the same way, until timing
+     and the electrical limits are met (at most three rounds). During the
+     repair every 1.1 cell and every 1.1 net that the patch does not touch
+     is dont-touch, so buffers can go only on new nets and on the 1.1 nets
+     that gained loads;
+   - writes the database and a list of the cells added and removed. The
+     stage ``final`` then fills and writes DEF, netlist and GDS, and the
+     views and hand-off follow as for 1.1.
 
 Timing
-   ``pc_out_ready`` arrives 376 ps after the mean clock arrival, so the count
-   has 941 - 376 - 28 = 537 ps for three gate levels (stall, increment
-   select, D) at SS. Its minimum input delay of 0 meets a flop clocked about
-   220 ps after the port, so hold at FF needs delay on that path, as it does
-   on the output stage's own ``pc_out_ready`` paths, and the hold repair
-   adds it. The count's increment is a 16-bit ripple of and-or cells with
-   about 700 ps of setup budget at SS (flop to flop), and the segment paths
-   are on the 8 ns ring clock. The snapshot's path from the count crosses no
-   domain. The snapshot to the segment is a ring crossing, held by the
-   capture handshake as for the other status fields, and listed with them.
+   ``pc_out_ready`` arrives 376 ps after the mean clock arrival at the
+   registers, so the count has about 941 - 376 - 28 = 537 ps less the setup
+   time and the clock offset of its flops. The synthesized cone is nine gates
+   deep from the port (the stall feeds the carry chain), and the first route
+   missed by about 200 ps. The repair rounds size and swap the new cells.
+   Hold needs no buffer on these paths, since the port budget counts from
+   the same mean arrival as the flops' clocks. The count's other inputs come
+   from flops with the whole period. The snapshot into the segment is a ring
+   crossing, held by the capture handshake as for the other status fields,
+   and is listed with them. The 32 new sinks could move the register that
+   the port budgets count from, so we record the port slacks before and
+   after.
 
 Sign-off of the ECO
    ``signoff/ullapool_eco.toml`` (name ``ullapool_eco``) includes the
-   locked limits, reads the patched design and bench, takes the
-   resynthesized netlist as the reference of ``equiv``, and judges the ECO'd
-   layout under ``build/r12``. Its ``[frozen]`` table starts from the routed
-   1.1 database before fill and keeps ``pins``, ``pin_order``, ``outline``
-   and ``placement``. The old D cells of the segment flops are removed by
-   the ECO and listed under ``except`` by name. Goals: ``cells_moved`` 0,
-   ``cells_added`` at most twice the cells that the patch synthesizes to,
-   ``nets_rerouted`` recorded. The own checks run on both layouts.
+   locked limits, carries the modes, macros, scan, power and crossing tables
+   of 1.1 with ``status_output_wait`` added to the status crossing, reads the
+   patched design and bench, takes the resynthesized netlist as the reference
+   of ``equiv``, and judges the ECO'd layout under ``build/r12``. Its
+   ``[frozen]`` table starts from the DEF of the routed 1.1 database before
+   fill and keeps ``ports``, ``pins``, ``pin_order``, ``outline`` and
+   ``placement``. The 16 removed cells are listed under ``except`` by name.
+   ``clock_tree`` is not kept, since the new flops are new sinks by design.
+   Goals: ``cells_moved`` 0, ``cells_added`` at most 250, ``nets_rerouted``
+   recorded. The own checks run on both layouts, and the ECO'd LEF abstract
+   is compared byte for byte with that of 1.1.

@@ -100,10 +100,13 @@ def read_functions(liberty_files):
 class Values:
     """Random simulation of the combinational logic between registers, ports and macros.
 
-    Every leaf gets a random word keyed by its name, so that two netlists of one design give equal
-    words to equal logic, whatever its structure."""
+    Every leaf gets random words keyed by its name, so that two netlists of one design give equal
+    words to equal logic, whatever its structure. A third of the bits are unbiased, a third are 1
+    with probability 1/8 and a third 7/8, so that wide AND and OR terms (a saturation test, say) see
+    both values too."""
 
-    WIDTH = 512
+    SECTION = 1024
+    WIDTH = 3 * SECTION
 
     def __init__(self, netlist, functions):
         self.netlist = netlist
@@ -111,9 +114,25 @@ class Values:
         self.memo = {}
         self.mask = (1 << self.WIDTH) - 1
 
+    def random_bits(self, key):
+        digest = b"".join(hashlib.sha256(f"{key}/{k}".encode()).digest() for k in range(self.SECTION // 256))
+        return int.from_bytes(digest, "big")
+
     def leaf_word(self, key):
-        digest = b"".join(hashlib.sha256(f"{key}/{k}".encode()).digest() for k in range(self.WIDTH // 256))
-        return int.from_bytes(digest, "big") & self.mask
+        fair = self.random_bits(key + "/fair")
+        draws = [self.random_bits(f"{key}/draw{k}") for k in range(6)]
+        rare = draws[0] & draws[1] & draws[2]
+        common = draws[3] | draws[4] | draws[5]
+        return fair | rare << self.SECTION | common << 2 * self.SECTION
+
+    def informative(self, word):
+        """Whether every section of a word holds both values in at least 1/64 of its bits."""
+        section_mask = (1 << self.SECTION) - 1
+        for index in range(3):
+            ones = bin((word >> index * self.SECTION) & section_mask).count("1")
+            if min(ones, self.SECTION - ones) < self.SECTION // 64:
+                return False
+        return True
 
     def of(self, net):
         stack = [net]
@@ -201,10 +220,13 @@ def main():
 
     # OLD NETS BY SIGNATURE
     # Only nets that the layout still has under their synthesized name can stand in
+    # A word that is nearly constant says too little to stand for a net, so such nets are built anew
     reusable = {}
     for net in old.driver:
         if net in layout_nets and not old.is_register(old.driver[net][0]):
-            reusable.setdefault(old_signatures.of(net), net)
+            word = old_signatures.of(net)
+            if old_signatures.informative(word):
+                reusable.setdefault(word, net)
 
     # CONES
     cells = {}
