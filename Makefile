@@ -99,11 +99,14 @@ $(BUILD)/route/inputs.sha256: $(BUILD)/grt/$(TOP).odb flow/route_detail.tcl cons
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
 	$(call run_stage,flow/route_detail.tcl,$(@D)/log.txt)
 
+# Release 1.2 replaces this stage by its functional ECO (eco/eco.mk)
+ifeq ($(FUNCTIONAL_ECO),)
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 	$(call run_stage,flow/eco.tcl,$(@D)/log.txt)
+endif
 
 $(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(TOP).odb flow/final.tcl constraints/func.sdc $(COMMON) FORCE
 	$(stamp)
@@ -204,4 +207,6 @@ signoff: final gds views
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/picture
 	rm -rf $(BUILD)/stitch $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/final
-	rm -rf $(BUILD)/equivalence $(BUILD)/cases $(BUILD)/handoff $(BUILD)/checks $(BUILD)/power
+	rm -rf $(BUILD)/equivalence $(BUILD)/cases $(BUILD)/handoff $(BUILD)/checks $(BUILD)/power $(BUILD)/r12
+
+include eco/eco.mk

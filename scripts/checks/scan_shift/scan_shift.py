@@ -10,6 +10,7 @@ from pathlib import Path
 CHAINS = 16
 EXTRA_CYCLES = 40
 PERIOD_PS = 10000
+SYNCHRONIZER = re.compile(r"\.u_sync_\w+\.")
 
 
 def fail(message):
@@ -140,9 +141,14 @@ def main():
             if name in listed:
                 fail(f"{name} stands in chains {listed[name][0]} and {chain}")
             listed[name] = (chain, position)
+    # Bit synchronizers are kept out of the chains on purpose; any other scan flop must be on one
     unlisted = [name for name in scan_flops if name not in listed]
-    if unlisted:
-        print(f"scan_shift: note: {len(unlisted)} scan flops stand in no chain, such as {unlisted[0]}")
+    synchronizers = [name for name in unlisted if SYNCHRONIZER.search(name)]
+    others = [name for name in unlisted if not SYNCHRONIZER.search(name)]
+    if others:
+        fail(f"{len(others)} scan flops stand in no chain, such as {others[0]}")
+    if synchronizers:
+        print(f"scan_shift: note: {len(synchronizers)} synchronizer flops stand in no chain, such as {synchronizers[0]}")
     scan_flops = sorted(listed)
     lengths = [len(chains[chain]) for chain in range(CHAINS)]
     cycles = max(lengths) + EXTRA_CYCLES
