@@ -197,11 +197,14 @@ ci:
 	scripts/ci.sh
 
 # WHOLE SIGN-OFF
-# The sign-off command and the project's own checks both run, and either failing fails the target
-signoff: final gds views
+# The sign-off command and the project's own checks run on the 1.1 layout and on the ECO'd layout of
+# release 1.2, and any of them failing fails the target
+signoff: final gds views eco12
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) || status=1; \
+	$(R12_MAKE) CHECK_TARGETS="$(R12_CHECKS)" checks check-floorplan-eco check-lef12 || status=1; \
 	exit $$status
 
 clean:

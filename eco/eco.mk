@@ -8,7 +8,7 @@ PATCHES := $(sort $(wildcard eco/*.patch))
 R12_RTL := $(patsubst rtl/%,$(R12_SRC)/rtl/%,$(RTL))
 R12_MAKE := $(MAKE) --no-print-directory BUILD=$(R12) FUNCTIONAL_ECO=1 BASE=$(BUILD) RTL="$(R12_RTL)"
 
-.PHONY: sources12 eco12 checks12 check-lef12
+.PHONY: sources12 eco12 checks12 check-lef12 check-floorplan-eco picture12
 
 $(R12)/sources.sha256: $(PATCHES) $(RTL) $(wildcard tb/*.sv) $(wildcard model/*.py) design.json \
   scripts/eco/design_json.py FORCE
@@ -63,3 +63,14 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 	ECO_BASE=$(abspath $(BASE)/eco/$(TOP).odb) ECO_PATCH=$(abspath $(BUILD)/eco/patch.txt) \
 	  ECO_CHAINS=$(abspath $(BASE)/scan/chains.txt) $(call run_stage,flow/functional_eco.tcl,$(@D)/log.txt)
 endif
+
+# PICTURE
+# The ECO'd layout before fill, with the added cells marked
+ifneq ($(FUNCTIONAL_ECO),)
+$(BUILD)/eco/$(TOP).png: $(BUILD)/eco/$(TOP).odb flow/picture.tcl scripts/eco/mark_picture.py
+	PICTURE_DEF=$(BUILD_DIR)/eco/$(TOP).def PICTURE_PNG=$(BUILD_DIR)/eco/plain.png $(call run_view,flow/picture.tcl)
+	python3 scripts/eco/mark_picture.py $(BUILD)/eco/$(TOP).def $(BUILD)/eco/changes.txt $(BUILD)/eco/plain.png $@
+endif
+
+picture12:
+	$(R12_MAKE) $(R12)/eco/$(TOP).png
