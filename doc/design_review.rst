@@ -327,3 +327,164 @@ the documents.
        notes now state that it must settle for one shift period before a
        capture edge. The flow times it for hold in ``func``.
      - Open. No run times a capture cycle.
+
+Review of the release 1.2 ECO plan
+----------------------------------
+
+The ECO plan was read against the specification before the ECO stage was
+finished, by a reviewer who had not worked on it, with the patched RTL, both
+synthesized netlists, the routed 1.1 layout and a trial run of the stage at
+hand. The faults below were found, and each changed the patch script, the
+stage, the specification, the sign-off configuration or the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - The patch script took two output-stage nets for twelve carry terms of
+       the count. Those terms AND ten or more bits, so their random words were
+       constant, and so were the words of the two old nets. Count bits 7 to 15
+       would have followed unrelated logic.
+     - high
+     - A layout net is taken only where its words show both values in at
+       least 1/64 of each third of the bits. Each leaf's words are now a third
+       unbiased, a third mostly 0 and a third mostly 1, so that wide terms are
+       seen with both values. 5 nets are taken and 93 cells built, against 7
+       and 80 before.
+     - The sign-off's ``equiv`` (ECO'd netlist against the resynthesized one)
+       and ``rtl`` (against the patched RTL), and the bench's ``stall`` run on
+       both netlists (gate simulation), which takes the count past 0xFFFF.
+   * - E-2
+     - Random words cannot see a condition that needs many bits to agree, a
+       changed clock-gate enable or a change at a macro input or an output
+       port, so a register could be called unchanged when it is not.
+     - medium
+     - The biased thirds of E-1 reach wide conditions. The plan calls the
+       script's cones a proposal, and the equivalence checks decide.
+     - ``equiv`` and ``rtl`` compare every register, macro input and output.
+   * - E-3
+     - The plan promised bench and model patches that did not yet exist, and
+       7 of the 12 bench runs failed on the patched RTL, on bytes 9-10, which
+       the locked case files compare with 0.
+     - high
+     - The bench patch takes bytes 9-10 out of the case-file comparison and
+       checks every capture against the wait cycles it sees at the ports,
+       within the third to fourth edge after the capture. Four runs add a
+       phase: saturation with captures inside a 67,000-cycle hold (``stall``),
+       captures in and just after a core reset (``core_reset``), a capture
+       dropped by a ring reset (``ring_reset``) and captures under random
+       ready (``random``). The model gets the count too.
+     - Every bench run, on the RTL and at gate level. The bench was seen to
+       fail on the 1.1 RTL and on eight hand-made faults (no saturation, the
+       snapshot edge's wait dropped or counted twice, no clear at core reset,
+       no restart at the snapshot, counting without valid, a stale snapshot
+       through an expired capture, bytes swapped).
+   * - E-4
+     - The plan gave the count three gate levels from ``pc_out_ready``. The
+       synthesized cone is nine levels deep, and the first route missed by
+       about 200 ps.
+     - medium
+     - The stage repairs on the extracted routes in rounds, with the new
+       cells free to size and swap. The plan gives the real depth. The RTL is
+       kept, since the count met timing without a pipeline stage that would
+       shift the counted window.
+     - The sign-off's slack at SS: +24.3 ps on the ``pc_out_ready`` path,
+       now the worst of the block (1.1: +36.8 ps).
+   * - E-5
+     - The scan splice could pick a flop outside the chains, took the
+       successor from the netlist only, and hung every new scan enable on the
+       root of ``scan_en``, which broke the slew limit. The flush check only
+       noted a scan flop that stands on no chain.
+     - medium
+     - The head flop is taken from the 1.1 chain file, and the stage stops if
+       the layout's successor differs from the file's. Each new flop takes
+       the scan enable net of its nearest 1.1 neighbour. A new chain file is
+       written for ``build/r12``, and the flush check now fails on any scan
+       flop outside a chain other than a bit synchronizer.
+     - ``check-scan`` on the ECO'd layout (16 chains, the spliced chain 32
+       flops longer). It was seen to fail with the 1.1 chain file: 32 scan
+       flops stand in no chain.
+   * - E-6
+     - The nearest 1.1 flop put new flops on leaves of the matrix array,
+       some of which then held 69 sinks against at most 64 in 1.1.
+     - low
+     - A leaf that already holds as many sinks as the fullest 1.1 leaf is
+       skipped.
+     - ``check-clock-tree`` on the ECO'd layout, and the sign-off's clocks
+       check.
+   * - E-7
+     - The patch loads 1.1 nets (the core reset select, the snapshot strobe,
+       three ring answer terms, ``pc_out_valid``), which the plan's rule of
+       repairing new nets only would leave unbuffered.
+     - medium
+     - 1.1 nets that gain loads may be buffered by the repair, and every other
+       1.1 net and cell is dont-touch. The plan says so.
+     - The sign-off's electrical check and port slacks on the ECO'd layout.
+   * - E-8
+     - ``status_output_wait`` was missing from the crossing list, and the ECO
+       configuration did not carry the modes, macros, scan, power and
+       crossing tables of 1.1.
+     - medium
+     - The ECO configuration carries them all, with ``status_output_wait``
+       in the status crossing.
+     - The sign-off's crossings check on the ECO'd layout.
+   * - E-9
+     - The ``[frozen]`` table was loose: no ``ports``, the start as a
+       database, the meaning of the cells added open, and no list of the
+       removed cells.
+     - medium
+     - The start is the DEF of the routed 1.1 database before fill, ``ports``
+       is kept, the 16 removed cells are listed by name, and the plan derives
+       the 250-cell goal from the patch's 125 cells. ``clock_tree`` is not
+       kept, since the new flops are new sinks by design.
+     - The sign-off's frozen check and goals.
+   * - E-10
+     - Equivalence came only at the sign-off, after routing and fill.
+     - medium
+     - The incremental route takes seconds, so the whole ECO'd layout is
+       ready minutes after the patch. The sign-off's ``equiv`` and ``rtl``
+       were run on the first complete ECO'd layout, before the bench patch
+       and the full sign-off.
+     - ``equiv`` and ``rtl``.
+   * - E-11
+     - The specification put the snapshot at the third edge only, said that
+       every wait is counted once without its exceptions, gave no window for
+       the first capture after a core reset, named a ring-reset case that no
+       verifier can observe, and left both wait counts out of the core reset's
+       list.
+     - low
+     - Rewritten: the third or fourth edge, once between core resets and below
+       saturation, the window from the reset's release, both windows allowed
+       after a dropped capture, the snapshot not cleared by a core reset, and
+       the expiry at the seventh ``ring_clk`` edge.
+     - The bench's bounds follow the text.
+   * - E-12
+     - The plan's hold argument read the port budgets as counted from the
+       clock port, and the new sinks could move the register that the
+       budgets count from.
+     - low
+     - The plan's argument is corrected, and the run record gives the port
+       slacks before and after.
+     - The sign-off's sdc and slack checks.
+   * - E-13
+     - The new count and snapshot add about 20 uW on a held-off output and
+       nothing on the power workload, where ``pc_out_ready`` is always high.
+     - low
+     - No clock gate is added.
+     - The sign-off's power check on the ECO'd layout.
+   * - E-14
+     - The snapshot flops have no reset, so only the ring's zeroing of an
+       unanswered capture keeps a stale snapshot off the ring after a core
+       reset.
+     - low
+     - Kept as in 1.1 for the other status fields. The specification says
+       that a core reset does not clear the snapshot.
+     - The ``core_reset`` run's capture inside the reset, which returns 0
+       while the snapshot still holds a nonzero count, and the hand-made fault
+       that lets the stale value through.
