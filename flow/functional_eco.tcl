@@ -563,6 +563,10 @@ legalize
 set rerouted [route_changes $start_connections]
 
 # REPAIR
+# The count's path from pc_out_ready is the deepest that the patch brings, so the new cells are sized
+# to 40 ps of setup slack at SS, which keeps every new path off the worst of the released block.
+set eco_setup_margin 40
+
 # On the extracted routes, with the layout's cells and untouched nets dont-touch, so that only the new
 # logic and the nets it loads can change. Each round is legalized and routed like the first.
 for {set round 1} {$round <= 3} {incr round} {
@@ -592,7 +596,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   repair_design
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin
   foreach object $held {
     $object setDoNotTouch 0
