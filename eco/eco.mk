@@ -67,8 +67,8 @@ endif
 # PICTURE
 # The ECO'd layout before fill, with the added cells marked
 ifneq ($(FUNCTIONAL_ECO),)
-$(BUILD)/eco/$(TOP).png: $(BUILD)/eco/$(TOP).odb flow/picture.tcl scripts/eco/mark_picture.py
-	PICTURE_DEF=$(BUILD_DIR)/eco/$(TOP).def PICTURE_PNG=$(BUILD_DIR)/eco/plain.png $(call run_view,flow/picture.tcl)
+$(BUILD)/eco/$(TOP).png: $(BUILD)/eco/$(TOP).odb flow/picture_eco.tcl scripts/eco/mark_picture.py
+	PICTURE_DEF=$(BUILD_DIR)/eco/$(TOP).def PICTURE_PNG=$(BUILD_DIR)/eco/plain.png $(call run_view,flow/picture_eco.tcl)
 	python3 scripts/eco/mark_picture.py $(BUILD)/eco/$(TOP).def $(BUILD)/eco/changes.txt $(BUILD)/eco/plain.png $@
 endif
 

@@ -33,7 +33,7 @@ for name in names:
     x, y = places[name]
     px = margin + (x - die[0]) * pixels_per_unit
     py = height - margin - (y - die[1]) * pixels_per_unit
-    draws.append(f"rectangle {px - 4:.0f},{py - 4:.0f} {px + 4:.0f},{py + 4:.0f}")
-subprocess.run(["convert", picture, "-fill", "none", "-stroke", "red", "-strokewidth", "2",
+    draws.append(f"rectangle {px - 6:.0f},{py - 6:.0f} {px + 6:.0f},{py + 6:.0f}")
+subprocess.run(["convert", picture, "-fill", "none", "-stroke", "yellow", "-strokewidth", "3",
                 "-draw", " ".join(draws), out], check=True)
 print(f"mark_picture: {len(names)} cells marked on {out}")
