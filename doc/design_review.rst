@@ -391,11 +391,12 @@ stage, the specification, the sign-off configuration or the documents.
        about 200 ps.
      - medium
      - The stage repairs on the extracted routes in rounds, with the new
-       cells free to size and swap. The plan gives the real depth. The RTL is
-       kept, since the count met timing without a pipeline stage that would
-       shift the counted window.
-     - The sign-off's slack at SS: +24.3 ps on the ``pc_out_ready`` path,
-       now the worst of the block (1.1: +36.8 ps).
+       cells free to size and swap, to 40 ps of setup slack. The plan gives
+       the real depth. The RTL is kept, since the count met timing without a
+       pipeline stage that would shift the counted window.
+     - The sign-off's slack at SS: +36.7 ps, on the same lane path as in 1.1
+       (+36.8 ps). With a 10 ps margin the ``pc_out_ready`` path had closed at
+       +24.3 ps and was the block's worst.
    * - E-5
      - The scan splice could pick a flop outside the chains, took the
        successor from the netlist only, and hung every new scan enable on the

@@ -10,12 +10,13 @@ routes none of them between instances. The clocks, resets, scan controls and
 the precoder stream enter or leave every instance on its south edge, and the
 supplies come down from the chip's M8 and M9 grid onto the block's M7 straps.
 
-Every figure below is that of release 1.1 and comes from its release run
-(runs, release 1.1): the layout that ``make signoff`` built from a clean
-checkout, its whole sign-off, the project's own checks and the hand-off views
-made from it. Release 1.1 has the outline, pins and abstract of release 1.0,
-so an instance of either release can stand in any place of the row. Pin offsets are
-frozen in the pin table of the flow, which the floorplan check holds. Offsets
+Every figure below is that of release 1.2 and comes from its run and
+release run (runs, functional ECO of release 1.2, and release 1.2): the
+ECO'd layout that ``make signoff`` built from a clean checkout on the routed
+1.1 database, its whole sign-off, the project's own checks and the hand-off
+views made from it. Releases 1.1 and 1.2 have the outline, pins and abstract
+of release 1.0, so an instance of any of them can stand in any place of the
+row. Pin offsets are frozen in the pin table of the flow, which the floorplan check holds. Offsets
 are in um from the south-west corner of the instance.
 
 Array
@@ -55,13 +56,13 @@ directly. While it is low the slice holds up to two beats and then drops
 time.
 
 Timing across the joint was checked on a flat pair of instances with both
-clock pins on one net (check-abutted, runs, release 1.1):
+clock pins on one net (check-abutted, runs, release 1.2):
 
 ==========  ==============  ==============
 mode        setup at SS     hold at FF
 ==========  ==============  ==============
-``func``    +312.1 ps       +64.7 ps
-``shift``   +9,125.9 ps     +67.3 ps
+``func``    +312.0 ps       +64.9 ps
+``shift``   +9,125.9 ps     +67.2 ps
 ==========  ==============  ==============
 
 Any skew that the chip's clock tree leaves between the clock pins of two
@@ -270,7 +271,7 @@ and no derates, for an ideal edge at the pin. Each macro clock pin is fed by
 a clock gate of its own that opens only for an access, and in mode ``shift``
 every gate is open. Least is the earliest early arrival, greatest the latest
 late one, and mean and skew are over the late arrivals
-(``build/handoff/clocks_CORNER.txt``, runs, release 1.1). The Liberty
+(``build/r12/handoff/clocks_CORNER.txt``, runs, release 1.2). The Liberty
 views state the same least and greatest figures as the clock tree paths of
 ``clk`` and ``ring_clk``.
 
@@ -287,51 +288,51 @@ views state the same least and greatest figures as the clock tree paths of
      - Skew
    * - ``clk``
      - SS
-     - 12,752
-     - 180.1
-     - 209.9
-     - 199.2
-     - 18.1
+     - 12,784
+     - 180.6
+     - 210.3
+     - 199.5
+     - 18.5
    * - ``clk``
      - TT
-     - 12,752
-     - 140.0
-     - 164.4
-     - 154.5
-     - 16.8
+     - 12,784
+     - 140.1
+     - 164.8
+     - 154.7
+     - 17.1
    * - ``clk``
      - FF
-     - 12,752
+     - 12,784
      - 116.2
-     - 138.8
-     - 129.3
-     - 16.4
+     - 139.1
+     - 129.4
+     - 16.7
    * - ``ring_clk``
      - SS
      - 531
-     - 180.9
-     - 196.3
-     - 194.8
-     - 4.4
+     - 181.1
+     - 196.8
+     - 195.1
+     - 4.7
    * - ``ring_clk``
      - TT
      - 531
-     - 141.6
-     - 154.1
-     - 152.4
-     - 4.5
+     - 141.8
+     - 154.2
+     - 152.7
+     - 4.6
    * - ``ring_clk``
      - FF
      - 531
      - 117.7
-     - 130.4
-     - 128.4
+     - 130.5
+     - 128.5
      - 7.5
 
 With the specification's driver on the clock pin (``BUFx8_ASAP7_75t_R``)
-the greatest insertion of ``clk`` at SS is 234.5 ps and its skew 18.2 ps,
+the greatest insertion of ``clk`` at SS is 235.0 ps and its skew 18.6 ps,
 against the limits of 350 and 80 ps, with the macro clock pins between 216.4
-and 222.6 ps (check-clock-tree, runs, release 1.1).
+and 223.1 ps (check-clock-tree, runs, release 1.2).
 The two modes use the same tree and give the same figures.
 
 The block's port budgets are counted from the mean arrival at its
@@ -399,6 +400,23 @@ constrains the two resets as follows:
 - not apply the block's latency-free bound through the views, which cannot
   state it.
 
+Status
+------
+
+The firmware reads each instance's status through the ring: a capture
+replaces every segment with its instance's status, and the controller then
+shifts the 24 bytes of each instance out of the east end (interface notes,
+Status capture). Release 1.2 adds the output wait count in bytes 9-10, low
+byte first. It counts the ``clk`` cycles in which ``pc_out_valid`` is high
+and ``pc_out_ready`` is low, so the firmware sees how long the weight memory
+held off each instance's precoder stream since the previous capture. It
+saturates at 0xFFFF, about 61.7 us of stall, and is cleared by a core reset
+and restarted by every capture, as the solver wait count in bytes 6-7 is. A
+capture that the core does not answer in time, as during a core reset,
+returns 0 in both counts. Bytes 11 to 23 stay 0, and no port, pin, clock or
+other field changed, so a 1.2 instance can stand beside 1.1 instances, whose
+bytes 9-10 read 0.
+
 Scan
 ----
 
@@ -406,18 +424,21 @@ The block has 16 scan chains. Chain i runs from ``scan_in[i]`` on the west
 edge to ``scan_out[i]`` on the east edge, so in the row ``scan_out[i]`` of
 instance k feeds ``scan_in[i]`` of instance k + 1. The chip sees 16 chains,
 each the eight instance chains joined west to east. Lengths come from the
-scan stitch of the release layout (runs, release 1.1), and the row
+scan stitch of the release layout and the ECO's splice (runs, release 1.2), and the row
 lengths are eight times those.
 
 ======  ==============  ===================  =================
 chain   clock           flops per instance   flops in the row
 ======  ==============  ===================  =================
-0-13    ``clk``         849                  6,792
+0-2     ``clk``         849                  6,792
+3       ``clk``         881                  7,048
+4-13    ``clk``         849                  6,792
 14      ``clk``         850                  6,800
 15      ``ring_clk``    523                  4,184
 ======  ==============  ===================  =================
 
-A full load therefore takes 6,800 shift cycles. Each scan port is timed on
+A full load therefore takes 7,048 shift cycles (6,800 in release 1.1).
+Each scan port is timed on
 its own chain's clock in both modes, so ``scan_in[15]`` and ``scan_out[15]``
 are on ``ring_clk``. Each link of a chain runs
 from QN to SI and inverts, so a chain of odd length (every chain but 14)
@@ -447,7 +468,7 @@ The block's supply pins are vertical M7 straps of ``VDD`` and ``VSS``. The
 chip's M8 and M9 grid must land on them, and M7 in the block holds nothing
 else (signals use M1 to M6).
 
-.. list-table:: M7 supply straps (release layout, runs, release 1.1)
+.. list-table:: M7 supply straps (release layout, runs, release 1.2)
    :header-rows: 1
    :widths: 10 18 10 10 10 24
 
@@ -476,10 +497,12 @@ each instance, so across a joint the ``VDD`` strap at 133.448 um is followed
 by the next instance's ``VSS`` strap 6.144 um away, where the pairs inside
 an instance repeat every 4.32 um.
 
-Each instance draws 52.2 mW at TT on the sign-off's power workload, so the
-row of eight draws about 417 mW (release 1.0: 77.3 mW and 619 mW). The
+Each instance draws 52.2 mW at TT on the sign-off's power workload (52.21
+mW, against 52.18 mW in release 1.1), so the row of eight draws about 418
+mW (release 1.0: 77.3 mW and 619 mW). The workload holds ``pc_out_ready``
+high, so the output wait count adds only the clock of its flops. The
 block's static drop was computed with ideal supplies on its 31 M7 pin shapes
-of each net (runs, release 1.1):
+of each net (runs, release 1.2):
 
 =======  ========  ========  ===============================  =================
 rail     drop      of 0.7 V  worst at                         share of 2% limit
@@ -496,7 +519,7 @@ The SRAMs' power is an assumption. The sign-off adds 3 mW for each
 power that the kit's typical views give them on the workload, and the drop
 uses the same figures. On that basis the nine macros take 24.6 mW of the
 block's 52.2 mW at TT on the workload, of which 20 mW is that allowance
-(runs, release 1.1). The kit's views charge each clock edge at a macro pin
+(runs, release 1.2). The kit's views charge each clock edge at a macro pin
 whatever the enable, and the gates stop the edges of the cycles with no
 access. The chip should redo this with the power of its own SRAMs.
 
@@ -507,30 +530,33 @@ What rests on estimates
   and FF, with their cell delays derated by 10% early and late in both modes,
   so every path through an SRAM is an estimate, as are their power and drop.
 - The DRC deck ran 258 rules on 59 of the die's 294 windows and found no
-  violation in the rules it judges. The 70,094 markers in 15 rules that the
-  kit's stock blocks also break were not judged (runs, release 1.1). The other
+  violation in the rules it judges. The 70,193 markers in 15 rules that the
+  kit's stock blocks also break were not judged (runs, release 1.2). The other
   235 windows were not checked.
 - ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
-  pins with no device extracted, and gave no short, no open among 81,960 nets
-  and a label on each of the 333 ports (runs, release 1.1).
+  pins with no device extracted, and gave no short, no open among 82,070 nets
+  and a label on each of the 333 ports (runs, release 1.2).
 - The SRAMs are black boxes, checked as their LEF pins, and their cells are
   empty in the GDS. The chip merges its own SRAM layouts.
-- Equivalence with the RTL was proved with ``scan_en`` and ``scan_mode`` at
-  0 (runs, release 1.1). The chains were checked by our own shift simulation of
-  all 16 chains (check-scan, runs, release 1.1).
+- The ECO'd netlist was proved equal to the resynthesized patched RTL with
+  ``scan_en`` and ``scan_mode`` at 0, and compared with the patched RTL,
+  where 1,503 of 40,871 points, none in the configuration core or the ring,
+  rest on random cycles (runs, release 1.2). The chains were checked by our
+  own shift simulation of all 16 chains (check-scan, runs, release 1.2).
 - Switching activity comes from a simulation without cell delays, so glitch
-  power is left out of the 52.2 mW (runs, release 1.1).
+  power is left out of the 52.2 mW (runs, release 1.2).
 - The Liberty views were compared with the extracted flat block at SS, TT
   and FF: 652 arcs at each corner, all within 0.7 ps (check-views, runs,
-  release 1.1). Six arcs are timed on neither side, each with its reason: the
+  release 1.2). Six arcs are timed on neither side, each with its reason: the
   hold of the two resets, and ``scan_en`` and ``scan_mode``, which ``func``
   holds at 0. The views give no arcs for mode ``shift``.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the final routed database into
-``build/handoff/``, with ``manifest.txt`` giving each file, the stage and
+``make eco12`` builds every view of release 1.2 from the ECO'd final
+database into ``build/r12/handoff/`` (``make views`` does the same for
+release 1.1 into ``build/handoff/``), with ``manifest.txt`` giving each file, the stage and
 corner it came from and the commit. None of them is committed.
 
 ==================  ==========================================================

@@ -516,7 +516,8 @@ ECO stage
      that file, and writes the new chain file; there are still 16 chains;
    - routes the changed nets incrementally, then repairs on the extracted
      routes in rounds, each legalized and routed the same way, until timing
-     and the electrical limits are met (at most three rounds). During the
+     and the electrical limits are met (at most three rounds; one was
+     needed). During the
      repair every 1.1 cell and every 1.1 net that the patch does not touch
      is dont-touch, so buffers can go only on new nets and on the 1.1 nets
      that gained loads;
@@ -529,7 +530,10 @@ Timing
    registers, so the count has about 941 - 376 - 28 = 537 ps less the setup
    time and the clock offset of its flops. The synthesized cone is nine gates
    deep from the port (the stall feeds the carry chain), and the first route
-   missed by about 200 ps. The repair rounds size and swap the new cells.
+   missed by about 200 ps. The repair sizes and swaps the new cells to 40 ps
+   of setup slack, so that no new path becomes the worst of the block. With
+   the flow's usual 10 ps the path closed at +24.3 ps at the sign-off, below
+   the 1.1 worst of +36.8 ps.
    Hold needs no buffer on these paths, since the port budget counts from
    the same mean arrival as the flops' clocks. The count's other inputs come
    from flops with the whole period. The snapshot into the segment is a ring

@@ -113,7 +113,17 @@ clocks before the clock tree. Hold is at FF once a clock tree exists.
      - 76,677
      - 15,618
    * - `eco_1_2`_ (functional ECO of release 1.2 on the routed 1.1 database, whole sign-off of ``ullapool_eco``)
-     - release 1.2
+     - ba44969
+     - GDS
+     - +36.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 76,787
+     - 15,637
+   * - `release_1_2`_ (``make signoff`` from a clean clone, both layouts; ``--release`` on ``ullapool_eco``)
+     - ba44969
      - GDS
      - +36.7
      - 0
@@ -124,10 +134,10 @@ clocks before the clock tree. Hold is at FF once a clock tree exists.
      - 15,637
 
 Whole sign-off runs on the final layout are in `whole_signoff`_, and the
-project's own checks in `own_checks`_. The slack of the last five rows is the
+project's own checks in `own_checks`_. The slack of the last six rows is the
 sign-off's; the flow's own extraction read +29.8 ps and +7.0 ps for 1.0 and
 +29.4 ps and +9.5 ps for 1.1 and 1.2. Each release run rebuilt the layout of the row
-above it byte for byte. The power of each release is broken down in
+above it byte for byte, and the 1.2 release run the 1.1 layout as well. The power of each release is broken down in
 `power_1_0`_ and `power_1_1`_.
 
 .. _first_synthesis: first_synthesis.rst
@@ -141,3 +151,4 @@ above it byte for byte. The power of each release is broken down in
 .. _power_1_1: power_1_1.rst
 .. _release_1_1: release_1_1.rst
 .. _eco_1_2: eco_1_2.rst
+.. _release_1_2: release_1_2.rst
