@@ -264,6 +264,27 @@ def test_status():
     assert device.ring_capture()[2] == 2
 
 
+def test_output_wait():
+    device = configured_device()
+    device.hold_output(300)
+    assert device.ring_capture()[9:11] == [0x2C, 0x01]
+    assert device.ring_capture()[9:11] == [0, 0]
+    device.hold_output(40000)
+    device.hold_output(40000)
+    assert device.ring_capture()[9:12] == [0xFF, 0xFF, 0]
+
+    # a ring reset keeps the count, and a capture that it ignores takes nothing
+    device.hold_output(5)
+    device.ring_reset()
+    assert device.ring_capture() == [0] * model.SEGMENT_BYTES
+    device.ring_idle(model.RING_RUN_EDGE)
+    assert device.ring_capture()[9:11] == [5, 0]
+
+    device.hold_output(7)
+    device.core_reset()
+    assert device.ring_capture()[9:11] == [0, 0]
+
+
 def test_ring_release():
     device = configured_device()
     device.ring_reset()

@@ -76,6 +76,7 @@ module ullapool #(
   logic [1:0]   status_queue;
   logic         status_running;
   logic [15:0]  status_wait;
+  logic [15:0]  status_output_wait;
   logic [7:0]   status_lanes;
 
   logic         cfg_valid;
@@ -112,6 +113,7 @@ module ullapool #(
     .status_queue       (status_queue),
     .status_running     (status_running),
     .status_wait        (status_wait),
+    .status_output_wait (status_output_wait),
     .status_lanes       (status_lanes)
   );
 
@@ -153,6 +155,8 @@ module ullapool #(
     .solver_wait         (solver_wait),
     .queue_count         (queue_count),
     .solve_running       (solve_running),
+    .output_valid        (pc_out_valid),
+    .output_ready        (pc_out_ready),
     .capture_request     (capture_request),
     .capture_acknowledge (capture_acknowledge),
     .status_flags        (status_flags),
@@ -160,6 +164,7 @@ module ullapool #(
     .status_queue        (status_queue),
     .status_running      (status_running),
     .status_wait         (status_wait),
+    .status_output_wait  (status_output_wait),
     .status_lanes        (status_lanes)
   );
 

@@ -32,6 +32,8 @@ module ullapool_config_core (
   input  logic         solver_wait,
   input  logic [1:0]   queue_count,
   input  logic         solve_running,
+  input  logic         output_valid,
+  input  logic         output_ready,
 
   // STATUS CAPTURE
   input  logic         capture_request,       // ring clock
@@ -41,6 +43,7 @@ module ullapool_config_core (
   output logic [1:0]   status_queue,
   output logic         status_running,
   output logic [15:0]  status_wait,
+  output logic [15:0]  status_output_wait,
   output logic [7:0]   status_lanes
 );
 
@@ -148,6 +151,23 @@ module ullapool_config_core (
       wait_count <= wait_count + 16'd1;
   end
 
+  // OUTPUT WAIT CYCLES
+  // A cycle in which the precoder stream offers a beat that is not taken. Added in release 1.2, so
+  // that the chip can read from the status how long it held the precoder stream off.
+  logic        output_stall;
+  logic [15:0] output_wait_count;
+
+  assign output_stall = output_valid & ~output_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      output_wait_count <= 16'd0;
+    else if (snapshot)
+      output_wait_count <= {15'd0, output_stall};
+    else if (output_stall && output_wait_count != 16'hFFFF)
+      output_wait_count <= output_wait_count + 16'd1;
+  end
+
   // STATUS SNAPSHOT
   // Held until the next capture, so the ring reads it as stable data
   logic status_clk;
@@ -166,6 +186,7 @@ module ullapool_config_core (
     status_queue   <= queue_count;
     status_running <= solve_running;
     status_wait    <= wait_count;
+    status_output_wait <= output_wait_count;
   end
 
   assign status_lanes = lanes;

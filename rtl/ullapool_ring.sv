@@ -32,6 +32,7 @@ module ullapool_ring (
   input  logic [1:0]   status_queue,
   input  logic         status_running,
   input  logic [15:0]  status_wait,
+  input  logic [15:0]  status_output_wait,
   input  logic [7:0]   status_lanes
 );
 
@@ -138,11 +139,13 @@ module ullapool_ring (
   logic [15:0] core_solves;
   logic [7:0]  core_queue;
   logic [15:0] core_wait;
+  logic [15:0] core_output_wait;
 
   assign core_flags  = capture_answer ? status_flags : 5'd0;
   assign core_solves = capture_answer ? status_solves : 16'd0;
   assign core_queue  = capture_answer ? {5'd0, status_running, status_queue} : 8'd0;
   assign core_wait   = capture_answer ? status_wait : 16'd0;
+  assign core_output_wait = capture_answer ? status_output_wait : 16'd0;
 
   // SEGMENT
   logic segment_clk;
@@ -168,7 +171,10 @@ module ullapool_ring (
       segment[6]     <= core_wait[7:0];
       segment[7]     <= core_wait[15:8];
       segment[8]     <= status_lanes;
-      segment[23:9]  <= '0;
+      // Bytes 9 and 10 hold the output wait count since release 1.2
+      segment[9]     <= core_output_wait[7:0];
+      segment[10]    <= core_output_wait[15:8];
+      segment[23:11] <= '0;
     end else begin
       segment <= {segment[22:0], ring_in_data};
     end
