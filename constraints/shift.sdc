@@ -6,8 +6,9 @@ set_clock_uncertainty -setup 300 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
 
 # MODE
-# Scan shift: the chains are selected and the resets come straight from their ports
-set_case_analysis 1 [get_ports scan_en]
+# scan_mode is set for the whole test session, so it stays a constant here and the resets come
+# straight from their ports. scan_en switches between shift and capture and is timed from its port
+# like any other input, to every scan flop and to the test enable of every clock gate.
 set_case_analysis 1 [get_ports scan_mode]
 
 # ON-CHIP VARIATION
