@@ -18,10 +18,15 @@ files = [
     ("shift.sdc", "final", "slow, fast", "scan shift constraints, reference pins resolved on the routed block"),
 ]
 for corner in ("SS", "TT", "FF"):
-    files.append((f"{top}_{corner}.lib", "final", corner, "timing model from the constraints without drivers, "
+    files.append((f"{top}_{corner}.lib", "final", corner, "timing model of mode func from the constraints without drivers, "
                   "derates or the latency-free reset bounds, with the insertion delay as clock tree paths"))
 for corner in ("SS", "TT", "FF"):
-    files.append((f"clocks_{corner}.txt", "final", corner, "insertion delay and skew of clk and ring_clk"))
+    files.append((f"{top}_shift_{corner}.lib", "final", corner, "timing model of mode shift, made as the func one, "
+                  "with the arcs of scan_en and of every chain's scan_in and scan_out"))
+for corner in ("SS", "TT", "FF"):
+    files.append((f"clocks_{corner}.txt", "final", corner, "insertion delay and skew of clk and ring_clk in mode func"))
+for corner in ("SS", "TT", "FF"):
+    files.append((f"clocks_shift_{corner}.txt", "final", corner, "insertion delay and skew of clk and ring_clk in mode shift"))
 
 # COMMIT
 # The tree counts as changed when git shows any change, untracked files included. The status runs
@@ -37,10 +42,10 @@ if missing:
 
 print(f"Hand-off views of {top}, commit {commit}")
 print()
-print(f"{'file':<20} {'stage':<6} {'corner':<11} {'sha256':<16} contents")
+print(f"{'file':<22} {'stage':<6} {'corner':<11} {'sha256':<16} contents")
 for name, stage, corner, contents in files:
     digest = hashlib.sha256()
     with open(os.path.join(handoff, name), "rb") as view:
         for chunk in iter(lambda: view.read(1 << 20), b""):
             digest.update(chunk)
-    print(f"{name:<20} {stage:<6} {corner:<11} {digest.hexdigest()[:16]} {contents}")
+    print(f"{name:<22} {stage:<6} {corner:<11} {digest.hexdigest()[:16]} {contents}")

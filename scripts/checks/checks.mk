@@ -41,25 +41,36 @@ check-ir-macros:
 	BUILD_DIR=$(BUILD_DIR) TOP=$(TOP) FLOW_HOME=$(FLOW_HOME) python3 scripts/checks/ir_macros.py
 
 # BLOCK VIEWS
-# Each corner's view is written from the final database in a session of its own, and read back in
-# another. The Liberty models and clock figures go to the hand-off as well.
+# Each mode's view at each corner is written from the final database in a session of its own, and read
+# back in another. The Liberty models and clock figures go to the hand-off as well. The func views keep
+# the names of release 1.1 (ullapool_SS.lib, clocks_SS.txt), and the shift views carry the mode
+# (ullapool_shift_SS.lib, clocks_shift_SS.txt).
 VIEW_CORNERS := SS TT FF
-LIBERTY_FILES := $(foreach corner,$(VIEW_CORNERS),$(CHECKS_DIR)/views/$(TOP)_$(corner).lib)
-CLOCK_FILES := $(foreach corner,$(VIEW_CORNERS),$(CHECKS_DIR)/views/clocks_$(corner).txt)
+VIEW_MODES := func shift
+VIEW_NAMES := $(VIEW_CORNERS) $(addprefix shift_,$(VIEW_CORNERS))
+LIBERTY_FILES := $(foreach name,$(VIEW_NAMES),$(CHECKS_DIR)/views/$(TOP)_$(name).lib)
+CLOCK_FILES := $(foreach name,$(VIEW_NAMES),$(CHECKS_DIR)/views/clocks_$(name).txt)
 
 .PHONY: liberty
 liberty: $(LIBERTY_FILES)
 
-$(LIBERTY_FILES) $(CLOCK_FILES) &: $(BUILD)/final/$(TOP).odb scripts/checks/views.tcl scripts/checks/common.tcl constraints/func.sdc
+$(LIBERTY_FILES) $(CLOCK_FILES) &: $(BUILD)/final/$(TOP).odb scripts/checks/views.tcl scripts/checks/common.tcl \
+  $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc)
 	@mkdir -p $(CHECKS_DIR)/views
-	@for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_STEP=write $(call check_layout,scripts/checks/views.tcl,$(CHECKS_DIR)/views/write_$$corner.log) || exit 1; \
+	@for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_STEP=write \
+	      $(call check_layout,scripts/checks/views.tcl,$(CHECKS_DIR)/views/write_$${mode}_$$corner.log) || exit 1; \
+	  done; \
 	done
 
 check-views: liberty
 	@failed=0; \
-	for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner VIEW_STEP=compare $(call check_layout,scripts/checks/views.tcl,$(CHECKS_DIR)/views/compare_$$corner.log) || failed=1; \
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_STEP=compare \
+	      $(call check_layout,scripts/checks/views.tcl,$(CHECKS_DIR)/views/compare_$${mode}_$$corner.log) || failed=1; \
+	  done; \
 	done; \
 	exit $$failed
 

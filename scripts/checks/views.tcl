@@ -3,14 +3,22 @@ source flow/common.tcl
 source scripts/checks/common.tcl
 set_thread_count $threads
 
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set step $::env(VIEW_STEP)
 set out [file join $::env(BUILD_DIR) checks views]
-set flat_file [file join $out flat_$corner.txt]
-set view_file [file join $out ${design_top}_$corner.lib]
-set clock_file [file join $out clocks_$corner.txt]
-set sdc_file [file join $out func_no_drivers.sdc]
 file mkdir $out
+
+# The func views keep the names of release 1.1, and the views of any other mode carry its name
+set view_name [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+set view_file [file join $out ${design_top}_$view_name.lib]
+set clock_file [file join $out clocks_$view_name.txt]
+set flat_file [file join $out flat_${mode}_$corner.txt]
+set source_sdc constraints/$mode.sdc
+set sdc_file [file join $out ${mode}_no_drivers.sdc]
+if {![file exists $source_sdc]} {
+  check_fail views "$source_sdc does not exist"
+}
 
 # Slack of each port that a path passes, and the delay of its worst setup path beyond the port's own delay
 proc port_figures {} {
@@ -33,17 +41,18 @@ proc port_figures {} {
 
 # SDC VARIANT OF THE VIEWS
 # write_timing_model counts the clock port's driving cell into every arc, so the views come from a copy
-# of the functional constraints without set_driving_cell. Derates are left out too, because the top
+# of the mode's constraints without set_driving_cell. Derates are left out too, because the top
 # applies its own to the view's arcs.
 # The latency-free bounds of rst_n and ring_rst_n are left out as well. A view can only state an input
 # against its clock pin, with the tree's latency folded in, so both the flat block and the view time
-# the two resets as a recovery check against their own clock, latency included. Their hold stays a
-# false path on both sides.
+# the two resets against their own clock, latency included: a recovery check in func, and a setup
+# check in shift, where scan_mode takes them to every register as data. Their hold stays a false path
+# on both sides.
 set reset_ports {rst_n ring_rst_n}
 
-proc write_sdc_variant {path} {
+proc write_sdc_variant {source path} {
   global reset_ports
-  set channel [open constraints/func.sdc]
+  set channel [open $source]
   set lines [split [read $channel] "\n"]
   close $channel
 
@@ -79,11 +88,11 @@ proc write_sdc_variant {path} {
     lappend kept $line
   }
   if {!$drivers} {
-    check_fail views "constraints/func.sdc has no set_driving_cell to leave out"
+    check_fail views "$source has no set_driving_cell to leave out"
   }
   foreach port $reset_ports {
     if {$port ni $bounds} {
-      check_fail views "constraints/func.sdc has no latency-free bound from $port to leave out, so the reset arcs of the views need a new review"
+      check_fail views "$source has no latency-free bound from $port to leave out, so the reset arcs of the views need a new review"
     }
   }
   set channel [open $path w]
@@ -124,17 +133,17 @@ if {$step eq "write"} {
   if {![file exists $database]} {
     check_fail views "$database does not exist"
   }
-  puts "views: $corner from $database"
-  write_sdc_variant $sdc_file
+  puts "views: $mode $corner from $database"
+  write_sdc_variant $source_sdc $sdc_file
   read_kit $corner
   read_db $database
   read_constraints $sdc_file
   source $kit/setRC.tcl
   set_propagated_clock [all_clocks]
   set parasitics [load_parasitics views [file join $out $corner.spef]]
-  puts "views: $corner with $parasitics parasitics"
+  puts "views: $mode $corner with $parasitics parasitics"
 
-  write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $view_file
+  write_timing_model -library_name ${design_top}_$view_name -cell_name $design_top $view_file
 
   set channel [open $flat_file w]
   foreach figure [port_figures] {
@@ -147,7 +156,7 @@ if {$step eq "write"} {
   # and the greatest the latest late one, as the view's clock tree paths state them.
   set channel [open $clock_file w]
   set source [file join {*}[lrange [file split $database] end-1 end]]
-  puts $channel "Clock insertion of $design_top at $corner in ps, from $source with $parasitics parasitics and no derates."
+  puts $channel "Clock insertion of $design_top in mode $mode at $corner in ps, from $source with $parasitics parasitics and no derates."
   puts $channel "The rising edge is ideal at the port and reaches the register clock pins and the macro clock pins."
   puts $channel "Least is the earliest early arrival and greatest the latest late one. Mean and skew are over the late arrivals.\n"
   puts $channel [format "%-10s %7s %10s %9s %9s %9s %9s" clock sinks macro_pins least greatest mean skew]
@@ -182,6 +191,12 @@ foreach path [list $view_file $flat_file $clock_file] {
     check_fail views "$path is missing; the write step has not run"
   }
 }
+set channel [open $view_file]
+set head [read $channel 4096]
+close $channel
+if {![regexp {library\s*\(\s*"?(\w+)"?\s*\)} $head -> library] || $library ne "${design_top}_$view_name"} {
+  check_fail views "$view_file is not the library ${design_top}_$view_name"
+}
 set channel [open $flat_file]
 set flat {}
 foreach line [split [string trim [read $channel]] "\n"] {
@@ -201,7 +216,7 @@ foreach name [concat $clock_ports [dict keys $flat]] {
     dict set ports $base [list $direction $index]
   }
 }
-set shell [file join $out shell_$corner.v]
+set shell [file join $out shell_${mode}_$corner.v]
 set channel [open $shell w]
 puts $channel "module ${design_top}_shell ([join [dict keys $ports] {, }]);"
 dict for {base port} $ports {
@@ -219,17 +234,37 @@ read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 
 # ARCS LEFT OUT
-# An arc that neither side times must have its reason here, and a reason whose arc is timed fails too
-set reset_reason "is asynchronous and reaches only the clear pins of its two-flop synchronizer, which takes\
-  any release time, so its hold (removal) is a false path in the flat block and in the view"
-set scan_reason "is held at 0 by case analysis in func, so no path starts at it"
-set untimed [dict create \
-  {rst_n hold} "rst_n $reset_reason" \
-  {ring_rst_n hold} "ring_rst_n $reset_reason" \
-  {scan_en setup} "scan_en $scan_reason" \
-  {scan_en hold} "scan_en $scan_reason" \
-  {scan_mode setup} "scan_mode $scan_reason" \
-  {scan_mode hold} "scan_mode $scan_reason"]
+# An arc that neither side times must have its reason here, and a reason whose arc is timed fails too.
+# A mode without a list of its own fails, so that its arcs get a review. scan_en has no reason in
+# shift, where it must be timed from its port, setup and hold.
+switch $mode {
+  func {
+    set reset_reason "is asynchronous and reaches only the clear pins of its two-flop synchronizer, which\
+      takes any release time, so its hold (removal) is a false path in the flat block and in the view"
+    set scan_reason "is held at 0 by case analysis in func, so no path starts at it"
+    set untimed [dict create \
+      {rst_n hold} "rst_n $reset_reason" \
+      {ring_rst_n hold} "ring_rst_n $reset_reason" \
+      {scan_en setup} "scan_en $scan_reason" \
+      {scan_en hold} "scan_en $scan_reason" \
+      {scan_mode setup} "scan_mode $scan_reason" \
+      {scan_mode hold} "scan_mode $scan_reason"]
+  }
+  shift {
+    set reset_reason "acts on every register under scan_mode, but the tester changes it only between loads,\
+      so its hold is a false path in the flat block and in the view"
+    set mode_reason "is set for the whole test session and held at 1 by case analysis in shift, so no path\
+      starts at it"
+    set untimed [dict create \
+      {rst_n hold} "rst_n $reset_reason" \
+      {ring_rst_n hold} "ring_rst_n $reset_reason" \
+      {scan_mode setup} "scan_mode $mode_reason" \
+      {scan_mode hold} "scan_mode $mode_reason"]
+  }
+  default {
+    check_fail views "mode $mode has no list of arcs left out"
+  }
+}
 
 # COMPARISON
 # Each port's setup and hold slack through the view against the flat block's; the same constraints on
@@ -237,6 +272,7 @@ set untimed [dict create \
 set worst 0.0
 set worst_port ""
 set faults {}
+set differences {}                            ;# arcs timed on both sides, beyond the tolerance
 set compared 0
 set left_out 0
 foreach figure [port_figures] {
@@ -274,7 +310,7 @@ foreach figure [port_figures] {
       set worst_port "$name $kind"
     }
     if {abs($difference) > $tolerance} {
-      lappend faults [format "%s %s: view %.1f ps, flat %.1f ps" $name $kind $view_slack $flat_slack]
+      lappend differences [format "%s %s: view %.1f ps, flat %.1f ps" $name $kind $view_slack $flat_slack]
     }
   }
 }
@@ -321,12 +357,14 @@ foreach clock $clock_ports {
   }
 }
 
-puts [format "views: %s %d arcs compared, %d left out with reasons, largest difference %.1f ps at %s, %d faults" \
-  $corner $compared $left_out $worst $worst_port [llength $faults]]
+# Faults of a missing or one-sided arc are listed ahead of the differences, which can run to hundreds
+set faults [concat $faults $differences]
+puts [format "views: %s %s %d arcs compared, %d left out with reasons, largest difference %.1f ps at %s, %d faults" \
+  $mode $corner $compared $left_out $worst $worst_port [llength $faults]]
 if {[llength $faults]} {
   foreach fault [lrange $faults 0 19] {
     puts "views: $fault"
   }
-  check_fail views "$corner view differs from the flat block: [llength $faults] faults"
+  check_fail views "$mode $corner view differs from the flat block: [llength $faults] faults"
 }
-puts "views: $corner PASS"
+puts "views: $mode $corner PASS"

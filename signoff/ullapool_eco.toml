@@ -1,91 +1,0 @@
-include = "signoff/ullapool.limits.toml"
-name = "ullapool_eco"
-design = "build/r12/design.json"
-
-# Release 1.2: the routed 1.1 layout changed by the functional ECO, judged against the patched RTL
-[files]
-synth = "build/r12/synth/ullapool.v"
-def = "build/r12/final/ullapool.def"
-gds = "build/r12/final/ullapool.gds"
-
-# The ECO starts from the routed 1.1 database before fill, and keeps every placed cell, the pins and
-# the outline of 1.1
-[frozen]
-start = "build/eco/ullapool.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_105273_", "_105274_", "_105275_", "_105276_", "_105277_", "_105278_", "_105279_", "_105280_", "_105281_", "_105282_", "_106481_", "_106482_", "_106483_", "_106484_", "_106485_", "_106486_"]
-reason = "the 16 cells listed drove the D pins of status bytes 9 and 10 in 1.1, and the ECO replaces that logic"
-
-# Cells added: at most twice the 125 cells that the patch's logic synthesizes to (the 32 new registers,
-# and the 93 cells in front of the 48 changed registers that the 1.1 netlist does not hold)
-[[goal]]
-figure = "cells_added"
-max = 250
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/macros/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["tb/macros/fakeram7_128x64.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/macros/fakeregfile_64x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
-
-[power]
-workload = "test=workload,ready=always"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config_core.capture_acknowledge", "u_config_core.transfer_acknowledge", "u_ring.capture_request", "u_ring.transfer_request", "u_config_core.cfg_valid"]
-reason = "four-phase request and acknowledge of the configuration transfer and the status capture, and the core's set-valid level, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
-modes = ["func"]
-reason = "outside pin, asynchronous core reset into its two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_ring_reset.first_stage", "u_ring_reset.second_stage"]
-modes = ["func"]
-reason = "outside pin, asynchronous ring reset into its two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.transfer_weights", "u_ring.transfer_step", "u_ring.transfer_lambda", "u_ring.transfer_f0", "u_ring.transfer_carrier"]
-to = ["u_config_core.cfg_weights", "u_config_core.cfg_step", "u_config_core.cfg_lambda", "u_config_core.cfg_f0", "u_config_core.cfg_carrier"]
-reason = "the ring's send set is held from one ring cycle before the transfer request until the handshake is idle; the core's shadow set is clocked only on the rising edge of the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_core.status_flags", "u_config_core.status_queue", "u_config_core.status_running", "u_config_core.status_solves", "u_config_core.status_wait", "u_config_core.status_output_wait"]
-to = ["u_ring.segment"]
-reason = "the core's status snapshot is held from the capture request until the handshake is idle; the ring writes it into the segment only at the edge where the synchronized acknowledge is first seen"
