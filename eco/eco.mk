@@ -1,41 +1,45 @@
-# RELEASE 1.2
-# The patches in eco/ are applied to a copy of the sources under build/r12/src, and the layout of
-# release 1.2 is the routed 1.1 database changed by the functional ECO stage. Its stages run in a
-# make of their own, with build/r12 as the build folder.
-R12 := $(BUILD)/r12
-R12_SRC := $(R12)/src
+# FUNCTIONAL ECO
+# A later change is written as patches in eco/ against rtl/, tb/ and model/. They are applied to a
+# copy of the sources under build/patched/src, and the patched layout is the routed database of this
+# release changed by the functional ECO stage. Its stages run in a make of their own, with
+# build/patched as the build folder. Release 1.2 was made so (see the README); eco/ holds no patch
+# since its change was folded into the sources.
+ECO_DIR := $(BUILD)/patched
+ECO_SRC := $(ECO_DIR)/src
 PATCHES := $(sort $(wildcard eco/*.patch))
-R12_RTL := $(patsubst rtl/%,$(R12_SRC)/rtl/%,$(RTL))
-R12_MAKE := $(MAKE) --no-print-directory BUILD=$(R12) FUNCTIONAL_ECO=1 BASE=$(BUILD) RTL="$(R12_RTL)"
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_MODULES ?= u_config_core. u_ring.   # units that the patches may change; release 1.2 changed these
+ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_DIR) FUNCTIONAL_ECO=1 BASE=$(BUILD) RTL="$(ECO_RTL)"
 
-.PHONY: sources12 eco12 checks12 check-lef12 check-floorplan-eco picture12
+.PHONY: eco-sources eco-layout eco-checks check-lef-eco check-floorplan-eco eco-picture
 
-$(R12)/sources.sha256: $(PATCHES) $(RTL) $(wildcard tb/*.sv) $(wildcard model/*.py) design.json \
+$(ECO_DIR)/sources.sha256: $(PATCHES) $(RTL) $(wildcard tb/*.sv) $(wildcard model/*.py) design.json \
   scripts/eco/design_json.py FORCE
 	$(stamp)
 
-$(R12)/design.json: $(R12)/sources.sha256
-	rm -rf $(R12_SRC)
-	mkdir -p $(R12_SRC)
-	cp -r rtl tb model $(R12_SRC)/
-	for patch in $(PATCHES); do patch -d $(R12_SRC) -p1 --batch --forward < $$patch || exit 1; done
-	python3 scripts/eco/design_json.py design.json $(R12_SRC) $@
+$(ECO_DIR)/design.json: $(ECO_DIR)/sources.sha256
+	@if [ -z "$(PATCHES)" ]; then echo "eco: no patch in eco/"; exit 1; fi
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(PATCHES); do patch -d $(ECO_SRC) -p1 --batch --forward < $$patch || exit 1; done
+	python3 scripts/eco/design_json.py design.json $(ECO_SRC) $@
 
-sources12: $(R12)/design.json
+eco-sources: $(ECO_DIR)/design.json
 
-# Layout of release 1.2, its views and hand-off
-eco12: $(R12)/design.json final gds views
-	$(R12_MAKE) final gds views
+# Patched layout, its views and hand-off
+eco-layout: $(ECO_DIR)/design.json final gds views
+	$(ECO_MAKE) final gds views
 
 # The macro drop check reads the grid analysis of the place stage, which the ECO neither redoes nor
 # changes, so it runs on the 1.1 layout alone
-R12_CHECKS := $(filter-out check-ir-macros,$(CHECK_TARGETS))
+ECO_CHECKS := $(filter-out check-ir-macros,$(CHECK_TARGETS))
 
-checks12: eco12
-	$(R12_MAKE) CHECK_TARGETS="$(R12_CHECKS)" checks check-floorplan-eco check-lef12
+eco-checks: eco-layout
+	$(ECO_MAKE) CHECK_TARGETS="$(ECO_CHECKS)" checks check-floorplan-eco check-lef-eco
 
 # The abstract is frozen: the ECO must leave it byte for byte as released
-check-lef12:
+check-lef-eco:
 	cmp $(BASE)/final/$(TOP).lef $(BUILD)/final/$(TOP).lef
 	@echo "LEF abstract unchanged"
 
@@ -53,7 +57,7 @@ $(BUILD)/eco/layout_nets.txt: $(BASE)/eco/$(TOP).def
 
 $(BUILD)/eco/patch.txt: $(BASE)/synth/$(TOP).v $(BUILD)/synth/$(TOP).v $(BUILD)/eco/layout_nets.txt scripts/eco/patch_cones.py
 	python3 scripts/eco/patch_cones.py $(BASE)/synth/$(TOP).v $(BUILD)/synth/$(TOP).v $(BUILD)/eco/layout_nets.txt $@ \
-	  --modules u_config_core. u_ring. --liberty $(KIT_LIBERTY) | tee $(BUILD)/eco/patch_log.txt
+	  --modules $(ECO_MODULES) --liberty $(KIT_LIBERTY) | tee $(BUILD)/eco/patch_log.txt
 
 $(BUILD)/eco/inputs.sha256: $(BASE)/eco/$(TOP).odb $(BASE)/scan/chains.txt $(BUILD)/eco/patch.txt \
   flow/functional_eco.tcl constraints/func.sdc constraints/shift.sdc $(COMMON) FORCE
@@ -67,10 +71,10 @@ endif
 # PICTURE
 # The ECO'd layout before fill, with the added cells marked
 ifneq ($(FUNCTIONAL_ECO),)
-$(BUILD)/eco/$(TOP).png: $(BUILD)/eco/$(TOP).odb flow/picture_eco.tcl scripts/eco/mark_picture.py
-	PICTURE_DEF=$(BUILD_DIR)/eco/$(TOP).def PICTURE_PNG=$(BUILD_DIR)/eco/plain.png $(call run_view,flow/picture_eco.tcl)
+$(BUILD)/eco/$(TOP).png: $(BUILD)/eco/$(TOP).odb flow/picture_cells.tcl scripts/eco/mark_picture.py
+	PICTURE_DEF=$(BUILD_DIR)/eco/$(TOP).def PICTURE_PNG=$(BUILD_DIR)/eco/plain.png $(call run_view,flow/picture_cells.tcl)
 	python3 scripts/eco/mark_picture.py $(BUILD)/eco/$(TOP).def $(BUILD)/eco/changes.txt $(BUILD)/eco/plain.png $@
 endif
 
-picture12:
-	$(R12_MAKE) $(R12)/eco/$(TOP).png
+eco-picture:
+	$(ECO_MAKE) $(ECO_DIR)/eco/$(TOP).png

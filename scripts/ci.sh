@@ -27,10 +27,6 @@ step model python3 model/test_model.py
 step cases make check-cases
 step function signoff run signoff/ullapool.toml --only lock,design,bench,coverage,mutants
 
-# RELEASE 1.2 PATCHES
-step sources12 make sources12
-step function12 signoff run signoff/ullapool_eco.toml --only lock,design,bench
-
 # FLOW TO PLACEMENT
 step place make place
 step floorplan make check-floorplan
