@@ -69,7 +69,7 @@ $(BUILD)/pdn/inputs.sha256: $(BUILD)/scan/$(TOP).odb flow/pdn.tcl $(COMMON) FORC
 $(BUILD)/pdn/$(TOP).odb: $(BUILD)/pdn/inputs.sha256
 	$(call run_stage,flow/pdn.tcl,$(@D)/log.txt)
 
-$(BUILD)/place/inputs.sha256: $(BUILD)/pdn/$(TOP).odb flow/place.tcl constraints/func.sdc $(COMMON) FORCE
+$(BUILD)/place/inputs.sha256: $(BUILD)/pdn/$(TOP).odb flow/place.tcl flow/spares.tcl constraints/func.sdc $(COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha256
@@ -99,7 +99,7 @@ $(BUILD)/route/inputs.sha256: $(BUILD)/grt/$(TOP).odb flow/route_detail.tcl cons
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
 	$(call run_stage,flow/route_detail.tcl,$(@D)/log.txt)
 
-# Release 1.2 replaces this stage by its functional ECO (eco/eco.mk)
+# A functional ECO replaces this stage (eco/eco.mk)
 ifeq ($(FUNCTIONAL_ECO),)
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(COMMON) FORCE
 	$(stamp)
@@ -108,7 +108,7 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 	$(call run_stage,flow/eco.tcl,$(@D)/log.txt)
 endif
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(TOP).odb flow/final.tcl constraints/func.sdc $(COMMON) FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(TOP).odb flow/final.tcl flow/spares.tcl constraints/func.sdc constraints/shift.sdc $(COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha256
@@ -197,19 +197,16 @@ ci:
 	scripts/ci.sh
 
 # WHOLE SIGN-OFF
-# The sign-off command and the project's own checks run on the 1.1 layout and on the ECO'd layout of
-# release 1.2, and any of them failing fails the target
-signoff: final gds views eco12
+# The sign-off command and the project's own checks, and either failing fails the target
+signoff: final gds views
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	signoff run signoff/$(TOP)_eco.toml -j $(THREADS) || status=1; \
-	$(R12_MAKE) CHECK_TARGETS="$(R12_CHECKS)" checks check-floorplan-eco check-lef12 || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/picture
 	rm -rf $(BUILD)/stitch $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/final
-	rm -rf $(BUILD)/equivalence $(BUILD)/cases $(BUILD)/handoff $(BUILD)/checks $(BUILD)/power $(BUILD)/r12
+	rm -rf $(BUILD)/equivalence $(BUILD)/cases $(BUILD)/handoff $(BUILD)/checks $(BUILD)/power $(BUILD)/patched
 
 include eco/eco.mk

@@ -139,6 +139,14 @@ set hold_cells [expr {[llength [$block getInsts]] - $before_hold}]
 detailed_placement
 check_placement -verbose
 
+# SPARE FLOPS
+# The tree builder stops at a sink that may not be touched, so the spare flops are held only now
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # REPORT
 estimate_parasitics -placement
 report_stage cts

@@ -66,5 +66,58 @@ close $channel
 # REPORT
 source $kit/setRC.tcl
 set_extraction_rules_file $kit/rcx_patterns.rules
+read_shift_mode
 extract_parasitics -for_timing
 report_stage final
+source flow/spares.tcl
+report_spares [file join $::env(BUILD_DIR) final spares.txt]
+
+# SCAN ENABLE
+# The buffered tree from the scan_en port, and its worst paths in shift at both corners
+proc enable_nets {net depth} {
+  set nets [list [list $net $depth]]
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    set inst [$term getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      lappend nets {*}[enable_nets [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+    }
+  }
+  return $nets
+}
+
+proc report_scan_enable {path} {
+  set block [ord::get_db_block]
+  set nets [enable_nets [$block findNet scan_en] 0]
+  set fanouts [lmap item $nets { expr {[llength [[lindex $item 0] getITerms]] - ([lindex $item 1] > 0)} }]
+  set levels [tcl::mathfunc::max {*}[lmap item $nets { lindex $item 1 }]]
+  set sinks 0
+  foreach item $nets {
+    foreach term [[lindex $item 0] getITerms] {
+      if {[[$term getMTerm] getName] eq "SE"} {
+        incr sinks
+      }
+    }
+  }
+  set channel [open $path w]
+  puts $channel "scan_en tree: [expr {[llength $nets] - 1}] cells, $levels levels, largest fanout\
+    [tcl::mathfunc::max {*}$fanouts], $sinks SE pins"
+  foreach {scene kind} {shift_slow max shift_fast min shift_slow min shift_fast max} {
+    set paths [find_timing_paths -from [get_ports scan_en] -path_delay $kind -scene $scene]
+    if {![llength $paths]} {
+      fail "no $kind path from scan_en in $scene"
+    }
+    set path [lindex $paths 0]
+    puts $channel [format "%-10s %-4s worst slack %8.1f ps, arrival %8.1f ps at %s" $scene $kind \
+      [get_property $path slack] [get_property $path arrival] [get_full_name [get_property $path endpoint]]]
+  }
+  with_output_to_variable limits {
+    foreach item $nets {
+      report_check_types -violators -max_slew -max_capacitance -max_fanout -net [get_nets [[lindex $item 0] getName]]
+    }
+  }
+  puts $channel "limit violations on the tree: [expr {[string trim $limits] eq "" ? "none" : "\n$limits"}]"
+  close $channel
+}
+
+report_scan_enable [file join $::env(BUILD_DIR) final scan_en.txt]

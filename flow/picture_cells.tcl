@@ -6,6 +6,6 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells only, so that the marks of the ECO stand out
+# Cells only, so that the marks stand out
 save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::env(PICTURE_PNG)

@@ -21,10 +21,15 @@ global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 
+# SPARE CELLS
+source flow/spares.tcl
+place_spares
+
 # DETAILED PLACEMENT
 detailed_placement
 improve_placement
 check_placement -verbose
+report_spares [file join $::env(BUILD_DIR) place spares.txt]
 
 estimate_parasitics -placement
 report_timing_summary [file join $::env(BUILD_DIR) place timing.txt]

@@ -84,6 +84,33 @@ set signal_layers {M2 M6}
 set clock_layers {M4 M6}
 set max_utilization 0.70                      ;# placed cells and macros, with room left for the tree
 
+# SPARE CELLS
+# Two islands must hold a change of 30 gates and 4 flops, and at the core's corners the second one
+# lies a pitch and an edge away, so the pitch is at most 30 um less the edge. The kit has no
+# two-input multiplexer, so an AO22 with its own select inverter stands for one.
+set spare_mix {
+  INVx2_ASAP7_75t_R 2
+  BUFx2_ASAP7_75t_R 2
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R 2
+  AOI22x1_ASAP7_75t_R 2
+  OAI22x1_ASAP7_75t_R 2
+  XOR2x1_ASAP7_75t_R 2
+  AO22x1_ASAP7_75t_R 1
+  INVx1_ASAP7_75t_R 1
+  DFFHQNx1_ASAP7_75t_R 2
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_pitch 24.0                          ;# greatest grid step; the grid spreads evenly below it
+set spare_edge 4.32                           ;# from the core edge, clear of the port buffers' rows
+set spare_clearance 3.0                       ;# from a macro halo or the keep-out to an island's centre
+set spare_island_width 3.24                   ;# three rows of cells
+set spare_reach 20.0                          ;# from any site to its nearest island
+set spare_change_reach 30.0                   ;# a change of this many gates and flops lies within it
+set spare_change_gates 30
+set spare_change_flops 4
+set spare_clock_ports {clk ring_clk}
+
 # SCAN
 set scan_chains 16
 set clock_ports {clk ring_clk}

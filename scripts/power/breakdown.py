@@ -9,7 +9,7 @@ from collections import defaultdict
 from pathlib import Path
 
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
-GROUPS = ["SRAM", "flop", "clock", "buffer and inverter", "other logic"]
+GROUPS = ["SRAM", "flop", "clock", "buffer and inverter", "other logic", "spare"]
 
 MACRO_CELL = re.compile(r"^fake(ram|regfile)")
 FLOP_CELL = re.compile(r"^(SDF|DFF|DHL|DLL)")
@@ -24,6 +24,8 @@ def fail(message):
 
 
 def group_of(instance, cell):
+    if instance.startswith("spare_"):
+        return "spare"
     if MACRO_CELL.match(cell):
         return "SRAM"
     if FLOP_CELL.match(cell):
@@ -39,6 +41,8 @@ def group_of(instance, cell):
 
 def unit_of(instance):
     parts = instance.split(".")
+    if parts[0].startswith("spare_"):
+        return "spare cells"
     if len(parts) == 1:
         return "top level: clock tree and repair"
     if parts[0] == "u_matrix_array" and LEVEL.match(parts[1]) and len(parts) > 2:
@@ -97,6 +101,7 @@ def main():
     counts = defaultdict(int)
     unit_groups = defaultdict(lambda: defaultdict(float))
     leakage = 0.0
+    spare = defaultdict(float)
     for instance, cell, internal, switching, leak, total in rows:
         if abs(internal + switching + leak - total) > 1e-9 + 1e-6 * abs(total):
             fail(f"{instance}: parts do not add up to {total}")
@@ -108,6 +113,12 @@ def main():
         if total > 0 or group in ("SRAM", "flop"):
             counts[group] += 1
         leakage += leak * 1e3
+        if group == "spare":
+            spare["cells"] += 1
+            spare["leakage"] += leak * 1e6
+            kind = "flop clock pins" if FLOP_CELL.match(cell) else "gate internal"
+            spare[kind] += internal * 1e6
+            spare["switching"] += switching * 1e6
 
     design = sum(by_group.values())
     power = design + allowance
@@ -125,6 +136,9 @@ def main():
     print(f"macro allowance {allowance:.2f}")
     print(f"design {design:.2f}")
     print(f"leakage {leakage:.2f}")
+    print(f"spare cells {int(spare['cells'])}: leakage {spare['leakage']:.1f} uW, flop clock pins "
+          f"{spare['flop clock pins']:.1f} uW, gate internal {spare['gate internal']:.1f} uW, "
+          f"switching {spare['switching']:.1f} uW")
     print()
     print(f"{'group':<24}{'cells':>8}{'mW':>9}")
     for group in GROUPS:
@@ -139,7 +153,7 @@ def main():
         Path(arguments.json).write_text(json.dumps({
             "power_mw": power, "allowance_mw": allowance, "design_mw": design,
             "leakage_mw": leakage, "groups_mw": by_group, "cells": counts,
-            "units_mw": by_unit}, indent=1) + "\n")
+            "units_mw": by_unit, "spare_uw": spare}, indent=1) + "\n")
 
 
 if __name__ == "__main__":

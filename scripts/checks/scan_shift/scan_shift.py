@@ -149,6 +149,11 @@ def main():
         fail(f"{len(others)} scan flops stand in no chain, such as {others[0]}")
     if synchronizers:
         print(f"scan_shift: note: {len(synchronizers)} synchronizer flops stand in no chain, such as {synchronizers[0]}")
+    # Spare flops have no scan twin and stay off the chains by design
+    plain = sorted(name for name, master in masters.items() if master.startswith("DFF"))
+    spares = [name for name in plain if name.startswith("spare_")]
+    print(f"scan_shift: note: {len(spares)} spare flops and {len(plain) - len(spares)} other flops without scan "
+          f"stand in no chain")
     scan_flops = sorted(listed)
     lengths = [len(chains[chain]) for chain in range(CHAINS)]
     cycles = max(lengths) + EXTRA_CYCLES
