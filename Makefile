@@ -168,6 +168,14 @@ $(BUILD)/cts/$(TOP).png: $(BUILD)/cts/$(TOP).odb flow/picture.tcl
 $(BUILD)/route/$(TOP).png: $(BUILD)/route/$(TOP).odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD_DIR)/route/$(TOP).def PICTURE_PNG=$(abspath $@) $(call run_view,flow/picture.tcl)
 
+# Cells of the routed layout before fill, with the spare islands boxed
+.PHONY: picture-spares
+picture-spares: $(BUILD)/final/spares.png
+
+$(BUILD)/final/spares.png: $(BUILD)/final/$(TOP).odb flow/picture_cells.tcl scripts/mark_spares.py
+	PICTURE_DEF=$(BUILD_DIR)/eco/$(TOP).def PICTURE_PNG=$(BUILD_DIR)/final/cells.png $(call run_view,flow/picture_cells.tcl)
+	python3 scripts/mark_spares.py $(BUILD)/eco/$(TOP).def $(BUILD)/final/spares.txt $(BUILD)/final/cells.png $@
+
 check-floorplan: $(BUILD)/place/$(TOP).odb
 	CHECK_STAGE=floorplan $(call run_stage,flow/check_floorplan.tcl,$(BUILD)/floorplan/check.txt)
 	CHECK_STAGE=place $(call run_stage,flow/check_floorplan.tcl,$(BUILD)/place/check.txt)

@@ -248,7 +248,7 @@ byte     status
 6-7      solver wait cycles, low byte first, saturates at 0xFFFF
 8        ``LANES``, the number of matrix-array lanes
 9-10     output wait cycles, low byte first, saturates at 0xFFFF
-         (release 1.2; 0 in release 1.1)
+         (since release 1.2; 0 in release 1.1)
 11-23    0
 =======  ============================================================
 
@@ -257,7 +257,8 @@ finished a subband, another subband is due (the solve has more, or a further
 solve is queued or in the IDFT), and no filled channel buffer is ready for it.
 The output wait count grows in every ``clk`` cycle in which ``pc_out_valid``
 is high and ``pc_out_ready`` is low, that is, in which the weight memory holds
-off the precoder stream.
+off the precoder stream. It came in with release 1.2, as a change of the
+routed 1.1 layout, and is part of the RTL from release 1.3.
 
 Both counts are taken into the core's snapshot at the same ``clk`` edge, the
 first edge at which the core sees the synchronized capture request, and they

@@ -134,8 +134,9 @@ clock           period            domain
 ``ring_clk``    8 ns, async       ring segment, hold set, status capture
 ==============  ================  ===========================================
 
-In mode ``shift`` both clocks run at 10 ns, with ``scan_en`` and
-``scan_mode`` at 1. In ``func`` both are 0. Scan uses 16 chains, each in one
+In mode ``shift`` both clocks run at 10 ns with ``scan_mode`` at 1, and
+``scan_en`` is timed from its port (since release 1.3). In ``func`` both are
+0. Scan uses 16 chains, each in one
 clock domain and balanced in length, and the reset synchronizers are outside
 the chains.
 
@@ -438,6 +439,11 @@ stays inside the vector. For every shift from 1 to 15 both read bit
 Functional ECO of release 1.2
 -----------------------------
 
+This section describes release 1.2 as it was built at commit ba44969. From
+release 1.3 on, the change is part of ``rtl/``, ``model/`` and ``tb/``,
+``eco/`` holds no patch, and the ECO configuration ``ullapool_eco`` is
+retired. The scripts stay for the next ECO, under ``build/patched``.
+
 Release 1.2 adds the output wait count to status bytes 9-10 (Interface,
 Status capture). The change is made on the routed 1.1 database, as a block
 team changes a signed-off layout, so the 1.1 RTL, constraints and flow stay
@@ -555,3 +561,95 @@ Sign-off of the ECO
    Goals: ``cells_moved`` 0, ``cells_added`` at most 250, ``nets_rerouted``
    recorded. The own checks run on both layouts, and the ECO'd LEF abstract
    is compared byte for byte with that of 1.1.
+
+Respin of release 1.3
+---------------------
+
+Release 1.3 runs the whole flow again on RTL that holds the output wait
+count, with spare cells, a timed ``scan_en`` and scan-shift views. The
+outline, pins, pin order and LEF abstract stay those of 1.0, and every 1.2
+target holds.
+
+Fold
+   The 1.2 patches are applied to ``rtl/``, ``model/`` and ``tb/`` as they
+   were signed off. The bench keeps checking status bytes 9 and 10 against
+   the wait cycles that it counts at the ports, because the locked status
+   files still hold 0 there. A directed bench phase steps a one-cycle core
+   reset across the end of a layer, to catch the IDFT's twiddle valid stuck
+   at 1 in more steps than the 2 of 24 in ``mid_reset``.
+
+``scan_en`` in shift
+   ``constraints/shift.sdc`` no longer holds ``scan_en``. It is timed from
+   its port with the 40% budget of the shift period (4 ns late, 0 early,
+   from the mean clock arrival) to the SE pin of every scan flop and to the
+   test enable of every clock gate, setup at SS and hold at FF. The chains'
+   15 core chains and the ring chain share it, so the path to a ring flop is
+   timed against ``ring_clk``, which the tester drives from the same source.
+   ``scan_mode`` stays a constant in both modes, since it is set for a whole
+   test session. ``func`` holds ``scan_en`` at 0.
+
+   The scan stitch takes out the chain of buffers that placement grew on
+   ``scan_en`` and lets repair build a tree over all SE pins within the
+   slew and capacitance limits. Hold is repaired in both modes from the
+   clock tree on, since the flow leaves ``scan_en`` free in ``func`` and
+   shift now times it. The final stage reports the tree (cells, levels,
+   largest fanout) and its worst arrival and slack in shift at both corners.
+   Freeing ``scan_en`` in shift also times the capture paths of shift, the
+   functional D paths between ``clk`` and ``ring_clk`` included, because the
+   tester pulses both clocks together.
+
+Spare cells
+   Islands of spare cells stand on a regular grid over the standard-cell
+   area, for metal-only changes. Each island holds:
+
+   ==================  =====  =========================================
+   cell                count  use
+   ==================  =====  =========================================
+   INVx2, BUFx2        2, 2   inversion, repowering
+   NAND2x1, NOR2x1     2, 2   any small function
+   AOI22x1, OAI22x1    2, 2   and-or terms, muxes with an inverter
+   XOR2x1              2      compare, parity, counters
+   AO22x1 and INVx1    1, 1   a two-input mux (the kit has no mux cell)
+   DFFHQNx1            2      state, on the nearest free clock, D tied
+   TIELOx1             1      ties every spare input of the island
+   ==================  =====  =========================================
+
+   That is 16 gates, 2 flops and a tie cell (19 cells, 8.7 um of row). The
+   flops are plain flops, so they stand in no chain, and their clock is the
+   port net of the clock that the nearest register uses (``clk`` nearly
+   everywhere, ``ring_clk`` beside the ring), so the tree builder hangs them
+   on its leaves. Their outputs are open. Gates and tie cells are dont-touch
+   from the start. The flops become dont-touch after the clock tree, since
+   the tree builder refuses a sink it may not touch.
+
+   A change of 30 gates and 4 flops must fit within 30 um of any point,
+   which takes two islands. At a corner of the core the second island lies
+   a pitch and an edge away, so the pitch is at most 30 um less the edge of
+   4.32 um and the island's own size; we take at most 24 um, and the grid
+   spreads evenly below it (20.95 um by 21.60 um, 7 by 10 points). Any site
+   is then within 20 um of an island. Grid points on a macro, its halo or the
+   keep-out move to the nearest free point beside it, and the edge keeps the
+   islands off the rows of the port buffers. The place stage checks every
+   fourth row at 2 um steps after legalization, and fails if a site has no
+   island within 20 um or lacks 30 gates and 4 flops wholly within 30 um.
+
+   The islands are placed after global placement and before legalization,
+   so the logic makes room for them. There are 68 islands and 1,292 cells,
+   1.7% of the placed cells. Their cost is leakage and the flops' clock pins,
+   which the power breakdown shows apart.
+
+Views
+   Liberty views of ``shift`` at SS, TT and FF stand beside those of
+   ``func``, each written in a session of its own from its mode's
+   constraints without driving cells and derates. They hold the chains'
+   ``scan_in`` and ``scan_out`` arcs and ``scan_en``. ``check-views``
+   compares every boundary arc of both modes with the flat block, within
+   5 ps or 3%, whichever is larger.
+
+Clock tree and abutted pair
+   The respin builds a new tree over a new placement, so insertion and skew
+   may move, and with them the abutted pair's port slacks. The 136 spare
+   flops add sinks to ``clk`` and ``ring_clk``. We record insertion, skew
+   and the pair in both modes again, against the limits of 350 ps and 80 ps
+   and the 1.2 figures.
+

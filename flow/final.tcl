@@ -66,7 +66,6 @@ close $channel
 # REPORT
 source $kit/setRC.tcl
 set_extraction_rules_file $kit/rcx_patterns.rules
-read_shift_mode
 extract_parasitics -for_timing
 report_stage final
 source flow/spares.tcl
@@ -120,4 +119,7 @@ proc report_scan_enable {path} {
   close $channel
 }
 
+# Shift is read apart from the functional report above, whose figures it would otherwise mix in
+read_shift_mode
+extract_parasitics -for_timing
 report_scan_enable [file join $::env(BUILD_DIR) final scan_en.txt]
