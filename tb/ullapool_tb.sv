@@ -28,6 +28,8 @@ module ullapool_tb;
   localparam logic [7:0] OP_WAIT_PHASE_BEATS = 8'h11;
   localparam logic [7:0] OP_EXPECT_OUTPUT_WAIT = 8'h12;
   localparam logic [7:0] OP_CAPTURE_ONLY = 8'h13;
+  localparam logic [7:0] OP_RECORD_BLOCK = 8'h14;
+  localparam logic [7:0] OP_REPEAT_BLOCK = 8'h15;
   localparam logic [15:0] BENCH_CAPTURE = 16'hFFFF;      // capture index with no entry in the status file
   localparam int AT_RELEASE = 16;                      // argument bit of a capture driven as rst_n rises
 
@@ -228,6 +230,12 @@ module ullapool_tb;
   localparam logic [2:0] PHASE_CARRIER = 3'd5;
   localparam int HOLD_CYCLES = 1000;
   localparam int CORE_HOLD_CYCLES = 400;     // longer than a whole capture
+  localparam logic [23:0] LAYER_ORDER = 24'o76543210;   // slot offset of each layer, three bits a layer
+
+  // Stale operation sweep: layer 0 on ports 24 to 31 and layer 7 on ports 0 to 7
+  localparam logic [23:0] STALE_ORDER = 24'o07543216;
+  localparam int STALE_RESET_FIRST = 241;    // core cycles from the solve beat, 17 before the fill's last operation
+  localparam int STALE_RESET_STEPS = 24;
 
   int case_commands = 0;
 
@@ -236,12 +244,8 @@ module ullapool_tb;
     command_count++;
   endfunction
 
-  function automatic void add_setup(int subbands);
+  function automatic void add_set();
     logic [7:0] set [SEGMENT_BYTES];
-    logic [63:0] ports;
-    logic [63:0] header;
-    logic [63:0] coefficients;
-    logic [63:0] solve_word;
 
     for (int k = 0; k < SEGMENT_BYTES; k++)
       set[k] = 8'h00;
@@ -256,8 +260,14 @@ module ullapool_tb;
       add_command(OP_RING_BYTE, 88'(set[k]));
     add_command(OP_RING_LOAD);
     add_command(OP_WAIT_RING_SETTLE);
+  endfunction
 
-    // M = 1, layer l on ports 4l to 4l + 7
+  // M = 1, slot PHASE_SLOT + r on ports 4r to 4r + 7
+  function automatic void add_reports();
+    logic [63:0] ports;
+    logic [63:0] header;
+    logic [63:0] coefficients;
+
     for (int layer = 0; layer < 8; layer++) begin
       ports = 64'hFF << (4 * layer);
       header = {ports[31:0] | ports[63:32], 2'd0, 4'd0, 5'd0, 6'(5 * layer), 2'd0, 3'd2, 5'(PHASE_SLOT + layer),
@@ -268,11 +278,22 @@ module ullapool_tb;
       add_command(OP_BEAT, {22'd0, 2'b10, header});
       add_command(OP_BEAT, {22'd0, 2'b01, coefficients});
     end
+  endfunction
+
+  // Layer l takes slot PHASE_SLOT + order[3l +: 3]
+  function automatic void add_solve(int subbands, logic [23:0] order = LAYER_ORDER);
+    logic [63:0] solve_word;
 
     solve_word = {13'd0, 40'd0, 6'(subbands), PHASE_CARRIER, 2'd1};
     for (int layer = 0; layer < 8; layer++)
-      solve_word[11 + 5 * layer +: 5] = 5'(PHASE_SLOT + layer);
+      solve_word[11 + 5 * layer +: 5] = 5'(PHASE_SLOT) + 5'(order[3 * layer +: 3]);
     add_command(OP_BEAT, {22'd0, 2'b11, solve_word});
+  endfunction
+
+  function automatic void add_setup(int subbands);
+    add_set();
+    add_reports();
+    add_solve(subbands);
   endfunction
 
   function automatic void add_capture();
@@ -356,6 +377,30 @@ module ullapool_tb;
         add_command(OP_WAIT_PHASE_BEATS, 4 * BLOCK_BEATS);
         add_command(OP_IDLE, BLOCK_BEATS);
         add_capture();
+      end
+
+      // One-cycle core resets stepped a cycle at a time across the end of a fill.
+      // An operation left in the IDFT by the reset either fills a buffer of its own
+      // or stays in the group writer, which then writes it into a group of layer 0
+      // that the next fill does not rewrite. Either way the next block differs from
+      // the one recorded before the sweep.
+      "mid_reset": begin
+        add_set();
+        add_reports();
+        add_command(OP_RECORD_BLOCK);
+        add_solve(1, STALE_ORDER);
+        add_command(OP_WAIT_PHASE_BEATS, BLOCK_BEATS);
+        add_command(OP_REPEAT_BLOCK);
+        for (int step = 0; step < STALE_RESET_STEPS; step++) begin
+          add_solve(1, STALE_ORDER);
+          add_command(OP_IDLE, 88'(STALE_RESET_FIRST + step));
+          add_command(OP_CORE_RESET, 1);
+          add_command(OP_WAIT_RING_SETTLE);
+          add_reports();
+          add_solve(1, STALE_ORDER);
+          add_command(OP_WAIT_PHASE_BEATS, BLOCK_BEATS);
+        end
+        add_command(OP_IDLE, BLOCK_BEATS);
       end
       default: ;
     endcase
@@ -756,11 +801,42 @@ module ullapool_tb;
   bit  phase_running = 1'b0;               // beats after the case are counted, not compared
   int  phase_beats = 0;
 
+  // Phase blocks are compared only with a block recorded earlier in the run
+  logic [132:0] reference_block [BLOCK_BEATS];
+  int  reference_first = -1;               // phase beat that starts the recorded block
+  int  reference_recorded = 0;
+  bit  reference_compare = 1'b0;           // one block after each core reset must repeat it
+  int  reference_beats = 0;
+  int  reference_wrong = 0;
+
   function automatic int max_magnitude(int peak, logic signed [15:0] part);
     int magnitude;
     magnitude = part < 0 ? -int'(part) : int'(part);
     return magnitude > peak ? magnitude : peak;
   endfunction
+
+  task automatic check_phase_beat();
+    logic [132:0] beat;
+    beat = {pc_out_last, pc_out_exp, pc_out_data};
+    if (reference_first >= 0 && phase_beats >= reference_first && phase_beats - reference_first < BLOCK_BEATS) begin
+      reference_block[phase_beats - reference_first] = beat;
+      reference_recorded++;
+    end
+    if (!reference_compare)
+      return;
+    reference_beats++;
+    if (phase_beats >= BLOCK_BEATS) begin
+      if (phase_beats == BLOCK_BEATS)
+        fail("phase block beyond the one solved since the last core reset");
+    end else if (beat !== reference_block[phase_beats]) begin
+      if (!block_failed)
+        fail($sformatf("phase beat %0d: got last %0b exp %0d data %032h, expected last %0b exp %0d data %032h from the recorded block",
+                       phase_beats, pc_out_last, pc_out_exp, pc_out_data, reference_block[phase_beats][132],
+                       reference_block[phase_beats][131:128], reference_block[phase_beats][127:0]));
+      block_failed = 1'b1;
+      reference_wrong++;
+    end
+  endtask
 
   task automatic check_pc_beat();
     logic [143:0] entry;
@@ -779,6 +855,7 @@ module ullapool_tb;
       fail($sformatf("pc_out_last is %0b on beat %0d of a block", pc_out_last, pc_position));
 
     if (phase_running) begin
+      check_phase_beat();
       phase_beats++;
     end else if (expect_index >= expected_count) begin
       fail($sformatf("precoder beat %0d beyond the %0d expected", pc_beats, expected_count));
@@ -1260,6 +1337,16 @@ module ullapool_tb;
           ring_cycle(1'b0, 1'b0, 1'b1, 8'h00);
           idle_ring(1);
         end
+        OP_RECORD_BLOCK: begin
+          reference_first = phase_beats;
+          reference_recorded = 0;
+        end
+        OP_REPEAT_BLOCK: begin
+          if (reference_recorded != BLOCK_BEATS)
+            fail($sformatf("recorded block holds %0d beats, not %0d", reference_recorded, BLOCK_BEATS));
+          reference_first = -1;
+          reference_compare = 1'b1;
+        end
         default:
           fail($sformatf("unknown opcode %02h", command[95:88]));
       endcase
@@ -1297,6 +1384,8 @@ module ullapool_tb;
              rpt_refused, pc_refused, exact_releases, ring_inputs_ignored, errors);
     $display("SUMMARY output waits: %0d cycles seen, %0d captures checked against them, %0d saturated; %0d phase commands",
              output_waits, output_captures, output_saturated, command_count - case_commands);
+    if (reference_compare)
+      $display("SUMMARY recorded block: %0d phase beats compared with it, %0d wrong", reference_beats, reference_wrong);
     if (errors == 0)
       $display("BENCH PASS");
     else
