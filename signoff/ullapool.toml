@@ -36,6 +36,14 @@ reason = "scan flops are swapped in and stitched after placement; the RTL ties s
 workload = "test=workload,ready=always"
 
 # CROSSINGS
+# In shift, scan_mode takes both resets past their synchronizers to every register, and scan_en is
+# no longer held, so capture paths are searched as well
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "under scan_mode each reset bypasses its synchronizer and acts on every register of its domain as data; the tester holds both still while it shifts and changes them only between loads, and the shift constraints bound them by one shift period"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config_core.capture_acknowledge", "u_config_core.transfer_acknowledge", "u_ring.capture_request", "u_ring.transfer_request", "u_config_core.cfg_valid"]
@@ -63,6 +71,6 @@ reason = "the ring's send set is held from one ring cycle before the transfer re
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_core.status_flags", "u_config_core.status_queue", "u_config_core.status_running", "u_config_core.status_solves", "u_config_core.status_wait"]
+from = ["u_config_core.status_flags", "u_config_core.status_queue", "u_config_core.status_running", "u_config_core.status_solves", "u_config_core.status_wait", "u_config_core.status_output_wait"]
 to = ["u_ring.segment"]
 reason = "the core's status snapshot is held from the capture request until the handshake is idle; the ring writes it into the segment only at the edge where the synchronized acknowledge is first seen"
