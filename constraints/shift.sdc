@@ -52,6 +52,11 @@ set_output_delay {*}$core -max 4000 $core_out
 set_output_delay {*}$core -min 0 $core_out
 set_input_delay {*}$ring -max 4000 [concat $ring_in $ring_reset]
 set_input_delay {*}$ring -min 0 [concat $ring_in $ring_reset]
+
+# scan_en also reaches the ring chain's flops, so it is budgeted against the ring clock as well, and
+# those paths stay timed whatever exception the two clocks may get
+set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$ring -max 4000 $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
