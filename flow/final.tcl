@@ -110,6 +110,23 @@ proc report_scan_enable {path} {
     puts $channel [format "%-10s %-4s worst slack %8.1f ps, arrival %8.1f ps at %s" $scene $kind \
       [get_property $path slack] [get_property $path arrival] [get_full_name [get_property $path endpoint]]]
   }
+
+  # Capture paths between the two clocks, which the tester pulses together in shift; their hold
+  # slack bounds the skew that the chip may leave between the two clock pins
+  set_mode shift
+  foreach {from to} {clk ring_clk ring_clk clk} {
+    foreach scene {shift_fast shift_slow} {
+      set paths [find_timing_paths -from [all_registers -clock $from -clock_pins] -to [get_clocks $to] \
+        -path_delay min -scene $scene]
+      if {![llength $paths]} {
+        fail "no hold path from $from registers to $to in $scene"
+      }
+      set path [lindex $paths 0]
+      puts $channel [format "%-10s hold %s to %s registers, worst slack %6.1f ps at %s" $scene $from $to \
+        [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  set_mode func
   with_output_to_variable limits {
     foreach item $nets {
       report_check_types -violators -max_slew -max_capacitance -max_fanout -net [get_nets [[lindex $item 0] getName]]

@@ -86,8 +86,8 @@ set max_utilization 0.70                      ;# placed cells and macros, with r
 
 # SPARE CELLS
 # Two islands must hold a change of 30 gates and 4 flops, and at the core's corners the second one
-# lies a pitch and an edge away, so the pitch is at most 30 um less the edge. The kit has no
-# two-input multiplexer, so an AO22 with its own select inverter stands for one.
+# lies a pitch and an edge away, so the pitch is at most 30 um less the edge and the island's width.
+# The kit has no two-input multiplexer, so an AO22 with its own select inverter stands for one.
 set spare_mix {
   INVx2_ASAP7_75t_R 2
   BUFx2_ASAP7_75t_R 2
@@ -98,18 +98,22 @@ set spare_mix {
   XOR2x1_ASAP7_75t_R 2
   AO22x1_ASAP7_75t_R 1
   INVx1_ASAP7_75t_R 1
-  DFFHQNx1_ASAP7_75t_R 2
 }
+set spare_flop DFFHQNx1_ASAP7_75t_R
+set spare_flops 2                             ;# of the main clock, and of any other clock near the island
 set spare_tie TIELOx1_ASAP7_75t_R
-set spare_pitch 24.0                          ;# greatest grid step; the grid spreads evenly below it
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_pitch 22.0                          ;# greatest grid step; the grid spreads evenly below it
 set spare_edge 4.32                           ;# from the core edge, clear of the port buffers' rows
 set spare_clearance 3.0                       ;# from a macro halo or the keep-out to an island's centre
 set spare_island_width 3.24                   ;# three rows of cells
 set spare_reach 20.0                          ;# from any site to its nearest island
 set spare_change_reach 30.0                   ;# a change of this many gates and flops lies within it
 set spare_change_gates 30
-set spare_change_flops 4
-set spare_clock_ports {clk ring_clk}
+set spare_change_flops 4                      ;# of each clock whose registers stand near the site
+set spare_local_reach 10.0                    ;# a site needs flops of the clocks of registers this near
+set spare_flop_reach 35.0                     ;# an island gets flops of the clocks of registers this near
+set spare_clock_ports {clk ring_clk}          ;# the main clock first
 
 # SCAN
 set scan_chains 16

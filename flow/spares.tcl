@@ -35,9 +35,10 @@ proc spare_free {x y bounds boxes} {
   return 1
 }
 
-# Standard-cell sites of the core, sampled on every fourth row
-proc spare_samples {} {
-  global keepout macro_halo
+# Standard-cell sites of the core, sampled on every fourth row, each with the clocks of the registers
+# that stand near it
+proc spare_samples {registers} {
+  global keepout macro_halo spare_local_reach
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -67,7 +68,7 @@ proc spare_samples {} {
         }
       }
       if {!$inside} {
-        lappend samples [list $x $y]
+        lappend samples [list $x $y [clocks_near $x $y $registers [expr {$spare_local_reach * $dbu}]]]
       }
     }
   }
@@ -84,47 +85,86 @@ proc box_distances {x y box dbu} {
   return [list [expr {hypot($dx, $dy) / $dbu}] [expr {hypot($fx, $fy) / $dbu}]]
 }
 
-# Every sampled site needs an island within the reach, and enough spare gates and flops entirely
-# within the change's reach. Islands are given as {box gates flops}; the misses come back.
+# Every sampled site needs an island within the reach, and enough spare gates entirely within the
+# change's reach, and as many flops of the main clock and of any other clock whose registers stand
+# near the site. Islands are given as {box gates {clock flops ...}}; the misses come back.
 proc spare_misses {islands samples} {
-  global spare_reach spare_change_reach spare_change_gates spare_change_flops
+  global spare_reach spare_change_reach spare_change_gates spare_change_flops spare_clock_ports
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set misses {}
   set worst_reach 0.0
   foreach sample $samples {
-    lassign $sample x y
+    lassign $sample x y clocks
     set nearest 1e9
     set gates 0
-    set flops 0
+    set flops [dict create]
     foreach island $islands {
       lassign $island box island_gates island_flops
       lassign [box_distances $x $y $box $dbu] near far
       set nearest [expr {min($nearest, $near)}]
       if {$far <= $spare_change_reach} {
         incr gates $island_gates
-        incr flops $island_flops
+        dict for {clock count} $island_flops {
+          dict incr flops $clock $count
+        }
       }
     }
     set worst_reach [expr {max($worst_reach, $nearest)}]
-    if {$nearest > $spare_reach || $gates < $spare_change_gates || $flops < $spare_change_flops} {
-      lappend misses [list $x $y $nearest $gates $flops]
+    set short {}
+    foreach clock $clocks {
+      if {![dict exists $flops $clock] || [dict get $flops $clock] < $spare_change_flops} {
+        lappend short $clock
+      }
+    }
+    if {$nearest > $spare_reach || $gates < $spare_change_gates || [llength $short]} {
+      lappend misses [list $x $y $nearest $gates $flops $short]
     }
   }
   return [list $misses $worst_reach]
 }
 
-proc spare_mix_counts {} {
-  global spare_mix
-  set gates 0
-  set flops 0
-  foreach {master count} $spare_mix {
-    if {[string match DFF* $master]} {
-      incr flops $count
-    } else {
-      incr gates $count
+# Registers of every clock but the main one, as {x y clock}
+proc local_registers {} {
+  global spare_clock_ports
+  set block [ord::get_db_block]
+  set roots [dict create]
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {![dict exists $roots $net]} {
+      dict set roots $net [clock_root $net]
+    }
+    set clock [dict get $roots $net]
+    if {$clock ne [lindex $spare_clock_ports 0]} {
+      set box [$inst getBBox]
+      lappend registers [list [$box xMin] [$box yMin] $clock]
     }
   }
-  return [list $gates $flops]
+  return $registers
+}
+
+# Clocks whose registers lie within the distance of a point, the main clock always
+proc clocks_near {x y registers distance} {
+  global spare_clock_ports
+  set clocks [list [lindex $spare_clock_ports 0]]
+  foreach register $registers {
+    lassign $register rx ry clock
+    if {$clock ni $clocks && abs($rx - $x) <= $distance && abs($ry - $y) <= $distance
+        && hypot($rx - $x, $ry - $y) <= $distance} {
+      lappend clocks $clock
+    }
+  }
+  return $clocks
+}
+
+proc spare_gate_count {} {
+  global spare_mix
+  set gates 0
+  foreach {master count} $spare_mix {
+    incr gates $count
+  }
+  return $gates
 }
 
 proc nearest_free {x y bounds boxes} {
@@ -151,7 +191,8 @@ proc nearest_free {x y bounds boxes} {
 # Where the grid still leaves a site without its reach, an island is added at that site's nearest
 # free point.
 proc place_spares {} {
-  global spare_mix spare_tie spare_pitch spare_edge spare_clearance spare_island_width
+  global spare_mix spare_tie spare_tie_high spare_flop spare_flops spare_flop_reach spare_pitch spare_edge
+  global spare_clearance spare_island_width
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
@@ -187,15 +228,22 @@ proc place_spares {} {
   }
   set grid [llength $centres]
 
-  # Planned islands, as boxes of the island's width around each centre
-  lassign [spare_mix_counts] gates flops
+  # Planned islands, as boxes of the island's width around each centre. Each has flops of the main
+  # clock, and of every other clock whose registers lie within the flop reach of its centre.
+  set gates [spare_gate_count]
   set half_x [expr {round($spare_island_width * $dbu / 2)}]
   set half_y [expr {round(1.5 * 0.27 * $dbu)}]
-  set samples [spare_samples]
+  set registers [local_registers]
+  set samples [spare_samples $registers]
+  set flop_reach [expr {$spare_flop_reach * $dbu}]
   set added 0
   while {1} {
     set islands [lmap point $centres {
       lassign $point px py
+      set flops [dict create]
+      foreach clock [clocks_near $px $py $registers $flop_reach] {
+        dict set flops $clock $spare_flops
+      }
       list [list [expr {$px - $half_x}] [expr {$py - $half_y}] [expr {$px + $half_x}] [expr {$py + $half_y}]] $gates $flops
     }]
     lassign [spare_misses $islands $samples] misses
@@ -213,19 +261,22 @@ proc place_spares {} {
 
   # CELLS
   # Each island fills three rows from its centre, left to right; legalization moves them onto sites
-  set tie_master [$db findMaster $spare_tie]
   set row_height [expr {round(0.27 * $dbu)}]
   set island 0
   foreach point $centres {
     lassign $point px py
-    set clock [spare_clock $px $py]
-    set tie [odb::dbInst_create $block $tie_master spare_${island}_tie]
+    set tie [odb::dbInst_create $block [$db findMaster $spare_tie] spare_${island}_tie]
     set tie_net [odb::dbNet_create $block spare_${island}_tie_lo]
     $tie_net setSigType SIGNAL
     [$tie findITerm L] connect $tie_net
-    set cells [list $tie]
+    set cells [list $tie [odb::dbInst_create $block [$db findMaster $spare_tie_high] spare_${island}_tie_high]]
     set types [dict create]
-    foreach {name count} $spare_mix {
+    set kinds $spare_mix
+    foreach clock [clocks_near $px $py $registers $flop_reach] {
+      lappend kinds [list $spare_flop $clock] $spare_flops
+    }
+    foreach {kind count} $kinds {
+      lassign $kind name clock
       set master [$db findMaster $name]
       if {$master eq "NULL"} {
         fail "spare master $name is not in the kit"
@@ -239,7 +290,7 @@ proc place_spares {} {
           set mterm [$term getMTerm]
           if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} continue
           if {[$mterm getName] eq "CLK"} {
-            $term connect $clock
+            $term connect [[$block findBTerm $clock] getNet]
           } else {
             $term connect $tie_net
           }
@@ -268,28 +319,6 @@ proc place_spares {} {
   return [list $grid $added]
 }
 
-# Free clock of the registers nearest to an island: the clock port's own net
-proc spare_clock {x y} {
-  global spare_clock_ports
-  set block [ord::get_db_block]
-  set best {}
-  set best_distance 1e18
-  foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    set distance [expr {hypot([$box xMin] - $x, [$box yMin] - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $inst
-    }
-  }
-  set root [clock_root [[$best findITerm CLK] getNet]]
-  if {$root ni $spare_clock_ports} {
-    fail "spare flops near [$best getName] would be clocked from '$root'"
-  }
-  return [[$block findBTerm $root] getNet]
-}
-
 # TABLE AND COVER
 # One line a spare cell, then the islands, then the worst distances over the sampled sites
 proc report_spares {path} {
@@ -304,22 +333,21 @@ proc report_spares {path} {
     set box [$inst getBBox]
     set master [[$inst getMaster] getName]
     if {![dict exists $islands $island]} {
-      dict set islands $island [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0 0 {}]
+      dict set islands $island [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 0 {}]
     }
-    lassign [dict get $islands $island] bounds gates flops clock
+    lassign [dict get $islands $island] bounds gates flops
     lassign $bounds x0 y0 x1 y1
     set bounds [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
       [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
     if {[string match DFF* $master]} {
-      incr flops
-      set clock [clock_root [[$inst findITerm CLK] getNet]]
+      dict incr flops [clock_root [[$inst findITerm CLK] getNet]]
     } elseif {![string match TIE* $master]} {
       incr gates
     }
     if {![$inst isDoNotTouch] && ![string match DFF* $master]} {
       fail "spare $name may be touched by repair"
     }
-    dict set islands $island [list $bounds $gates $flops $clock]
+    dict set islands $island [list $bounds $gates $flops]
     lappend lines [list $island $name $master [format %.3f [expr {double([$box xMin]) / $dbu}]] \
       [format %.3f [expr {double([$box yMin]) / $dbu}]] [$inst getOrient]]
   }
@@ -327,7 +355,7 @@ proc report_spares {path} {
     fail "the layout has no spare cells"
   }
   set cover [lmap island [dict keys $islands] { lrange [dict get $islands $island] 0 2 }]
-  lassign [spare_misses $cover [spare_samples]] misses worst_reach
+  lassign [spare_misses $cover [spare_samples [local_registers]]] misses worst_reach
 
   set channel [open $path w]
   puts $channel "# spare cells: [llength $lines] in [dict size $islands] islands"
@@ -336,22 +364,24 @@ proc report_spares {path} {
     puts $channel [format "%-7s %-28s %-24s %9s %9s %s" {*}$line]
   }
   puts $channel "\n# islands"
-  puts $channel [format "%-7s %8s %8s %8s %8s %6s %6s %s" island x0_um y0_um x1_um y1_um gates flops clock]
+  puts $channel [format "%-7s %8s %8s %8s %8s %6s  %s" island x0_um y0_um x1_um y1_um gates flops]
   foreach island [lsort -integer [dict keys $islands]] {
-    lassign [dict get $islands $island] bounds gates flops clock
-    puts $channel [format "%-7s %8.2f %8.2f %8.2f %8.2f %6d %6d %s" $island \
-      {*}[lmap value $bounds { expr {double($value) / $dbu} }] $gates $flops $clock]
+    lassign [dict get $islands $island] bounds gates flops
+    puts $channel [format "%-7s %8.2f %8.2f %8.2f %8.2f %6d  %s" $island \
+      {*}[lmap value $bounds { expr {double($value) / $dbu} }] $gates [join [dict map {clock count} $flops {
+        string cat $count
+      }] " "]]
   }
   puts $channel "\n# cover"
   puts $channel [format "farthest site from an island %.2f um (limit %.1f)" $worst_reach $spare_reach]
-  puts $channel "sites without $spare_change_gates gates and $spare_change_flops flops within $spare_change_reach um\
-    or an island within $spare_reach um: [llength $misses]"
+  puts $channel "sites without $spare_change_gates gates and $spare_change_flops flops of each local clock within\
+    $spare_change_reach um, or without an island within $spare_reach um: [llength $misses]"
   close $channel
   puts "spares: [llength $lines] cells in [dict size $islands] islands, farthest site [format %.2f $worst_reach] um,\
     [llength $misses] sites uncovered"
   if {[llength $misses]} {
-    lassign [lindex $misses 0] x y nearest gates flops
-    fail [format "the site at (%.2f, %.2f) has its nearest island at %.2f um and %d gates and %d flops within reach" \
-      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $nearest $gates $flops]
+    lassign [lindex $misses 0] x y nearest gates flops short
+    fail [format "the site at (%.2f, %.2f) has its nearest island at %.2f um, %d gates and flops {%s} within reach,\
+      short of %s" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $nearest $gates $flops $short]
   }
 }
