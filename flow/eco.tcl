@@ -45,7 +45,7 @@ puts [format "before: setup %.1f ps, hold %.1f ps, %d limit violations" $setup $
 
 # REPAIR
 # Only new and resized cells move: the others are locked around legalization
-if {$setup < 0 || $hold < 0 || $limits > 0} {
+if {$setup < 0 || $hold < $routed_hold_margin || $limits > 0} {
   set standing {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -56,7 +56,7 @@ if {$setup < 0 || $hold < 0 || $limits > 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 0
+  repair_timing -hold -hold_margin $routed_hold_margin
   foreach name $standing {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
