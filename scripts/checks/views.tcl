@@ -20,21 +20,46 @@ if {![file exists $source_sdc]} {
   check_fail views "$source_sdc does not exist"
 }
 
-# Slack of each port that a path passes, and the delay of its worst setup path beyond the port's own delay
+# PORT FIGURES
+# Worst setup and hold slack of each port per clock, the capturing clock of an input and the launching
+# clock of an output, with the delay of the worst setup path beyond its start. A clock that times the
+# port neither way gives no line, and a port that no clock times gets one line with the clock "-".
+proc timed {slack} {
+  expr {[string is double -strict $slack] && abs($slack) < 1e9}
+}
+
 proc port_figures {} {
   set figures {}
   foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
     if {[llength [get_clocks -quiet $name]]} continue
-    set setup [get_property $port slack_max]
-    set hold [get_property $port slack_min]
-    set delay 0.0
     set direction [get_property $port direction]
-    set paths [find_timing_paths [expr {$direction eq "input" ? "-from" : "-to"}] $port -path_delay max]
-    foreach path $paths {
-      set delay [expr {[get_property $path arrival] - [get_property [get_property $path startpoint] arrival_max_rise]}]
+    set lines {}
+    foreach clock [all_clocks] {
+      set ends [expr {$direction eq "input" ? [list -from $port -to $clock] : [list -from $clock -to $port]}]
+      set slacks {}
+      set delay 0.0
+      foreach kind {max min} {
+        set worst -
+        foreach path [find_timing_paths {*}$ends -path_delay $kind] {
+          set slack [get_property $path slack]
+          if {![timed $slack] || ([timed $worst] && $slack >= $worst)} continue
+          set worst $slack
+          if {$kind eq "max"} {
+            set start [lindex [get_property $path points] 0]
+            set delay [expr {[get_property $path arrival] - [get_property $start arrival]}]
+          }
+        }
+        lappend slacks $worst
+      }
+      if {[timed [lindex $slacks 0]] || [timed [lindex $slacks 1]]} {
+        lappend lines [list $name [get_name $clock] $direction {*}$slacks $delay]
+      }
     }
-    lappend figures [list $name $direction $setup $hold $delay]
+    if {![llength $lines]} {
+      set lines [list [list $name - $direction - - 0.0]]
+    }
+    lappend figures {*}$lines
   }
   return $figures
 }
@@ -199,11 +224,14 @@ if {![regexp {library\s*\(\s*"?(\w+)"?\s*\)} $head -> library] || $library ne "$
 }
 set channel [open $flat_file]
 set flat {}
+set directions {}
 foreach line [split [string trim [read $channel]] "\n"] {
-  if {[llength $line] != 5} {
+  if {[llength $line] != 6} {
     check_fail views "unparsed line in $flat_file: $line"
   }
-  dict set flat [lindex $line 0] [lrange $line 1 end]
+  lassign $line name clock direction
+  dict set flat $name $clock [lrange $line 3 end]
+  dict set directions $name $direction
 }
 close $channel
 
@@ -211,7 +239,7 @@ set ports {}
 foreach name [concat $clock_ports [dict keys $flat]] {
   set base [regsub {\[\d+\]$} $name ""]
   set index [expr {[regexp {\[(\d+)\]$} $name -> bit] ? $bit : -1}]
-  set direction [expr {$name in $clock_ports ? "input" : [lindex [dict get $flat $name] 0]}]
+  set direction [expr {$name in $clock_ports ? "input" : [dict get $directions $name]}]
   if {![dict exists $ports $base] || $index > [lindex [dict get $ports $base] 1]} {
     dict set ports $base [list $direction $index]
   }
@@ -267,51 +295,73 @@ switch $mode {
 }
 
 # COMPARISON
-# Each port's setup and hold slack through the view against the flat block's; the same constraints on
-# both sides make a slack difference the difference of the arc
+# Setup and hold slack of each port and clock through the view against the flat block's; the same
+# constraints on both sides make a slack difference the difference of the arc
+set view {}
+foreach figure [port_figures] {
+  lassign $figure name clock direction
+  dict set view $name $clock [lrange $figure 3 end]
+}
+
 set worst 0.0
-set worst_port ""
+set worst_arc ""
 set faults {}
 set differences {}                            ;# arcs timed on both sides, beyond the tolerance
+set pairs 0
 set compared 0
 set left_out 0
-foreach figure [port_figures] {
-  lassign $figure name direction setup hold
+dict for {name view_clocks} $view {
   if {![dict exists $flat $name]} {
     lappend faults "$name is not a port of the flat block"
     continue
   }
-  lassign [dict get $flat $name] flat_direction flat_setup flat_hold delay
-  set tolerance [expr {max(5.0, 0.03 * abs($delay))}]
-  foreach {kind view_slack flat_slack} [list setup $setup $flat_setup hold $hold $flat_hold] {
-    set view_timed [expr {[string is double -strict $view_slack] && abs($view_slack) < 1e9}]
-    set flat_timed [expr {[string is double -strict $flat_slack] && abs($flat_slack) < 1e9}]
-    set reason [expr {[dict exists $untimed [list $name $kind]] ? [dict get $untimed [list $name $kind]] : ""}]
-    if {$view_timed != $flat_timed} {
-      lappend faults "$name $kind timed in [expr {$view_timed ? "the view" : "the flat block"}] alone"
-      continue
-    }
-    if {!$view_timed} {
-      if {$reason eq ""} {
-        lappend faults "$name $kind is timed on neither side and has no written reason"
-      } else {
-        puts "views: $name $kind left out: $reason"
-        incr left_out
+  set flat_clocks [dict get $flat $name]
+
+  # Clocks that time the port on either side
+  set clocks [lsort -unique [concat [dict keys $view_clocks] [dict keys $flat_clocks]]]
+  if {[llength $clocks] > 1} {
+    set clocks [lsearch -all -inline -not -exact $clocks -]
+  }
+  foreach clock $clocks {
+    set view_figures [expr {[dict exists $view_clocks $clock] ? [dict get $view_clocks $clock] : {- - 0.0}}]
+    set flat_figures [expr {[dict exists $flat_clocks $clock] ? [dict get $flat_clocks $clock] : {- - 0.0}}]
+    lassign $view_figures setup hold
+    lassign $flat_figures flat_setup flat_hold delay
+    set tolerance [expr {max(5.0, 0.03 * abs($delay))}]
+    set arc [expr {$clock eq "-" ? $name : "$name $clock"}]
+    set pair_compared 0
+    foreach {kind view_slack flat_slack} [list setup $setup $flat_setup hold $hold $flat_hold] {
+      set view_timed [timed $view_slack]
+      set flat_timed [timed $flat_slack]
+      set reason [expr {[dict exists $untimed [list $name $kind]] ? [dict get $untimed [list $name $kind]] : ""}]
+      if {$view_timed != $flat_timed} {
+        lappend faults "$arc $kind timed in [expr {$view_timed ? "the view" : "the flat block"}] alone"
+        continue
       }
-      continue
+      if {!$view_timed} {
+        if {$reason eq ""} {
+          lappend faults "$arc $kind is timed on neither side and has no written reason"
+        } else {
+          puts "views: $arc $kind left out: $reason"
+          incr left_out
+        }
+        continue
+      }
+      if {$reason ne ""} {
+        lappend faults "$arc $kind is timed, but listed as left out"
+      }
+      incr compared
+      set pair_compared 1
+      set difference [expr {$view_slack - $flat_slack}]
+      if {abs($difference) > abs($worst)} {
+        set worst $difference
+        set worst_arc "$arc $kind"
+      }
+      if {abs($difference) > $tolerance} {
+        lappend differences [format "%s %s: view %.1f ps, flat %.1f ps" $arc $kind $view_slack $flat_slack]
+      }
     }
-    if {$reason ne ""} {
-      lappend faults "$name $kind is timed, but listed as left out"
-    }
-    incr compared
-    set difference [expr {$view_slack - $flat_slack}]
-    if {abs($difference) > abs($worst)} {
-      set worst $difference
-      set worst_port "$name $kind"
-    }
-    if {abs($difference) > $tolerance} {
-      lappend differences [format "%s %s: view %.1f ps, flat %.1f ps" $name $kind $view_slack $flat_slack]
-    }
+    incr pairs $pair_compared
   }
 }
 dict for {name figure} $flat {
@@ -359,8 +409,8 @@ foreach clock $clock_ports {
 
 # Faults of a missing or one-sided arc are listed ahead of the differences, which can run to hundreds
 set faults [concat $faults $differences]
-puts [format "views: %s %s %d arcs compared, %d left out with reasons, largest difference %.1f ps at %s, %d faults" \
-  $mode $corner $compared $left_out $worst $worst_port [llength $faults]]
+puts [format "views: %s %s %d port and clock pairs with %d arcs compared, %d left out with reasons, largest difference %.1f ps at %s, %d faults" \
+  $mode $corner $pairs $compared $left_out $worst $worst_arc [llength $faults]]
 if {[llength $faults]} {
   foreach fault [lrange $faults 0 19] {
     puts "views: $fault"
