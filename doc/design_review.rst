@@ -489,3 +489,131 @@ stage, the specification, the sign-off configuration or the documents.
      - The ``core_reset`` run's capture inside the reset, which returns 0
        while the snapshot still holds a nonzero count, and the hand-made fault
        that lets the stale value through.
+
+Review of the release 1.3 respin
+--------------------------------
+
+A fresh reviewer read the respin plan and the first 1.3 layout (spares,
+``scan_en`` tree, shift views, the fold, the clock tree and the abutted
+pair). R-8 and R-9 came from the first whole sign-off of that layout, and
+R-10 and R-11 from the bench work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - Shift times ``clk`` and ``ring_clk`` on the same edge, so the capture
+       paths between the domains (the configuration transfer into
+       ``cfg_*``, the status into the segment, the synchronizers' first
+       stages) hold only if the chip brings both clock pins of an instance
+       within about 25 ps of each other at FF. The views keep no register
+       path, and the notes did not say so. The plan wrongly credited these
+       paths to the freed ``scan_en``: the 1.2 layout timed them too.
+     - high
+     - The final stage reports the worst hold of these paths each way at
+       both corners, and the integration notes give the skew that the chip
+       must hold between the two clock pins in shift. The plan is corrected.
+       Moving ``ring_clk`` half a period in shift would lift the limit but
+       changes the tester's protocol, and is not done.
+     - ``build/final/scan_en.txt`` of the release layout, and the sign-off's
+       shift hold at FF.
+   * - R-2
+     - Only two islands carried ``ring_clk`` flops, 60 um apart, so a change
+       of four ring flops could not be made near most of the ring, and the
+       cover check counted flops of either clock.
+     - medium
+     - An island gets two ``ring_clk`` flops beside its two ``clk`` flops
+       when ring registers lie within 35 um of it, and the cover check asks
+       for 4 flops of each clock whose registers lie within 10 um of a site.
+     - The place and final stages' spare reports (28 islands with ring
+       flops, no site uncovered). The check was seen to fail when 6 flops of
+       each clock were asked for.
+   * - R-3
+     - ``scan_en`` was budgeted against ``clk`` alone, so its 532 paths to
+       the ring chain were a crossing that a clock exception would untime,
+       and ``check-views`` compared one worst slack per port, so the
+       ``ring_clk`` arcs of ``scan_en`` were never judged.
+     - medium
+     - ``shift.sdc`` gives ``scan_en`` a second input delay against the
+       ring clock's mean arrival, and ``check-views`` compares every port
+       and clock pair.
+     - ``check-views`` (656 arcs in shift), which failed on a view whose
+       ``ring_clk`` arcs of ``scan_en`` alone were edited, where the old
+       comparison passed.
+   * - R-4
+     - The first respin layout took 1,658 hold cells against 1,074 in 1.2,
+       799 of them in front of SRAM pins (251 in 1.2), because its tree
+       clocked the macros later (218.9 to 232.8 ps against 216.4 to 222.6 ps
+       at SS). The plan did not record it.
+     - medium-low
+     - Recorded with the tree figures in the release record, with the power
+       it costs. The tree is the builder's, as in 1.1.
+     - ``check-clock-tree`` and the hold cell counts of the release run.
+   * - R-5
+     - The notes did not give the chip's limits for shifting through the
+       row, nor the new chain lengths, and still said that ``scan_en`` is
+       untimed. With no lockup latch, the skew between neighbouring
+       instances must stay under the joint's hold slack in shift.
+     - medium-low
+     - The integration notes give the neighbour skew limit from
+       ``check-abutted`` in shift at FF, the chain table of 1.3 and the
+       ``scan_en`` budget. Lockup latches are not added (open item).
+     - ``check-abutted`` in shift at SS and FF.
+   * - R-6
+     - Islands had no logic 1, the spare flops stand outside the chains, a
+       spare flop is the earliest ``ring_clk`` sink, the power breakdown
+       leaves out the leaf buffers that the spare flops load, and no
+       metal-only change was tried.
+     - low
+     - A TIEHI in every island. The rest are listed as open items.
+     - The spare table (a ``tie_high`` in each island).
+   * - R-7
+     - The plan's bound on the pitch left out the island's width: 30 less
+       4.32 less 3.24 is 22.4 um, not 24.
+     - low
+     - ``spare_pitch`` is 22 um and the plan says so. The grid is unchanged
+       (20.95 x 21.60 um).
+     - The spare reports' cover (farthest site 13.7 um).
+   * - R-8
+     - The first sign-off failed ``crossings``: the status crossing lacked
+       ``status_output_wait`` (16 crossings in func), and in shift, with
+       ``scan_en`` free, the resets' bypass of their synchronizers reached
+       every register (1,251 crossings).
+     - high
+     - The status entry names the new snapshot, and a shift-only entry of
+       scheme ``other`` gives the bypass its reason.
+     - The sign-off's ``crossings`` check.
+   * - R-9
+     - The first sign-off read hold at FF as +6.6 ps at ``scan_in[8]``
+       (1.2: +9.4 ps), on a chain head clocked 28 ps after the mean arrival;
+       the flow's extraction had the path above 10 ps. Raising the routed
+       repair's margin to 13 ps for every path put 1,328 hold buffers in.
+     - medium
+     - The routed repair puts one buffer in front of each end of an input
+       port's path under 13 ps by the flow, and repairs other paths only
+       below 0.
+     - The sign-off's hold at FF on the release layout.
+   * - R-10
+     - The directed phase compares its blocks with a recorded block, not
+       with the model, so a fault that spoils every phase solve alike passes
+       it. A lost reset of the IDFT's group pointer is caught by neither the
+       old nor the new bench. The phase's reset steps are tied to today's
+       IDFT and unpacker latency.
+     - low
+     - Listed as open items. The existing per-beat checks still judge every
+       phase beat.
+     - The bench work's fault runs (group pointer reset removed: no run
+       fails).
+   * - R-11
+     - The spare flops are plain flops, so a metal-only change that uses
+       one adds state that no chain reaches.
+     - low
+     - Listed with the spares in the integration notes.
+     - ``check-scan`` names the 140 spare flops outside the chains.
+

@@ -594,9 +594,12 @@ Fold
    clock tree on, since the flow leaves ``scan_en`` free in ``func`` and
    shift now times it. The final stage reports the tree (cells, levels,
    largest fanout) and its worst arrival and slack in shift at both corners.
-   Freeing ``scan_en`` in shift also times the capture paths of shift, the
-   functional D paths between ``clk`` and ``ring_clk`` included, because the
-   tester pulses both clocks together.
+   Shift also times the capture paths between ``clk`` and ``ring_clk``,
+   because the tester pulses both clocks together; 1.2 timed them as well.
+   Their hold at FF is the skew that the chip may leave between the two
+   clock pins of an instance, so the final stage reports it each way and
+   the integration notes state it. ``scan_en`` is budgeted against both
+   clocks, so its paths to the ring chain are timed on their own clock.
 
 Spare cells
    Islands of spare cells stand on a regular grid over the standard-cell
@@ -610,33 +613,37 @@ Spare cells
    AOI22x1, OAI22x1    2, 2   and-or terms, muxes with an inverter
    XOR2x1              2      compare, parity, counters
    AO22x1 and INVx1    1, 1   a two-input mux (the kit has no mux cell)
-   DFFHQNx1            2      state, on the nearest free clock, D tied
-   TIELOx1             1      ties every spare input of the island
+   DFFHQNx1            2      state on ``clk``, D tied
+   DFFHQNx1            2      state on ``ring_clk``, near ring registers
+   TIELOx1, TIEHIx1    1, 1   a tie for every spare input, and a logic 1
    ==================  =====  =========================================
 
-   That is 16 gates, 2 flops and a tie cell (19 cells, 8.7 um of row). The
-   flops are plain flops, so they stand in no chain, and their clock is the
-   port net of the clock that the nearest register uses (``clk`` nearly
-   everywhere, ``ring_clk`` beside the ring), so the tree builder hangs them
-   on its leaves. Their outputs are open. Gates and tie cells are dont-touch
-   from the start. The flops become dont-touch after the clock tree, since
-   the tree builder refuses a sink it may not touch.
+   That is 16 gates, 2 or 4 flops and two tie cells (20 or 22 cells). The
+   flops are plain flops, so they stand in no chain. Their clock is the
+   port net of the free clock, so the tree builder hangs them on its
+   leaves. An island gets ``ring_clk`` flops when ring registers lie within
+   35 um of it. Outputs are open. Gates and tie cells are dont-touch from
+   the start. The flops become dont-touch after the clock tree, since the
+   tree builder refuses a sink it may not touch.
 
    A change of 30 gates and 4 flops must fit within 30 um of any point,
    which takes two islands. At a corner of the core the second island lies
    a pitch and an edge away, so the pitch is at most 30 um less the edge of
-   4.32 um and the island's own size; we take at most 24 um, and the grid
-   spreads evenly below it (20.95 um by 21.60 um, 7 by 10 points). Any site
-   is then within 20 um of an island. Grid points on a macro, its halo or the
-   keep-out move to the nearest free point beside it, and the edge keeps the
-   islands off the rows of the port buffers. The place stage checks every
-   fourth row at 2 um steps after legalization, and fails if a site has no
-   island within 20 um or lacks 30 gates and 4 flops wholly within 30 um.
+   4.32 um and the island's width of 3.24 um, that is 22.4 um. We take at
+   most 22 um, and the grid spreads evenly below it (20.95 um by 21.60 um,
+   7 by 10 points). Any site is then within 20 um of an island. Grid points
+   on a macro, its halo or the keep-out move to the nearest free point
+   beside it, and the edge keeps the islands off the rows of the port
+   buffers. The place and final stages check every fourth row at 2 um steps,
+   and fail if a site has no island within 20 um, or lacks 30 gates and 4
+   flops of each clock whose registers lie within 10 um of it, wholly
+   within 30 um.
 
    The islands are placed after global placement and before legalization,
-   so the logic makes room for them. There are 68 islands and 1,292 cells,
-   1.7% of the placed cells. Their cost is leakage and the flops' clock pins,
-   which the power breakdown shows apart.
+   so the logic makes room for them. There are 69 islands and 1,436 cells,
+   1.8% of the placed cells, 28 of the islands with ``ring_clk`` flops. Their
+   cost is leakage and the flops' clock pins, which the power breakdown
+   shows apart.
 
 Views
    Liberty views of ``shift`` at SS, TT and FF stand beside those of
