@@ -43,9 +43,22 @@ proc net_connections {} {
 lassign [violations] setup hold limits
 puts [format "before: setup %.1f ps, hold %.1f ps, %d limit violations" $setup $hold $limits]
 
+# PORT HOLD
+# The sign-off reads the hold of paths from the input ports a few ps lower than the flow does, so
+# each end of such a path under the routed margin gets a buffer in front of it
+set port_ends {}
+foreach scene {fast shift_fast} {
+  foreach path [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $routed_hold_margin -scene $scene] {
+    lappend port_ends [get_full_name [get_property $path endpoint]]
+  }
+}
+set port_ends [lsort -unique $port_ends]
+puts "[llength $port_ends] port path ends under $routed_hold_margin ps of hold: $port_ends"
+
 # REPAIR
 # Only new and resized cells move: the others are locked around legalization
-if {$setup < 0 || $hold < $routed_hold_margin || $limits > 0} {
+if {$setup < 0 || $hold < 0 || $limits > 0 || [llength $port_ends]} {
   set standing {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -54,9 +67,12 @@ if {$setup < 0 || $hold < $routed_hold_margin || $limits > 0} {
   }
   set connections [net_connections]
   global_route -start_incremental
+  foreach pin $port_ends {
+    insert_buffer -buffer_cell $port_hold_buffer -load_pins [get_pins $pin] -buffer_name port_hold -net_name port_hold
+  }
   repair_design
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $routed_hold_margin
+  repair_timing -hold -hold_margin 0
   foreach name $standing {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {

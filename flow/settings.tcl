@@ -133,8 +133,9 @@ set cts_wire_layer M5
 set cts_macro_buffer BUFx12f_ASAP7_75t_L      ;# leaf buffer of each macro clock pin, for its 25 fF
 set hold_margin 10                            ;# ps at FF, above the macros' own 50 ps
 set setup_margin 10                           ;# ps at SS, for routing
-set routed_hold_margin 13                     ;# ps at FF on the extracted routes; the sign-off reads the
-                                              ;# scan input ports' paths about 3 ps lower than the flow
+set routed_hold_margin 13                     ;# ps at FF on the extracted routes, for paths from input ports,
+                                              ;# whose hold the sign-off reads about 3 ps lower than the flow
+set port_hold_buffer BUFx2_ASAP7_75t_R
 
 # ROUTING
 # Share of each layer's tracks kept from the global router. M6 has no cell pins to reach, and over the
