@@ -1,0 +1,71 @@
+Release notes
+=============
+
+Every release has the outline (136.512 x 205.200 um), pins, pin order and
+LEF abstract of release 1.0, so an instance of any release can stand in any
+place of the row. The integration notes give the figures of the latest
+release, and the run records those of each release.
+
+Release 1.3
+-----------
+
+Release 1.3 is a full-layer respin: the whole flow ran again, from
+synthesis to GDS, on RTL that holds the output wait count of release 1.2.
+
+Function
+   Unchanged from 1.2. Status bytes 9-10 hold the output wait count
+   (interface notes, Status capture), now from ``rtl/`` itself. The RTL
+   change names release 1.2 as its reason.
+
+Spare cells
+   69 islands on a grid of 20.95 x 21.60 um hold 1,436 spare cells for
+   metal-only changes: in each, two each of INVx2, BUFx2, NAND2x1, NOR2x1,
+   AOI22x1, OAI22x1 and XOR2x1, an AO22x1 with an INVx1 as a two-input mux,
+   a TIELO and a TIEHI, two plain flops on ``clk``, and two more on
+   ``ring_clk`` in the 28 islands near the ring. Every standard-cell site
+   has an island within 13.7 um, and 30 gates and 4 flops of each local clock
+   within 30 um. Names start with ``spare_``, inputs are tied, outputs open,
+   and every spare is dont-touch. The spare flops stand in no scan chain.
+
+Scan enable timed
+   ``scan_en`` is timed in ``shift`` from its pin, at the 40% budget of the
+   10 ns period against both clocks, to every scan flop and every clock
+   gate's test enable. The integration notes give the budget in place of
+   the former rule of one shift period of settling. ``scan_mode`` stays a
+   constant in both modes.
+
+Scan-shift views
+   The hand-off adds Liberty views of ``shift`` at SS, TT and FF
+   (``ullapool_shift_CORNER.lib``) beside those of ``func``, whose names
+   are unchanged, and clock figures for each.
+
+Layout
+   New placement, scan chains (16 chains of 523 to 852 flops, 6,816
+   shift cycles through the row against 7,048 in 1.2), clock tree and
+   routing. The outline, pins and abstract are those of 1.0.
+
+Verification
+   The bench adds a phase to ``mid_reset`` that steps a one-cycle core
+   reset across the end of a fill and repeats a recorded block after each
+   step. It catches the IDFT's twiddle valid stuck at 1 in all 24 steps.
+   The ECO configuration ``ullapool_eco`` of release 1.2 is retired, and
+   ``eco/`` holds no patch.
+
+Release 1.2
+-----------
+
+Adds the output wait count to status bytes 9-10, as a functional ECO on
+the routed 1.1 database (126 cells added, none moved). Signed off at
+commit ba44969.
+
+Release 1.1
+-----------
+
+Cuts the power on the workload from 77.3 mW to 52.2 mW with clock gates on
+the SRAMs, with the function, outline and pins of 1.0. Signed off at commit
+9545ed6.
+
+Release 1.0
+-----------
+
+The first release, signed off at commit c53a042.
