@@ -10,12 +10,11 @@ routes none of them between instances. The clocks, resets, scan controls and
 the precoder stream enter or leave every instance on its south edge, and the
 supplies come down from the chip's M8 and M9 grid onto the block's M7 straps.
 
-Every figure below is that of release 1.2 and comes from its run and
-release run (runs, functional ECO of release 1.2, and release 1.2): the
-ECO'd layout that ``make signoff`` built from a clean checkout on the routed
-1.1 database, its whole sign-off, the project's own checks and the hand-off
-views made from it. Releases 1.1 and 1.2 have the outline, pins and abstract
-of release 1.0, so an instance of any of them can stand in any place of the
+Every figure below is that of release 1.3 and comes from its release run
+(runs, release 1.3): the layout that ``make signoff`` built from a clean
+checkout, its whole sign-off, the project's own checks and the hand-off
+views made from it. Every release has the outline, pins and abstract of
+release 1.0, so an instance of any release can stand in any place of the
 row. Pin offsets are frozen in the pin table of the flow, which the floorplan check holds. Offsets
 are in um from the south-west corner of the instance.
 
@@ -56,13 +55,13 @@ directly. While it is low the slice holds up to two beats and then drops
 time.
 
 Timing across the joint was checked on a flat pair of instances with both
-clock pins on one net (check-abutted, runs, release 1.2):
+clock pins on one net (check-abutted, runs, release 1.3):
 
 ==========  ==============  ==============
 mode        setup at SS     hold at FF
 ==========  ==============  ==============
-``func``    +312.0 ps       +64.9 ps
-``shift``   +9,125.9 ps     +67.2 ps
+``func``    +303.4 ps       +82.4 ps
+``shift``   +9,081.3 ps     +68.6 ps
 ==========  ==============  ==============
 
 Any skew that the chip's clock tree leaves between the clock pins of two
@@ -271,7 +270,8 @@ and no derates, for an ideal edge at the pin. Each macro clock pin is fed by
 a clock gate of its own that opens only for an access, and in mode ``shift``
 every gate is open. Least is the earliest early arrival, greatest the latest
 late one, and mean and skew are over the late arrivals
-(``build/r12/handoff/clocks_CORNER.txt``, runs, release 1.2). The Liberty
+(``build/handoff/clocks_CORNER.txt``, runs, release 1.3). The sinks include
+the 138 spare flops on ``clk`` and the 56 on ``ring_clk``. The Liberty
 views state the same least and greatest figures as the clock tree paths of
 ``clk`` and ``ring_clk``.
 
@@ -288,52 +288,52 @@ views state the same least and greatest figures as the clock tree paths of
      - Skew
    * - ``clk``
      - SS
-     - 12,784
-     - 180.6
-     - 210.3
-     - 199.5
-     - 18.5
+     - 12,922
+     - 181.3
+     - 207.9
+     - 199.2
+     - 15.3
    * - ``clk``
      - TT
-     - 12,784
-     - 140.1
-     - 164.8
-     - 154.7
-     - 17.1
+     - 12,922
+     - 140.7
+     - 162.6
+     - 154.3
+     - 13.3
    * - ``clk``
      - FF
-     - 12,784
-     - 116.2
-     - 139.1
-     - 129.4
-     - 16.7
+     - 12,922
+     - 116.7
+     - 136.9
+     - 128.8
+     - 13.7
    * - ``ring_clk``
      - SS
-     - 531
-     - 181.1
-     - 196.8
-     - 195.1
-     - 4.7
+     - 587
+     - 192.5
+     - 210.5
+     - 208.0
+     - 7.1
    * - ``ring_clk``
      - TT
-     - 531
-     - 141.8
-     - 154.2
-     - 152.7
-     - 4.6
+     - 587
+     - 151.1
+     - 166.8
+     - 164.2
+     - 8.3
    * - ``ring_clk``
      - FF
-     - 531
-     - 117.7
-     - 130.5
-     - 128.5
-     - 7.5
+     - 587
+     - 126.8
+     - 141.7
+     - 138.9
+     - 9.9
 
 With the specification's driver on the clock pin (``BUFx8_ASAP7_75t_R``)
-the greatest insertion of ``clk`` at SS is 235.0 ps and its skew 18.6 ps,
-against the limits of 350 and 80 ps, with the macro clock pins between 216.4
-and 223.1 ps (check-clock-tree, runs, release 1.2).
-The two modes use the same tree and give the same figures.
+the greatest insertion of ``clk`` at SS is 232.7 ps and its skew 15.3 ps,
+and of ``ring_clk`` 233.6 ps and 7.1 ps, against the limits of 350 and
+80 ps (check-clock-tree, runs, release 1.3). The two modes use the same
+tree and give the same figures (``clocks_shift_CORNER.txt``).
 
 The block's port budgets are counted from the mean arrival at its
 registers, so the chip should balance its tree to the mean of each corner.
@@ -406,16 +406,15 @@ Status
 The firmware reads each instance's status through the ring: a capture
 replaces every segment with its instance's status, and the controller then
 shifts the 24 bytes of each instance out of the east end (interface notes,
-Status capture). Release 1.2 adds the output wait count in bytes 9-10, low
-byte first. It counts the ``clk`` cycles in which ``pc_out_valid`` is high
+Status capture). Bytes 9-10 hold the output wait count, low byte first,
+since release 1.2. It counts the ``clk`` cycles in which ``pc_out_valid`` is high
 and ``pc_out_ready`` is low, so the firmware sees how long the weight memory
 held off each instance's precoder stream since the previous capture. It
 saturates at 0xFFFF, about 61.7 us of stall, and is cleared by a core reset
 and restarted by every capture, as the solver wait count in bytes 6-7 is. A
 capture that the core does not answer in time, as during a core reset,
-returns 0 in both counts. Bytes 11 to 23 stay 0, and no port, pin, clock or
-other field changed, so a 1.2 instance can stand beside 1.1 instances, whose
-bytes 9-10 read 0.
+returns 0 in both counts. Bytes 11 to 23 stay 0. A 1.2 or 1.3 instance
+can stand beside 1.1 instances, whose bytes 9-10 read 0.
 
 Scan
 ----
@@ -424,32 +423,31 @@ The block has 16 scan chains. Chain i runs from ``scan_in[i]`` on the west
 edge to ``scan_out[i]`` on the east edge, so in the row ``scan_out[i]`` of
 instance k feeds ``scan_in[i]`` of instance k + 1. The chip sees 16 chains,
 each the eight instance chains joined west to east. Lengths come from the
-scan stitch of the release layout and the ECO's splice (runs, release 1.2), and the row
-lengths are eight times those.
+scan stitch of the release layout (runs, release 1.3), and the row lengths
+are eight times those.
 
-======  ==============  ===================  =================
-chain   clock           flops per instance   flops in the row
-======  ==============  ===================  =================
-0-2     ``clk``         849                  6,792
-3       ``clk``         881                  7,048
-4-13    ``clk``         849                  6,792
-14      ``clk``         850                  6,800
-15      ``ring_clk``    523                  4,184
-======  ==============  ===================  =================
+================  ==============  ===================  =================
+chain             clock           flops per instance   flops in the row
+================  ==============  ===================  =================
+0-3, 5-8, 10-13   ``clk``         851                  6,808
+4, 9, 14          ``clk``         852                  6,816
+15                ``ring_clk``    523                  4,184
+================  ==============  ===================  =================
 
-A full load therefore takes 7,048 shift cycles (6,800 in release 1.1).
+A full load therefore takes 6,816 shift cycles (7,048 in release 1.2).
 Each scan port is timed on
 its own chain's clock in both modes, so ``scan_in[15]`` and ``scan_out[15]``
 are on ``ring_clk``. Each link of a chain runs
-from QN to SI and inverts, so a chain of odd length (every chain but 14)
-passes its data inverted through one instance. The 10 bit synchronizer flops
-and the 4 reset synchronizer flops of each instance are outside the chains.
+from QN to SI and inverts, so a chain of odd length (every chain but 4, 9
+and 14) passes its data inverted through one instance. The 10 bit
+synchronizer flops, the 4 reset synchronizer flops and the 194 spare flops
+of each instance are outside the chains.
 
 =============  ============  ===========  =====================================================
 port           ``func``      ``shift``    role
 =============  ============  ===========  =====================================================
-``scan_en``    0             1            selects SI on every scan flop and opens every clock
-                                          gate, so that gated flops shift
+``scan_en``    0             1 to shift,  selects SI on every scan flop and opens every clock
+                             0 to capture gate, so that gated flops shift
 ``scan_mode``  0             1            bypasses both reset synchronizers, so that ``rst_n``
                                           and ``ring_rst_n`` reach every register directly
 =============  ============  ===========  =====================================================
@@ -457,9 +455,62 @@ port           ``func``      ``shift``    role
 In mode ``shift`` the tester drives ``clk`` and ``ring_clk`` of every
 instance from one 100 MHz clock. It must hold ``rst_n`` and ``ring_rst_n``
 still while it shifts and change them only between loads, because under
-``scan_mode`` they act on every register. ``scan_en`` is a static test
-signal and no path from it is timed in either mode, so the tester must let
-it settle for one shift period (10 ns) before a capture edge and after it.
+``scan_mode`` they act on every register. ``scan_mode`` is set for the whole
+test session and is a constant in both modes.
+
+``scan_en`` is timed in ``shift`` from its pin, against both clocks, to
+the SE pin of every scan flop and the test enable of every clock gate. Its
+budget is that of every shift input: it may change no earlier than the mean
+clock arrival at the instance's registers after an edge (0 ns) and must be
+settled 4 ns after it (40% of the 10 ns period), counted from the mean
+arrival of ``clk`` and of ``ring_clk`` alike. Inside the block it is a
+buffered tree of 837 cells in 10 levels, whose worst setup slack at SS is
++4,758.6 ps and worst hold slack at FF +29.8 ps by the flow's extraction
+(``build/final/scan_en.txt``); the sign-off's figures are in the release
+record. The shift views time it.
+
+The chip must keep two skews small in shift, because the chains have no
+lockup latch and the tester pulses both clocks together:
+
+- between neighbouring instances: the east instance's clock pins may be
+  at most 68.6 ps later than the west one's, the joint's hold slack in
+  shift at FF above;
+- between ``clk`` and ``ring_clk`` of one instance, because the capture
+  paths between the two domains are timed on the same edge. By the flow's
+  extraction at FF, the ``ring_clk`` pin may be at most 33.3 ps later than
+  the ``clk`` pin, and the ``clk`` pin at most 19.0 ps later than the
+  ``ring_clk`` pin (``build/final/scan_en.txt``). The block's own trees are
+  already in these figures.
+
+Spare cells
+-----------
+
+From release 1.3 the block holds 69 islands of spare cells for metal-only
+changes, on a grid of 20.95 x 21.60 um over the standard-cell area and clear
+of the macros, the keep-out and the rows of the port buffers. Every site
+has an island within 13.7 um, and 30 gates and 4 flops of each clock whose
+registers stand within 10 um of it lie wholly within 30 um (runs, release
+1.3, with the table of every spare and its place).
+
+=====================  ========  =============================================
+cell                   count     note
+=====================  ========  =============================================
+INVx2, BUFx2           2 each
+NAND2x1, NOR2x1        2 each
+AOI22x1, OAI22x1       2 each
+XOR2x1                 2
+AO22x1, INVx1          1 each    a two-input mux, since the kit has none
+DFFHQNx1 on ``clk``    2         plain flop, D tied, clock on a tree leaf
+DFFHQNx1 on            2         in the 28 islands near the ring
+``ring_clk``
+TIELOx1, TIEHIx1       1 each    every spare input hangs on the TIELO
+=====================  ========  =============================================
+
+Names start with ``spare_`` and the island's number. Every spare is
+dont-touch, its outputs are open and its inputs are tied, so it draws only
+leakage and, for the flops, the clock. A change takes a spare's inputs off
+the tie net and wires it in M1 to M6. The spare flops stand in no chain, so
+state that a change puts into them is not reached by scan.
 
 Power
 -----
@@ -468,7 +519,7 @@ The block's supply pins are vertical M7 straps of ``VDD`` and ``VSS``. The
 chip's M8 and M9 grid must land on them, and M7 in the block holds nothing
 else (signals use M1 to M6).
 
-.. list-table:: M7 supply straps (release layout, runs, release 1.2)
+.. list-table:: M7 supply straps (release layout, runs, release 1.3)
    :header-rows: 1
    :widths: 10 18 10 10 10 24
 
@@ -497,12 +548,13 @@ each instance, so across a joint the ``VDD`` strap at 133.448 um is followed
 by the next instance's ``VSS`` strap 6.144 um away, where the pairs inside
 an instance repeat every 4.32 um.
 
-Each instance draws 52.2 mW at TT on the sign-off's power workload (52.21
-mW, against 52.18 mW in release 1.1), so the row of eight draws about 418
-mW (release 1.0: 77.3 mW and 619 mW). The workload holds ``pc_out_ready``
-high, so the output wait count adds only the clock of its flops. The
-block's static drop was computed with ideal supplies on its 31 M7 pin shapes
-of each net (runs, release 1.2):
+Each instance draws 52.7 mW at TT on the sign-off's power workload (52.71
+mW, against 52.21 mW in release 1.2), so the row of eight draws about 422
+mW (release 1.0: 77.3 mW and 619 mW). The 0.50 mW over 1.2 is the clock of
+the 194 spare flops and the tree that reaches them. The workload holds
+``pc_out_ready`` high, so the output wait count adds only the clock of its
+flops. The block's static drop was computed with ideal supplies on its 31
+M7 pin shapes of each net (runs, release 1.3):
 
 =======  ========  ========  ===============================  =================
 rail     drop      of 0.7 V  worst at                         share of 2% limit
@@ -518,8 +570,8 @@ The SRAMs' power is an assumption. The sign-off adds 3 mW for each
 ``fakeram_256x64`` and 2 mW for each other macro (20 mW over the nine) to the
 power that the kit's typical views give them on the workload, and the drop
 uses the same figures. On that basis the nine macros take 24.6 mW of the
-block's 52.2 mW at TT on the workload, of which 20 mW is that allowance
-(runs, release 1.2). The kit's views charge each clock edge at a macro pin
+block's 52.7 mW at TT on the workload, of which 20 mW is that allowance
+(runs, release 1.3). The kit's views charge each clock edge at a macro pin
 whatever the enable, and the gates stop the edges of the cycles with no
 access. The chip should redo this with the power of its own SRAMs.
 
@@ -529,34 +581,38 @@ What rests on estimates
 - The kit's SRAMs have typical timing views only. The same view serves SS
   and FF, with their cell delays derated by 10% early and late in both modes,
   so every path through an SRAM is an estimate, as are their power and drop.
-- The DRC deck ran 258 rules on 59 of the die's 294 windows and found no
-  violation in the rules it judges. The 70,193 markers in 15 rules that the
-  kit's stock blocks also break were not judged (runs, release 1.2). The other
+- The DRC deck ran on 59 of the die's 294 windows and found no violation
+  in the rules it judges. The 68,907 markers in 15 rules that the kit's
+  stock blocks also break were not judged (runs, release 1.3). The other
   235 windows were not checked.
 - ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
-  pins with no device extracted, and gave no short, no open among 82,070 nets
-  and a label on each of the 333 ports (runs, release 1.2).
+  pins with no device extracted, and gave no short, no open among 82,079 nets
+  and a label on each of the 333 ports (runs, release 1.3).
 - The SRAMs are black boxes, checked as their LEF pins, and their cells are
   empty in the GDS. The chip merges its own SRAM layouts.
-- The ECO'd netlist was proved equal to the resynthesized patched RTL with
-  ``scan_en`` and ``scan_mode`` at 0, and compared with the patched RTL,
-  where 1,503 of 40,871 points, none in the configuration core or the ring,
-  rest on random cycles (runs, release 1.2). The chains were checked by our
-  own shift simulation of all 16 chains (check-scan, runs, release 1.2).
+- The final netlist was proved equal to its synthesis with ``scan_en``
+  and ``scan_mode`` at 0, and compared with the RTL, where 1,505 of 40,871
+  points rest on random cycles (runs, release 1.3). The chains were checked
+  by our own shift simulation of all 16 chains (check-scan, runs, release
+  1.3).
 - Switching activity comes from a simulation without cell delays, so glitch
-  power is left out of the 52.2 mW (runs, release 1.2).
+  power is left out of the 52.7 mW (runs, release 1.3).
 - The Liberty views were compared with the extracted flat block at SS, TT
-  and FF: 652 arcs at each corner, all within 0.7 ps (check-views, runs,
-  release 1.2). Six arcs are timed on neither side, each with its reason: the
-  hold of the two resets, and ``scan_en`` and ``scan_mode``, which ``func``
-  holds at 0. The views give no arcs for mode ``shift``.
+  and FF, each port and clock pair on its own: 652 arcs of ``func`` and 656
+  of ``shift`` at each corner, all within 0.8 ps (check-views, runs, release
+  1.3). Arcs timed on neither side have a reason each: in both modes the
+  hold of the two resets and ``scan_mode``, and in ``func`` ``scan_en``,
+  which ``func`` holds at 0.
+- The ``scan_en`` figures under Scan and the skew limits between ``clk``
+  and ``ring_clk`` are the flow's, on its own extraction. The sign-off
+  times ``scan_en`` and the capture paths and passes, but reports only the
+  worst path of each corner.
 
 Hand-off views
 --------------
 
-``make eco12`` builds every view of release 1.2 from the ECO'd final
-database into ``build/r12/handoff/`` (``make views`` does the same for
-release 1.1 into ``build/handoff/``), with ``manifest.txt`` giving each file, the stage and
+``make views`` builds every view from the final database into
+``build/handoff/``, with ``manifest.txt`` giving each file, the stage and
 corner it came from and the commit. None of them is committed.
 
 ==================  ==========================================================
@@ -567,9 +623,25 @@ GDS                 the routed layout merged with the kit's cells, SRAM cells
 LEF abstract        signal pins as routed, ``VDD`` and ``VSS`` as the M7
                     straps, obstructions over the rest of M1 to M7, the
                     keep-out free on every layer
-Liberty SS, TT, FF  timing model of the block, one per corner
+Liberty SS, TT, FF  timing model of the block in ``func``, one per corner
+                    (``ullapool_CORNER.lib``)
+Liberty of shift    timing model in ``shift``, one per corner
+                    (``ullapool_shift_CORNER.lib``)
 netlist             the routed netlist with its scan chains
 SPEF                extracted parasitics, one file for every corner
 SDC                 the ``func`` and ``shift`` constraints, standing alone
 clock reports       insertion delay of ``clk`` and ``ring_clk`` per corner
+                    and mode
 ==================  ==========================================================
+
+The ``func`` views (``ullapool_SS.lib`` to ``ullapool_FF.lib``) keep the
+names of releases 1.1 and 1.2, and the chip times its functional mode with
+them. The ``shift`` views (``ullapool_shift_SS.lib`` to
+``ullapool_shift_FF.lib``, libraries of the same names, cell ``ullapool``)
+serve scan shift across the row. They time ``scan_en`` from its pin, with a
+setup and a hold arc against ``clk`` and against ``ring_clk``, and
+``scan_in`` and ``scan_out`` of every chain. The ``func`` views give
+``scan_en`` no arcs, since ``func`` holds it at 0, and neither gives
+``scan_mode`` arcs, since it is a constant in each mode. Neither view holds
+the capture paths between the two clocks inside the block, so the chip
+keeps the skew between its two clock pins within the limits under Scan.
