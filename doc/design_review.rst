@@ -323,10 +323,13 @@ the documents.
        is timed, and the 10 new gate test pins add to those paths. A capture
        cycle that switches ``scan_en`` at speed would be untimed.
      - low
-     - Left as in 1.0: ``scan_en`` is a static test signal. The integration
-       notes now state that it must settle for one shift period before a
-       capture edge. The flow times it for hold in ``func``.
-     - Open. No run times a capture cycle.
+     - Left as in 1.0 until release 1.3, which times ``scan_en`` in
+       ``shift`` from its pin at the 40% budget against both clocks, to
+       every scan flop and every gate's test enable. The integration notes
+       give that budget in place of the settling rule.
+     - Closed in release 1.3: the sign-off's shift timing passes, and the
+       flow reports setup +4,758.6 ps at SS and hold +29.8 ps at FF on
+       ``scan_en`` (runs, release 1.3).
 
 Review of the release 1.2 ECO plan
 ----------------------------------

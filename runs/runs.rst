@@ -132,13 +132,26 @@ clocks before the clock tree. Hold is at FF once a clock tree exists.
      - 0
      - 76,787
      - 15,637
+   * - `release_1_3`_ (respin: ``make signoff`` from a clean clone, ``--release``)
+     - b994dde
+     - GDS
+     - +34.0
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 78,186
+     - 15,823
 
 Whole sign-off runs on the final layout are in `whole_signoff`_, and the
-project's own checks in `own_checks`_. The slack of the last six rows is the
-sign-off's; the flow's own extraction read +29.8 ps and +7.0 ps for 1.0 and
-+29.4 ps and +9.5 ps for 1.1 and 1.2. Each release run rebuilt the layout of the row
-above it byte for byte, and the 1.2 release run the 1.1 layout as well. The power of each release is broken down in
-`power_1_0`_ and `power_1_1`_.
+project's own checks in `own_checks`_. The slack of the last seven rows is
+the sign-off's; the flow's own extraction read +29.8 ps and +7.0 ps for 1.0,
++29.4 ps and +9.5 ps for 1.1 and 1.2, and +26.9 ps and +10.0 ps for 1.3. The
+1.0 to 1.2 release runs rebuilt the layout of the row above them byte for
+byte, and the 1.2 release run the 1.1 layout as well. The 1.3 release run
+rebuilt the development layout of its own commit, whose sign-off recorded
+the figures. The power of each release is broken down in `power_1_0`_ and
+`power_1_1`_, and for 1.3 in `release_1_3`_.
 
 .. _first_synthesis: first_synthesis.rst
 .. _two_lanes: two_lanes.rst
@@ -152,3 +165,4 @@ above it byte for byte, and the 1.2 release run the 1.1 layout as well. The powe
 .. _release_1_1: release_1_1.rst
 .. _eco_1_2: eco_1_2.rst
 .. _release_1_2: release_1_2.rst
+.. _release_1_3: release_1_3.rst
