@@ -132,7 +132,7 @@ clocks before the clock tree. Hold is at FF once a clock tree exists.
      - 0
      - 76,787
      - 15,637
-   * - `release_1_3`_ (respin: ``make signoff`` from a clean clone, ``--release``)
+   * - `release_1_3`_ (respin: ``make signoff`` from a clean clone, ``--release``, ``--record``)
      - b994dde
      - GDS
      - +34.0
@@ -149,8 +149,8 @@ the sign-off's; the flow's own extraction read +29.8 ps and +7.0 ps for 1.0,
 +29.4 ps and +9.5 ps for 1.1 and 1.2, and +26.9 ps and +10.0 ps for 1.3. The
 1.0 to 1.2 release runs rebuilt the layout of the row above them byte for
 byte, and the 1.2 release run the 1.1 layout as well. The 1.3 release run
-rebuilt the development layout of its own commit, whose sign-off recorded
-the figures. The power of each release is broken down in `power_1_0`_ and
+recorded its figures with ``--record`` in a third sign-off of its build, and
+they are those that the development build of its commit had given. The power of each release is broken down in `power_1_0`_ and
 `power_1_1`_, and for 1.3 in `release_1_3`_.
 
 .. _first_synthesis: first_synthesis.rst

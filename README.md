@@ -23,11 +23,12 @@ stand in any place of the row. What changed in each release is in
 Release 1.3 is signed off at commit b994dde. `make signoff` from a clean
 clone of that commit built the layout to GDS and gave **SIGNOFF PASS** on
 `ullapool`, with every one of the project's own checks passing, and the
-sign-off with its release bars (`--release`) also passed
-(`runs/release_1_3.rst`). Release 1.2 stays at commit ba44969
-(`runs/release_1_2.rst`), release 1.1 at 9545ed6 (`runs/release_1_1.rst`)
-and release 1.0 at c53a042 (`runs/release.rst`). `signoff/pending` is
-empty.
+sign-off with its release bars (`--release`) also passed, as did the
+sign-off that recorded the figures (`--record`), which left
+`runs/signoff.csv` unchanged (`runs/release_1_3.rst`). Release 1.2 stays at
+commit ba44969 (`runs/release_1_2.rst`), release 1.1 at 9545ed6
+(`runs/release_1_1.rst`) and release 1.0 at c53a042 (`runs/release.rst`).
+`signoff/pending` is empty.
 
 ## Targets and results
 
