@@ -99,8 +99,8 @@ $(BUILD)/route/inputs.sha256: $(BUILD)/grt/$(TOP).odb flow/route_detail.tcl cons
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
 	$(call run_stage,flow/route_detail.tcl,$(@D)/log.txt)
 
-# A functional ECO replaces this stage (eco/eco.mk)
-ifeq ($(FUNCTIONAL_ECO),)
+# A functional or metal-only ECO replaces these stages (eco/eco.mk)
+ifeq ($(FUNCTIONAL_ECO)$(METAL_ECO),)
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(COMMON) FORCE
 	$(stamp)
 
@@ -108,11 +108,13 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 	$(call run_stage,flow/eco.tcl,$(@D)/log.txt)
 endif
 
+ifeq ($(METAL_ECO),)
 $(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(TOP).odb flow/final.tcl flow/spares.tcl constraints/func.sdc constraints/shift.sdc $(COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha256
 	$(call run_stage,flow/final.tcl,$(@D)/log.txt)
+endif
 
 # VIEWS
 # The GDS merge runs in KLayout, on the list of layouts and LEFs that the final stage writes

@@ -78,3 +78,40 @@ endif
 
 eco-picture:
 	$(ECO_MAKE) $(ECO_DIR)/eco/$(TOP).png
+
+# METAL-ONLY ECO
+# Release 1.4 changes the routed 1.3 layout in its metal layers alone, on the spare cells. The patched
+# RTL is synthesized for the equivalence checks, and the change itself is eco/metal_change.py, mapped
+# onto spares by scripts/eco/metal_plan.py. Its stages run in a make of their own on build/patched.
+METAL_CHANGE := eco/metal_change.py
+METAL_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_DIR) METAL_ECO=1 BASE=$(BUILD) RTL="$(ECO_RTL)"
+
+.PHONY: metal-layout metal-checks metal-signoff check-layers
+
+metal-layout: $(ECO_DIR)/design.json final gds views
+	$(METAL_MAKE) synth final gds views
+
+ifneq ($(METAL_ECO),)
+$(BUILD)/metal/inputs.sha256: $(BASE)/final/$(TOP).odb $(BASE)/final/$(TOP).def $(BASE)/final/$(TOP).v \
+  $(BASE)/final/spares.txt $(METAL_CHANGE) scripts/eco/metal_plan.py scripts/eco/netlist.py \
+  scripts/eco/splice_def.py flow/metal_edit.tcl flow/metal_route.tcl flow/metal_load.tcl $(COMMON) FORCE
+	$(stamp)
+
+# Plan, netlist edit, routing of the changed nets alone, splice of their wires, and the database
+$(BUILD)/eco/$(TOP).odb: $(BUILD)/metal/inputs.sha256
+	python3 scripts/eco/metal_plan.py $(METAL_CHANGE) $(BASE)/final/$(TOP).v $(BASE)/final/$(TOP).def \
+	  $(BASE)/final/spares.txt $(BUILD)/metal/plan.txt --flow-home $(FLOW_HOME) | tee $(BUILD)/metal/plan_log.txt
+	METAL_BASE=$(abspath $(BASE)/final/$(TOP).odb) METAL_PLAN=$(abspath $(BUILD)/metal/plan.txt) \
+	  $(call run_stage,flow/metal_edit.tcl,$(BUILD)/metal/edit_log.txt)
+	$(call run_stage,flow/metal_route.tcl,$(BUILD)/metal/route_log.txt)
+	python3 scripts/eco/splice_def.py $(BUILD)/metal/edited.def $(BUILD)/metal/scratch.def \
+	  $(BUILD)/metal/changed_nets.txt $(BUILD)/metal/spliced.def
+	$(call run_stage,flow/metal_load.tcl,$(BUILD)/metal/load_log.txt)
+
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(TOP).odb flow/metal_final.tcl flow/spares.tcl constraints/func.sdc \
+  constraints/shift.sdc $(COMMON) FORCE
+	$(stamp)
+
+$(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha256
+	METAL_PLAN=$(abspath $(BUILD)/metal/plan.txt) $(call run_stage,flow/metal_final.tcl,$(@D)/log.txt)
+endif
