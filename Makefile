@@ -207,11 +207,14 @@ ci:
 	scripts/ci.sh
 
 # WHOLE SIGN-OFF
-# The sign-off command and the project's own checks, and either failing fails the target
+# The sign-off command and the project's own checks on release 1.3, then on the metal-only change of
+# release 1.4 (eco/eco.mk); any of them failing fails the target
 signoff: final gds views
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory metal-signoff || status=1; \
+	$(MAKE) --no-print-directory metal-checks || status=1; \
 	exit $$status
 
 clean:

@@ -660,3 +660,98 @@ Clock tree and abutted pair
    and the pair in both modes again, against the limits of 350 ps and 80 ps
    and the 1.2 figures.
 
+
+Metal-only ECO of release 1.4
+-----------------------------
+
+Release 1.4 adds the clipped flag (status byte 1, bit 5) and the layout
+revision (status byte 11) to the routed 1.3 layout, in its metal layers
+alone, so that the 1.3 base layers are reused. No cell is added, removed,
+moved or resized. The RTL, model and bench changes are patches in ``eco/``
+that ``make`` applies to a copy under ``build/patched/src``, and ``rtl/``,
+``model/``, ``tb/``, ``constraints/`` and the 1.3 flow stay as they are, so
+that ``make`` rebuilds the 1.3 database byte for byte. Every 1.4 stage runs
+in ``build/patched``.
+
+RTL change
+   Each lane registers a clip event once, at the edge that writes the value:
+   a z or y whose rounded value lies outside the 24-bit range, or a u for
+   which ``round24`` takes its clamp. The register has a synchronous reset,
+   as the lane's valid bits do. The configuration core keeps a sticky flag,
+   cleared by the core reset and restarted at the snapshot edge with that
+   edge's own events, as the other flags are. A snapshot bit beside
+   ``status_flags`` takes the sticky flag at the snapshot edge. It is clocked
+   by ``clk`` with the snapshot as an enable, not by the status gate's clock,
+   because the spare flops hang on free-running ``clk`` leaves and no clock
+   pin may move. The ring writes it into byte 1 when the capture is
+   answered, and writes the revision 0x14 into byte 11 on every capture that
+   replaces the segment.
+
+Taps
+   The change needs 25 functions of the 1.3 netlist: each lane's four
+   narrowing bounds (real and imaginary, above and below), its four ``u``
+   clamp selects, its narrow and scale write enables, the two resets as
+   their scan selects give them, the core's snapshot, and the ring's
+   answered capture and its shift-or-hold select. They are found by
+   simulating the final 1.3 netlist on 4,096 vectors, with the lanes'
+   accumulators and quotients drawn near the saturation bounds, and
+   comparing every net with the function computed from the register values
+   (``scripts/eco/metal_plan.py``, the definitions in
+   ``eco/metal_change.py``). Every tap is found, 11 of them only inverted.
+   The narrowing taps are the selects of the saturating multiplexers, with
+   24 to 36 loads each, so one more input adds about 3% to their load. The
+   lowest setup slack through a tapped net is +53.5 ps at SS by the flow's
+   extraction, against +26.9 ps for the design, so the 1.3 worst paths keep
+   their slack.
+
+Mapping
+   Each group's logic is written as expressions over the taps and mapped by
+   Yosys onto simple gate types (NAND, NOR, AND, OR, AOI21, OAI21, AOI22,
+   OAI22 and inverters). Each type is taken by a spare kind, some with
+   inputs tied to the island's own tie cells: AOI21 is an AOI22 with B2 on
+   TIEHI, AND and OR are AO22s. An inverter in front of a tap is dropped
+   when the layout has the tap in the other polarity. The ring's gates are
+   mapped by hand, so that each revision bit is one AO22 input on a tie
+   cell (TIEHI for bits 2 and 4, TIELO for the others), and a later change
+   can set the byte again by moving that input alone. The load select
+   (ring reset and capture replace) drives four AO22s from each of two
+   NOR2s, to hold the slew limit.
+
+   The plan is checked before the layout is touched. The 1.3 netlist with
+   the plan applied is simulated on 1,024 fresh vectors: each changed D pin
+   must equal its expression, and no other net of the layout may change.
+
+Islands
+   The mapped cells take the free spare of their kind nearest to their
+   group's taps, flops and placed neighbours: lane 0 in island 13 (9 gates,
+   1 flop), lane 1 in islands 33 and 43 (8 gates, 1 flop), the core in
+   islands 25, 26 and 36 (5 gates, 2 flops), and the ring's 12 gates in
+   islands 5 to 8, 15 to 18 and 27, since each island has one AO22. 13
+   TIEHI cells serve tied inputs. That is 34 gates, 4 ``clk`` flops and 13
+   ties of 1,436 spares.
+
+Reset and timing of the flag
+   The spare flops have no reset pin. The lane registers and the sticky flag
+   take the core's synchronized reset through their D logic, so they clear at
+   the first ``clk`` edge of the reset. The snapshot bit has no reset, as the
+   rest of the snapshot. A value written at edge E reaches the sticky flag
+   at E + 1, so a capture whose snapshot edge is s reports it when
+   E <= s - 2 and the next capture reports it otherwise.
+
+Routing
+   The plan moves 175 pins. The nets that gain or lose a pin (103, with the
+   tapped nets and the spare tie nets) lose their wires. In a scratch
+   session read from the edited DEF, every other net is made special with
+   its wires copied as special wiring, so that the router treats them as
+   fixed shapes, and the changed nets are routed on M2 to M6. Their wiring
+   is then spliced into the edited DEF, and every other line of it is kept.
+   M7 and the grid are untouched. A per-layer comparison of the 1.3 and 1.4
+   GDS (``scripts/eco/compare_layers.py``) lists the masks that change and
+   fails if any other layer differs.
+
+Scan
+   The four used flops are plain flops off the chains. Scan can neither load
+   nor unload them, so stuck-at faults on their pins, and on the lane and
+   core gates that only they observe, are not reached by the chains. The
+   ring's gates feed scan flops of the segment and stay observable. The scan
+   check names the used flops and the gates in front of each.

@@ -115,3 +115,18 @@ $(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(TOP).odb flow/metal_final.tcl flow/
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha256
 	METAL_PLAN=$(abspath $(BUILD)/metal/plan.txt) $(call run_stage,flow/metal_final.tcl,$(@D)/log.txt)
 endif
+
+# Own checks of the ECO'd layout. The macro drop check reads the metal sign-off's report, which
+# make signoff writes under the patched build folder.
+METAL_LAYERS_MAY_CHANGE := V1,M2,V2,M3,V3,M4,V4,M5,V5,M6
+
+metal-checks: metal-layout
+	SCAN_CHAINS=$(abspath $(BUILD)/scan/chains.txt) $(METAL_MAKE) checks check-layers
+
+check-layers: $(BUILD)/final/$(TOP).gds
+	TMPDIR=/tmp $(PIN) python3 scripts/eco/compare_layers.py $(BASE)/final/$(TOP).gds $(BUILD)/final/$(TOP).gds \
+	  $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --may-change $(METAL_LAYERS_MAY_CHANGE) \
+	  --out $(BUILD)/final/layers.txt
+
+metal-signoff: metal-layout
+	signoff run signoff/ullapool_metal.toml --out $(ECO_DIR)/signoff/$(TOP) -j $(THREADS)

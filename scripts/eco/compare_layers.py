@@ -9,6 +9,7 @@ two top cells are not the same.
 """
 
 import argparse
+import os
 import re
 import sys
 
@@ -53,6 +54,7 @@ def main():
             keys.add((info.layer, info.datatype))
 
     store = db.DeepShapeStore()
+    store.threads = int(os.environ.get("THREADS", "4"))
     lines = [f"{'layer':<10} {'gds':>7} {'base shapes':>12} {'changed shapes':>15} {'xor shapes':>11} {'xor um2':>10}"]
     differing = []
     for key in sorted(keys):

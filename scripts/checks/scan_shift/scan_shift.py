@@ -154,6 +154,28 @@ def main():
     spares = [name for name in plain if name.startswith("spare_")]
     print(f"scan_shift: note: {len(spares)} spare flops and {len(plain) - len(spares)} other flops without scan "
           f"stand in no chain")
+
+    # A spare flop whose D is no longer tied serves a metal-only change. Scan can neither load nor
+    # unload it, so stuck-at faults on its pins, and on the spare gates that only it observes, are
+    # not reached by the chains.
+    spare_pins = {}
+    for name, pins in re.findall(r"^\s*\w+\s+(spare_\w+)\s*\((.*?)\);", header.group(2), re.M | re.S):
+        spare_pins[name] = dict(re.findall(r"\.(\w+)\(([^()]*)\)", pins))
+    driven = {}
+    for name, pins in spare_pins.items():
+        for pin in ("Y", "QN"):
+            if pin in pins:
+                driven[pins[pin].strip()] = name
+    used = [name for name in spares if not re.fullmatch(r"spare_\d+_tie_lo", spare_pins[name].get("D", "").strip())]
+    for name in used:
+        cone, stack = set(), [spare_pins[name]["D"].strip()]
+        while stack:
+            cell = driven.get(stack.pop())
+            if cell and cell not in cone and not masters[cell].startswith("DFF"):
+                cone.add(cell)
+                stack.extend(net.strip() for pin, net in spare_pins[cell].items() if pin not in ("Y", "QN"))
+        print(f"scan_shift: note: {name} serves a metal-only change and stands in no chain; scan does not reach "
+              f"stuck-at faults on its D and QN pins or on the {len(cone)} spare gates in front of its D")
     scan_flops = sorted(listed)
     lengths = [len(chains[chain]) for chain in range(CHAINS)]
     cycles = max(lengths) + EXTRA_CYCLES
