@@ -169,6 +169,23 @@ z, u and y are Q7.16. Element (P, l) of the output is y_l of row P, the
 conjugate of the MMSE precoder weight ``P = (W H)^H A^-1`` at port P and
 layer l.
 
+Since release 1.4 a saturating value sets the clipped status flag (interface
+notes, Status capture). A value counts when its real or its imaginary part
+saturates, as follows:
+
+- z_i and y_i, when ``rhe(acc, 12)`` lies outside [-2^23, 2^23 - 1], so
+  exactly when sat24 changes it.
+- u_i, when the lane clamps it. The lane forms the quotient
+  ``q = floor(z_i * r_i * 2^(6 - n_i))`` and its round-half-even increment
+  separately, and returns 2^23 - 1 for ``q >= 2^23 - 1``, -2^23 for
+  ``q < -2^23``, and q plus the increment otherwise.
+
+The clamp gives the same u_i as sat24 of the rounded value, but it counts two
+values that are in range: q = 2^23 - 1 with no increment (u_i = 2^23 - 1) and
+q = -2^23 - 1 with an increment (u_i = -2^23). A pivot at the floor has
+n = 0 and r = 16384, so q = z_i * 2^20, and u_i is clamped as soon as a part
+of z_i is 8 LSB or more, or -9 LSB or less.
+
 Row and block exponents
 -----------------------
 

@@ -249,7 +249,9 @@ byte     status
 8        ``LANES``, the number of matrix-array lanes
 9-10     output wait cycles, low byte first, saturates at 0xFFFF
          (since release 1.2; 0 in release 1.1)
-11-23    0
+11       layout revision, 0x14 (since release 1.4; 0 in release 1.3
+         and earlier)
+12-23    0
 =======  ============================================================
 
 The solver wait count grows in every cycle in which the matrix array has
@@ -295,7 +297,41 @@ bit  flag        set when
 2    locked      a report names a slot of a queued or running solve
 3    solve       a solve command is dropped
 4    pivot       a pivot is raised to the floor of one LSB
+5    clipped     a z, u or y value of the substitution saturates
+                 (since release 1.4; 0 in release 1.3 and earlier)
 ===  ==========  ===============================================
+
+Bits 7:6 are 0.
+
+The clipped flag tells the ring controller that the loading is too low for
+the channel: a row of some subband needed a z, u or y value beyond the range
+of Q7.16. The values that count are given in the arithmetic notes
+(Substitution). Note that they include two values of u that the clamp leaves
+in range, since the lane clamps u on its quotient before rounding.
+
+Each lane registers a saturating value at the ``clk`` edge that writes it. The
+core ORs the lanes' events into a sticky flag at every edge, except at the
+snapshot edge, where the flag takes that edge's events alone and the snapshot
+takes the flag. A value written at edge E is therefore reported by the capture
+whose snapshot edge is s when E <= s - 2, and by the next capture when
+E >= s - 1. The flag stays set over any number of solves until it is read, so
+a capture reports 1 when any value has saturated since the previous snapshot
+edge, and the capture after it reports 0 unless another value has saturated
+since.
+
+A core reset clears the flag, and values written while the synchronized reset
+is asserted are lost with the solve. A capture offered in the first
+``ring_clk`` cycle after ``rst_n`` rises therefore returns 0 in bit 5, whether
+it expires or is answered, and 0x14 in byte 11. A ring reset alone leaves the
+flag, so the first capture taken after it reports every value since the last
+snapshot edge. A capture offered at the first or second ``ring_clk`` edge after
+``ring_rst_n`` rises is ignored, and the segment keeps the zeros of the reset,
+byte 11 included.
+
+Byte 11 holds the revision of the layout. Every capture that replaces the
+segment writes it, whether the core answers or the capture expires. Tie cells
+in the layout set its value, so that a later change in the metal layers alone
+can set a new one.
 
 Resets
 ------
@@ -332,8 +368,8 @@ Core reset (``rst_n`` alone):
 - Beats in the repeat slice are lost. The message that they belonged to is
   discarded downstream by the framing rules.
 - Slots, the solve queue, a running solve, the subband being streamed, the
-  sticky flags, the solve count, both wait counts and the shadow and active
-  sets are cleared. Set-valid falls, so the instance matches no carrier until
+  sticky flags (the clipped flag included), the solve count, both wait counts
+  and the shadow and active sets are cleared. Set-valid falls, so the instance matches no carrier until
   the ring resends its set. The status snapshot is not cleared.
 - The ring keeps running and resends its hold set.
 
