@@ -1,0 +1,3 @@
+ff01
+ff01
+ff01

@@ -1,0 +1,14 @@
+1400
+1400
+1400
+1400
+1400
+1400
+1400
+1400
+1400
+1400
+1400
+1400
+1400
+1400

@@ -1,0 +1,14 @@
+ff01
+ff01
+ff01
+ff01
+ff01
+ff01
+ff01
+ff01
+ff01
+ff01
+ff01
+ff01
+ff01
+ff01

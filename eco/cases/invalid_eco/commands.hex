@@ -1,0 +1,93 @@
+080000000000000000000002
+070000000000000200000004
+090000000000000000000000
+020000000000000000000000
+020000000000000000000000
+020000000000000000000025
+02000000000000000000007f
+020000000000000000000056
+0200000000000000000000b5
+020000000000000000000037
+020000000000000000000084
+020000000000000000000053
+0200000000000000000000dd
+02000000000000000000005f
+02000000000000000000006d
+020000000000000000000035
+0200000000000000000000dc
+020000000000000000000037
+020000000000000000000062
+020000000000000000000042
+02000000000000000000003c
+020000000000000000000000
+020000000000000000000000
+020000000000000000000000
+02000000000000000000000b
+020000000000000000000001
+0200000000000000000000a5
+030000000000000000000000
+090000000000000000000000
+0100000268028c4004005004
+010000005da35ef4ac38d230
+010000004900a2e85a8168a2
+01000001000000db9a71264c
+0100000268028c4004005024
+010000005da35ef4ac38d230
+010000004900a2e85a8168a2
+01000001000000db9a71264c
+0100000223760000080b8844
+0100000100d174e382d4bd31
+0100000213a0442014fb8864
+0100000100f9c01fdfcc360d
+010000028440631001242c84
+010000004a24315425cac96c
+0100000100008afa65037614
+010000027a00080a14e988a4
+010000010096fd7af8692984
+0100000210111e020c1e74c4
+01000000324996177916143b
+010000005fa5af1d1044f166
+010000000cba0f665c386cfd
+0100000100000007c95ae685
+0100000230a80a20044bd0e4
+01000000723c147187ad6a28
+010000000605490386811fd7
+010000010000038bd2c60d8f
+010000030001cc520c410065
+0c0000000000000000000014
+070000000000000300000008
+040000000000000000010000
+090000000000000000000000
+050000000000000000000020
+040000000000000000000001
+0100000268028c4004005004
+010000005da35ef4ac38d230
+010000004900a2e85a8168a2
+01000001000000db9a71264c
+0100000268028c4004005024
+010000005da35ef4ac38d230
+010000004900a2e85a8168a2
+01000001000000db9a71264c
+0100000223760000080b8844
+0100000100d174e382d4bd31
+0100000213a0442014fb8864
+0100000100f9c01fdfcc360d
+010000028440631001242c84
+010000004a24315425cac96c
+0100000100008afa65037614
+010000027a00080a14e988a4
+010000010096fd7af8692984
+0100000210111e020c1e74c4
+01000000324996177916143b
+010000005fa5af1d1044f166
+010000000cba0f665c386cfd
+0100000100000007c95ae685
+0100000230a80a20044bd0e4
+01000000723c147187ad6a28
+010000000605490386811fd7
+010000010000038bd2c60d8f
+010000030001cc520c410025
+060000000000000000000004
+050000000000000000000020
+040000000000000000000002
+000000000000000000000000

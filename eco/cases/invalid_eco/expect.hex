@@ -1,0 +1,257 @@
+030000000000000000000000000000000000
+030000000000000000000000000000000000
+0300fff3fff8fffafffb033b017efd34feb9
+0300000c0004ffb80010fffbfffe00000000
+030000000000000000000000000000000000
+030000000000000000000000000000000000
+0300000100010000fffffff601cf0009fe7b
+030000000001ffff00010020ffe500000000
+0300fffcfff500030007ffb200140042fff0
+03000008fffd00000000ffff0001fff9ffdc
+0300ffd7ffe2000bfff6fa31fdf404d801bc
+0300ffd8ff7200020002fffd0003fff90000
+0300ffff0002ffff00158000afbc6b204373
+0300fff7fffb00070006fffd00110000ffff
+030000000000000000000000000000000000
+030000000000000000000000000000000000
+0300fffc00060002fffc0029001dffdeffe8
+0300fffbfffe0000000000010000fff20012
+030000140015fffa000303d500ccfcceff55
+030000190051000400060001fffbfffc0015
+0300000efffafffefffa70d76e2ea192a3c4
+0300000dfffd0011000efff9ffef0002ffff
+0300fff800020009fff3df9e7f4a1b29955a
+0300fff5fff20004000d0007000effff0001
+03000000000100000001001fffb9ffe6003e
+03000000ffff00040006fffffffe00000000
+0300fff7fff800060005ffc3003a0033ffd0
+03000006fff900000000ffff0001ffe7ffe3
+0300ffec002cfff5000700ae01c1ff6efe8b
+0300ffe5001600010003000300010023ffde
+030000020000000efff6d094311427d2d6bc
+0300000200080000fff8000cfffa00000000
+03000005000200020002ff2cff4700b9009d
+0300fffcffff0018fff9fff8000000000000
+03000006fffd002600825dcd8445b18c6776
+03000015000300000000fffc0004fffffff9
+030000020000fffb0031fe91011a0134ff1b
+03000006000400010000fffe00020001fffd
+0300fff700010000fffdfed2006e00fcffa5
+0300ffe6fff00001000000000001ffff0001
+030000000002ffd5ffe9ff48fe3e00950176
+0300fffa00040002fffcfffdffff00020002
+0300001afff0000c000f033cfe89fd4c0136
+030000580023fffe0000fffffffe0002fffb
+0300fffcfff9000affa202aefdc4fdc001d2
+0300fffafff9ffffffff0002fffc0003ffef
+0300ffed0009fffbfff8fd7703380222fd51
+0300ffa100040001fffe0001000200000003
+0300fff9ffe9001a0002ffc500750034ff9d
+03000008fff0ffffffffffff0001fffefffd
+0300001fffc8fff40001fd41feaa024c011c
+03000024fff4fffefffd002400010005fffa
+0300fff900100004fff5006b0036ffa7ffd1
+0300fff4fffc0000000000020000ffe5002f
+030000010001000c00085ef53090b0d2d776
+0300fffa00040006fffe000b001200000000
+0300ffe0ff91fffe0002fd7702560223fe0c
+0300fff6002800010002fff8000a0001fff0
+0300fff6fff6ffc0003769c75eaba799b0ce
+0300fffcffcc00010000000800040001fffd
+03000002fff8fffc000218e437d0eb2fd151
+03000003fffe0008fffefee9ffe40000ffff
+0300fff9fffe00050001ffed00300010ffd8
+03100001fffb0000000000000001ffebfff6
+030500000000000000000000000000000000
+030500000000000000000000000000000000
+0305fe7100a300c2ffcb04023681f9ccd18e
+0305fed100c1f8080455005cffb100080004
+030500000000000000000000000000000000
+030500000000000000000000000000000000
+0305002300000013001a02cc03fbfdbffc78
+0305fff2fff4fff2002501ff04d0fffe0005
+0305fe8eff83ff11ffaf01fffddffe5f01d9
+0305ffa100e600020002fffaffd602c8fc54
+0305f9ca01f4006202200322f0f6fcff0d44
+030510d009d8003e0032ffbdff92ff82ff4b
+0305001e002dfe1cfe7b7a503f959cf6d5d1
+0305011fffb700fe007dfe6cff250013fff2
+030500000000000000000000000000000000
+030500000000000000000000000000000000
+0305006200d300400089fe4200040178fff1
+0305008affca0000fffffff00014fd450050
+03050339ff940006ff3f041d0501fcc0fbc4
+0305f77efb5900c400b10088003bfdfc013b
+0305007cfe350081002cab522e4244e7d685
+0305ff32011a02a9013901faffba003b001a
+0305ff8400b1004501bea17b19f4523ae3ed
+030501d200ee00c9018afdd2001affdaffea
+0305000c000afffcfffa01fafef3fe5c00fd
+0305000b0008004800360020fffd00000000
+0305fe810048ff08002e00b4fd2bff7c0268
+0305001e00f700020000ffe7ffdf00a1fb70
+0305027b0518002efe55015803e1fed6fcfe
+030500aafc5b0029005affbb004d064e0098
+03050011ffd7ffd60200e8a6368a1996cb16
+0305ff48ff5cffe0ff180024017dffeefffa
+03050064ffbbffcb0012fc54efae03e20dc9
+0305004effbe0218fe610028ff10fffefffe
+03050026ff37f06cf96fc8ee04882d6cfc2d
+0305fdaf014000010006ffb6ff860096ff55
+0305002affc6fba9fba50daffbb4f4ad0443
+0305ff27001000130009ffdaffc10049ffdb
+0305ff8500e0004e0041fec6fd71010e024a
+03050392ff660012fffeffeefffaffdafffd
+03050030002a05a7fdadfcdc0bd6021cf5ea
+0305004cff20002aff9e003cffc900060052
+03050015fcdcfdaa0021049d01befc2afe35
+0305f74b03b4ffd000010026fff6007bffd6
+0305fef8ffde083f0851e63607e51556f81c
+0305014b004affdbffef0052006501c5fed6
+0305ffc60236013c0001f79afbc4076c03d2
+0305074bf758001affc8ffd20000ffc60037
+0305fd42fed4fdb90259fde4f799021006f0
+0305007801f3ffe4ffebffe0ffd7002cff94
+0305fd17f8b300f1feba03ef0693fcaafa56
+0305fdc80390ffafffc0fe8d044f01120009
+0305013901d300ca012efbd900af037cff50
+03050136ff4cfffffffdffe20034f99901c3
+0305001c000bfe99004e53ddeb7ac00b13bd
+0305004bff62008dffb5fdbb006cfffffff1
+0305f286fa350004ffa0fd23f90202d605e2
+0305fdccfbe0001c0041ff24feba01affebf
+0305fe3b0025ffbff558fcb231ca0437d594
+0305048804c80021fff7ff1c00b20068ffe2
+0305ff5eff52000cff8204320998fc5ff777
+0305ffee005600f2ff680d7cdfab0022ffef
+0305ff310086ff7a0056ffbcfe2d00460188
+0315004c008900020000ffe9fff2ff48fd2e
+030000000000000000000000000000000000
+030000000000000000000000000000000000
+0300fffd000bfffe0005ff6403ae006dfce6
+03000001fff6ffcd00330001000300000000
+030000000000000000000000000000000000
+030000000000000000000000000000000000
+03000001ffffffff0000012ffea0ff030125
+03000000000000000001ffd7000400000000
+0300fff600070007fffcffaafff600480008
+0300fffdfff900000000000100000025fffd
+0300fff00031ffeefff8044c0489fc65fc3b
+0300ff640026000200010004ffff0002fff9
+0300000100000011fffcd11b800027516b63
+0300fffb0007000800010009fff800010000
+030000000000000000000000000000000000
+030000000000000000000000000000000000
+030000070001fffcffff00200026ffe5ffe0
+0300ffff0004000000000000fffffff0fff2
+0300000bffec00050003fe5afdf0016201ba
+03000044ffed00080004fffd0004fff0fffb
+0300fff7fff4fffe0002003d1ef2ffc0e60e
+0300fffffff700180004fffe000f00000002
+030000000006fff6fff800f2d17aff5426b9
+0300fff000000008000c0006ffee0000ffff
+03000000000000000000fff30000000b0000
+030000000000ffffffff0000000000000000
+0300fffb000b0004fff9ffb300200041ffe5
+0300fffbfffc0000000000010000001effec
+0300002a000a000a000a0199ffd2fea90028
+0300000d001600020002fffffffd001e002b
+03000000fffffff6fff52f567f60d8a29545
+030000070001fffefff9fff7fffc0000ffff
+03000000fffd0000ffffff9bff2a005a00b3
+0300000000020009fff00006000200000000
+0300fffcfffc0078ffc1111ccb1ff1ac2c37
+03000008ffed000000000004ffff00070000
+03000000fffe0031fffb0117fe89ff18013e
+03000005fffb000000000002000000020001
+030000030007fffd000101120021ff1bffe6
+0300ffef00150000000000000000ffffffff
+030000020000fff2002f00e20173ff3ffec9
+0300000200070001fffe00010002fffe0002
+0300ffeffff50009fff1fd55ffdd023b001c
+03000016ffc9ffff00000000000100030002
+0300fffa0006ffa30009fda502da01f7fd95
+0300fff60005ffff0000fffd000100110004
+0300000c0009fffb00090268fdbafe0001e8
+0300000b00550000fffe0000fffffffe0000
+0300ffeb000bfffdffe6febbffd701120022
+0300fff4fff7ffff0000000200000003ffff
+0300ffc5ffed0003000d007fffefff96000d
+0300fffcffe2fffdffffffe2ffeb00050007
+030000120000fff5ffff005d004effb3ffbe
+0300fffe000a00000000ffffffffffd3ffe6
+0300000100000005fff8e07c80001a846b1e
+0300000100040003fffd0003fff000000000
+0300ff96003700020002fcd0fe5e02ae015e
+03000020000b00010002000cfffc00110004
+0300fff8000b004300358501e1ce66e3193c
+0300ffcdfffa00010000fffefff800030002
+0300fff800010002000333aff0d0d4c80cb0
+0300fffefffe0006fffa00d800b200010000
+0300ffff00080001fffbffd800250022ffe1
+0310fffcffff000000000001ffff000effed
+040000000000000000000000000000000000
+040000000000000000000000000000000000
+0400fff3fff8fffafffb033b017efd34feb9
+0400000c0004ffb80010fffbfffe00000000
+040000000000000000000000000000000000
+040000000000000000000000000000000000
+0400000100010000fffffff601cf0009fe7b
+040000000001ffff00010020ffe500000000
+0400fffcfff500030007ffb200140042fff0
+04000008fffd00000000ffff0001fff9ffdc
+0400ffd7ffe2000bfff6fa31fdf404d801bc
+0400ffd8ff7200020002fffd0003fff90000
+0400ffff0002ffff00158000afbc6b204373
+0400fff7fffb00070006fffd00110000ffff
+040000000000000000000000000000000000
+040000000000000000000000000000000000
+0400fffc00060002fffc0029001dffdeffe8
+0400fffbfffe0000000000010000fff20012
+040000140015fffa000303d500ccfcceff55
+040000190051000400060001fffbfffc0015
+0400000efffafffefffa70d76e2ea192a3c4
+0400000dfffd0011000efff9ffef0002ffff
+0400fff800020009fff3df9e7f4a1b29955a
+0400fff5fff20004000d0007000effff0001
+04000000000100000001001fffb9ffe6003e
+04000000ffff00040006fffffffe00000000
+0400fff7fff800060005ffc3003a0033ffd0
+04000006fff900000000ffff0001ffe7ffe3
+0400ffec002cfff5000700ae01c1ff6efe8b
+0400ffe5001600010003000300010023ffde
+040000020000000efff6d094311427d2d6bc
+0400000200080000fff8000cfffa00000000
+04000005000200020002ff2cff4700b9009d
+0400fffcffff0018fff9fff8000000000000
+04000006fffd002600825dcd8445b18c6776
+04000015000300000000fffc0004fffffff9
+040000020000fffb0031fe91011a0134ff1b
+04000006000400010000fffe00020001fffd
+0400fff700010000fffdfed2006e00fcffa5
+0400ffe6fff00001000000000001ffff0001
+040000000002ffd5ffe9ff48fe3e00950176
+0400fffa00040002fffcfffdffff00020002
+0400001afff0000c000f033cfe89fd4c0136
+040000580023fffe0000fffffffe0002fffb
+0400fffcfff9000affa202aefdc4fdc001d2
+0400fffafff9ffffffff0002fffc0003ffef
+0400ffed0009fffbfff8fd7703380222fd51
+0400ffa100040001fffe0001000200000003
+0400fff9ffe9001a0002ffc500750034ff9d
+04000008fff0ffffffffffff0001fffefffd
+0400001fffc8fff40001fd41feaa024c011c
+04000024fff4fffefffd002400010005fffa
+0400fff900100004fff5006b0036ffa7ffd1
+0400fff4fffc0000000000020000ffe5002f
+040000010001000c00085ef53090b0d2d776
+0400fffa00040006fffe000b001200000000
+0400ffe0ff91fffe0002fd7702560223fe0c
+0400fff6002800010002fff8000a0001fff0
+0400fff6fff6ffc0003769c75eaba799b0ce
+0400fffcffcc00010000000800040001fffd
+04000002fff8fffc000218e437d0eb2fd151
+04000003fffe0008fffefee9ffe40000ffff
+0400fff9fffe00050001ffed00300010ffd8
+04100001fffb0000000000000001ffebfff6
+ff0000000000000000000000000000000000

@@ -1,0 +1,3 @@
+00000000000000000000000014000002000000000002005a
+00000000000000000000000014000002000000000002005a
+00000000000000000000000014000002000000000102305a

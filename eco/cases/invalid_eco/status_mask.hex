@@ -1,0 +1,3 @@
+ffffffffffffffffffffffffffffff000000fffffffdffff
+ffffffffffffffffffffffffffffffff0000ffffffffffff
+ffffffffffffffffffffffffffffffff0000ffffffffffff

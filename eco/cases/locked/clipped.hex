@@ -1,0 +1,3 @@
+1400
+1400
+1400

@@ -1,0 +1,10 @@
+ff01
+ff01
+ff01
+ff01
+ff01
+ff01
+ff01
+ff01
+ff01
+ff01

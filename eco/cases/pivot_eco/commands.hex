@@ -1,0 +1,153 @@
+080000000000000000000002
+070000000000000400000004
+090000000000000000000000
+020000000000000000000000
+020000000000000000000000
+02000000000000000000004a
+020000000000000000000085
+02000000000000000000005c
+020000000000000000000052
+02000000000000000000002f
+020000000000000000000045
+02000000000000000000005e
+020000000000000000000062
+020000000000000000000041
+02000000000000000000001c
+020000000000000000000022
+02000000000000000000003d
+02000000000000000000002f
+0200000000000000000000b3
+020000000000000000000049
+020000000000000000000016
+020000000000000000000008
+020000000000000000000000
+020000000000000000000003
+020000000000000000000036
+020000000000000000000004
+0200000000000000000000a5
+030000000000000000000000
+090000000000000000000000
+050000000000000000000020
+040000000000000000000000
+010000024001710304ff8810
+01000001003f7707387ada7d
+0100000244002b21022e7430
+01000000030046b4cd9dc671
+010000003b2c8aa71d257395
+01000000579c0adf4270022a
+010000010000000722c1fdfe
+0100000204040ab411f52c50
+0100000043669f98e1b67980
+0100000100019a85a4d919f1
+01000002140a900a0d732c70
+010000005d633a1f483050c9
+010000010001cbf11f628c65
+0100000220029823211a2c90
+0100000031fe28dcbc405374
+0100000100007575b0f86b5c
+010000029914081020d7d0b0
+010000005ce7605ce2496e87
+010000001715abcc86c91b27
+01000001000002ac2d1ec308
+010000022051412219892cd0
+010000004dcdc6a7178c712a
+010000010001edfe47f95a69
+0100000238c00098105508f0
+01000001002881b86498d043
+010000030001cc520c410051
+060000000000000000000002
+050000000000000000000020
+040000000000000000000001
+020000000000000000000000
+020000000000000000000000
+020000000000000000000027
+020000000000000000000033
+020000000000000000000024
+020000000000000000000033
+020000000000000000000048
+02000000000000000000003c
+020000000000000000000058
+020000000000000000000030
+02000000000000000000004f
+0200000000000000000000f9
+020000000000000000000033
+020000000000000000000004
+02000000000000000000002b
+020000000000000000000082
+020000000000000000000030
+020000000000000000000021
+020000000000000000000000
+020000000000000000000000
+020000000000000000000003
+02000000000000000000000d
+020000000000000000000004
+0200000000000000000000a5
+030000000000000000000000
+090000000000000000000000
+010000028198024208c6ad10
+010000007057b439d53b8f97
+0100000100000b79d1bf3db4
+010000028198024208c6ad30
+010000007057b439d53b8f97
+0100000100000b79d1bf3db4
+010000024a42410803c1f550
+010000000d8bf2c0baf7c2cf
+010000006cd0da8329e8a31f
+0100000059d093d8da7d7e74
+01000001000000071a04f303
+010000029128208220980970
+0100000100824b5190a59aa4
+0100000238c08420111cd190
+0100000005d326b11df636a9
+010000007d1ca7368c2e3c13
+010000010000001ded748042
+01000002034050161d06adb0
+0100000035033803b529db3a
+010000010001aae673d95dfb
+01000002c892800205a7d1d0
+010000000c967f2b004d641e
+010000000efb0cfe1e83e60f
+0100000100000304561db368
+01000002806404c80e45f5f0
+010000002d6066616796dcf5
+010000000b5993fb4b283e5a
+010000007b98869a088cdab7
+0100000100000002d801e2e8
+010000030003dcd62d494031
+060000000000000000000003
+020000000000000000000000
+020000000000000000000000
+02000000000000000000004a
+020000000000000000000085
+02000000000000000000005c
+020000000000000000000052
+02000000000000000000002f
+020000000000000000000045
+02000000000000000000005e
+020000000000000000000062
+020000000000000000000041
+02000000000000000000001c
+020000000000000000000022
+02000000000000000000003d
+02000000000000000000002f
+0200000000000000000000b3
+020000000000000000000049
+020000000000000000000016
+020000000000000000000008
+020000000000000000000000
+020000000000000000000003
+020000000000000000000036
+020000000000000000000004
+0200000000000000000000a5
+030000000000000000000000
+090000000000000000000000
+010000030001cc520c410051
+060000000000000000000005
+050000000000000000000020
+040000000000000000000002
+050000000000000000000020
+040000000000000000000003
+060000000000000000000005
+050000000000000000000020
+040000000000000000000004
+000000000000000000000000

@@ -1,0 +1,321 @@
+0507ffabffc0013efe1106d3f820f8c002e0
+0507ffc4ffee02a2ff16ff86003ffff80208
+05070a94f06efef2fd4dffda0129069d01f7
+0507fef0fea0fd120443007aff540a8b0998
+05070064fec3e573c822ff6afe12003f0036
+0507fcfefcacff80ff9dfef3044a00150005
+0507fd8ceba0fe3800c000a4ffdcff14008d
+050702320990ffc6feba00b6ff32ff0efbb2
+0507ffbeff3810da023f009fffeaff84001a
+0507e6a40b0001dcff10006a04550000000d
+050700a8ff9eee2cf469e45c13e0ffbaf8de
+0507fdd0ff5f08f400ee01640106fc08fd68
+050700000000000000000000000000000000
+050700000000000000000000000000000000
+05070244ff0303b800a900900046ffd6ff32
+0507ea42cad001c40361fb0efd5dfff4fff8
+0507ffc8ff76fffefe6e0050fcb4f5f8fb0a
+050700ec00bef3c3f6e8fff6002eff690136
+0507002afe83fa98f3151e14ff9efce4039f
+0507fef9fee5035d0309fedb009f0218fd36
+050700000000000000000000000000000000
+050700000000000000000000000000000000
+0507009400b4fb0a027ef83bf7ae00c50156
+0507ffd400160036fdcefd2af8e807490360
+0507fe3b046ffec70004fdd203de00d6fd0c
+0507ffd100740134ffc00004012a28762eae
+0507000e0071fb69009de9ecffe8f408fa8e
+0507ffba0066ffb4fd1e00e00070feb404bc
+050700e0ff95ffa6004cfd620471eac8df13
+050700be0026f66efdf00028ffdafb840554
+05070222f3e6ff0cfe73ffe4007afd59ff74
+0507fedcffb200b8ff9dfff0ff7800500818
+0507fff80016ff82ffeefeb7015a005df970
+050700dcfff2f5c0013a001efff4febc0012
+0507fb5a006eff8e0058ffa0001afee6ffd0
+0507ffec0063002efffeffb2001efefa067f
+05070174ff44048ef926ffcd005c000efff2
+0507040effd4ffb6fff24140d2ba005cff5e
+05071b3c22ec05c000ebfee60129013afe2a
+05070334fdfc00af015501a801b006a406b4
+0507fff400130031ff480036fff2ffe5ffbf
+0507ff9cffd40120012afb1603eaffea0020
+050700000000000000000000000000000000
+050700000000000000000000000000000000
+0507fe9b006efb7effd9fcee056e0a370068
+0507fdeb017dc9a013a0004c0066fe88fcf8
+05070026ffecffe8ff1a0008fffcfffefff4
+0507fe9afc9f001a0034ffaaffe700000000
+0507fff40014ffcbff430000ffed00000003
+0507ffb600140003fffbfda205750001000e
+050700000000000000000000000000000000
+050700000000000000000000000000000000
+050706820574d316fe5205c0fafc003c00de
+0507fd380042012600a602a6028801cf0018
+0507ffecffecff940100fff7000afffb0005
+0507ff2c0278000bffda028afd4c0002fff8
+0507fc6a080ffa8204a2ff90fffe001d0002
+0507e6c80b1e016fff8e0568ed52ff8a01ea
+05070053ff38fe60ff100090006c0160ffae
+0507f97afcc2fe2705a7ff78003400fafb4e
+0507ff5afeafffa1fee1feccfbe2d7cc1b92
+0507ff6800a40422f881ffee0052068405c8
+0507003d004efcc8ffa5ffb4ffe3000c0002
+0517ffdb0141fff2ffec11a011e800380012
+05080199004f01b1fbe4e87fdfacfc620831
+050800c3ffde068b00a7fdf201a3fe8bfff3
+05080021220bfab2035d00d9ff130de9ff4d
+0508ffe602d3fb73ff7d003ffe79ea6a100c
+05080204026bcb106f6401690207ff7c0033
+0508ffef096ffeadff0002ff0621ff7e0085
+05081dd8230600da02ceffeafdb7ff5701c3
+05080a79ef920156fe7e0096fd930952fea8
+050801350196e571eb39ff15ffe1ff4c003d
+050832ec1563040d011cff5c09aeffc8ffd9
+0508008dff7ae7ab2631ea344171f295f0f5
+050800e405030f2014d204ec033b03dcf689
+050800000000000000000000000000000000
+050800000000000000000000000000000000
+0508fd7503f60315fcdb00d0ff77ff38fea3
+0508d4026a28fd34076ff3c4fd65000effd4
+050800b2ffedfce7ff13ee180389ea2bfa66
+0508ffcafd55fe89e0f800550120fcbefc90
+05080154032beebb169311d1ca8507c20a7e
+0508ffcf02d602ef0442fcd800bd06760463
+050800000000000000000000000000000000
+050800000000000000000000000000000000
+0508fe96fe9b0450f353d9c910730106f9f5
+0508fef5fee101fcfbe7f55dee49f77c0b8a
+0508fc8bf922ff7203e5053f06b2fed6fb41
+050800bffffa012a020d00fe02cfa071521b
+0508ff30ffe5fd6401ab02cf1a93ddf502b8
+05080006004201ed01420196ffe9f6c9ffa2
+0508fea500d9fce8014dfef10fa1bdf6d274
+0508fef4fec7f67cee8600d80002f44af535
+0508073417bbfc3202cc00570112fa65ff62
+050800b8022b00ba0117ff79febfee79f8ac
+0508ffe5ffdbfe8100b7fe1f03d4fb97f513
+0508ff26fe44f6f9eb5000530009ffccfd8f
+05080927f95b010a00feff63010efddbffa6
+050800bdff9300190057ff370082f451f987
+0508fe100369ed96faf102200274ff7b0009
+0508f8a0f991ff8bff635e0c81f0016400d1
+0508add5e003ff2df26d01f703d2fff4fcb6
+0508f943fdbdfeed012f04f002c6f1de0aea
+05080037ffe3feceff34ffe6ff7cff76000c
+0508004c00fa02710249f2df064affc0ffe6
+050800000000000000000000000000000000
+050800000000000000000000000000000000
+050800c0febc00c5098e01bf08d2130df8cf
+05080495014e98b3cc7a00c300bb0519fd00
+0508ffdc004dfe99014900100002fff1ffea
+0508fd3006c8ffcf0070ff3ffff5fffeffff
+0508ffe5ffd8ff9100e1ffd200160001fff9
+05080089fff10007fff8043a08ecffe8000f
+050800000000000000000000000000000000
+050800000000000000000000000000000000
+0508eb63f9d3012158cef4a5f04604c7ff24
+0508017505ef00ac0019047a04c8feeb02b1
+05080020003102e4ffd0003e001dfff30018
+05080466fd540044ffdd07cdf308002a0013
+0508ff21ed11113e069a0088007affe9002c
+0508336b13af02f2017e040cd48bfc8bfe6d
+0508003801c3002c047a00d6ffb60303ff59
+050804a80d7df5490030ff1000b5090f046a
+050802b4012afef6fe07ed98f9b4ccf64f25
+050801d2ff9411d4fb40ffa30189f4c70b71
+0508ff2affa0008504bdff7d00cffff1ffe0
+0518020dfe5f000affd028831999ffc4007f
+060000000000000000000000000000000000
+060000000000000000000000000000000000
+06000007fff40002000efd836dfe02449c7c
+0600000cfffa0037fff7ffe5fffffff90002
+060000000000fffd00020120002afefbffd9
+060000040001000100000005ffd60000ffff
+0600000100070005fffcff4dfe7d00a5015a
+0600fff3002efffe000400030001fffd0000
+0600000000000001fffcff0000b200e9ff5f
+0600fffc0002ffff0001001b002400000000
+06000002000100030007fe57ffe80185000e
+0600fffe000900100003fffdffffffdefffc
+0600fff6fff200090009a20d81c6550771e8
+0600ffecffac0003fff8fffa00030001ffff
+06000005ffeefffa000efe2e0350019bfd02
+06000059ffce000cfff9fffbfff900030004
+060000030001ffdb0025ffb4ffaa0045004c
+06000010fffd000d000afffffff8fffffffc
+0600ffff000000000000afe7eff4486b0e76
+060000000001000100010000000000000000
+0600fffffffdfffe000100d20010ff42fff7
+06000002ffebfffb00020000ffff000dfff6
+060000000000000000000000000000000000
+060000000000000000000000000000000000
+0600000000000000fffdff3900c200b4ff51
+0600fffd000200000001001d001c00000000
+06000005fffb00000000fff5ffc8000a0033
+06000001ffff0000ffff0000000000000000
+06000002000000010004027d045ffdbffc09
+06000005000a0006fffe0098ff9b0001ffff
+060000050007fffdffff008a0037ff79ffbe
+0600001c000e002b0020000200050000003f
+060000000000000000000000000000000000
+060000000000000000000000000000000000
+060000010003ffd0ffbaffd2ffd5002a0026
+060000020018fff90002000e000000050001
+06000007ffeffffe0010ffa603e30048fc81
+0600004affad000bfff5fff8fffb00040003
+06000004fffcfffd0000bf952ea43ab0d55a
+0600fffc00100008001000030001fff9fffe
+06000001fffc00000001bfa82f393a89d53f
+0600fffa00040008000500010001fffdfffd
+060000c2000000030004056bf9c6fb1d05ad
+0600fffbfffb0010fff600000001fffe0000
+06000009000d0013001ffd23fc1902970383
+0600001500590004000affea000a000cfff3
+0600fff4fff80004ffe7940b02c761c8fd94
+0600fff10001ffa0fffd0000000600180018
+060000080016ffff000010d20fd6f0e0f196
+06000000000700030005fffcfffefffe0000
+060000010001ffe5000dfed1ffa90113004e
+06000007000100050009000000230000fffe
+060000000000000000000000000000000000
+060000000000000000000000000000000000
+06000006fffeffba0028feaf009a012fff72
+060000190002000dfff90000fff2fff5fffe
+06000011ffee0001ffff0037ff71ffcd0083
+06000006fffcfffefffa0000000000070007
+06000000ffff0001fffe005a007bffacff92
+06000003fffffffdfffb000000010007000a
+0600fffbfffcfff1001a015b0158fec8fed0
+06000000fff9ffd6fffcfffcfffc0005fffe
+0600ffec0003000900120b45be19f5f83ba4
+0610ffe5000a0066ffdb00020001fff20002
+0707ffabffc0013efe1106d3f820f8c002e0
+0707ffc4ffee02a2ff16ff86003ffff80208
+07070a94f06efef2fd4dffda0129069d01f7
+0707fef0fea0fd120443007aff540a8b0998
+07070064fec3e573c822ff6afe12003f0036
+0707fcfefcacff80ff9dfef3044a00150005
+0707fd8ceba0fe3800c000a4ffdcff14008d
+070702320990ffc6feba00b6ff32ff0efbb2
+0707ffbeff3810da023f009fffeaff84001a
+0707e6a40b0001dcff10006a04550000000d
+070700a8ff9eee2cf469e45c13e0ffbaf8de
+0707fdd0ff5f08f400ee01640106fc08fd68
+070700000000000000000000000000000000
+070700000000000000000000000000000000
+07070244ff0303b800a900900046ffd6ff32
+0707ea42cad001c40361fb0efd5dfff4fff8
+0707ffc8ff76fffefe6e0050fcb4f5f8fb0a
+070700ec00bef3c3f6e8fff6002eff690136
+0707002afe83fa98f3151e14ff9efce4039f
+0707fef9fee5035d0309fedb009f0218fd36
+070700000000000000000000000000000000
+070700000000000000000000000000000000
+0707009400b4fb0a027ef83bf7ae00c50156
+0707ffd400160036fdcefd2af8e807490360
+0707fe3b046ffec70004fdd203de00d6fd0c
+0707ffd100740134ffc00004012a28762eae
+0707000e0071fb69009de9ecffe8f408fa8e
+0707ffba0066ffb4fd1e00e00070feb404bc
+070700e0ff95ffa6004cfd620471eac8df13
+070700be0026f66efdf00028ffdafb840554
+07070222f3e6ff0cfe73ffe4007afd59ff74
+0707fedcffb200b8ff9dfff0ff7800500818
+0707fff80016ff82ffeefeb7015a005df970
+070700dcfff2f5c0013a001efff4febc0012
+0707fb5a006eff8e0058ffa0001afee6ffd0
+0707ffec0063002efffeffb2001efefa067f
+07070174ff44048ef926ffcd005c000efff2
+0707040effd4ffb6fff24140d2ba005cff5e
+07071b3c22ec05c000ebfee60129013afe2a
+07070334fdfc00af015501a801b006a406b4
+0707fff400130031ff480036fff2ffe5ffbf
+0707ff9cffd40120012afb1603eaffea0020
+070700000000000000000000000000000000
+070700000000000000000000000000000000
+0707fe9b006efb7effd9fcee056e0a370068
+0707fdeb017dc9a013a0004c0066fe88fcf8
+07070026ffecffe8ff1a0008fffcfffefff4
+0707fe9afc9f001a0034ffaaffe700000000
+0707fff40014ffcbff430000ffed00000003
+0707ffb600140003fffbfda205750001000e
+070700000000000000000000000000000000
+070700000000000000000000000000000000
+070706820574d316fe5205c0fafc003c00de
+0707fd380042012600a602a6028801cf0018
+0707ffecffecff940100fff7000afffb0005
+0707ff2c0278000bffda028afd4c0002fff8
+0707fc6a080ffa8204a2ff90fffe001d0002
+0707e6c80b1e016fff8e0568ed52ff8a01ea
+07070053ff38fe60ff100090006c0160ffae
+0707f97afcc2fe2705a7ff78003400fafb4e
+0707ff5afeafffa1fee1feccfbe2d7cc1b92
+0707ff6800a40422f881ffee0052068405c8
+0707003d004efcc8ffa5ffb4ffe3000c0002
+0717ffdb0141fff2ffec11a011e800380012
+07080199004f01b1fbe4e87fdfacfc620831
+070800c3ffde068b00a7fdf201a3fe8bfff3
+07080021220bfab2035d00d9ff130de9ff4d
+0708ffe602d3fb73ff7d003ffe79ea6a100c
+07080204026bcb106f6401690207ff7c0033
+0708ffef096ffeadff0002ff0621ff7e0085
+07081dd8230600da02ceffeafdb7ff5701c3
+07080a79ef920156fe7e0096fd930952fea8
+070801350196e571eb39ff15ffe1ff4c003d
+070832ec1563040d011cff5c09aeffc8ffd9
+0708008dff7ae7ab2631ea344171f295f0f5
+070800e405030f2014d204ec033b03dcf689
+070800000000000000000000000000000000
+070800000000000000000000000000000000
+0708fd7503f60315fcdb00d0ff77ff38fea3
+0708d4026a28fd34076ff3c4fd65000effd4
+070800b2ffedfce7ff13ee180389ea2bfa66
+0708ffcafd55fe89e0f800550120fcbefc90
+07080154032beebb169311d1ca8507c20a7e
+0708ffcf02d602ef0442fcd800bd06760463
+070800000000000000000000000000000000
+070800000000000000000000000000000000
+0708fe96fe9b0450f353d9c910730106f9f5
+0708fef5fee101fcfbe7f55dee49f77c0b8a
+0708fc8bf922ff7203e5053f06b2fed6fb41
+070800bffffa012a020d00fe02cfa071521b
+0708ff30ffe5fd6401ab02cf1a93ddf502b8
+07080006004201ed01420196ffe9f6c9ffa2
+0708fea500d9fce8014dfef10fa1bdf6d274
+0708fef4fec7f67cee8600d80002f44af535
+0708073417bbfc3202cc00570112fa65ff62
+070800b8022b00ba0117ff79febfee79f8ac
+0708ffe5ffdbfe8100b7fe1f03d4fb97f513
+0708ff26fe44f6f9eb5000530009ffccfd8f
+07080927f95b010a00feff63010efddbffa6
+070800bdff9300190057ff370082f451f987
+0708fe100369ed96faf102200274ff7b0009
+0708f8a0f991ff8bff635e0c81f0016400d1
+0708add5e003ff2df26d01f703d2fff4fcb6
+0708f943fdbdfeed012f04f002c6f1de0aea
+07080037ffe3feceff34ffe6ff7cff76000c
+0708004c00fa02710249f2df064affc0ffe6
+070800000000000000000000000000000000
+070800000000000000000000000000000000
+070800c0febc00c5098e01bf08d2130df8cf
+07080495014e98b3cc7a00c300bb0519fd00
+0708ffdc004dfe99014900100002fff1ffea
+0708fd3006c8ffcf0070ff3ffff5fffeffff
+0708ffe5ffd8ff9100e1ffd200160001fff9
+07080089fff10007fff8043a08ecffe8000f
+070800000000000000000000000000000000
+070800000000000000000000000000000000
+0708eb63f9d3012158cef4a5f04604c7ff24
+0708017505ef00ac0019047a04c8feeb02b1
+07080020003102e4ffd0003e001dfff30018
+07080466fd540044ffdd07cdf308002a0013
+0708ff21ed11113e069a0088007affe9002c
+0708336b13af02f2017e040cd48bfc8bfe6d
+0708003801c3002c047a00d6ffb60303ff59
+070804a80d7df5490030ff1000b5090f046a
+070802b4012afef6fe07ed98f9b4ccf64f25
+070801d2ff9411d4fb40ffa30189f4c70b71
+0708ff2affa0008504bdff7d00cffff1ffe0
+0718020dfe5f000affd028831999ffc4007f
+ff0000000000000000000000000000000000

@@ -1,0 +1,5 @@
+00000000000000000000000014000002000000000002005a
+00000000000000000000000014000002000000000102005a
+00000000000000000000000014000002000000000302305a
+00000000000000000000000014000002000000000302005a
+00000000000000000000000014000002000000000302005a

@@ -1,0 +1,5 @@
+ffffffffffffffffffffffffffffffff0000ffffffffffff
+ffffffffffffffffffffffffffffffff0000ffffffffffff
+ffffffffffffffffffffffffffffffff0000ffffffffffff
+ffffffffffffffffffffffffffffffff0000ffffffffffff
+ffffffffffffffffffffffffffffffff0000ffffffffffff

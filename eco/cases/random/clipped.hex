@@ -1,0 +1,7 @@
+1400
+1400
+1400
+1400
+1400
+1400
+1400

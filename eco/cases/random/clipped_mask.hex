@@ -1,0 +1,7 @@
+ff01
+ff01
+ff01
+ff01
+ff01
+ff01
+ff01

@@ -1,0 +1,6 @@
+1400
+1400
+1400
+1400
+1400
+1400

@@ -1,0 +1,6 @@
+ff01
+ff01
+ff01
+ff01
+ff01
+ff01

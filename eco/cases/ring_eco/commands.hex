@@ -1,0 +1,70 @@
+080000000000000000000002
+070000000000000300000004
+090000000000000000000000
+020000000000000000000000
+020000000000000000000000
+020000000000000000000025
+0200000000000000000000fb
+020000000000000000000027
+02000000000000000000002d
+020000000000000000000032
+02000000000000000000001d
+02000000000000000000004b
+0200000000000000000000cd
+020000000000000000000051
+02000000000000000000009b
+020000000000000000000043
+02000000000000000000006f
+020000000000000000000025
+020000000000000000000011
+020000000000000000000020
+020000000000000000000014
+020000000000000000000000
+020000000000000000000000
+020000000000000000000001
+020000000000000000000034
+020000000000000000000002
+0200000000000000000000a5
+030000000000000000000000
+090000000000000000000000
+010000026400191205835208
+010000004b9511aeaa5d0ba7
+010000002a05dfdd2888bb9f
+0100000100000258b44489c8
+010000026400191205835228
+010000004b9511aeaa5d0ba7
+010000002a05dfdd2888bb9f
+0100000100000258b44489c8
+01000002440d802405522e48
+010000005cd79c4e4389ca85
+0100000100009d7813883835
+01000002411004e20102ae68
+0100000044e6ad0c1e9239fd
+0100000100007e1281da52b1
+01000002804a00d118418a88
+0100000100f2e8b1aa538940
+01000002222915000a2676a8
+010000003e649a2a86891229
+010000004f3cdbd15472846b
+010000002e61e1a238867b17
+0100000100000007f7792bff
+010000020142429208730ac8
+0100000100b60214082865ba
+010000022501150111e4aee8
+0100000061be6a5433ef19cd
+0100000100009e17de6c22fc
+010000030005ed5a4e518029
+060000000000000000000001
+080000000000000100000002
+040000000000000000000000
+080000000000000100000002
+02000000000000000000003c
+040000000000000000000001
+050000000000000000000020
+040000000000000000000002
+050000000000000000000020
+040000000000000000000003
+060000000000000000000001
+050000000000000000000020
+040000000000000000000004
+000000000000000000000000

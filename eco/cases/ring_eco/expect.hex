@@ -1,0 +1,65 @@
+0400000efff000000001ff100051010dff8f
+0400003efff1fffffff4fffbfffe001a004e
+0400fff40026000400127bb9850580007fff
+040000480010ffeaffd6000cfffcffe1ffdc
+0400fffc0002ffec001e00e5ff96fefc0079
+0400000c000900000001000100080001fffb
+040000000000000000000000000000000000
+040000000000000000000000000000000000
+0400000300070004fffd9378d1ca7d4935a9
+0400ffe0ffe8ffdfffeffffa000effe0fff8
+04000000ffce0015001f018cfa4ffe2a06a7
+0400ffd5fffdfffffff30005000000310025
+0400000efff50003fffc00ec0454fef1faf7
+04000010fff9001d000ffffcffffffc0ff7a
+0400001a0009000bfffefdb2012a029dfe9f
+0400000affde003bffc80002fffdfff70020
+0400fffdfff8fffaffee0f43a195ee226d52
+0400fff5002700010000ffc6ffde000d0003
+04000005000700010002ff5ef9db00be0710
+04000012000a007500750000fffefff2fff0
+0400ffea001a000a000efaee06ff05ddf7b1
+0400007cffe300000004fff7ffdafff3ffd4
+04000004fffe0004fffe317d20e5c69ad9fb
+0400fff8ffe20001fffefff60000fffe0007
+0400fff0ffedfff1ffde1d2988b8dec07fff
+0400ff69009efff40004fff5ffcc002bfffe
+040000000000000000000000000000000000
+040000000000000000000000000000000000
+0400fffcfffbfffffffe00720457ff7afb02
+0400fff3fff9ffadffad00000001000a000b
+0400fffb0008000000550131fe07fea5023e
+04000024000200000002000c000efffcfff4
+0400000afffbffdaffdc01540768fe54f74a
+0400fff8ffb70001fffcffe8ffaffffd0010
+04000008000a00060001014b03b7fe7dfbae
+04000009ffebffdeffd600020001ffd40006
+04000008fffe0030ffc9fe1d009e0225ff4d
+0400ffeaffeb0001ffff0000fff0fffc000a
+0400ffff0006fff00033fb7701530554fe3a
+040000100022000200040028ff82fff7fff8
+0400fff8003600090013fddc03b20289fba3
+0400004000000000000d00070004ffd0ffcf
+04000001000100040001ff56ff8d00ca0082
+0400fffdffff00000000000ffff8ffff0001
+04000010fffc0003fffb0119fa97feb3063d
+0400fffbfff80052004b0000fffdfff60026
+040000000000000000000000000000000000
+040000000000000000000000000000000000
+04000016ffdcfffc0005fe50042f01f0fafa
+0400009cfffaffea0004fff3fffe0013002a
+0400fffc0001ffef000e03d7fe87fb8d01d5
+0400000afff70000fffffff300560000fffb
+0400fff60005ffc2009ae776fc401c5c0463
+04000000ffeefffc0000001000270004fff4
+040000000000000000000000000000000000
+040000000000000000000000000000000000
+040000000000000000000000000000000000
+040000000000000000000000000000000000
+0400fff4fff0ffe3fff9fe715664017e9bec
+0400ff8800bffffc0009fff50000001f0003
+0400000effe5000f000c8e5d4c6d7fffa78b
+0400000500220003fffc0018fff50010001e
+0400ffef000dfffd0009fdd101830295fe3d
+0410001900160001000a000000030000ffba
+ff0000000000000000000000000000000000

@@ -1,0 +1,5 @@
+000000000000000000000000000000000000000000000000
+000000000000000000000000000000000000000000000000
+00000000000000000000000014000002000000000102305a
+00000000000000000000000014000002000000000102005a
+00000000000000000000000014000002000000000102005a

@@ -1,0 +1,5 @@
+ffffffffffffffffffffffffffffffffffffffffffffffff
+ffffffffffffffffffffffffffffffffffffffffffffffff
+ffffffffffffffffffffffffffffffff0000ffffffffffff
+ffffffffffffffffffffffffffffffff0000ffffffffffff
+ffffffffffffffffffffffffffffffff0000ffffffffffff
