@@ -26,9 +26,9 @@ real and imaginary parts alike.
 Formats
 -------
 
-========================  ========  =====================================
+=========================  ========  =====================================
 quantity                   format    notes
-========================  ========  =====================================
+=========================  ========  =====================================
 coefficient c              Q1.10     12-bit I and Q
 amplitude                  unsigned  11 bits, 1024 stands for 1.0
 twiddle W                  Q1.14     16-bit I and Q
@@ -45,7 +45,7 @@ substitution z, u, y       Q7.16     24-bit I and Q
 lane accumulator           40 bits   fraction 28 in substitution
 staged element             Q1.15     16-bit I and Q, with a row exponent
 output element             16 bits   I and Q, with the block exponent
-========================  ========  =====================================
+=========================  ========  =====================================
 
 Coefficients
 ------------
