@@ -1,6 +1,6 @@
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py	2026-12-21 15:30:42.332491982 +0000
-+++ b/model/gen_cases.py	2026-12-21 15:37:31.136315007 +0000
++++ b/model/gen_cases.py	2026-12-21 15:39:39.311436952 +0000
 @@ -25,6 +25,8 @@
  OP_BEAT_AT_RELEASE = 0x0E
  OP_SCAN_MODE = 0x0F
@@ -44,17 +44,19 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          while self.received < total:
              step = min(total, self.listed()) - self.received
              assert step > 0, f"{self.name}: waiting for blocks that no solve gives"
-@@ -164,7 +177,8 @@
+@@ -164,7 +177,10 @@
              self.received += step
              self.release()
  
 -    def capture(self, exact_queue=False, settle=True):
-+    def capture(self, exact_queue=False, settle=True, at_release=False):
-+        # With at_release the capture is driven as rst_n rises, so the core may answer it or let it expire
++    def capture(self, exact_queue=False, settle=True, at_release=False, in_reset=False):
++        # With at_release the capture is driven as rst_n rises, so the core may answer it or let it
++        # expire. With in_reset the core is held in reset, so it expires. The core fields are 0 in
++        # either case, but set-valid as the ring sees it may not have caught up with the reset.
          assert not any(block.pivots for block in self.model.pending), \
              f"{self.name}: capture while a clamped subband is due"
          if exact_queue:
-@@ -173,6 +187,7 @@
+@@ -173,6 +189,7 @@
              self.idle(FLAG_SETTLE)
          busy = bool(self.model.pending or self.model.running or self.model.queue)
          taken = self.model.ring_quiet == 0
@@ -62,15 +64,14 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          value = self.model.ring_capture()
          self.model.ring_idle(10)
          for _ in range(model.SEGMENT_BYTES):
-@@ -182,10 +197,56 @@
+@@ -182,10 +199,55 @@
              mask[6] = mask[7] = 0
          if taken and busy and not exact_queue:
              mask[3] = mask[4] = mask[5] = 0
 -        self.command(OP_RING_CAPTURE, len(self.status))
 -        self.status.append((value, mask))
-+        if at_release:
++        if at_release or in_reset:
 +            mask[2] &= ~0x02
-+            mask[8] = 0
 +
 +        # The locked files keep the status of release 1.3, without bit 5 and byte 11
 +        locked = list(value)
@@ -121,7 +122,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      def core_reset(self, cycles, at_reset=None, at_release=None, known=False):
          # With known, every listed block is taken as received or dropped, as after a reset mid-block
          if at_reset is not None:
-@@ -209,6 +270,7 @@
+@@ -209,6 +271,7 @@
          elif self.model.pending:
              self.counting_lost = True
          self.model.core_reset()
@@ -129,7 +130,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          self.block_ends = self.block_ends[:self.received]
          self.array_free = self.now
  
-@@ -236,7 +298,7 @@
+@@ -236,7 +299,7 @@
  
      def wait_beats(self, beats):
          # Waits for a beat of the next block, so a reset after it meets the stream
@@ -138,7 +139,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          start = self.block_ends[self.received] - STREAM_CYCLES
          self.now = max(self.now, start + 2 * beats)
  
-@@ -248,6 +310,18 @@
+@@ -248,6 +311,18 @@
          self.capture()
          self.command(OP_END)
  
@@ -157,7 +158,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      # SCHEDULE
  
      def listed(self):
-@@ -295,7 +369,7 @@
+@@ -295,7 +370,7 @@
              for value in self.commands:
                  handle.write(f"{value:024x}\n")
          with open(os.path.join(folder, "expect.hex"), "w") as handle:
@@ -166,7 +167,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
                  for b, data in enumerate(block.beats):
                      last = int(b == model.BLOCK_BEATS - 1)
                      handle.write(f"{block.tag << 136 | last << 132 | block.exponent << 128 | data:036x}\n")
-@@ -306,9 +380,18 @@
+@@ -306,9 +381,18 @@
                  values.write(f"{pack_bytes(value):048x}\n")
                  masks.write(f"{pack_bytes(mask):048x}\n")
  
@@ -187,7 +188,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def pack_bytes(values):
-@@ -887,6 +970,115 @@
+@@ -887,6 +971,122 @@
      return case
  
  
@@ -270,10 +271,17 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    case.settle()
 +    case.capture()
 +
-+    # the flag is set again after the reset
++    # the flag is set again after the reset, and a capture that expires returns 0 although the
++    # snapshot before it holds 1
 +    for report in clipping:
 +        case.report(report)
 +    case.solve(1, 1, range(8))
++    case.wait_blocks()
++    case.capture()
++    case.reset_later(400, 0)
++    case.capture(settle=False, in_reset=True)
++    case.idle(400)
++    case.settle()
 +    case.end()
 +
 +
@@ -303,7 +311,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  # RUN TABLE
  
  RUNS = {
-@@ -904,25 +1096,39 @@
+@@ -904,25 +1104,39 @@
      "ring": run_ring,
  }
  

@@ -90,4 +90,11 @@
 060000000000000000000004
 050000000000000000000020
 040000000000000000000002
+0d0000000000000400000190
+040000000000000000000003
+050000000000000000000190
+090000000000000000000000
+060000000000000000000004
+050000000000000000000020
+040000000000000000000004
 000000000000000000000000

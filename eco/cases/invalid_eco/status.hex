@@ -1,3 +1,5 @@
 00000000000000000000000014000002000000000002005a
 00000000000000000000000014000002000000000002005a
 00000000000000000000000014000002000000000102305a
+00000000000000000000000014000002000000000002005a
+00000000000000000000000014000002000000000002005a

@@ -1,3 +1,5 @@
-ffffffffffffffffffffffffffffff000000fffffffdffff
+ffffffffffffffffffffffffffffffff0000fffffffdffff
 ffffffffffffffffffffffffffffffff0000ffffffffffff
+ffffffffffffffffffffffffffffffff0000ffffffffffff
+ffffffffffffffffffffffffffffffff0000fffffffdffff
 ffffffffffffffffffffffffffffffff0000ffffffffffff
