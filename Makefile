@@ -223,3 +223,4 @@ clean:
 	rm -rf $(BUILD)/equivalence $(BUILD)/cases $(BUILD)/handoff $(BUILD)/checks $(BUILD)/power $(BUILD)/patched
 
 include eco/eco.mk
+include eco/cases.mk
