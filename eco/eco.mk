@@ -130,3 +130,16 @@ check-layers: $(BUILD)/final/$(TOP).gds
 
 metal-signoff: metal-layout
 	signoff run signoff/ullapool_metal.toml --out $(ECO_DIR)/signoff/$(TOP) -j $(THREADS)
+
+# PICTURE
+# The ECO'd layout's cells, with the used spares marked by group (lanes yellow, core cyan, ring
+# magenta, tie cells white)
+.PHONY: metal-picture
+metal-picture:
+	$(METAL_MAKE) $(ECO_DIR)/final/used_spares.png
+
+ifneq ($(METAL_ECO),)
+$(BUILD)/final/used_spares.png: $(BUILD)/final/$(TOP).odb flow/picture_cells.tcl scripts/eco/mark_used.py
+	PICTURE_DEF=$(BUILD_DIR)/eco/$(TOP).def PICTURE_PNG=$(BUILD_DIR)/final/cells.png $(call run_view,flow/picture_cells.tcl)
+	python3 scripts/eco/mark_used.py $(BUILD)/eco/$(TOP).def $(BUILD)/metal/plan.txt $(BUILD)/final/cells.png $@
+endif
