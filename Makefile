@@ -18,7 +18,7 @@ include tools/power.mk
 $(shell mkdir -p "$$(readlink -m $(BUILD))")
 
 .PHONY: synth floorplan place picture check-floorplan clean FORCE
-.PHONY: scan cts route eco final gds views
+.PHONY: scan cts route eco final gds views release-views
 .PHONY: equivalence early check-cases ci signoff
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
@@ -30,7 +30,15 @@ route: $(BUILD)/route/$(TOP).odb $(BUILD)/route/$(TOP).png
 eco: $(BUILD)/eco/$(TOP).odb
 final: $(BUILD)/final/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
-views: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).lef $(BUILD)/final/$(TOP).odb liberty
+release-views: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).lef $(BUILD)/final/$(TOP).odb liberty
+
+# The hand-off is that of the current release: the metal-only change of 1.4 in build/patched (eco/eco.mk).
+# In a make of an ECO's own, it is that layout's.
+ifeq ($(FUNCTIONAL_ECO)$(METAL_ECO),)
+views: metal-layout
+else
+views: release-views
+endif
 
 # CONTENT STAMPS
 # A stamp holds the hashes of a step's inputs and is rewritten only when they change, so a step
@@ -139,7 +147,7 @@ HANDOFF_FINAL := $(addprefix $(HANDOFF)/$(TOP).,gds lef v spef)
 HANDOFF_CORNERS := $(patsubst $(CHECKS_DIR)/views/%,$(HANDOFF)/%,$(LIBERTY_FILES) $(CLOCK_FILES))
 HANDOFF_SDC := $(HANDOFF)/func.sdc $(HANDOFF)/shift.sdc
 
-views: $(HANDOFF)/manifest.txt
+release-views: $(HANDOFF)/manifest.txt
 
 $(HANDOFF_FINAL): $(HANDOFF)/%: $(BUILD)/final/%
 	@mkdir -p $(@D)
@@ -209,7 +217,7 @@ ci:
 # WHOLE SIGN-OFF
 # The sign-off command and the project's own checks on release 1.3, then on the metal-only change of
 # release 1.4 (eco/eco.mk); any of them failing fails the target
-signoff: final gds views
+signoff: final gds release-views
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \

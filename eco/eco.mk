@@ -28,7 +28,7 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/sources.sha256
 eco-sources: $(ECO_DIR)/design.json
 
 # Patched layout, its views and hand-off
-eco-layout: $(ECO_DIR)/design.json final gds views
+eco-layout: $(ECO_DIR)/design.json final gds release-views
 	$(ECO_MAKE) final gds views
 
 # The macro drop check reads the grid analysis of the place stage, which the ECO neither redoes nor
@@ -88,7 +88,7 @@ METAL_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_DIR) METAL_ECO=1 BASE=$(B
 
 .PHONY: metal-layout metal-checks metal-signoff check-layers
 
-metal-layout: $(ECO_DIR)/design.json final gds views
+metal-layout: $(ECO_DIR)/design.json final gds release-views
 	$(METAL_MAKE) synth final gds views
 
 ifneq ($(METAL_ECO),)
