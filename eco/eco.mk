@@ -89,7 +89,7 @@ METAL_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_DIR) METAL_ECO=1 BASE=$(B
 .PHONY: metal-layout metal-checks metal-signoff check-layers
 
 metal-layout: $(ECO_DIR)/design.json final gds release-views
-	$(METAL_MAKE) synth final gds views
+	$(METAL_MAKE) synth final gds views $(ECO_DIR)/final/changed_timing_compare.txt
 
 ifneq ($(METAL_ECO),)
 $(BUILD)/metal/inputs.sha256: $(BASE)/final/$(TOP).odb $(BASE)/final/$(TOP).def $(BASE)/final/$(TOP).v \
@@ -114,6 +114,14 @@ $(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(TOP).odb flow/metal_final.tcl flow/
 
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha256
 	METAL_PLAN=$(abspath $(BUILD)/metal/plan.txt) $(call run_stage,flow/metal_final.tcl,$(@D)/log.txt)
+
+# The same slack report on the released layout, and the two side by side
+$(BUILD)/final/changed_timing_base.txt: $(BUILD)/final/$(TOP).odb flow/metal_base_timing.tcl
+	METAL_BASE=$(abspath $(BASE)/final/$(TOP).odb) METAL_NETS=$(abspath $(BUILD)/metal/changed_nets.txt) \
+	  METAL_REPORT=$(abspath $@) $(call run_stage,flow/metal_base_timing.tcl,$(BUILD)/final/base_timing_log.txt)
+
+$(BUILD)/final/changed_timing_compare.txt: $(BUILD)/final/changed_timing_base.txt scripts/eco/compare_timing.py
+	python3 scripts/eco/compare_timing.py $< $(BUILD)/final/changed_timing.txt > $@
 endif
 
 # Own checks of the ECO'd layout. The macro drop check reads the metal sign-off's report, which

@@ -147,11 +147,12 @@ GROUPS = {
 # Revision bits come from the tie cells of the island that holds their gate
 TIES = {f"REVISION{bit}": REVISION >> bit & 1 for bit in range(8)}
 
-# The ring's outputs are mapped here, so that each revision bit is one AO22 input on a tie cell.
+# The ring's outputs are mapped here, so that each revision bit is one AO22 input on a tie net: the
+# island's tie-low, or an inverter of it for a 1.
 # Two copies of the load select each drive four of the revision gates, to hold the slew limit.
 def revision_gate(bit):
     flop = f"u_ring.segment[{88 + bit}]$_SDFF_PP0_/D"
-    return ("AO22x1_ASAP7_75t_R", {"A1": f"OLD:{flop}", "A2": "TIE1", "B1": f"@replace{bit // 4}",
+    return ("AO22x1_ASAP7_75t_R", {"A1": f"OLD:{flop}", "A2": "SAME:A1", "B1": f"@replace{bit // 4}",
                                    "B2": f"REVISION{bit}", "Y": flop})
 
 
@@ -160,8 +161,8 @@ CELLS = {
         ("NOR2x1_ASAP7_75t_R", {"A": "ring_keep", "B": "~ring_reset_n", "Y": "@replace0"}),
         ("NOR2x1_ASAP7_75t_R", {"A": "ring_keep", "B": "~ring_reset_n", "Y": "@replace1"}),
         ("NOR2x1_ASAP7_75t_R", {"A": "~ring_answer", "B": "status_clipped.QN", "Y": "@clipped"}),
-        ("AO22x1_ASAP7_75t_R", {"A1": "OLD:u_ring.segment[13]$_SDFF_PP0_/D", "A2": "TIE1",
-                                "B1": "@clipped", "B2": "TIE1", "Y": "u_ring.segment[13]$_SDFF_PP0_/D"}),
+        ("AO22x1_ASAP7_75t_R", {"A1": "OLD:u_ring.segment[13]$_SDFF_PP0_/D", "A2": "SAME:A1",
+                                "B1": "@clipped", "B2": "SAME:B1", "Y": "u_ring.segment[13]$_SDFF_PP0_/D"}),
         *[revision_gate(bit) for bit in range(8)],
     ],
 }

@@ -43,7 +43,8 @@ set_extraction_rules_file $kit/rcx_patterns.rules
 extract_parasitics -for_timing
 report_stage final
 
-# Worst setup and hold through each net that the change taps or reroutes
+# Worst setup and hold through each net that the change taps or reroutes, to the endpoints of the
+# released layout, so that the figures compare with the same report on it
 set channel [open [file join $::env(BUILD_DIR) metal changed_nets.txt]]
 set changed [split [string trim [read $channel]] "\n"]
 close $channel
@@ -52,8 +53,14 @@ puts $channel [format "%-40s %10s %10s" net setup_ps hold_ps]
 foreach name $changed {
   set slacks {}
   foreach kind {max min} {
-    set paths [find_timing_paths -through [get_nets $name] -path_delay $kind]
-    lappend slacks [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "-"}]
+    set worst "-"
+    foreach path [find_timing_paths -through [get_nets $name] -path_delay $kind -group_path_count 50 \
+      -endpoint_path_count 1] {
+      if {[string match spare_* [get_full_name [get_property $path endpoint]]]} continue
+      set worst [format %.1f [get_property $path slack]]
+      break
+    }
+    lappend slacks $worst
   }
   puts $channel [format "%-40s %10s %10s" $name {*}$slacks]
 }

@@ -22,17 +22,17 @@ sys.path.insert(0, str(Path(__file__).parent))
 from netlist import Netlist, clean, kit_liberty  # noqa: E402
 
 # SPARE KINDS
-# Yosys maps each group onto its simple gate types. Each type is taken by a spare master, some with
-# inputs tied to the island's own tie cells, so that a four-input cell serves as a smaller one.
+# Yosys maps each group onto its simple gate types. Each type is taken by a spare master, with spare
+# inputs tied low or joined to another input, so that a four-input cell serves as a smaller one.
 KINDS = {
     "$_NOT_":  (("INVx2_ASAP7_75t_R", "INVx1_ASAP7_75t_R"), {"A": "A"}, {}),
     "$_NAND_": (("NAND2x1_ASAP7_75t_R",), {"A": "A", "B": "B"}, {}),
     "$_NOR_":  (("NOR2x1_ASAP7_75t_R",), {"A": "A", "B": "B"}, {}),
     "$_XOR_":  (("XOR2x1_ASAP7_75t_R",), {"A": "A", "B": "B"}, {}),
     "$_AND_":  (("AO22x1_ASAP7_75t_R",), {"A": "A1", "B": "A2"}, {"B1": 0, "B2": 0}),
-    "$_OR_":   (("AO22x1_ASAP7_75t_R",), {"A": "A1", "B": "B1"}, {"A2": 1, "B2": 1}),
-    "$_AOI3_": (("AOI22x1_ASAP7_75t_R",), {"A": "A1", "B": "A2", "C": "B1"}, {"B2": 1}),
-    "$_OAI3_": (("OAI22x1_ASAP7_75t_R",), {"A": "A1", "B": "A2", "C": "B1"}, {"B2": 0}),
+    "$_OR_":   (("AO22x1_ASAP7_75t_R",), {"A": "A1", "B": "B1"}, {"A2": "A1", "B2": "B1"}),
+    "$_AOI3_": (("AOI22x1_ASAP7_75t_R",), {"A": "A1", "B": "A2", "C": "B1"}, {"B2": "B1"}),
+    "$_OAI3_": (("OAI22x1_ASAP7_75t_R",), {"A": "A1", "B": "A2", "C": "B1"}, {"B2": "B1"}),
     "$_AOI4_": (("AOI22x1_ASAP7_75t_R",), {"A": "A1", "B": "A2", "C": "B1", "D": "B2"}, {}),
     "$_OAI4_": (("OAI22x1_ASAP7_75t_R",), {"A": "A1", "B": "A2", "C": "B1", "D": "B2"}, {}),
 }
@@ -228,7 +228,7 @@ def symbolic(group, outputs, inputs, cells, taps, change):
             else:
                 pins[pin] = ("local", net)
         for pin, level in tied.items():
-            pins[pin] = ("tie", level)
+            pins[pin] = pins[level] if isinstance(level, str) else ("tie", level)
         result.append({"masters": masters, "kind": cell["kind"].strip("$_"), "pins": pins})
     return result
 
@@ -242,6 +242,8 @@ def explicit(group, outputs, cells, taps, change):
         for pin, signal in connections.items():
             if signal in ("TIE0", "TIE1"):
                 pins[pin] = ("tie", int(signal[-1]))
+            elif signal.startswith("SAME:"):
+                pins[pin] = ("same", signal[5:])
             elif signal in change.TIES:
                 pins[pin] = ("tie", change.TIES[signal])
             elif signal.startswith("OLD:"):
@@ -429,14 +431,23 @@ def main():
     used = []
     tie_high_used = set()
 
+    # A constant 1 is an inverter of the island on its tie-low net. The island's TIEHI is left alone,
+    # since a cell that gets its first connection counts as added in the frozen comparison.
     def tie_net(island, level):
         if level == 0:
             return f"spare_{island}_tie_lo"
         net = f"eco_tie_high_{island}"
         if island not in tie_high_used:
             tie_high_used.add(island)
-            plan.append((ties[island][1]["name"], "H", net))
-            used.append(("tie", ties[island][1], "TIEHI", ""))
+            inverters = [spare for master in ("INVx1_ASAP7_75t_R", "INVx2_ASAP7_75t_R")
+                         for spare in free[master] if spare["island"] == island]
+            if not inverters:
+                sys.exit(f"metal_plan: island {island} has no free inverter for a constant 1")
+            inverter = inverters[0]
+            free[inverter["master"]].remove(inverter)
+            plan.append((inverter["name"], "A", f"spare_{island}_tie_lo"))
+            plan.append((inverter["name"], "Y", net))
+            used.append(("tie", inverter, "TIE1", ""))
         return net
 
     for group, (outputs, cells, anchor) in groups.items():
@@ -465,6 +476,8 @@ def main():
             spare = where[index]
             used.append((group, spare, cell["kind"], ""))
             for pin, signal in sorted(cell["pins"].items()):
+                if signal[0] == "same":
+                    signal = cell["pins"][signal[1]]
                 kind = signal[0]
                 if kind == "out":
                     output = list(outputs)[signal[1]]
