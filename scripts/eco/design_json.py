@@ -17,7 +17,11 @@ def moved(path):
 design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["model"] = moved(design["model"])
-missing = [path for path in design["files"] + design["bench"]["files"] if not Path(path).exists()]
+
+# The patched bench reads the clipped flag's expectations and the directed phases from eco/cases
+design["bench"]["data"] = design["bench"]["data"] + ["eco/cases"]
+checked = design["files"] + design["bench"]["files"] + design["bench"]["data"]
+missing = [path for path in checked if not Path(path).exists()]
 if missing:
     sys.exit(f"design_json: missing {missing}")
 Path(out_path).write_text(json.dumps(design, indent=2) + "\n")
