@@ -1,7 +1,15 @@
-diff -ruN a/tb/ullapool_tb.sv b1/tb/ullapool_tb.sv
+diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
 --- a/tb/ullapool_tb.sv	2026-12-21 15:32:08.621987592 +0000
-+++ b1/tb/ullapool_tb.sv	2026-12-21 15:51:37.280189763 +0000
-@@ -37,6 +37,11 @@
++++ b/tb/ullapool_tb.sv	2026-12-21 15:51:08.346355618 +0000
+@@ -30,6 +30,7 @@
+   localparam logic [7:0] OP_CAPTURE_ONLY = 8'h13;
+   localparam logic [7:0] OP_RECORD_BLOCK = 8'h14;
+   localparam logic [7:0] OP_REPEAT_BLOCK = 8'h15;
++  localparam logic [7:0] OP_STOP_ON_WRONG = 8'h16;
+   localparam logic [15:0] BENCH_CAPTURE = 16'hFFFF;      // capture index with no entry in the status file
+   localparam int AT_RELEASE = 16;                      // argument bit of a capture driven as rst_n rises
+ 
+@@ -37,6 +38,11 @@
    localparam int SEGMENT_BYTES = 24;
    localparam int OUTPUT_WAIT_BYTE = 9;       // bytes 9 and 10, low byte first
    localparam int OUTPUT_WAIT_MAX = 65535;
@@ -13,7 +21,7 @@ diff -ruN a/tb/ullapool_tb.sv b1/tb/ullapool_tb.sv
    localparam int ERROR_PRINT_LIMIT = 40;
    localparam int ERROR_STOP_LIMIT = 400;
  
-@@ -138,6 +143,20 @@
+@@ -138,6 +144,20 @@
    int expected_count = 0;
    int expected_blocks = 0;
  
@@ -34,7 +42,7 @@ diff -ruN a/tb/ullapool_tb.sv b1/tb/ullapool_tb.sv
    // SCOREBOARD
    int errors = 0;
    int current_command = 0;
-@@ -169,6 +188,7 @@
+@@ -169,6 +189,7 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("ready=%s", ready_mode));
      void'($value$plusargs("seed=%d", seed));
@@ -42,7 +50,7 @@ diff -ruN a/tb/ullapool_tb.sv b1/tb/ullapool_tb.sv
      verbose = $test$plusargs("verbose");
      if ($value$plusargs("period_ns=%f", period_ns))
        clk_period_ps = $rtoi(period_ns * 1000.0 + 0.5);
-@@ -189,6 +209,10 @@
+@@ -189,6 +210,10 @@
      for (int i = 0; i < STATUS_DEPTH; i++) begin
        status_value[i] = '0;
        status_mask[i] = '0;
@@ -53,7 +61,7 @@ diff -ruN a/tb/ullapool_tb.sv b1/tb/ullapool_tb.sv
      end
  
      if (!file_exists({folder, "commands.hex"})) begin
-@@ -209,21 +233,82 @@
+@@ -209,21 +234,82 @@
          command_count = i + 1;
          break;
        end
@@ -82,8 +90,8 @@ diff -ruN a/tb/ullapool_tb.sv b1/tb/ullapool_tb.sv
 +    if (sections > 1)
 +      $display("directed phase %s/%s_eco: %0d commands, %0d expected beats", eco_cases, test_name,
 +               command_count - case_command_count, expected_count - section_end[0]);
-   endtask
- 
++  endtask
++
 +  function automatic int expected_end(int first);
 +    for (int i = first; i < EXPECT_DEPTH; i++)
 +      if (expected[i][143:136] == 8'hFF)
@@ -134,8 +142,8 @@ diff -ruN a/tb/ullapool_tb.sv b1/tb/ullapool_tb.sv
 +      fail($sformatf("%scommands.hex has no end within %0d commands", folder, COMMAND_DEPTH));
 +    expected_count = expected_end(expected_count);
 +    section_end[1] = expected_count;
-+  endtask
-+
+   endtask
+ 
 +  // Expected beats of the running section
 +  function automatic int section_limit();
 +    return section < sections ? section_end[section] : expected_count;
@@ -144,15 +152,53 @@ diff -ruN a/tb/ullapool_tb.sv b1/tb/ullapool_tb.sv
    // BENCH PHASES
    // Appended to the case commands, with a set and reports of their own
    localparam int PHASE_SLOT = 24;
-@@ -237,6 +322,7 @@
+@@ -237,6 +323,11 @@
    localparam int STALE_RESET_FIRST = 241;    // core cycles from the solve beat, 17 before the fill's last operation
    localparam int STALE_RESET_STEPS = 24;
  
++  // Group pointer sweep: layer 0 on ports 0 to 7 in the solve that a reset cuts, on ports 24 to 31 after it
++  localparam int POINTER_RESET_FIRST = 60;     // core cycles from the solve beat, late in the fill's first layer
++  localparam int POINTER_RESET_PITCH = 20;
++  localparam int POINTER_RESET_STEPS = 8;
 +
    int case_commands = 0;
  
    function automatic void add_command(logic [7:0] op, logic [87:0] argument = '0);
-@@ -761,21 +847,105 @@
+@@ -402,6 +493,33 @@
+         end
+         add_command(OP_IDLE, BLOCK_BEATS);
+       end
++
++      // Core resets stepped through the first five layers of a fill, each
++      // followed by a fill whose layer 0 starts in group 6. A group pointer
++      // that kept its place across the reset skips the groups of layer 0 below
++      // it, and groups 0 and 1 still hold the cut fill's layer 0, so the block
++      // differs from the recorded one. The run ends at the first wrong block,
++      // because the IDFT's own assertion stops the simulation as soon as such a
++      // pointer stands above the first element of a fill.
++      "exponents": begin
++        add_set();
++        add_reports();
++        add_command(OP_RECORD_BLOCK);
++        add_solve(1, STALE_ORDER);
++        add_command(OP_WAIT_PHASE_BEATS, BLOCK_BEATS);
++        add_command(OP_REPEAT_BLOCK);
++        add_command(OP_STOP_ON_WRONG);
++        for (int step = 0; step < POINTER_RESET_STEPS; step++) begin
++          add_solve(1);
++          add_command(OP_IDLE, 88'(POINTER_RESET_FIRST + POINTER_RESET_PITCH * step));
++          add_command(OP_CORE_RESET, 1);
++          add_command(OP_WAIT_RING_SETTLE);
++          add_reports();
++          add_solve(1, STALE_ORDER);
++          add_command(OP_WAIT_PHASE_BEATS, BLOCK_BEATS);
++        end
++        add_capture();
++      end
+       default: ;
+     endcase
+     if (command_count != case_commands)
+@@ -761,21 +879,105 @@
      captures_checked++;
      check_output_wait(taken_before, got, label);
      if (index < 0) begin
@@ -266,7 +312,24 @@ diff -ruN a/tb/ullapool_tb.sv b1/tb/ullapool_tb.sv
    endtask
  
    function automatic int output_wait_status();
-@@ -857,8 +1027,8 @@
+@@ -808,6 +1010,7 @@
+   bit  reference_compare = 1'b0;           // one block after each core reset must repeat it
+   int  reference_beats = 0;
+   int  reference_wrong = 0;
++  bit  stop_on_wrong = 1'b0;
+ 
+   function automatic int max_magnitude(int peak, logic signed [15:0] part);
+     int magnitude;
+@@ -835,6 +1038,8 @@
+                        reference_block[phase_beats][131:128], reference_block[phase_beats][127:0]));
+       block_failed = 1'b1;
+       reference_wrong++;
++      if (stop_on_wrong)
++        finish_run();
+     end
+   endtask
+ 
+@@ -857,8 +1062,8 @@
      if (phase_running) begin
        check_phase_beat();
        phase_beats++;
@@ -277,7 +340,7 @@ diff -ruN a/tb/ullapool_tb.sv b1/tb/ullapool_tb.sv
      end else begin
        entry = expected[expect_index];
        if ({pc_out_last, pc_out_exp, pc_out_data} !== entry[132:0]) begin
-@@ -902,7 +1072,7 @@
+@@ -902,7 +1107,7 @@
  
    // Expected beats of solves up to the tag are dropped, and so is the rest of a partly received block
    task automatic drop_expected();
@@ -286,7 +349,7 @@ diff -ruN a/tb/ullapool_tb.sv b1/tb/ullapool_tb.sv
             (expected[expect_index][143:136] <= drop_tag || expect_index % BLOCK_BEATS != 0)) begin
        if (expected[expect_index][132]) begin
          blocks_consumed++;
-@@ -1064,6 +1234,8 @@
+@@ -1064,6 +1269,8 @@
        repeat_queue.delete();
        repeat_position = 0;
        phase_beats = 0;
@@ -295,7 +358,7 @@ diff -ruN a/tb/ullapool_tb.sv b1/tb/ullapool_tb.sv
        if (drop_pending)
          drop_expected();
      end
-@@ -1262,11 +1434,16 @@
+@@ -1262,11 +1469,16 @@
      for (current_command = 0; current_command < command_count; current_command++) begin
        command = commands[current_command];
        case (command[95:88])
@@ -314,7 +377,7 @@ diff -ruN a/tb/ullapool_tb.sv b1/tb/ullapool_tb.sv
              phase_running = 1'b1;
          end
          OP_BEAT:
-@@ -1284,7 +1461,7 @@
+@@ -1284,7 +1496,7 @@
            idle_clk(command[31:0]);
          OP_WAIT_BLOCKS: begin
            idle_clk(1);
@@ -323,7 +386,7 @@ diff -ruN a/tb/ullapool_tb.sv b1/tb/ullapool_tb.sv
              next_clk();
          end
          OP_CORE_RESET:
-@@ -1305,7 +1482,7 @@
+@@ -1305,7 +1517,7 @@
          end
          OP_WAIT_BEATS: begin
            idle_clk(1);
@@ -332,7 +395,16 @@ diff -ruN a/tb/ullapool_tb.sv b1/tb/ullapool_tb.sv
              next_clk();
          end
          OP_SCAN_MODE: begin
-@@ -1386,6 +1563,9 @@
+@@ -1341,6 +1553,8 @@
+           reference_first = phase_beats;
+           reference_recorded = 0;
+         end
++        OP_STOP_ON_WRONG:
++          stop_on_wrong = 1'b1;
+         OP_REPEAT_BLOCK: begin
+           if (reference_recorded != BLOCK_BEATS)
+             fail($sformatf("recorded block holds %0d beats, not %0d", reference_recorded, BLOCK_BEATS));
+@@ -1386,6 +1600,9 @@
               output_waits, output_captures, output_saturated, command_count - case_commands);
      if (reference_compare)
        $display("SUMMARY recorded block: %0d phase beats compared with it, %0d wrong", reference_beats, reference_wrong);
