@@ -14,8 +14,9 @@ BOUND = 1 << 23
 
 
 # STIMULUS
-# The narrowing inputs are drawn near the saturation bounds as well as across their range, and
-# both accumulator rows hold the same value, so the row select does not matter.
+# The narrowing inputs are drawn near the saturation bounds as well as across their range. For the
+# tap search both accumulator rows hold the same value, so that a tap found does not depend on the
+# row select; the plan's own check draws them apart.
 def draw(rng, width, scale):
     roll = rng.random()
     if roll < 0.3:
@@ -31,7 +32,7 @@ def signed(value, width):
     return value - (1 << width) if value >> (width - 1) & 1 else value
 
 
-def stimulus(rng, vectors):
+def stimulus(rng, vectors, apart=False):
     """Register bits with drawn values, as bit vectors, and the drawn values themselves."""
     states = {}
     drawn = {}
@@ -46,10 +47,12 @@ def stimulus(rng, vectors):
     for lane in range(LANES):
         prefix = LANE.format(lane=lane)
         for part in ("real", "imag"):
-            values = [draw(rng, 40, 1 << 12) for _ in range(vectors)]
-            drawn[(lane, part)] = values
+            rows = []
             for row in (0, 1):
+                values = [draw(rng, 40, 1 << 12) for _ in range(vectors)] if apart or not rows else rows[0]
+                rows.append(values)
                 place(f"{prefix}sum_{part}[{row}]", values, 40)
+            drawn[(lane, part)] = rows
         for part in (0, 1):
             values = [draw(rng, 46, 1) for _ in range(vectors)]
             drawn[(lane, "quotient", part)] = values
@@ -78,8 +81,10 @@ def taps(state, drawn, vectors):
     found = {}
     for lane in range(LANES):
         prefix = LANE.format(lane=lane)
+        row = state(f"{prefix}narrow_op[9]")
         for part in ("real", "imag"):
-            values = [rounded24(value) for value in drawn[(lane, part)]]
+            rows = drawn[(lane, part)]
+            values = [rounded24(rows[row >> index & 1][index]) for index in range(vectors)]
             found[f"lane{lane}_{part}_high"] = vector(lambda k: values[k] > BOUND - 1, vectors)
             found[f"lane{lane}_{part}_low"] = vector(lambda k: values[k] < -BOUND, vectors)
         for part in (0, 1):
@@ -147,13 +152,18 @@ GROUPS = {
 # Revision bits come from the tie cells of the island that holds their gate
 TIES = {f"REVISION{bit}": REVISION >> bit & 1 for bit in range(8)}
 
-# The ring's outputs are mapped here, so that each revision bit is one AO22 input on a tie net: the
-# island's tie-low, or an inverter of it for a 1.
-# Two copies of the load select each drive four of the revision gates, to hold the slew limit.
-def revision_gate(bit):
+# The ring's outputs are mapped here, so that each revision bit is one input on a tie net: the
+# island's tie-low, or an inverter of it for a 1. Each bit is an AOI22 and an inverter, since an
+# island has two AOI22s and one AO22. Two copies of the load select drive four bits each, to hold
+# the slew limit.
+INVERTER = "INVx2_ASAP7_75t_R|INVx1_ASAP7_75t_R"
+
+
+def revision_gates(bit):
     flop = f"u_ring.segment[{88 + bit}]$_SDFF_PP0_/D"
-    return ("AO22x1_ASAP7_75t_R", {"A1": f"OLD:{flop}", "A2": "SAME:A1", "B1": f"@replace{bit // 4}",
-                                   "B2": f"REVISION{bit}", "Y": flop})
+    return [("AOI22x1_ASAP7_75t_R", {"A1": f"OLD:{flop}", "A2": "SAME:A1", "B1": f"@replace{bit // 4}",
+                                     "B2": f"REVISION{bit}", "Y": f"@revision{bit}_n"}),
+            (INVERTER, {"A": f"@revision{bit}_n", "Y": flop})]
 
 
 CELLS = {
@@ -163,6 +173,6 @@ CELLS = {
         ("NOR2x1_ASAP7_75t_R", {"A": "~ring_answer", "B": "status_clipped.QN", "Y": "@clipped"}),
         ("AO22x1_ASAP7_75t_R", {"A1": "OLD:u_ring.segment[13]$_SDFF_PP0_/D", "A2": "SAME:A1",
                                 "B1": "@clipped", "B2": "SAME:B1", "Y": "u_ring.segment[13]$_SDFF_PP0_/D"}),
-        *[revision_gate(bit) for bit in range(8)],
+        *[gate for bit in range(8) for gate in revision_gates(bit)],
     ],
 }

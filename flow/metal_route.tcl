@@ -22,7 +22,8 @@ close $channel
 
 # HELD NETS
 # Every other net becomes special, with its wires as special wires, so that the router sees
-# them as fixed shapes and routes only the changed nets
+# them as fixed shapes and routes only the changed nets. A special net keeps only the layer's own
+# spacing, so the wires of a net with a wider rule (the clock trunks) are grown by the difference.
 set held 0
 set shapes 0
 set shape [odb::dbShape]
@@ -35,6 +36,7 @@ foreach net [$block getNets] {
     continue
   }
   set special [odb::dbSWire_create $net ROUTED]
+  set rule [$net getNonDefaultRule]
   $walker begin $wire
   while {[$walker next $shape]} {
     if {[$shape isVia]} {
@@ -47,7 +49,13 @@ foreach net [$block getNets] {
       set y [expr {[$shape yMin] - [$box yMin]}]
       odb::dbSBox_create $special $via $x $y NONE
     } else {
-      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      set layer [$shape getTechLayer]
+      set grow 0
+      if {$rule ne "NULL" && [set layer_rule [$rule getLayerRule $layer]] ne "NULL"} {
+        set grow [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+      }
+      odb::dbSBox_create $special $layer [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
+        [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}] NONE
     }
     incr shapes
   }

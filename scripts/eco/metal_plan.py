@@ -36,8 +36,10 @@ KINDS = {
     "$_AOI4_": (("AOI22x1_ASAP7_75t_R",), {"A": "A1", "B": "A2", "C": "B1", "D": "B2"}, {}),
     "$_OAI4_": (("OAI22x1_ASAP7_75t_R",), {"A": "A1", "B": "A2", "C": "B1", "D": "B2"}, {}),
 }
-GATE_TYPES = "NAND,NOR,XOR,AND,OR,AOI3,OAI3,AOI4,OAI4"
+# AND and OR would take an island's one AO22, which the ring needs, so they are left out
+GATE_TYPES = "NAND,NOR,XOR,AOI3,OAI3,AOI4,OAI4"
 FLOP_MASTER = "DFFHQNx1_ASAP7_75t_R"
+ONE_REACH = 15.0                              # um from a gate to a shared constant 1
 IDENTIFIER = re.compile(r"[A-Za-z_][\w.$\[\]/]*")
 
 
@@ -260,7 +262,7 @@ def explicit(group, outputs, cells, taps, change):
                 if name not in taps or not taps[name][polarity]:
                     sys.exit(f"metal_plan: {group} needs tap {signal}, which the layout lacks")
                 pins[pin] = ("tap", name, polarity)
-        result.append({"masters": (master,), "kind": master.split("_")[0], "pins": pins})
+        result.append({"masters": tuple(master.split("|")), "kind": master.split("_")[0], "pins": pins})
     return result
 
 
@@ -285,7 +287,7 @@ def check_plan(netlist, change, plan, groups, seed, log):
             else:
                 after.loads[net].append((name, pin))
     rng = random.Random(seed)
-    states, drawn = change.stimulus(rng, vectors)
+    states, drawn = change.stimulus(rng, vectors, apart=True)
     inputs = {port: rng.getrandbits(vectors) for port in netlist.ports}
     values = after.simulate(vectors, states, inputs, seed + 1)
     old_values = before.simulate(vectors, states, inputs, seed + 1)
@@ -431,23 +433,24 @@ def main():
     used = []
     tie_high_used = set()
 
-    # A constant 1 is an inverter of the island on its tie-low net. The island's TIEHI is left alone,
-    # since a cell that gets its first connection counts as added in the frozen comparison.
-    def tie_net(island, level):
+    # A constant 1 is a spare inverter on its island's tie-low net, shared by the gates within reach.
+    # The islands' TIEHI cells are left alone, since a cell that gets its first connection counts as
+    # added in the frozen comparison.
+    ones = []
+
+    def tie_net(spare, level):
         if level == 0:
-            return f"spare_{island}_tie_lo"
-        net = f"eco_tie_high_{island}"
-        if island not in tie_high_used:
-            tie_high_used.add(island)
-            inverters = [spare for master in ("INVx1_ASAP7_75t_R", "INVx2_ASAP7_75t_R")
-                         for spare in free[master] if spare["island"] == island]
-            if not inverters:
-                sys.exit(f"metal_plan: island {island} has no free inverter for a constant 1")
-            inverter = inverters[0]
-            free[inverter["master"]].remove(inverter)
-            plan.append((inverter["name"], "A", f"spare_{island}_tie_lo"))
-            plan.append((inverter["name"], "Y", net))
-            used.append(("tie", inverter, "TIE1", ""))
+            return f"spare_{spare['island']}_tie_lo"
+        place = (spare["x"], spare["y"])
+        for net, where_one in ones:
+            if distance(where_one, place) <= ONE_REACH:
+                return net
+        inverter = take(("INVx1_ASAP7_75t_R", "INVx2_ASAP7_75t_R"), place)
+        net = f"eco_one_{inverter['island']}_{len(ones)}"
+        ones.append((net, (inverter["x"], inverter["y"])))
+        plan.append((inverter["name"], "A", f"spare_{inverter['island']}_tie_lo"))
+        plan.append((inverter["name"], "Y", net))
+        used.append(("tie", inverter, "ONE", ""))
         return net
 
     for group, (outputs, cells, anchor) in groups.items():
@@ -486,7 +489,7 @@ def main():
                     instance, flop_pin = list(outputs)[signal[1]].split("/")
                     net = netlist.cells[instance][1][flop_pin]
                 elif kind == "tie":
-                    net = tie_net(spare["island"], signal[1])
+                    net = tie_net(spare, signal[1])
                 elif kind == "flop":
                     net = f"eco_{signal[1]}_qn"
                 elif kind == "local":

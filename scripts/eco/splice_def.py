@@ -43,6 +43,24 @@ def pins(block):
     return sorted(head.replace("(", " ( ").replace(")", " ) ").split()[2:])
 
 
+def supply_pins_last(lines):
+    """The DEF writer puts the supply pins first, while the released database, whose order the LEF
+    abstract follows, has them last: they go back to the end of PINS."""
+    start = next(i for i, line in enumerate(lines) if line.startswith("PINS "))
+    end = next(i for i, line in enumerate(lines) if line.startswith("END PINS"))
+    signal, supply = [], []
+    block = []
+    for line in lines[start + 1:end]:
+        if line.lstrip().startswith("- ") and block:
+            (supply if any("+ USE POWER" in l or "+ USE GROUND" in l for l in block) else signal).append(block)
+            block = []
+        block.append(line)
+    if block:
+        (supply if any("+ USE POWER" in l or "+ USE GROUND" in l for l in block) else signal).append(block)
+    ordered = [line for block in signal + supply for line in block]
+    return lines[:start + 1] + ordered + lines[end:]
+
+
 def main():
     edited_path, scratch_path, changed_path, out_path = sys.argv[1:5]
     edited = open(edited_path).read().splitlines(keepends=True)
@@ -67,7 +85,7 @@ def main():
     body = []
     for name in order:
         body.extend(scratch_nets[name] if name in wanted else edited_nets[name])
-    out = edited[:start + 1] + body + edited[end:]
+    out = supply_pins_last(edited[:start + 1] + body + edited[end:])
     open(out_path, "w").writelines(out)
     print(f"splice_def: {len(wanted)} nets spliced, {len(order) - len(wanted)} kept")
 
