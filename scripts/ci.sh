@@ -27,6 +27,12 @@ step model python3 model/test_model.py
 step cases make check-cases
 step function signoff run signoff/ullapool.toml --only lock,design,bench,coverage,mutants
 
+# RELEASE 1.4 MODEL AND BENCH
+# The patches applied to a copy of the sources, the cases regenerated, and the patched bench
+step eco-cases make check-eco-cases
+step eco-function signoff run signoff/ullapool_metal.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/ullapool_metal_function
+
 # FLOW TO PLACEMENT
 step place make place
 step floorplan make check-floorplan

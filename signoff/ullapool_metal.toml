@@ -107,3 +107,9 @@ scheme = "qualified"
 from = ["u_config_core.status_flags", "spare_26_dffhqnx1_0", "u_config_core.status_queue", "u_config_core.status_running", "u_config_core.status_solves", "u_config_core.status_wait", "u_config_core.status_output_wait"]
 to = ["u_ring.segment"]
 reason = "the core's status snapshot is held from the capture request until the handshake is idle; the ring writes it into the segment only at the edge where the synchronized acknowledge is first seen"
+
+# FAULTS
+# Review row R-10: a lost reset of the IDFT's group pointer must fail the bench
+[[fault]]
+patch = "eco/faults/idft_group_reset.patch"
+fails = "bench:run/test=exponents,ready=always"
