@@ -74,3 +74,24 @@ detailed_route -output_drc [file join $stage_dir route_drc.rpt] \
   -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
   -verbose 0
 write_def [file join $stage_dir scratch.def]
+
+# The grown trunks break width and spacing rules among the held shapes, which exist only in this
+# session. A violation that touches a changed net is real, and stops the stage.
+set channel [open [file join $stage_dir route_drc.rpt]]
+set report [read $channel]
+close $channel
+set real 0
+set held 0
+foreach block [lrange [split [string map {"violation type:" "\x01"} $report] "\x01"] 1 end] {
+  set touches 0
+  foreach {- name} [regexp -all -inline {net:(\S+)} $block] {
+    if {[dict exists $changed [string map {"\\" ""} $name]]} {
+      set touches 1
+    }
+  }
+  if {$touches} { incr real } else { incr held }
+}
+puts "metal route: $real violations on changed nets, $held among held shapes only"
+if {$real} {
+  fail "$real routing violations on the changed nets, see route_drc.rpt"
+}
