@@ -612,7 +612,11 @@ R-10 and R-11 from the bench work.
      - Listed as open items. The existing per-beat checks still judge every
        phase beat.
      - The bench work's fault runs (group pointer reset removed: no run
-       fails).
+       fails). From release 1.4 the ``exponents`` run ends with a sweep of
+       eight one-cycle core resets through fills of layer 0, each followed
+       by a solve that must repeat a block recorded before the sweep, and
+       the metal sign-off plants the lost reset as a fault that this run
+       must catch.
    * - R-11
      - The spare flops are plain flops, so a metal-only change that uses
        one adds state that no chain reaches.
@@ -620,3 +624,134 @@ R-10 and R-11 from the bench work.
      - Listed with the spares in the integration notes.
      - ``check-scan`` names the 140 spare flops outside the chains.
 
+
+Review of the release 1.4 metal-only change
+-------------------------------------------
+
+A fresh reviewer read the plan of the 1.4 change (plan notes, Metal-only ECO
+of release 1.4) and its first build in ``build/patched``, and ran parts of it
+again: the bench on the patched sources, the timing through every changed
+net on both layouts, a simulation of the changed netlist with the two
+accumulator rows drawn apart, and a net-by-net comparison of the two DEFs.
+Every net outside the changed ones kept its 1.3 wiring, the DEF sections
+other than the nets were the same, and no new net broke a slew, capacitance
+or antenna limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - The first build had the RTL patch alone. The patched RTL fails every
+       locked case (byte 11 reads 0x14 against 0x00, byte 1 reads 0x30
+       against 0x10 in ``pivot``), and no case tests the flag.
+     - high
+     - The model and bench patches landed: the bench takes bit 5 and byte 11
+       out of the locked comparison and checks them against the model's
+       per-capture files, and runs three directed phases (a clipping and a
+       clean solve, a capture that clears, a core reset in a clipping solve
+       with captures as ``rst_n`` rises and during the reset, a ring reset
+       alone).
+     - The metal sign-off's bench, gate simulation, coverage and mutants,
+       and ``check-eco-cases`` in CI.
+   * - M-2
+     - The layout read back from DEF has the supply pins first, so the LEF
+       abstract lists ``VDD`` and ``VSS`` ahead of the signal pins and is no
+       longer that of 1.0.
+     - high
+     - The splice moves the supply pins back to the end of the DEF's pin
+       list, where the 1.3 database has them.
+     - ``check-lef`` on the 1.4 layout.
+   * - M-3
+     - The narrowing taps go to the nearest island's gate inputs, 6.7 to
+       16 um from their drivers, not through a spare next to the source,
+       since no island stands that close. The tapped nets' load grows by
+       13 to 37%, and setup through them to the 1.3 endpoints drops by 5 to
+       39 ps (lane 1's narrow write enable from +100.0 to +60.6 ps).
+     - medium
+     - Not met as asked. The design's worst paths keep their slack (the
+       block's worst setup is that of 1.3), and every tapped net keeps at
+       least +53 ps. The slack through each changed net before and after is
+       a report of the metal stage, and the deviation is an open item.
+     - ``changed_timing_compare.txt`` of the metal stage, and the sign-off's
+       setup at SS.
+   * - M-4
+     - Held as special wiring, the clock trunks lose their double-spacing
+       rule, and eight changed nets ran at 24 nm beside a trunk on M5 where
+       the rule asks for 48 nm.
+     - medium
+     - The trunks' held shapes are grown by the rule's extra spacing in the
+       scratch session, and the router keeps clear of them. Violations
+       among the grown shapes exist only in that session; one that touches
+       a changed net stops the stage.
+     - The metal route log (no violation on a changed net) and the
+       sign-off's routing and DRC.
+   * - M-5
+     - Nothing tells the equivalence check which RTL registers the four
+       used spare flops hold; they keep their spare names and store their
+       value at a QN-only output.
+     - medium
+     - None needed: the sign-off pairs renamed registers itself.
+     - The metal sign-off's ``equiv`` and ``rtl`` (all points matched).
+   * - M-6
+     - AND and OR mapped onto AO22 took the one AO22 of 15 islands, and the
+       revision bits went to islands up to 59 um away (one D wire grew from
+       0.3 to about 119 um).
+     - medium-low
+     - AND and OR are no longer offered to the mapper, and each revision bit
+       is an AOI22 and an inverter. The ring now takes four islands next to
+       its registers.
+     - The plan's island table.
+   * - M-7
+     - A ``u`` whose quotient is exactly 2^23 - 1 with no round-up is flagged
+       although nothing saturates, and so is -2^23 - 1 with a round-up.
+     - medium-low
+     - The rule is that of the clamp in ``round24``, which is the tap the
+       layout has; the interface and arithmetic notes state both cases. It
+       stays an open item for the customer to accept.
+     - The model's tests of both boundary cases.
+   * - M-8
+     - The interface notes did not yet give byte 11 or bit 5, and the plan
+       counted 11 taps found only inverted where there are 8.
+     - medium-low
+     - Both corrected.
+     - The interface notes, Status capture.
+   * - M-9
+     - The used flops take stuck-at faults out of reach of the chains, with
+       no count given, and the scan note left out the ring gate that reads
+       the snapshot bit.
+     - low
+     - The scan check names each used flop and the spare gates in front of
+       it. The ring gates feed segment flops on the chains and stay
+       observable; the snapshot bit itself is loaded only by function.
+     - ``check-scan`` on the 1.4 layout.
+   * - M-10
+     - The plan's check drew the same value into both accumulator rows, as
+       the tap search does, so it could not catch a tap that tests one row.
+     - low
+     - The check draws the rows apart.
+     - The plan's check, seen to fail on a plan with one tap inverted.
+   * - M-11
+     - The DEF round trip drops the dont-touch marks.
+     - low
+     - The metal stage marks the spare gates again. No later stage repairs
+       the 1.4 layout, so the marks on other cells do not matter.
+     - The final stage's spare report.
+   * - M-12
+     - The spliced layout got no routing check of its own.
+     - low
+     - The router's own check on the changed nets stops the stage, and the
+       spliced layout is checked for wiring on every changed net and for
+       antennas before the final stage.
+     - The metal stage logs, and the sign-off's routing and DRC.
+   * - M-13
+     - Hold, shift hold and clock latency move by 0.1 to 0.5 ps, and power
+       and drop had not been run on 1.4.
+     - low
+     - Recorded again from the 1.4 sign-off.
+     - ``runs/signoff.csv`` rows of ``ullapool_metal``.

@@ -697,25 +697,32 @@ Taps
    accumulators and quotients drawn near the saturation bounds, and
    comparing every net with the function computed from the register values
    (``scripts/eco/metal_plan.py``, the definitions in
-   ``eco/metal_change.py``). Every tap is found, 11 of them only inverted.
+   ``eco/metal_change.py``). Every tap is found, 8 of them only inverted.
    The narrowing taps are the selects of the saturating multiplexers, with
-   24 to 36 loads each, so one more input adds about 3% to their load. The
-   lowest setup slack through a tapped net is +53.5 ps at SS by the flow's
-   extraction, against +26.9 ps for the design, so the 1.3 worst paths keep
-   their slack.
+   24 to 36 loads each. No island stands next to their drivers, so the
+   nearest island's gate inputs take them, 7 to 16 um away, and a tapped
+   net's load grows by 13 to 37% with the rerouted wire. The metal stage
+   reports the slack through each changed net to the 1.3 endpoints before
+   and after. The design's worst paths keep their slack, and every tapped
+   net keeps at least +53 ps at SS by the flow's extraction, but setup
+   through the taps drops by up to 39 ps, so the request for a spare next to
+   each source is not met.
 
 Mapping
    Each group's logic is written as expressions over the taps and mapped by
-   Yosys onto simple gate types (NAND, NOR, AND, OR, AOI21, OAI21, AOI22,
-   OAI22 and inverters). Each type is taken by a spare kind, some with
-   inputs tied to the island's own tie cells: AOI21 is an AOI22 with B2 on
-   TIEHI, AND and OR are AO22s. An inverter in front of a tap is dropped
-   when the layout has the tap in the other polarity. The ring's gates are
-   mapped by hand, so that each revision bit is one AO22 input on a tie
-   cell (TIEHI for bits 2 and 4, TIELO for the others), and a later change
-   can set the byte again by moving that input alone. The load select
-   (ring reset and capture replace) drives four AO22s from each of two
-   NOR2s, to hold the slew limit.
+   Yosys onto simple gate types (NAND, NOR, AOI21, OAI21, AOI22, OAI22 and
+   inverters), each taken by a spare kind. AOI21 and OAI21 are an AOI22 and
+   an OAI22 with two inputs joined. AND and OR are not offered, since they
+   would take the island's one AO22. An inverter in front of a tap is
+   dropped when the layout has the tap in the other polarity. The ring's
+   gates are mapped by hand: each revision bit is an AOI22 and an inverter,
+   whose B2 input sits on a tie net, the island's tie-low for a 0 and an
+   inverter of it for a 1 (bits 2 and 4), so that a later change can set
+   the byte again by moving that input alone. The islands' TIEHI cells are
+   left alone, because the sign-off's frozen comparison counts a cell that
+   gets its first connection as added. Two NOR2s each drive four bits with
+   the load select (ring reset and capture replace), to hold the slew
+   limit.
 
    The plan is checked before the layout is touched. The 1.3 netlist with
    the plan applied is simulated on 1,024 fresh vectors: each changed D pin
@@ -723,12 +730,12 @@ Mapping
 
 Islands
    The mapped cells take the free spare of their kind nearest to their
-   group's taps, flops and placed neighbours: lane 0 in island 13 (9 gates,
-   1 flop), lane 1 in islands 33 and 43 (8 gates, 1 flop), the core in
-   islands 25, 26 and 36 (5 gates, 2 flops), and the ring's 12 gates in
-   islands 5 to 8, 15 to 18 and 27, since each island has one AO22. 13
-   TIEHI cells serve tied inputs. That is 34 gates, 4 ``clk`` flops and 13
-   ties of 1,436 spares.
+   group's taps, flops and placed neighbours: lane 0 in islands 13 and 14
+   (10 gates, 1 flop), lane 1 in islands 33 and 43 (8 gates, 1 flop), the
+   core in islands 25 and 26 (7 gates, 2 flops), and the ring's 20 gates and
+   the constant-1 inverter in islands 6, 7, 16 and 17, next to the ring
+   registers. That is 46 gates and 4 ``clk`` flops of 1,436 spares, in 10
+   of the 69 islands.
 
 Reset and timing of the flag
    The spare flops have no reset pin. The lane registers and the sticky flag
@@ -739,11 +746,13 @@ Reset and timing of the flag
    E <= s - 2 and the next capture reports it otherwise.
 
 Routing
-   The plan moves 175 pins. The nets that gain or lose a pin (103, with the
+   The plan moves 174 pins. The nets that gain or lose a pin (96, with the
    tapped nets and the spare tie nets) lose their wires. In a scratch
    session read from the edited DEF, every other net is made special with
    its wires copied as special wiring, so that the router treats them as
-   fixed shapes, and the changed nets are routed on M2 to M6. Their wiring
+   fixed shapes, and the changed nets are routed on M2 to M6. The clock
+   trunks' shapes are grown by the extra spacing of their rule, which a
+   special net would lose. Their wiring
    is then spliced into the edited DEF, and every other line of it is kept.
    M7 and the grid are untouched. A per-layer comparison of the 1.3 and 1.4
    GDS (``scripts/eco/compare_layers.py``) lists the masks that change and
@@ -752,6 +761,8 @@ Routing
 Scan
    The four used flops are plain flops off the chains. Scan can neither load
    nor unload them, so stuck-at faults on their pins, and on the lane and
-   core gates that only they observe, are not reached by the chains. The
-   ring's gates feed scan flops of the segment and stay observable. The scan
-   check names the used flops and the gates in front of each.
+   core gates that only they observe (25 gates), are not reached by the
+   chains. The ring's gates feed scan flops of the segment and stay
+   observable, but the snapshot bit that one of them reads is set only by
+   function. The scan check names the used flops and the gates in front of
+   each.
