@@ -16,3 +16,20 @@ ullapool,setup_slack_ns,0.033952
 ullapool,synth_cells,70589
 ullapool,timed_endpoints,68262
 ullapool,wire_length_um,432632
+ullapool_metal,bench_lanes,2
+ullapool_metal,bench_solver_wait_cycles,0
+ullapool_metal,bench_subband_cycles,1771
+ullapool_metal,cell_area_um2,11893.9
+ullapool_metal,core_area_um2,27278.8
+ullapool_metal,die_area_um2,28012.3
+ullapool_metal,excepted_endpoints,2970
+ullapool_metal,exceptions,15
+ullapool_metal,hold_slack_ns,0.008972
+ullapool_metal,lane_cycles_per_subband,3542
+ullapool_metal,max_delays_ns,18.941
+ullapool_metal,period_ns,0.941
+ullapool_metal,power_mw,52.72
+ullapool_metal,setup_slack_ns,0.033958
+ullapool_metal,synth_cells,70360
+ullapool_metal,timed_endpoints,68276
+ullapool_metal,wire_length_um,433763
