@@ -10,10 +10,11 @@ routes none of them between instances. The clocks, resets, scan controls and
 the precoder stream enter or leave every instance on its south edge, and the
 supplies come down from the chip's M8 and M9 grid onto the block's M7 straps.
 
-Every figure below is that of release 1.3 and comes from its release run
-(runs, release 1.3): the layout that ``make signoff`` built from a clean
-checkout, its whole sign-off, the project's own checks and the hand-off
-views made from it. Every release has the outline, pins and abstract of
+Every figure below is that of release 1.4 and comes from its release run
+(runs, release 1.4): the 1.3 layout that ``make signoff`` built from a
+clean checkout, changed in its metal layers alone, with its whole sign-off,
+the project's own checks and the hand-off views made from it. Where 1.4
+left a figure of 1.3 as it was, the text says so. Every release has the outline, pins and abstract of
 release 1.0, so an instance of any release can stand in any place of the
 row. Pin offsets are frozen in the pin table of the flow, which the floorplan check holds. Offsets
 are in um from the south-west corner of the instance.
@@ -413,8 +414,20 @@ held off each instance's precoder stream since the previous capture. It
 saturates at 0xFFFF, about 61.7 us of stall, and is cleared by a core reset
 and restarted by every capture, as the solver wait count in bytes 6-7 is. A
 capture that the core does not answer in time, as during a core reset,
-returns 0 in both counts. Bytes 11 to 23 stay 0. A 1.2 or 1.3 instance
-can stand beside 1.1 instances, whose bytes 9-10 read 0.
+returns 0 in both counts. A 1.2 or later instance can stand beside 1.1
+instances, whose bytes 9-10 read 0.
+
+From release 1.4, bit 5 of byte 1 is the clipped flag. It is set when a z,
+u or y value of the substitution saturates at its 24-bit narrowing in any
+row of a solve, and tells the ring controller that the loading is too low
+for the channel. It is sticky like the other flags: a capture's snapshot
+clears it, and so does a core reset, while a ring reset alone leaves it.
+Byte 11 reads the layout revision, 0x14 for release 1.4 and 0 before, so
+that the firmware can tell which layout an instance holds; a capture that
+the ring ignores just after a ring reset leaves the reset segment, whose
+byte 11 is 0. Bytes 12 to 23 stay 0. The interface notes give the flag's
+timing against the snapshot edge and what each capture after a reset
+returns (Status capture).
 
 Scan
 ----
@@ -441,7 +454,12 @@ are on ``ring_clk``. Each link of a chain runs
 from QN to SI and inverts, so a chain of odd length (every chain but 4, 9
 and 14) passes its data inverted through one instance. The 10 bit
 synchronizer flops, the 4 reset synchronizer flops and the 194 spare flops
-of each instance are outside the chains.
+of each instance are outside the chains. Four of those spare flops carry the
+1.4 change (each lane's clip event, the sticky flag and its snapshot bit),
+so scan neither loads nor unloads them, and stuck-at faults on their pins
+and on the 25 spare gates in front of them are not reached by the chains
+(``check-scan`` names them). The ring gates of the change feed segment
+flops on the chains and stay observable.
 
 =============  ============  ===========  =====================================================
 port           ``func``      ``shift``    role
@@ -511,6 +529,18 @@ dont-touch, its outputs are open and its inputs are tied, so it draws only
 leakage and, for the flops, the clock. A change takes a spare's inputs off
 the tie net and wires it in M1 to M6. The spare flops stand in no chain, so
 state that a change puts into them is not reached by scan.
+
+Release 1.4 uses 46 gates and 4 ``clk`` flops in 10 islands (6, 7, 13, 14,
+16, 17, 25, 26, 33 and 43), so 1,386 spares are left, and every site still
+finds 30 gates and 4 flops of each local clock within 30 um for a second
+change of the same size (``build/patched/final/spares.txt``). The islands'
+TIEHI cells are unused; a constant 1 of the change is an inverter on its
+island's tie-low. The change reroutes 96 nets on M2 to M6 and keeps every
+other net's wiring, so the masks of V1, M2, V2, M3, V3, M4, V4, M5, V5 and
+M6 change, and the base layers, M1, V6 to V8 and M7 to M9 are those of 1.3
+(a layer-by-layer comparison of the two GDS files). Each bit of the
+revision byte is one gate input on a tie net, so a later metal-only change
+sets the byte again by moving those inputs alone.
 
 Power
 -----

@@ -6,6 +6,35 @@ LEF abstract of release 1.0, so an instance of any release can stand in any
 place of the row. The integration notes give the figures of the latest
 release, and the run records those of each release.
 
+Release 1.4
+-----------
+
+Release 1.4 changes the routed 1.3 layout in its metal layers alone, on the
+1.3 spare cells, so that the 1.3 base layers and the masks above M6 are
+reused. No cell is added, removed, moved or resized.
+
+Function
+   Status byte 1 bit 5 is the clipped flag: set when a z, u or y value of
+   the substitution saturates at its 24-bit narrowing in any row of a
+   solve, sticky, cleared at the capture's snapshot edge and by a core
+   reset, and left by a ring reset alone. Status byte 11 reads the layout
+   revision, 0x14 (0 up to 1.3). The interface notes give both (Status
+   capture). The RTL, model and bench changes are patches in ``eco/`` on
+   the 1.3 sources, which stay as they are.
+
+Layout
+   46 spare gates and 4 spare ``clk`` flops in 10 islands carry the change,
+   and 96 nets are routed again on M2 to M6, with every other net's wiring
+   kept. The masks of V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6 change; the
+   base layers, M1 V6 to V8 and M7 to M9 are those of 1.3. The used flops stand
+   outside the scan chains.
+
+Verification
+   The bench checks bit 5 and byte 11 on every capture against the model,
+   runs directed phases for the flag in three runs, and catches a lost reset
+   of the IDFT's group pointer (review row R-10). Review rows M-1 to M-13
+   cover the change.
+
 Release 1.3
 -----------
 
