@@ -10,11 +10,12 @@ routes none of them between instances. The clocks, resets, scan controls and
 the precoder stream enter or leave every instance on its south edge, and the
 supplies come down from the chip's M8 and M9 grid onto the block's M7 straps.
 
-Every figure below is that of release 1.4 and comes from its release run
-(runs, release 1.4): the 1.3 layout that ``make signoff`` built from a
-clean checkout, changed in its metal layers alone, with its whole sign-off,
-the project's own checks and the hand-off views made from it. Where 1.4
-left a figure of 1.3 as it was, the text says so. Every release has the outline, pins and abstract of
+The figures below come from the release runs: the 1.3 layout that
+``make signoff`` built from a clean checkout, and the 1.4 layout, the same
+changed in its metal layers alone, each with its whole sign-off, the
+project's own checks and the hand-off views made from it. A figure marked
+with release 1.3 is one that the 1.4 run gave again unchanged (runs,
+release 1.4, which compares the two). Every release has the outline, pins and abstract of
 release 1.0, so an instance of any release can stand in any place of the
 row. Pin offsets are frozen in the pin table of the flow, which the floorplan check holds. Offsets
 are in um from the south-west corner of the instance.
@@ -578,10 +579,12 @@ each instance, so across a joint the ``VDD`` strap at 133.448 um is followed
 by the next instance's ``VSS`` strap 6.144 um away, where the pairs inside
 an instance repeat every 4.32 um.
 
-Each instance draws 52.7 mW at TT on the sign-off's power workload (52.71
-mW, against 52.21 mW in release 1.2), so the row of eight draws about 422
-mW (release 1.0: 77.3 mW and 619 mW). The 0.50 mW over 1.2 is the clock of
-the 194 spare flops and the tree that reaches them. The workload holds
+Each instance draws 52.7 mW at TT on the sign-off's power workload (52.72
+mW in release 1.4, 52.71 mW in 1.3 and 52.21 mW in 1.2), so the row of
+eight draws about 422 mW (release 1.0: 77.3 mW and 619 mW). The 0.50 mW of
+1.3 over 1.2 is the clock of the 194 spare flops and the tree that reaches
+them. The 1.4 change adds 6 uW, for the switching of its gates and of the
+longer tapped nets. The workload holds
 ``pc_out_ready`` high, so the output wait count adds only the clock of its
 flops. The block's static drop was computed with ideal supplies on its 31
 M7 pin shapes of each net (runs, release 1.3):
