@@ -16,7 +16,7 @@ gds = "build/patched/final/ullapool.gds"
 [frozen]
 start = "build/final/ullapool.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V0", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a metal-only change on the spare cells of release 1.3, so that its base layers and the masks above M6 are reused"
 
 [[goal]]
