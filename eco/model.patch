@@ -1,6 +1,6 @@
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
---- a/model/gen_cases.py	2026-12-21 15:30:42.332491982 +0000
-+++ b/model/gen_cases.py	2026-12-21 15:39:39.311436952 +0000
+--- a/model/gen_cases.py	2026-12-21 17:44:07.974035337 +0000
++++ b/model/gen_cases.py	2026-12-21 17:44:08.198206042 +0000
 @@ -25,6 +25,8 @@
  OP_BEAT_AT_RELEASE = 0x0E
  OP_SCAN_MODE = 0x0F
@@ -220,7 +220,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +
 +
 +def clipped_values(reports, config, count=1):
-+    return {name for result in subbands(reports, config, count) for _, name, _ in result[6]}
++    return {name for result in subbands(reports, config, count) for _, name, _, _ in result[6]}
 +
 +
 +def phase_clipping(case):
@@ -357,8 +357,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  if __name__ == "__main__":
 diff -ruN a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py	2026-12-21 15:30:42.332597540 +0000
-+++ b/model/test_model.py	2026-12-21 15:37:35.526799969 +0000
+--- a/model/test_model.py	2026-12-21 17:44:07.974191369 +0000
++++ b/model/test_model.py	2026-12-21 17:44:07.996580456 +0000
 @@ -2,11 +2,12 @@
  import os
  import sys
@@ -382,7 +382,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
  
      # a ring reset keeps the count, and a capture that it ignores takes nothing
      device.hold_output(5)
-@@ -300,6 +301,133 @@
+@@ -300,6 +301,135 @@
      assert device.ring_capture()[0] == 0x5A
  
  
@@ -428,12 +428,13 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +
 +
 +def test_clip_substitute():
-+    # Layer 1 at the pivot floor saturates u alone; layers 2 and 3 meet the two boundary quotients
++    # Layer 1 at the pivot floor saturates u alone; layers 2 and 3 meet the two boundary quotients,
++    # each in one part
 +    factors = diagonal_factors([20, 0, 13, 12, 20, 20, 20, 20], [16384, 16384, 14983, 8283] + [16384] * 4)
 +    h = [(100, -7), (0, -1), (4479, 0), (0, -4051), (0, 0), (0, 0), (0, 0), (-5, 5)]
 +    clips = []
 +    y = model.substitute(factors, h, clips)
-+    assert clips == [("u", 1), ("u", 2), ("u", 3)]
++    assert clips == [("u", 1, 1), ("u", 2, 0), ("u", 3, 1)]
 +    assert y[1] == (0, -(1 << 23))
 +    assert y[2] == ((1 << 23) - 1, 0) and y[3] == (0, -(1 << 23))
 +    assert y[0] == (1600, -112)
@@ -452,13 +453,14 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 +    factors = model.Factors(l=l, d=[1 << 20] * 8, n=[20] * 8, r=[16384] * 8)
 +    clips = []
 +    y = model.substitute(factors, [(32767, 0)] * 8, clips)
-+    assert [layer for name, layer in clips if name == "z"] == [2, 3, 4, 5, 6, 7]
-+    assert [layer for name, layer in clips if name == "u"] == [2, 3, 4, 5, 6, 7]
-+    assert [layer for name, layer in clips if name == "y"] == [6, 5, 4, 3, 2, 1, 0]
++    assert [layer for name, layer, _ in clips if name == "z"] == [2, 3, 4, 5, 6, 7]
++    assert [layer for name, layer, _ in clips if name == "u"] == [2, 3, 4, 5, 6, 7]
++    assert [layer for name, layer, _ in clips if name == "y"] == [6, 5, 4, 3, 2, 1, 0]
++    assert all(part == 0 for _, _, part in clips)
 +    assert y == [((1 << 23) - 1, 0)] * 8
 +
 +
-+def clipping_block(clips=((0, "u", 1),)):
++def clipping_block(clips=((0, "u", 1, 0),)):
 +    return SimpleNamespace(pivots=[], clips=list(clips), last_of_solve=True)
 +
 +
@@ -517,8 +519,8 @@ diff -ruN a/model/test_model.py b/model/test_model.py
      tests = [(name, value) for name, value in globals().items() if name.startswith("test_")]
      failed = []
 diff -ruN a/model/ullapool_model.py b/model/ullapool_model.py
---- a/model/ullapool_model.py	2026-12-21 15:30:42.332660227 +0000
-+++ b/model/ullapool_model.py	2026-12-21 15:30:51.156780405 +0000
+--- a/model/ullapool_model.py	2026-12-21 17:44:07.974259106 +0000
++++ b/model/ullapool_model.py	2026-12-21 17:44:07.995892738 +0000
 @@ -12,6 +12,9 @@
  FLAG_LOCKED = 0x04
  FLAG_SOLVE = 0x08
@@ -550,53 +552,51 @@ diff -ruN a/model/ullapool_model.py b/model/ullapool_model.py
  # TABLES
  
  REF = [1024, 861, 724, 609, 512, 431, 362, 304, 256, 215, 181, 152, 128, 108, 91, 0]
-@@ -315,7 +332,10 @@
+@@ -315,7 +332,11 @@
  
  # SUBSTITUTION
  
 -def substitute(factors, h):
 +def substitute(factors, h, clips=None):
-+    # With a list in clips, every saturating value is listed there as (value name, layer)
++    # With a list in clips, every saturating part is listed there as (value name, layer, part), with
++    # part 0 for the real and 1 for the imaginary part
 +    if clips is None:
 +        clips = []
      l = factors.l
      z = [None] * LAYERS
      for i in range(LAYERS):
-@@ -323,8 +343,15 @@
+@@ -323,8 +344,13 @@
          for k in range(i):
              acc = csat(csub(acc, cmul(l[i][k], z[k])), 40)
          z[i] = cnarrow(acc, 12, 24)
-+        if clips24(acc[0]) or clips24(acc[1]):
-+            clips.append(("z", i))
++        clips += [("z", i, part) for part in range(2) if clips24(acc[part])]
  
 -    u = [cnarrow(cscale(z[i], factors.r[i]), factors.n[i] - 6, 24) for i in range(LAYERS)]
 +    u = [None] * LAYERS
 +    for i in range(LAYERS):
 +        product = cscale(z[i], factors.r[i])
 +        u[i] = cnarrow(product, factors.n[i] - 6, 24)
-+        if clamps24(product[0], factors.n[i] - 6) or clamps24(product[1], factors.n[i] - 6):
-+            clips.append(("u", i))
++        clips += [("u", i, part) for part in range(2) if clamps24(product[part], factors.n[i] - 6)]
  
      y = [None] * LAYERS
      for i in reversed(range(LAYERS)):
-@@ -332,6 +359,8 @@
+@@ -332,6 +358,7 @@
          for k in range(LAYERS - 1, i, -1):
              acc = csat(csub(acc, cmul(conj(l[k][i]), y[k])), 40)
          y[i] = cnarrow(acc, 12, 24)
-+        if clips24(acc[0]) or clips24(acc[1]):
-+            clips.append(("y", i))
++        clips += [("y", i, part) for part in range(2) if clips24(acc[part])]
      return y
  
  
-@@ -389,6 +418,7 @@
+@@ -389,6 +416,7 @@
      slots: tuple
      contents: list
      last_of_solve: bool = False
-+    clips: list = field(default_factory=list)    # (port, value name, layer) of each saturation
++    clips: list = field(default_factory=list)    # (port, value name, layer, part) of each saturation
  
  
  def solve_subband(contents, config, s):
-@@ -396,12 +426,17 @@
+@@ -396,12 +424,17 @@
      channels = [rebuild_channel(contents[i], config.weights[i], f) for i in range(LAYERS)]
      a = gram(channels, config.loading)
      factors = factorize(a)
@@ -606,7 +606,7 @@ diff -ruN a/model/ullapool_model.py b/model/ullapool_model.py
 +    for port in range(PORTS):
 +        row_clips = []
 +        rows.append(substitute(factors, [channels[i][port] for i in range(LAYERS)], row_clips))
-+        clips += [(port, name, layer) for name, layer in row_clips]
++        clips += [(port, name, layer, part) for name, layer, part in row_clips]
      exponents = [row_exponent(row) for row in rows]
      staged = [stage_row(row, e) for row, e in zip(rows, exponents)]
      e_blk = block_exponent(exponents)
@@ -616,7 +616,7 @@ diff -ruN a/model/ullapool_model.py b/model/ullapool_model.py
  
  
  # DEVICE
-@@ -448,6 +483,7 @@
+@@ -448,6 +481,7 @@
          self.contents = [None] * SLOTS
          self.valid = [False] * SLOTS
          self.flags = 0
@@ -624,7 +624,7 @@ diff -ruN a/model/ullapool_model.py b/model/ullapool_model.py
          self.message = None
          self.after_reset = True
          self.queue = []
-@@ -497,6 +533,7 @@
+@@ -497,6 +531,7 @@
          status = self.status()
          self.segment = list(status)
          self.flags = 0
@@ -632,7 +632,7 @@ diff -ruN a/model/ullapool_model.py b/model/ullapool_model.py
          self.check = False
          self.output_wait = 0
          return status
-@@ -510,7 +547,7 @@
+@@ -510,7 +545,7 @@
      def status(self):
          status = [0] * SEGMENT_BYTES
          status[0] = 0x5A
@@ -641,7 +641,7 @@ diff -ruN a/model/ullapool_model.py b/model/ullapool_model.py
          status[2] = int(self.check) | int(self.shadow is not None) << 1
          status[3] = self.solves_done & 0xFF
          status[4] = (self.solves_done >> 8) & 0xFF
-@@ -520,6 +557,7 @@
+@@ -520,6 +555,7 @@
          status[8] = self.lanes
          status[9] = self.output_wait & 0xFF
          status[10] = self.output_wait >> 8
@@ -649,7 +649,7 @@ diff -ruN a/model/ullapool_model.py b/model/ullapool_model.py
          return status
  
      # CORE RESET
-@@ -531,6 +569,7 @@
+@@ -531,6 +567,7 @@
          self.contents = [None] * SLOTS
          self.valid = [False] * SLOTS
          self.flags = 0
@@ -657,7 +657,7 @@ diff -ruN a/model/ullapool_model.py b/model/ullapool_model.py
          self.message = None
          self.after_reset = True
          self.queue = []
-@@ -646,12 +685,13 @@
+@@ -646,12 +683,13 @@
          solve.config = self.shadow
          self.running = solve
          for s in range(solve.count):
@@ -673,7 +673,7 @@ diff -ruN a/model/ullapool_model.py b/model/ullapool_model.py
              self.pending.append(block)
              self.expected.append(block)
  
-@@ -668,5 +708,7 @@
+@@ -668,5 +706,7 @@
              block = self.pending.pop(0)
              if block.pivots:
                  self.raise_flag(FLAG_PIVOT)
