@@ -1,6 +1,6 @@
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
---- a/model/gen_cases.py	2026-12-21 17:44:07.974035337 +0000
-+++ b/model/gen_cases.py	2026-12-21 17:44:08.198206042 +0000
+--- a/model/gen_cases.py	2026-12-21 17:21:17.418339889 +0000
++++ b/model/gen_cases.py	2026-12-21 17:25:51.256725785 +0000
 @@ -25,6 +25,8 @@
  OP_BEAT_AT_RELEASE = 0x0E
  OP_SCAN_MODE = 0x0F
@@ -188,7 +188,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def pack_bytes(values):
-@@ -887,6 +971,122 @@
+@@ -887,6 +971,243 @@
      return case
  
  
@@ -214,6 +214,15 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    return reports, config
 +
 +
++def repeated_pair(rng, carrier, first_slot):
++    # Only layers 0 and 1 of a repeated layer, at a smaller second weight. The other pivots take the
++    # floor on zero columns, so y_1 = u_1, and y_0 stays in range as long as L_10 is below 1.
++    reports, config = repeated_layer(rng, carrier, first_slot)
++    first = rng.randint(16384, 49152)
++    weights = (first, int(first * rng.uniform(0.3, 0.9))) + (0,) * (model.LAYERS - 2)
++    return reports, Configuration(carrier=carrier, f0=config.f0, step=config.step, loading=0, weights=weights)
++
++
 +def clean_rows(rng, carrier, first_slot):
 +    config = random_config(rng, carrier, loading=2048)
 +    return [random_report(rng, first_slot + slot, carrier) for slot in range(model.LAYERS)], config
@@ -221,6 +230,82 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +
 +def clipped_values(reports, config, count=1):
 +    return {name for result in subbands(reports, config, count) for _, name, _, _ in result[6]}
++
++
++def clipped_parts(reports, config):
++    return {(name, part) for _, name, _, part in subbands(reports, config, 1)[0][6]}
++
++
++def scale_quotients(reports, config):
++    # Every u quotient of the first subband before its round-up, as the lane forms it
++    channels = [model.rebuild_channel(contents, weight, model.subband_frequency(config, 0))
++                for contents, weight in zip(contents_of(reports), config.weights)]
++    factors = model.factorize(model.gram(channels, config.loading))
++    quotients = set()
++    for port in range(model.PORTS):
++        z = []
++        for i in range(model.LAYERS):
++            acc = (channels[i][port][0] << 16, channels[i][port][1] << 16)
++            for k in range(i):
++                acc = model.csat(model.csub(acc, model.cmul(factors.l[i][k], z[k])), 40)
++            z.append(model.cnarrow(acc, 12, 24))
++            shift = factors.n[i] - 6
++            for part in z[i]:
++                product = part * factors.r[i]
++                quotients.add(product >> shift if shift > 0 else product << -shift)
++    return quotients
++
++
++def shared_ports(rng, carrier, first_slot):
++    # Weak reports on the same eight ports at weights over a wide range: the rows are often nearly
++    # dependent without a pivot at the floor, so y saturates while z and u stay in range
++    ports = rng.sample(range(model.PORTS), 8)
++    reports = [random_report(rng, first_slot + slot, carrier, m=rng.choice((1, 1, 2)), ref_amps=(8, 14),
++                             ports=ports) for slot in range(model.LAYERS)]
++    weights = tuple(min(65535, int(2 ** rng.uniform(8, 16))) for _ in range(model.LAYERS))
++    config = Configuration(carrier=carrier, f0=rng.randrange(64), step=rng.randrange(4),
++                           loading=rng.choice((0, 0, 1)), weights=weights)
++    return reports, config
++
++
++# FORWARD CLIP
++# A solve in which z saturates and neither u nor y does. Layer 0 is weak, and L_10 at -12.05
++# saturates at -8, so z_1 keeps a part of z_0 that the next columns, whose L values are large but in
++# range, amplify to z_4 = 136 on a pivot of 149, so u_4 stays below 1 and y below 96. The set was found
++# by annealing the fields, weights and loading of a floating-point design against the model's
++# substitution values, and is narrow, so it is kept as a table. Each row gives the weight, the SCI and
++# the 32 fields (phase << 3 | differential amplitude) of a report with M = 4, window 0 and ports 0-7,
++# solved at frequency 0. Layers 5-7 have weight 0.
++FORWARD_CLIP_LOADING = 35
++FORWARD_CLIP_LAYERS = (
++    (5440, 8, "004003041c00405c0060100924530507001a426a08784406023d4d4618414959"),
++    (53714, 28, "2959024331510f7f30405006410a7a07403e3f5f403a424a4100034700601009"),
++    (50556, 28, "00051e6e40020c7c30594b2f004146474143464740422e5e4201070700601009"),
++    (53687, 0, "0060100900000307305042472858044500004507000003074009794238484346"),
++    (53687, 4, "0000034400601009402c5e6e410b7b4700000307404043470000030718680107"),
++)
++
++
++def forward_clip(rng, carrier, first_slot, imaginary=False):
++    # Every report holds -j1024 right after its SCI. Turned by 90 degrees, with the SCI moved onto that
++    # coefficient, the channel is j times the first, so A is unchanged and z, u and y turn by 90 degrees.
++    reports = []
++    weights = []
++    for layer, (weight, sci, fields) in enumerate(FORWARD_CLIP_LAYERS):
++        fields = list(bytes.fromhex(fields))
++        if imaginary:
++            assert fields[sci + 1] == 12 << 3
++            fields = [(field + (4 << 3)) & 0x7F for field in fields]
++            fields[sci] = 4 << 3
++            sci += 1
++        reports.append(Report(carrier=carrier, slot=first_slot + layer, m=4, window=0, sci=sci, ref_amp=0,
++                              bitmap=0xFF, fields=fields))
++        weights.append(weight)
++    for layer in range(len(reports), model.LAYERS):
++        reports.append(random_report(rng, first_slot + layer, carrier))
++        weights.append(0)
++    config = Configuration(carrier=carrier, f0=0, step=0, loading=FORWARD_CLIP_LOADING, weights=tuple(weights))
++    return reports, config
 +
 +
 +def phase_clipping(case):
@@ -250,6 +335,42 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    case.solve(4, 2, range(0, 8))
 +    case.wait_blocks()
 +    case.capture()
++    case.capture()
++
++    # every value and part alone, each solve followed by a capture that reads the flag set and by a
++    # clean solve whose capture reads it clear
++    directed = [
++        forward_clip(rng, 4, 16),
++        forward_clip(rng, 4, 16, imaginary=True),
++        search(rng, lambda rng: shared_ports(rng, 4, 16), lambda r, c: clipped_parts(r, c) == {("y", 0)}),
++        search(rng, lambda rng: shared_ports(rng, 4, 16), lambda r, c: clipped_parts(r, c) == {("y", 1)}),
++        search(rng, lambda rng: repeated_layer(rng, 4, 16), lambda r, c: clipped_parts(r, c) == {("u", 1)}),
++    ]
++    assert [clipped_parts(*solve) for solve in directed[:2]] == [{("z", 0)}, {("z", 1)}]
++    for reports, config in directed:
++        case.configure(config)
++        for report in reports:
++            case.report(report)
++        case.solve(4, 1, range(16, 24))
++        case.wait_blocks()
++        case.capture()
++        case.configure(clean_config)
++        case.solve(4, 1, range(0, 8))
++        case.wait_blocks()
++        case.capture()
++
++    # a u quotient and a y value of exactly -2^23 are in range and leave the flag clear
++    def lowest(reports, config):
++        values = {part for row in subbands(reports, config, 1)[0][3] for value in row for part in value}
++        return -(1 << 23) in values and -(1 << 23) in scale_quotients(reports, config)
++
++    reports, config = search(rng, lambda rng: repeated_pair(rng, 4, 16),
++                             lambda r, c: not clipped_parts(r, c) and lowest(r, c))
++    case.configure(config)
++    for report in reports:
++        case.report(report)
++    case.solve(4, 1, range(16, 24))
++    case.wait_blocks()
 +    case.capture()
 +    case.end()
 +
@@ -311,7 +432,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  # RUN TABLE
  
  RUNS = {
-@@ -904,25 +1104,39 @@
+@@ -904,25 +1225,39 @@
      "ring": run_ring,
  }
  
@@ -357,8 +478,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  if __name__ == "__main__":
 diff -ruN a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py	2026-12-21 17:44:07.974191369 +0000
-+++ b/model/test_model.py	2026-12-21 17:44:07.996580456 +0000
+--- a/model/test_model.py	2026-12-21 17:21:17.418616317 +0000
++++ b/model/test_model.py	2026-12-21 17:21:26.695783428 +0000
 @@ -2,11 +2,12 @@
  import os
  import sys
@@ -519,8 +640,8 @@ diff -ruN a/model/test_model.py b/model/test_model.py
      tests = [(name, value) for name, value in globals().items() if name.startswith("test_")]
      failed = []
 diff -ruN a/model/ullapool_model.py b/model/ullapool_model.py
---- a/model/ullapool_model.py	2026-12-21 17:44:07.974259106 +0000
-+++ b/model/ullapool_model.py	2026-12-21 17:44:07.995892738 +0000
+--- a/model/ullapool_model.py	2026-12-21 17:21:17.418831981 +0000
++++ b/model/ullapool_model.py	2026-12-21 17:21:21.544076307 +0000
 @@ -12,6 +12,9 @@
  FLAG_LOCKED = 0x04
  FLAG_SOLVE = 0x08

@@ -147,7 +147,503 @@
 040000000000000000000002
 050000000000000000000020
 040000000000000000000003
-060000000000000000000005
+020000000000000000000000
+020000000000000000000000
+020000000000000000000000
+020000000000000000000000
+020000000000000000000000
+020000000000000000000000
+020000000000000000000000
+020000000000000000000000
+0200000000000000000000d1
+0200000000000000000000b7
+0200000000000000000000d1
+0200000000000000000000b7
+0200000000000000000000c5
+02000000000000000000007c
+0200000000000000000000d1
+0200000000000000000000d2
+020000000000000000000015
+020000000000000000000040
+020000000000000000000000
+020000000000000000000023
+020000000000000000000000
+020000000000000000000000
+020000000000000000000004
+0200000000000000000000a5
+030000000000000000000000
+090000000000000000000000
+01000002000000ff01007610
+0100000000b90001c080e000
+010000001a001c2d34824860
+010000004d7a08344f023542
+010000010000000599304c46
+01000002000000ff03807630
+0100000030fe3e8b1860aca9
+010000003e801fd0a821a840
+010000000301065427502fbf
+010000010000000092180047
+01000002000000ff03807650
+0100000030f830140dc78280
+0100000043831e34100be5d9
+0100000007030af2e85023c6
+010000010000000092180007
+01000002000000ff00007670
+01000000300e0c0001243000
+01000000000114258511e150
+0100000079130038300003c5
+010000010000000468721c42
+01000002000000ff00807690
+01000000401243000880c000
+0100000000011fd8b83baf2c
+010000000300023c38100383
+0100000100000000703a0c07
+01000002208150c808468ab0
+0100000100264e89a316dbb3
+01000002252120820dcd52d0
+01000000318ab6a0eab5e3bc
+01000000766a1bcdc6899521
+01000001000001affe13cba4
+010000028416800920592ef0
+0100000002d95a778469f524
+01000001000000cfcc4bf569
+010000030005ed5a4e518031
+060000000000000000000006
 050000000000000000000020
 040000000000000000000004
+020000000000000000000000
+020000000000000000000000
+02000000000000000000004a
+020000000000000000000085
+02000000000000000000005c
+020000000000000000000052
+02000000000000000000002f
+020000000000000000000045
+02000000000000000000005e
+020000000000000000000062
+020000000000000000000041
+02000000000000000000001c
+020000000000000000000022
+02000000000000000000003d
+02000000000000000000002f
+0200000000000000000000b3
+020000000000000000000049
+020000000000000000000016
+020000000000000000000008
+020000000000000000000000
+020000000000000000000003
+020000000000000000000036
+020000000000000000000004
+0200000000000000000000a5
+030000000000000000000000
+090000000000000000000000
+010000030001cc520c410031
+060000000000000000000007
+050000000000000000000020
+040000000000000000000005
+020000000000000000000000
+020000000000000000000000
+020000000000000000000000
+020000000000000000000000
+020000000000000000000000
+020000000000000000000000
+020000000000000000000000
+020000000000000000000000
+0200000000000000000000d1
+0200000000000000000000b7
+0200000000000000000000d1
+0200000000000000000000b7
+0200000000000000000000c5
+02000000000000000000007c
+0200000000000000000000d1
+0200000000000000000000d2
+020000000000000000000015
+020000000000000000000040
+020000000000000000000000
+020000000000000000000023
+020000000000000000000000
+020000000000000000000000
+020000000000000000000004
+0200000000000000000000a5
+030000000000000000000000
+090000000000000000000000
+01000002000000ff01207610
+0100000020f98103c488f020
+010000003a409d2f388a5800
+010000006dba8936430a0562
+01000001000000079d385c66
+01000002000000ff03a07630
+01000000503ebf8d1c68bcc9
+010000005ec09cd2ac29b860
+01000000234187562b583fdf
+010000010000000296001067
+01000002000000ff03a07650
+010000005038b11601cf92a0
+0100000063c39f361413f5f9
+0100000027438bf4ec5833e6
+010000010000000296001027
+01000002000000ff00207670
+01000000504e8d02052c0020
+01000000204195278919f170
+010000001953813a340813e5
+01000001000000066c7a2c62
+01000002000000ff00a07690
+010000006052c0020c88d020
+0100000020419cdabc23bf4c
+010000002340833e3c1813a3
+010000010000000274221c27
+01000002a384004204fb8ab0
+01000001001abf8e5bc5eaad
+0100000284846084093376d0
+010000002d2e80b56dfa1503
+010000001f11543792589c11
+010000006d75e2b0df5e4eaa
+0100000100000001fcc82d84
+01000002802523021de7aef0
+010000000e6460e7882b4e8a
+01000001000004ea121c7865
+010000030005ed5a4e518031
+060000000000000000000008
+050000000000000000000020
+040000000000000000000006
+020000000000000000000000
+020000000000000000000000
+02000000000000000000004a
+020000000000000000000085
+02000000000000000000005c
+020000000000000000000052
+02000000000000000000002f
+020000000000000000000045
+02000000000000000000005e
+020000000000000000000062
+020000000000000000000041
+02000000000000000000001c
+020000000000000000000022
+02000000000000000000003d
+02000000000000000000002f
+0200000000000000000000b3
+020000000000000000000049
+020000000000000000000016
+020000000000000000000008
+020000000000000000000000
+020000000000000000000003
+020000000000000000000036
+020000000000000000000004
+0200000000000000000000a5
+030000000000000000000000
+090000000000000000000000
+010000030001cc520c410031
+060000000000000000000009
+050000000000000000000020
+040000000000000000000007
+020000000000000000000000
+020000000000000000000000
+02000000000000000000009c
+020000000000000000000086
+020000000000000000000024
+02000000000000000000006e
+020000000000000000000007
+0200000000000000000000bd
+020000000000000000000001
+02000000000000000000005c
+020000000000000000000016
+0200000000000000000000df
+020000000000000000000005
+0200000000000000000000ed
+020000000000000000000004
+02000000000000000000004a
+020000000000000000000035
+0200000000000000000000a0
+020000000000000000000000
+020000000000000000000000
+020000000000000000000002
+020000000000000000000003
+020000000000000000000004
+0200000000000000000000a5
+030000000000000000000000
+090000000000000000000000
+010000022080443920e98a10
+0100000100ef290ae5768167
+010000022080443928790a30
+0100000100399a556940af46
+0100000220804439242e0a50
+0100000100b1281615be7c84
+010000022080443930178a70
+0100000100e3746654a85592
+010000022080443924fe0a90
+010000010022a488f676fdfe
+010000022080443924178ab0
+0100000100e306bbe0c3052a
+0100000220804439206f2ed0
+0100000063a7c4fa6cae0d11
+010000010000bac2ab245e1f
+0100000220804439398d2ef0
+0100000002713f0d0164d61e
+010000010000ced5c52d4f33
+010000030005ed5a4e518031
+06000000000000000000000a
+050000000000000000000020
+040000000000000000000008
+020000000000000000000000
+020000000000000000000000
+02000000000000000000004a
+020000000000000000000085
+02000000000000000000005c
+020000000000000000000052
+02000000000000000000002f
+020000000000000000000045
+02000000000000000000005e
+020000000000000000000062
+020000000000000000000041
+02000000000000000000001c
+020000000000000000000022
+02000000000000000000003d
+02000000000000000000002f
+0200000000000000000000b3
+020000000000000000000049
+020000000000000000000016
+020000000000000000000008
+020000000000000000000000
+020000000000000000000003
+020000000000000000000036
+020000000000000000000004
+0200000000000000000000a5
+030000000000000000000000
+090000000000000000000000
+010000030001cc520c410031
+06000000000000000000000b
+050000000000000000000020
+040000000000000000000009
+020000000000000000000000
+020000000000000000000000
+020000000000000000000017
+020000000000000000000013
+020000000000000000000055
+020000000000000000000072
+020000000000000000000011
+02000000000000000000004f
+020000000000000000000003
+020000000000000000000045
+020000000000000000000016
+0200000000000000000000d5
+02000000000000000000003d
+0200000000000000000000cb
+02000000000000000000003a
+0200000000000000000000ea
+020000000000000000000001
+0200000000000000000000ad
+020000000000000000000000
+020000000000000000000000
+020000000000000000000003
+02000000000000000000000c
+020000000000000000000004
+0200000000000000000000a5
+030000000000000000000000
+090000000000000000000000
+0100000200d8a0052cab0a10
+0100000100bbe6bd43eca211
+0100000200d8a00520740a30
+01000001008dcf2f93f7d397
+0100000200d8a005304dae50
+010000007305464545aaee58
+0100000100005aa41d49ab4d
+0100000200d8a00520e20a70
+010000010083fbf6eb19cc26
+0100000200d8a005284e8a90
+010000010093c10cc742518f
+0100000200d8a00524bb2eb0
+010000002b8f728474b135c2
+010000010001dc546510dd36
+0100000200d8a00535bdaed0
+010000000febaa56f1cab509
+010000010000fbe564acb380
+0100000200d8a0052cf18af0
+01000001007273d7ca441220
+010000030005ed5a4e518031
+06000000000000000000000c
+050000000000000000000020
+04000000000000000000000a
+020000000000000000000000
+020000000000000000000000
+02000000000000000000004a
+020000000000000000000085
+02000000000000000000005c
+020000000000000000000052
+02000000000000000000002f
+020000000000000000000045
+02000000000000000000005e
+020000000000000000000062
+020000000000000000000041
+02000000000000000000001c
+020000000000000000000022
+02000000000000000000003d
+02000000000000000000002f
+0200000000000000000000b3
+020000000000000000000049
+020000000000000000000016
+020000000000000000000008
+020000000000000000000000
+020000000000000000000003
+020000000000000000000036
+020000000000000000000004
+0200000000000000000000a5
+030000000000000000000000
+090000000000000000000000
+010000030001cc520c410031
+06000000000000000000000d
+050000000000000000000020
+04000000000000000000000b
+020000000000000000000000
+020000000000000000000000
+020000000000000000000029
+0200000000000000000000fd
+020000000000000000000052
+02000000000000000000009f
+02000000000000000000003c
+020000000000000000000039
+02000000000000000000002d
+0200000000000000000000b2
+020000000000000000000052
+0200000000000000000000de
+020000000000000000000020
+020000000000000000000016
+020000000000000000000023
+020000000000000000000017
+02000000000000000000004a
+0200000000000000000000c9
+020000000000000000000000
+020000000000000000000000
+020000000000000000000003
+020000000000000000000000
+020000000000000000000004
+0200000000000000000000a5
+030000000000000000000000
+090000000000000000000000
+01000002282072020ebdd210
+010000005cc7cddf0917baa7
+0100000054e8eea6933ad5f6
+0100000100000169fe37ef15
+01000002282072020ebdd230
+010000005cc7cddf0917baa7
+0100000054e8eea6933ad5f6
+0100000100000169fe37ef15
+010000021002512c0eb65250
+0100000039bb2fb140f4fd85
+0100000006d01788031b7065
+01000001000002dc325ff863
+010000022d004602162d7670
+010000003148906a740ed651
+0100000061be3349b58a4690
+0100000064bc2e5e67a08e87
+0100000100000001076c3c0d
+010000020005092d1655f690
+01000000050afaa7d15078fe
+010000002a7a80cf4189b7a5
+0100000064bae8654338a12f
+01000001000000048129366a
+010000020020e1a4187c8ab0
+0100000100481e685c29b7ef
+01000002202344181450d2d0
+0100000040c5e0fa744917bd
+010000000492c762ebb1325b
+01000001000002cea7dafe7c
+010000020114212608c60af0
+0100000100c61f0b82f4e45c
+010000030005ed5a4e518031
+06000000000000000000000e
+050000000000000000000020
+04000000000000000000000c
+020000000000000000000000
+020000000000000000000000
+02000000000000000000004a
+020000000000000000000085
+02000000000000000000005c
+020000000000000000000052
+02000000000000000000002f
+020000000000000000000045
+02000000000000000000005e
+020000000000000000000062
+020000000000000000000041
+02000000000000000000001c
+020000000000000000000022
+02000000000000000000003d
+02000000000000000000002f
+0200000000000000000000b3
+020000000000000000000049
+020000000000000000000016
+020000000000000000000008
+020000000000000000000000
+020000000000000000000003
+020000000000000000000036
+020000000000000000000004
+0200000000000000000000a5
+030000000000000000000000
+090000000000000000000000
+010000030001cc520c410031
+06000000000000000000000f
+050000000000000000000020
+04000000000000000000000d
+020000000000000000000000
+020000000000000000000000
+020000000000000000000000
+020000000000000000000000
+020000000000000000000000
+020000000000000000000000
+020000000000000000000000
+020000000000000000000000
+020000000000000000000000
+020000000000000000000000
+020000000000000000000000
+020000000000000000000000
+020000000000000000000000
+020000000000000000000000
+020000000000000000000029
+020000000000000000000038
+02000000000000000000004d
+0200000000000000000000fb
+020000000000000000000000
+020000000000000000000000
+020000000000000000000000
+02000000000000000000001d
+020000000000000000000004
+0200000000000000000000a5
+030000000000000000000000
+090000000000000000000000
+01000002a2820680202bd210
+010000001de0bc086b221117
+010000000ae8c81690dc997b
+01000001000001c31e99676e
+01000002a2820680202bd230
+010000001de0bc086b221117
+010000000ae8c81690dc997b
+01000001000001c31e99676e
+0100000220110f40122b5250
+01000000767d3c480c8657dd
+0100000000153db6db5e16b4
+01000001000003d4ab53b482
+010000020330c030193c2e70
+0100000048c892fd0df3e23e
+010000010000563f57256132
+01000002591000c4141ed290
+010000002169d4a945163966
+0100000035d311c036798b43
+0100000100000388aa4fbb35
+01000002b600c040193aaeb0
+0100000019787af884ce4ddc
+010000010000ebf289c2a918
+010000022416200301edf6d0
+0100000000fd9b9bcaadca5e
+010000004630499faf7305ba
+0100000012eb680ad07fa50d
+01000001000000047217ed8a
+0100000283842060083d2ef0
+010000003410c8e82363fc48
+0100000100017e8bf0f953a2
+010000030005ed5a4e518031
+060000000000000000000010
+050000000000000000000020
+04000000000000000000000e
+060000000000000000000010
+050000000000000000000020
+04000000000000000000000f
 000000000000000000000000

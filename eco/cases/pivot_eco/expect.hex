@@ -318,4 +318,708 @@
 070801d2ff9411d4fb40ffa30189f4c70b71
 0708ff2affa0008504bdff7d00cffff1ffe0
 0718020dfe5f000affd028831999ffc4007f
+0800004bf2a5ffd5420a00bec2ac04b44a9a
+0800000000000000000000000000ffea00b1
+0800000dfcf1000a0f200019f1ea012a10d4
+0800000000000000000000000000fffb002e
+0800004ceed7002c54710097b17f06745f5f
+0800000000000000000000000000ffe400dc
+0800fffd00c7fffcfc20fffb039bffb2fbb9
+08000000000000000000000000000001fff6
+0800ffee03990000ee32ffd8107ffeafec10
+08000000000000000000000000000006ffdc
+08000024fb2cffc417f5006ee9bf01821b2d
+0800000000000000000000000000fff80038
+0800ffff00f7ffecfb280008047eff8ffabd
+08000000000000000000000000000001fffb
+08000017fbbdfff614f80038ec8e018117a3
+0800000000000000000000000000fff9003a
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+080000000000000000000000000000000000
+081000000000000000000000000000000000
+0907ffabffc0013efe1106d3f820f8c002e0
+0907ffc4ffee02a2ff16ff86003ffff80208
+09070a94f06efef2fd4dffda0129069d01f7
+0907fef0fea0fd120443007aff540a8b0998
+09070064fec3e573c822ff6afe12003f0036
+0907fcfefcacff80ff9dfef3044a00150005
+0907fd8ceba0fe3800c000a4ffdcff14008d
+090702320990ffc6feba00b6ff32ff0efbb2
+0907ffbeff3810da023f009fffeaff84001a
+0907e6a40b0001dcff10006a04550000000d
+090700a8ff9eee2cf469e45c13e0ffbaf8de
+0907fdd0ff5f08f400ee01640106fc08fd68
+090700000000000000000000000000000000
+090700000000000000000000000000000000
+09070244ff0303b800a900900046ffd6ff32
+0907ea42cad001c40361fb0efd5dfff4fff8
+0907ffc8ff76fffefe6e0050fcb4f5f8fb0a
+090700ec00bef3c3f6e8fff6002eff690136
+0907002afe83fa98f3151e14ff9efce4039f
+0907fef9fee5035d0309fedb009f0218fd36
+090700000000000000000000000000000000
+090700000000000000000000000000000000
+0907009400b4fb0a027ef83bf7ae00c50156
+0907ffd400160036fdcefd2af8e807490360
+0907fe3b046ffec70004fdd203de00d6fd0c
+0907ffd100740134ffc00004012a28762eae
+0907000e0071fb69009de9ecffe8f408fa8e
+0907ffba0066ffb4fd1e00e00070feb404bc
+090700e0ff95ffa6004cfd620471eac8df13
+090700be0026f66efdf00028ffdafb840554
+09070222f3e6ff0cfe73ffe4007afd59ff74
+0907fedcffb200b8ff9dfff0ff7800500818
+0907fff80016ff82ffeefeb7015a005df970
+090700dcfff2f5c0013a001efff4febc0012
+0907fb5a006eff8e0058ffa0001afee6ffd0
+0907ffec0063002efffeffb2001efefa067f
+09070174ff44048ef926ffcd005c000efff2
+0907040effd4ffb6fff24140d2ba005cff5e
+09071b3c22ec05c000ebfee60129013afe2a
+09070334fdfc00af015501a801b006a406b4
+0907fff400130031ff480036fff2ffe5ffbf
+0907ff9cffd40120012afb1603eaffea0020
+090700000000000000000000000000000000
+090700000000000000000000000000000000
+0907fe9b006efb7effd9fcee056e0a370068
+0907fdeb017dc9a013a0004c0066fe88fcf8
+09070026ffecffe8ff1a0008fffcfffefff4
+0907fe9afc9f001a0034ffaaffe700000000
+0907fff40014ffcbff430000ffed00000003
+0907ffb600140003fffbfda205750001000e
+090700000000000000000000000000000000
+090700000000000000000000000000000000
+090706820574d316fe5205c0fafc003c00de
+0907fd380042012600a602a6028801cf0018
+0907ffecffecff940100fff7000afffb0005
+0907ff2c0278000bffda028afd4c0002fff8
+0907fc6a080ffa8204a2ff90fffe001d0002
+0907e6c80b1e016fff8e0568ed52ff8a01ea
+09070053ff38fe60ff100090006c0160ffae
+0907f97afcc2fe2705a7ff78003400fafb4e
+0907ff5afeafffa1fee1feccfbe2d7cc1b92
+0907ff6800a40422f881ffee0052068405c8
+0907003d004efcc8ffa5ffb4ffe3000c0002
+0917ffdb0141fff2ffec11a011e800380012
+0a00f2a5ffb5420a002bc2acff424a9afb4c
+0a0000000000000000000000000000b10016
+0a00fcf1fff30f20fff6f1eaffe710d4fed6
+0a00000000000000000000000000002e0005
+0a00eed7ffb45471ffd4b17fff695f5ff98c
+0a0000000000000000000000000000dc001c
+0a0000c70003fc200004039b0005fbb9004e
+0a00000000000000000000000000fff6ffff
+0a0003990012ee320000107f0028ec100151
+0a00000000000000000000000000ffdcfffa
+0a00fb2cffdc17f5003ce9bfff921b2dfe7e
+0a0000000000000000000000000000380008
+0a0000f70001fb280014047efff8fabd0071
+0a00000000000000000000000000fffbffff
+0a00fbbdffe914f8000aec8effc817a3fe7f
+0a00000000000000000000000000003a0007
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a0000000000000000000000000000000000
+0a1000000000000000000000000000000000
+0b07ffabffc0013efe1106d3f820f8c002e0
+0b07ffc4ffee02a2ff16ff86003ffff80208
+0b070a94f06efef2fd4dffda0129069d01f7
+0b07fef0fea0fd120443007aff540a8b0998
+0b070064fec3e573c822ff6afe12003f0036
+0b07fcfefcacff80ff9dfef3044a00150005
+0b07fd8ceba0fe3800c000a4ffdcff14008d
+0b0702320990ffc6feba00b6ff32ff0efbb2
+0b07ffbeff3810da023f009fffeaff84001a
+0b07e6a40b0001dcff10006a04550000000d
+0b0700a8ff9eee2cf469e45c13e0ffbaf8de
+0b07fdd0ff5f08f400ee01640106fc08fd68
+0b0700000000000000000000000000000000
+0b0700000000000000000000000000000000
+0b070244ff0303b800a900900046ffd6ff32
+0b07ea42cad001c40361fb0efd5dfff4fff8
+0b07ffc8ff76fffefe6e0050fcb4f5f8fb0a
+0b0700ec00bef3c3f6e8fff6002eff690136
+0b07002afe83fa98f3151e14ff9efce4039f
+0b07fef9fee5035d0309fedb009f0218fd36
+0b0700000000000000000000000000000000
+0b0700000000000000000000000000000000
+0b07009400b4fb0a027ef83bf7ae00c50156
+0b07ffd400160036fdcefd2af8e807490360
+0b07fe3b046ffec70004fdd203de00d6fd0c
+0b07ffd100740134ffc00004012a28762eae
+0b07000e0071fb69009de9ecffe8f408fa8e
+0b07ffba0066ffb4fd1e00e00070feb404bc
+0b0700e0ff95ffa6004cfd620471eac8df13
+0b0700be0026f66efdf00028ffdafb840554
+0b070222f3e6ff0cfe73ffe4007afd59ff74
+0b07fedcffb200b8ff9dfff0ff7800500818
+0b07fff80016ff82ffeefeb7015a005df970
+0b0700dcfff2f5c0013a001efff4febc0012
+0b07fb5a006eff8e0058ffa0001afee6ffd0
+0b07ffec0063002efffeffb2001efefa067f
+0b070174ff44048ef926ffcd005c000efff2
+0b07040effd4ffb6fff24140d2ba005cff5e
+0b071b3c22ec05c000ebfee60129013afe2a
+0b070334fdfc00af015501a801b006a406b4
+0b07fff400130031ff480036fff2ffe5ffbf
+0b07ff9cffd40120012afb1603eaffea0020
+0b0700000000000000000000000000000000
+0b0700000000000000000000000000000000
+0b07fe9b006efb7effd9fcee056e0a370068
+0b07fdeb017dc9a013a0004c0066fe88fcf8
+0b070026ffecffe8ff1a0008fffcfffefff4
+0b07fe9afc9f001a0034ffaaffe700000000
+0b07fff40014ffcbff430000ffed00000003
+0b07ffb600140003fffbfda205750001000e
+0b0700000000000000000000000000000000
+0b0700000000000000000000000000000000
+0b0706820574d316fe5205c0fafc003c00de
+0b07fd380042012600a602a6028801cf0018
+0b07ffecffecff940100fff7000afffb0005
+0b07ff2c0278000bffda028afd4c0002fff8
+0b07fc6a080ffa8204a2ff90fffe001d0002
+0b07e6c80b1e016fff8e0568ed52ff8a01ea
+0b070053ff38fe60ff100090006c0160ffae
+0b07f97afcc2fe2705a7ff78003400fafb4e
+0b07ff5afeafffa1fee1feccfbe2d7cc1b92
+0b07ff6800a40422f881ffee0052068405c8
+0b07003d004efcc8ffa5ffb4ffe3000c0002
+0b17ffdb0141fff2ffec11a011e800380012
+0c00fd00ff52fdd8ff36ff0c0064fffd0041
+0c00fffefffe00270070008903e9f89ef8fc
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0003f6022c02e30af60693ff7cfe5effd0
+0c00fff4fffd006afc0ef630fe6e357cf786
+0c0009e5ed601487c0d8f1edeabbff6903d2
+0c000003fff8f4210652ee552981e0658000
+0c00fdba0144fc400258f39ef9820081ff64
+0c000000ffff00e800110571fcc4fa111aff
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c00ff32e81e168ac4b5f3f3eb3500d004a6
+0c000002000bf51b04bb0d473b4fa55b8000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c00ef750a95d708f77df4670b09030efd2a
+0c000003000003a2068829bddaaade0b7fff
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c00f965fd2002cefd1efc8ffd5bfd520276
+0c00ff990012fedfff39157e08973d5f8000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c00017c01b9027b01f1ff90002dff9a007a
+0c00fff6fffdffe2ff98fc02fb172f39f810
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c0000000000000000000000000000000000
+0c1000000000000000000000000000000000
+0d07ffabffc0013efe1106d3f820f8c002e0
+0d07ffc4ffee02a2ff16ff86003ffff80208
+0d070a94f06efef2fd4dffda0129069d01f7
+0d07fef0fea0fd120443007aff540a8b0998
+0d070064fec3e573c822ff6afe12003f0036
+0d07fcfefcacff80ff9dfef3044a00150005
+0d07fd8ceba0fe3800c000a4ffdcff14008d
+0d0702320990ffc6feba00b6ff32ff0efbb2
+0d07ffbeff3810da023f009fffeaff84001a
+0d07e6a40b0001dcff10006a04550000000d
+0d0700a8ff9eee2cf469e45c13e0ffbaf8de
+0d07fdd0ff5f08f400ee01640106fc08fd68
+0d0700000000000000000000000000000000
+0d0700000000000000000000000000000000
+0d070244ff0303b800a900900046ffd6ff32
+0d07ea42cad001c40361fb0efd5dfff4fff8
+0d07ffc8ff76fffefe6e0050fcb4f5f8fb0a
+0d0700ec00bef3c3f6e8fff6002eff690136
+0d07002afe83fa98f3151e14ff9efce4039f
+0d07fef9fee5035d0309fedb009f0218fd36
+0d0700000000000000000000000000000000
+0d0700000000000000000000000000000000
+0d07009400b4fb0a027ef83bf7ae00c50156
+0d07ffd400160036fdcefd2af8e807490360
+0d07fe3b046ffec70004fdd203de00d6fd0c
+0d07ffd100740134ffc00004012a28762eae
+0d07000e0071fb69009de9ecffe8f408fa8e
+0d07ffba0066ffb4fd1e00e00070feb404bc
+0d0700e0ff95ffa6004cfd620471eac8df13
+0d0700be0026f66efdf00028ffdafb840554
+0d070222f3e6ff0cfe73ffe4007afd59ff74
+0d07fedcffb200b8ff9dfff0ff7800500818
+0d07fff80016ff82ffeefeb7015a005df970
+0d0700dcfff2f5c0013a001efff4febc0012
+0d07fb5a006eff8e0058ffa0001afee6ffd0
+0d07ffec0063002efffeffb2001efefa067f
+0d070174ff44048ef926ffcd005c000efff2
+0d07040effd4ffb6fff24140d2ba005cff5e
+0d071b3c22ec05c000ebfee60129013afe2a
+0d070334fdfc00af015501a801b006a406b4
+0d07fff400130031ff480036fff2ffe5ffbf
+0d07ff9cffd40120012afb1603eaffea0020
+0d0700000000000000000000000000000000
+0d0700000000000000000000000000000000
+0d07fe9b006efb7effd9fcee056e0a370068
+0d07fdeb017dc9a013a0004c0066fe88fcf8
+0d070026ffecffe8ff1a0008fffcfffefff4
+0d07fe9afc9f001a0034ffaaffe700000000
+0d07fff40014ffcbff430000ffed00000003
+0d07ffb600140003fffbfda205750001000e
+0d0700000000000000000000000000000000
+0d0700000000000000000000000000000000
+0d0706820574d316fe5205c0fafc003c00de
+0d07fd380042012600a602a6028801cf0018
+0d07ffecffecff940100fff7000afffb0005
+0d07ff2c0278000bffda028afd4c0002fff8
+0d07fc6a080ffa8204a2ff90fffe001d0002
+0d07e6c80b1e016fff8e0568ed52ff8a01ea
+0d070053ff38fe60ff100090006c0160ffae
+0d07f97afcc2fe2705a7ff78003400fafb4e
+0d07ff5afeafffa1fee1feccfbe2d7cc1b92
+0d07ff6800a40422f881ffee0052068405c8
+0d07003d004efcc8ffa5ffb4ffe3000c0002
+0d17ffdb0141fff2ffec11a011e800380012
+0e00ff6a127c0002013c00300157f9e8e4e4
+0e00ef1cf7a50008ffa604fdf85be1b51578
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e00f9ef06b2ff290192000e0082fbda02cc
+0e00fc44f8880007006dfe1002ca10fa02bb
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e00fd5504e4ffd800810015003efd9c08ef
+0e00fccdfc1700200049fd8e02e80dcef062
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e00f4cef326fed8fee2feeefeecef8cea8c
+0e000e0cfa22fedbffc0f8d3f660eb1b3eb7
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e00fd683fd800ab0672028502a2ff275c36
+0e00ca7dea7d02a403a9fa722bdf7fff90cf
+0e00ff930208fff000440024001ae0ea2120
+0e00fe66ff4a0015003afdc2022e0fba003e
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e000141fa05000dff7affd0ffc501b4fae7
+0e00049f02d8ff0affac0097fc52ed310707
+0e0002c8fc370030ffa20011ffc5fd9df7b0
+0e0003060111ffc5ffceff28fc7ff4bd0eb0
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e0000000000000000000000000000000000
+0e1000000000000000000000000000000000
+0f07ffabffc0013efe1106d3f820f8c002e0
+0f07ffc4ffee02a2ff16ff86003ffff80208
+0f070a94f06efef2fd4dffda0129069d01f7
+0f07fef0fea0fd120443007aff540a8b0998
+0f070064fec3e573c822ff6afe12003f0036
+0f07fcfefcacff80ff9dfef3044a00150005
+0f07fd8ceba0fe3800c000a4ffdcff14008d
+0f0702320990ffc6feba00b6ff32ff0efbb2
+0f07ffbeff3810da023f009fffeaff84001a
+0f07e6a40b0001dcff10006a04550000000d
+0f0700a8ff9eee2cf469e45c13e0ffbaf8de
+0f07fdd0ff5f08f400ee01640106fc08fd68
+0f0700000000000000000000000000000000
+0f0700000000000000000000000000000000
+0f070244ff0303b800a900900046ffd6ff32
+0f07ea42cad001c40361fb0efd5dfff4fff8
+0f07ffc8ff76fffefe6e0050fcb4f5f8fb0a
+0f0700ec00bef3c3f6e8fff6002eff690136
+0f07002afe83fa98f3151e14ff9efce4039f
+0f07fef9fee5035d0309fedb009f0218fd36
+0f0700000000000000000000000000000000
+0f0700000000000000000000000000000000
+0f07009400b4fb0a027ef83bf7ae00c50156
+0f07ffd400160036fdcefd2af8e807490360
+0f07fe3b046ffec70004fdd203de00d6fd0c
+0f07ffd100740134ffc00004012a28762eae
+0f07000e0071fb69009de9ecffe8f408fa8e
+0f07ffba0066ffb4fd1e00e00070feb404bc
+0f0700e0ff95ffa6004cfd620471eac8df13
+0f0700be0026f66efdf00028ffdafb840554
+0f070222f3e6ff0cfe73ffe4007afd59ff74
+0f07fedcffb200b8ff9dfff0ff7800500818
+0f07fff80016ff82ffeefeb7015a005df970
+0f0700dcfff2f5c0013a001efff4febc0012
+0f07fb5a006eff8e0058ffa0001afee6ffd0
+0f07ffec0063002efffeffb2001efefa067f
+0f070174ff44048ef926ffcd005c000efff2
+0f07040effd4ffb6fff24140d2ba005cff5e
+0f071b3c22ec05c000ebfee60129013afe2a
+0f070334fdfc00af015501a801b006a406b4
+0f07fff400130031ff480036fff2ffe5ffbf
+0f07ff9cffd40120012afb1603eaffea0020
+0f0700000000000000000000000000000000
+0f0700000000000000000000000000000000
+0f07fe9b006efb7effd9fcee056e0a370068
+0f07fdeb017dc9a013a0004c0066fe88fcf8
+0f070026ffecffe8ff1a0008fffcfffefff4
+0f07fe9afc9f001a0034ffaaffe700000000
+0f07fff40014ffcbff430000ffed00000003
+0f07ffb600140003fffbfda205750001000e
+0f0700000000000000000000000000000000
+0f0700000000000000000000000000000000
+0f0706820574d316fe5205c0fafc003c00de
+0f07fd380042012600a602a6028801cf0018
+0f07ffecffecff940100fff7000afffb0005
+0f07ff2c0278000bffda028afd4c0002fff8
+0f07fc6a080ffa8204a2ff90fffe001d0002
+0f07e6c80b1e016fff8e0568ed52ff8a01ea
+0f070053ff38fe60ff100090006c0160ffae
+0f07f97afcc2fe2705a7ff78003400fafb4e
+0f07ff5afeafffa1fee1feccfbe2d7cc1b92
+0f07ff6800a40422f881ffee0052068405c8
+0f07003d004efcc8ffa5ffb4ffe3000c0002
+0f17ffdb0141fff2ffec11a011e800380012
+100000010000ffeefffaff1e020c006bff0e
+1000fffb0003000600000037ffe0ffb00053
+10000020ffdcfffffffac0fcc3d21d7d1c3e
+1000ffe0fff00007fff600070000fff80003
+10000004fffeffde0017fefa04c6007ffdc6
+1000ffd3ff95000700020003fffcffd40006
+1000fffb0019ffdd001cfd08fb840150022e
+100000060004000c0081ffeaffe6001c0013
+100000080002fff9000cfea4014e00a9ff6d
+10000001ffff002a00020003fffbfff50009
+1000fffefffb0006ffd90556048bfd7bfdd7
+1000ffeffff1ffeefff2ff88ff920140007d
+100000000000000000000000000000000000
+100000000000000000000000000000000000
+100000000000fffefff9ff4d00710053ffcc
+1000ffff00000000000100170000fff00005
+100000000001fff50001fe1ef7cf00e003dd
+1000000200070003000200060100fff90011
+1000001effff0015ffe34e5ef0b0dae906fd
+1000fffdfffcfff4000a00060013fffdffed
+1000003d00000009fff1ff8501b60031ff19
+10000001fff7ffe0fff6000100050007fff9
+10000000fffffff7000800c80137ffa5ff6f
+1000000000040002fffd0003ffd700100049
+10000000fff8002800a02296fa36ef9902bc
+10000002fffe000a0002ffa40002003a0005
+100000040000000cfffe3a86c0b2e4831db8
+1000002cff9400010002fffa002afff9ffd6
+1000fff8000bff9d003ca5b410262a60f88c
+100000060006ffeefffbffe1ffa9001b0037
+1000000000000005ffffffb0ff810025003b
+10000000ffff0000000000000010fffdfff5
+1000fffe00010003ffe0fd4eff21013d0068
+1000fff9fffafff2000700430041ff6cffb1
+10000005fff6ffa1005b06130293fd42fed4
+100000030002001cffceffe2ffb600120041
+1000fffffffd0005fff701c10224ff2afefe
+1000ffadfffeffff0001000d001affdfffdd
+100000000000000000000000000000000000
+100000000000000000000000000000000000
+1000fffa0001fff9fffe0568fb39fd750242
+1000000000a5fffe00010005fff000080018
+1000fffc00040001ffdd7e455e85c49fd38a
+1000fffd0001ffd80026002e000cffe2fff3
+100000000000000000000000000000000000
+100000000000000000000000000000000000
+100000000000000000000000000000000000
+100000000000000000000000000000000000
+10000003005a0001fffefc9afeb501a70098
+1000ffe400020008001d00060008fff4fff9
+100000000000000000000000000000000000
+100000000000000000000000000000000000
+1000fff90001000000000031ffa3ffe9002d
+100000000001fffe0001000000000001ffff
+1000fffa000ffffffffe7f6dbf37c4321e6a
+100000020002ffff000700000002fffffffd
+100000000000ffe00077038afd94fe680126
+100000040000000dfffdffc7ffdd0021001e
+100000110010ffd6fff0104ee0a9f86a0f28
+100000060002ffec00060011fff0fff60007
+100000000000000000000000000000000000
+100000000000000000000000000000000000
+100000000000000000000000000000000000
+101000000000000000000000000000000000
+1107ffabffc0013efe1106d3f820f8c002e0
+1107ffc4ffee02a2ff16ff86003ffff80208
+11070a94f06efef2fd4dffda0129069d01f7
+1107fef0fea0fd120443007aff540a8b0998
+11070064fec3e573c822ff6afe12003f0036
+1107fcfefcacff80ff9dfef3044a00150005
+1107fd8ceba0fe3800c000a4ffdcff14008d
+110702320990ffc6feba00b6ff32ff0efbb2
+1107ffbeff3810da023f009fffeaff84001a
+1107e6a40b0001dcff10006a04550000000d
+110700a8ff9eee2cf469e45c13e0ffbaf8de
+1107fdd0ff5f08f400ee01640106fc08fd68
+110700000000000000000000000000000000
+110700000000000000000000000000000000
+11070244ff0303b800a900900046ffd6ff32
+1107ea42cad001c40361fb0efd5dfff4fff8
+1107ffc8ff76fffefe6e0050fcb4f5f8fb0a
+110700ec00bef3c3f6e8fff6002eff690136
+1107002afe83fa98f3151e14ff9efce4039f
+1107fef9fee5035d0309fedb009f0218fd36
+110700000000000000000000000000000000
+110700000000000000000000000000000000
+1107009400b4fb0a027ef83bf7ae00c50156
+1107ffd400160036fdcefd2af8e807490360
+1107fe3b046ffec70004fdd203de00d6fd0c
+1107ffd100740134ffc00004012a28762eae
+1107000e0071fb69009de9ecffe8f408fa8e
+1107ffba0066ffb4fd1e00e00070feb404bc
+110700e0ff95ffa6004cfd620471eac8df13
+110700be0026f66efdf00028ffdafb840554
+11070222f3e6ff0cfe73ffe4007afd59ff74
+1107fedcffb200b8ff9dfff0ff7800500818
+1107fff80016ff82ffeefeb7015a005df970
+110700dcfff2f5c0013a001efff4febc0012
+1107fb5a006eff8e0058ffa0001afee6ffd0
+1107ffec0063002efffeffb2001efefa067f
+11070174ff44048ef926ffcd005c000efff2
+1107040effd4ffb6fff24140d2ba005cff5e
+11071b3c22ec05c000ebfee60129013afe2a
+11070334fdfc00af015501a801b006a406b4
+1107fff400130031ff480036fff2ffe5ffbf
+1107ff9cffd40120012afb1603eaffea0020
+110700000000000000000000000000000000
+110700000000000000000000000000000000
+1107fe9b006efb7effd9fcee056e0a370068
+1107fdeb017dc9a013a0004c0066fe88fcf8
+11070026ffecffe8ff1a0008fffcfffefff4
+1107fe9afc9f001a0034ffaaffe700000000
+1107fff40014ffcbff430000ffed00000003
+1107ffb600140003fffbfda205750001000e
+110700000000000000000000000000000000
+110700000000000000000000000000000000
+110706820574d316fe5205c0fafc003c00de
+1107fd380042012600a602a6028801cf0018
+1107ffecffecff940100fff7000afffb0005
+1107ff2c0278000bffda028afd4c0002fff8
+1107fc6a080ffa8204a2ff90fffe001d0002
+1107e6c80b1e016fff8e0568ed52ff8a01ea
+11070053ff38fe60ff100090006c0160ffae
+1107f97afcc2fe2705a7ff78003400fafb4e
+1107ff5afeafffa1fee1feccfbe2d7cc1b92
+1107ff6800a40422f881ffee0052068405c8
+1107003d004efcc8ffa5ffb4ffe3000c0002
+1117ffdb0141fff2ffec11a011e800380012
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+12000000000000000000a0009000331b3bc2
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000008000c00043b121c3
+120000000000000000000000000000000000
+120000000000000000005000d000d5ad199e
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+12000000000000000000f000a000086b3278
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+12000000000000000000f0001000084cf79b
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+12000000000000000000e000700010c8c4f1
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000005000c000d5ba21c4
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+120000000000000000000000000000000000
+1200000000000000000060003000cd67e698
+121000000000000000000000000000000000
 ff0000000000000000000000000000000000

@@ -2,4 +2,15 @@
 00000000000000000000000014000002000000000102005a
 00000000000000000000000014000002000000000302305a
 00000000000000000000000014000002000000000302005a
-00000000000000000000000014000002000000000302005a
+00000000000000000000000014000002000000000402205a
+00000000000000000000000014000002000000000502005a
+00000000000000000000000014000002000000000602205a
+00000000000000000000000014000002000000000702005a
+00000000000000000000000014000002000000000802205a
+00000000000000000000000014000002000000000902005a
+00000000000000000000000014000002000000000a02205a
+00000000000000000000000014000002000000000b02005a
+00000000000000000000000014000002000000000c02305a
+00000000000000000000000014000002000000000d02005a
+00000000000000000000000014000002000000000e02105a
+00000000000000000000000014000002000000000e02005a

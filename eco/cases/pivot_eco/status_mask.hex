@@ -3,3 +3,14 @@ ffffffffffffffffffffffffffffffff0000ffffffffffff
 ffffffffffffffffffffffffffffffff0000ffffffffffff
 ffffffffffffffffffffffffffffffff0000ffffffffffff
 ffffffffffffffffffffffffffffffff0000ffffffffffff
+ffffffffffffffffffffffffffffffff0000ffffffffffff
+ffffffffffffffffffffffffffffffff0000ffffffffffff
+ffffffffffffffffffffffffffffffff0000ffffffffffff
+ffffffffffffffffffffffffffffffff0000ffffffffffff
+ffffffffffffffffffffffffffffffff0000ffffffffffff
+ffffffffffffffffffffffffffffffff0000ffffffffffff
+ffffffffffffffffffffffffffffffff0000ffffffffffff
+ffffffffffffffffffffffffffffffff0000ffffffffffff
+ffffffffffffffffffffffffffffffff0000ffffffffffff
+ffffffffffffffffffffffffffffffff0000ffffffffffff
+ffffffffffffffffffffffffffffffff0000ffffffffffff
