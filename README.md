@@ -8,68 +8,73 @@ SRAMs, and the chip abuts eight instances west to east, one per carrier. The
 report stream, the configuration ring and the scan chains pass through each
 instance to its east neighbour.
 
-<img src="runs/spares_1_3.png" width="300" alt="Release 1.3: the cells of the routed layout, with the spare islands boxed"> <img src="runs/eco_1_2.png" width="300" alt="Release 1.2: the cells added by the ECO, boxed">
+<img src="runs/spares_1_4.png" width="300" alt="Release 1.4: the cells of the layout, with the spares that the metal-only change uses boxed by group"> <img src="runs/spares_1_3.png" width="300" alt="Release 1.3: the cells of the routed layout, with the spare islands boxed">
 
-Release 1.3 is a full-layer respin. The output wait count that release 1.2
-added to the status (bytes 9-10, `doc/interface.rst`, Status capture) by a
-functional ECO is now part of the RTL, and the whole flow ran again from
-synthesis to GDS. The respin adds 69 islands of spare cells for metal-only
-changes, times `scan_en` in the shift mode from its pin, and gives Liberty
-views of `shift` beside those of `func`. The function, outline, pins, pin
-order and LEF abstract are those of 1.0, so an instance of any release can
-stand in any place of the row. What changed in each release is in
-`doc/release_notes.rst`.
+Release 1.4 changes the routed 1.3 layout in its metal layers alone, on
+the spare cells of 1.3, so that its base layers are reused: no cell is
+added, removed, moved or resized. It adds the clipped flag to the status
+(byte 1 bit 5: a z, u or y value of the substitution saturated) and the
+layout revision (byte 11, 0x14), as `doc/interface.rst` gives them (Status
+capture). The RTL, model and bench changes are patches in `eco/` on the 1.3
+sources, which stay as they are, so `make` still rebuilds the 1.3 database
+byte for byte. The outline, pins, pin order and LEF abstract are those of
+1.0, so an instance of any release can stand in any place of the row. What
+changed in each release is in `doc/release_notes.rst`.
 
-Release 1.3 is signed off at commit b994dde. `make signoff` from a clean
-clone of that commit built the layout to GDS and gave **SIGNOFF PASS** on
-`ullapool`, with every one of the project's own checks passing, and the
-sign-off with its release bars (`--release`) also passed, as did the
-sign-off that recorded the figures (`--record`), which left
-`runs/signoff.csv` unchanged (`runs/release_1_3.rst`). Release 1.2 stays at
-commit ba44969 (`runs/release_1_2.rst`), release 1.1 at 9545ed6
-(`runs/release_1_1.rst`) and release 1.0 at c53a042 (`runs/release.rst`).
-`signoff/pending` is empty.
+Release 1.4 is signed off at commit da51cb1. `make signoff` from a clean
+clone of that commit rebuilt the 1.3 layout and then the changed layout,
+and gave **SIGNOFF PASS** on both `ullapool` and `ullapool_metal`, with
+every one of the project's own checks passing on both; the sign-off of
+`ullapool_metal` with its release bars (`--release`) and the sign-off that
+recorded its figures (`--record`) passed too (`runs/release_1_4.rst`).
+Release 1.3 stays at commit b994dde (`runs/release_1_3.rst`), 1.2 at
+ba44969, 1.1 at 9545ed6 and 1.0 at c53a042. `signoff/pending` is empty.
 
 ## Targets and results
 
-The 1.3 figures come from the whole sign-off and the own checks of the
-release layout, recorded in `runs/signoff.csv` (`runs/release_1_3.rst`),
-and the 1.2 figures from the release run at ba44969
-(`runs/release_1_2.rst`). Timing is at SS with 5% on-chip variation unless
-a fast corner is named.
+The 1.4 figures come from the whole sign-off of `ullapool_metal` and the own
+checks of the changed layout, recorded in `runs/signoff.csv`
+(`runs/release_1_4.rst`), and the 1.3 figures from the release run at
+b994dde (`runs/release_1_3.rst`), whose rows `runs/signoff.csv` keeps.
+Timing is at SS with 5% on-chip variation unless a fast corner is named.
 
-| Target | Limit | 1.2 (ba44969) | 1.3 (b994dde) | From |
+| Target | Limit | 1.3 (b994dde) | 1.4 (da51cb1) | From |
 |---|---|---|---|---|
-| Power on the workload, TT | at most 69.5 mW | 52.21 mW | 52.71 mW | sign-off power |
-| Core clock, setup | 941 ps, slack at least 0 | +36.7 ps | +34.0 ps | sign-off slack |
-| Hold, `func` and `shift` | slack at least 0 at FF | +9.4 ps | +9.0 ps | sign-off slack |
-| Scan shift, 100 MHz | slack at least 0 | setup +4.86 ns, `scan_en` untimed | setup +4.60 ns; `scan_en` setup +4,758.6 ps at SS, hold +29.8 ps at FF | sign-off slack, `build/final/scan_en.txt` |
-| Port budgets | 376 ps report and precoder, 4 ns ring, 40% in shift | met | met; `scan_en` budgeted against both clocks in shift | sign-off sdc, clocks and slack |
-| Clock insertion at SS | at most 350 ps | 235.0 ps | 232.7 ps (`clk`), 233.6 ps (`ring_clk`) | `check-clock-tree` |
-| Clock skew at SS | at most 80 ps | 18.6 ps | 15.3 ps (`clk`), 7.1 ps (`ring_clk`) | `check-clock-tree` (SRAM pins included) |
-| SLVT share | at most 32% | 8.41% | 7.44% | `check-vt` |
-| Outline | 1.5 times as tall as wide, at most 28,013 um2 | 136.512 x 205.200 um, 28,012 um2 | the same | sign-off goals, `check-floorplan` |
-| Pins, pin order and LEF abstract | those of 1.0 | the same | the same, byte for byte | `check-floorplan`, `cmp` with the 1.0 LEF |
-| Static drop | at most 2% per rail | 0.22% | 0.22% (1.52 mV) | sign-off ir |
-| Liberty views against flat timing | 5 ps or 3% | `func`: 652 arcs at SS, TT and FF within 0.7 ps | `func`: 652 arcs, `shift`: 656 arcs, each port and clock pair, at SS, TT and FF within 0.8 ps | `check-views` |
+| Power on the workload, TT | at most 69.5 mW | 52.71 mW | 52.72 mW | sign-off power |
+| Core clock, setup | 941 ps, slack at least 0 | +34.0 ps | +34.0 ps | sign-off slack |
+| Hold, `func` and `shift` | slack at least 0 at FF | +9.0 ps | +9.0 ps | sign-off slack |
+| Scan shift, 100 MHz | slack at least 0 | setup +4.60 ns; `scan_en` setup +4,758.6 ps at SS, hold +29.8 ps at FF | setup +4.57 ns; `scan_en` setup +4,758.5 ps at SS, hold +29.8 ps at FF | sign-off slack, `build/patched/final/scan_en.txt` |
+| Port budgets | 376 ps report and precoder, 4 ns ring, 40% in shift | met | met | sign-off sdc, clocks and slack |
+| Clock insertion at SS | at most 350 ps | 232.7 ps (`clk`), 233.6 ps (`ring_clk`) | 232.7 ps (`clk`), 233.7 ps (`ring_clk`) | `check-clock-tree` |
+| Clock skew at SS | at most 80 ps | 15.3 ps (`clk`), 7.1 ps (`ring_clk`) | the same | `check-clock-tree` (SRAM pins included) |
+| SLVT share | at most 32% | 7.44% | 7.44% | `check-vt` |
+| Outline | 1.5 times as tall as wide, at most 28,013 um2 | 136.512 x 205.200 um, 28,012 um2 | the same | sign-off goals and frozen |
+| Pins, pin order and LEF abstract | those of 1.0 | the same, byte for byte | the same, byte for byte | `check-lef`, sign-off frozen |
+| Static drop | at most 2% per rail | 0.22% (1.52 mV) | 0.22% (1.52 mV) | sign-off ir |
+| Liberty views against flat timing | 5 ps or 3% | `func` 652 arcs, `shift` 656 arcs at SS, TT and FF within 0.8 ps | the same | `check-views` |
 | Throughput | `subband_cycles * lanes` at most 4,200 | 1,771 x 2 = 3,542 | 1,771 x 2 = 3,542 | bench `workload` |
 | Solver wait | 0 cycles | 0 | 0 | bench `workload` |
 | Lanes | 2 to 4 | 2 | 2 | bench `workload` |
-| Size | about 50,000 placed cells (estimate) | 70,589 synthesized, 76,787 placed | 70,589 synthesized, 78,186 placed (1,436 spares) | sign-off size and placement |
-| Spare cells | 1 to 2% of the placed cells, an island within 20 um of any site | | 1,436 cells (1.8%) in 69 islands, 20.95 x 21.60 um grid, farthest site 13.7 um | `build/final/spares.txt` |
-| Abutted pair | slack at least 0 across the joint | `func` +312.0 / +64.9 ps, `shift` +9,125.9 / +67.2 ps | `func` +303.4 / +82.4 ps, `shift` +9,081.3 / +68.6 ps | `check-abutted` (setup at SS / hold at FF) |
-| Full scan | 16 chains | 523 to 881 flops, flushed | 523 to 852 flops, flushed | `check-scan` |
+| Size | about 50,000 placed cells (estimate) | 70,589 synthesized, 78,186 placed (1,436 spares) | 78,186 placed, none added, removed, moved or resized; the patched RTL synthesizes to 70,360 for the equivalence checks | sign-off size, placement and goals |
+| Spare cells | 1 to 2% of the placed cells, an island within 20 um of any site | 1,436 cells (1.8%) in 69 islands | 46 gates and 4 flops used in 10 islands, 1,386 left; a second change of the same size still fits everywhere | `build/patched/final/spares.txt` |
+| Metal layers changed | metal only, M7 and the grid unchanged | | V1, M2, V2, M3, V3, M4, V4, M5, V5, M6; 96 nets rerouted | `check-layers`, sign-off frozen and goals |
+| Abutted pair | slack at least 0 across the joint | `func` +303.4 / +82.4 ps, `shift` +9,081.3 / +68.6 ps | `func` +303.4 / +82.4 ps, `shift` +9,081.2 / +68.6 ps | `check-abutted` (setup at SS / hold at FF) |
+| Full scan | 16 chains | 523 to 852 flops, flushed | the same chains, flushed; the 4 used spare flops are off them | `check-scan` |
 | DRC, LVS | clean | pass | pass | sign-off drc, lvs |
-| Coverage | 90% lines and branches | 99.4%, 99.1% | 99.4%, 99.1% | sign-off coverage |
+| Coverage | 90% lines and branches | 99.4%, 99.1% | 99.4%, 99.1% (patched RTL and bench) | sign-off coverage |
 | Mutants | 85% and 70% caught | 96.7% (29 of 30), 100% (20 of 20) | 96.7% (29 of 30), 100% (20 of 20) | sign-off mutants |
 
 The placed count includes the scan, clock tree, repair buffers and spare
 cells. The locked size ceiling of 100,000 cells is twice the estimate, which
 was low at two lanes, the smallest accepted lane count.
 
-Power rose by 0.50 mW from 1.2. The 194 spare flops take 0.18 mW at their clock pins, and the clock tree draws 0.34 mW more, since it drives those sinks too and was built anew on the new placement. The spare gates draw only leakage, and the leakage of the block stays at 1.24 mW. Setup slack fell from
-+36.7 ps to +34.0 ps with the new placement, on a lane multiplier path as in 1.2 (`operand_b_real` to `real_real_high` in lane 1). Hold at FF
-is +9.0 ps against +9.4 ps, on an output-stage path into an SRAM data input, which the flow repairs to 10 ps by its own extraction. The first respin layout read +6.6 ps at a scan input port, so the routed repair now puts a buffer in front of every input port path under 13 ps.
+The 1.4 change draws 6 uW more on the workload, for the switching of its
+gates and of the tapped nets, whose rerouted wires are longer; the workload
+never saturates a value, so the flag's own flops do not toggle. Setup at SS
+stays +34.0 ps on the same lane multiplier path, and hold at FF +9.0 ps on
+the same output-stage path. Setup through the tapped narrowing selects to
+their 1.3 endpoints drops by up to 39 ps, and every tapped net keeps at
+least +53 ps (`build/patched/final/changed_timing_compare.txt`).
 
 RTL freeze for 1.0 is at commit 6809063. Release 1.1 changed the RTL once,
 at c844d0b, and release 1.3 once more, when it folded in the 1.2 change
@@ -84,19 +89,20 @@ per-instance power table down by group and unit, and `make power-activity`
 counts register-bank loads and SRAM accesses on the RTL workload run.
 Release 1.2 drew 0.03 mW more than 1.1 on the workload, for the clock of
 its 16 count flops. Release 1.3 draws 0.50 mW more than 1.2, for the clock
-pins of the 194 spare flops and the tree that reaches them.
+pins of the 194 spare flops and the tree that reaches them, and release 1.4
+6 uW more than 1.3, for the switching of its gates and tapped nets.
 
-| Group, mW at TT | 1.0 | 1.1 | 1.2 | 1.3 |
-|---|---|---|---|---|
-| SRAM macros | 29.81 | 4.61 | 4.61 | 4.61 |
-| flops | 15.77 | 15.76 | 15.78 | 15.79 |
-| clock tree and clock gates | 6.31 | 6.36 | 6.37 | 6.71 |
-| other buffers and inverters | 2.00 | 1.94 | 1.94 | 1.96 |
-| other logic | 3.44 | 3.51 | 3.51 | 3.46 |
-| spare cells (flop clock pins, leakage) | | | | 0.18 |
-| fixed macro allowance of the sign-off | 20.00 | 20.00 | 20.00 | 20.00 |
-| total | 77.32 | 52.18 | 52.21 | 52.71 |
-| of which leakage | 1.24 | 1.25 | 1.25 | 1.24 |
+| Group, mW at TT | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 |
+|---|---|---|---|---|---|
+| SRAM macros | 29.81 | 4.61 | 4.61 | 4.61 | 4.61 |
+| flops | 15.77 | 15.76 | 15.78 | 15.79 | 15.79 |
+| clock tree and clock gates | 6.31 | 6.36 | 6.37 | 6.71 | 6.71 |
+| other buffers and inverters | 2.00 | 1.94 | 1.94 | 1.96 | 1.97 |
+| other logic | 3.44 | 3.51 | 3.51 | 3.46 | 3.46 |
+| spare cells (flop clock pins, leakage, the change's gates) | | | | 0.18 | 0.18 |
+| fixed macro allowance of the sign-off | 20.00 | 20.00 | 20.00 | 20.00 | 20.00 |
+| total | 77.32 | 52.18 | 52.21 | 52.71 | 52.72 |
+| of which leakage | 1.24 | 1.25 | 1.25 | 1.24 | 1.24 |
 
 | Unit, mW at TT | 1.0 | 1.1 | 1.2 | 1.3 |
 |---|---|---|---|---|
@@ -114,8 +120,11 @@ pins of the 194 spare flops and the tree that reaches them.
 Synthesis flattens the logic, so only flops and macros keep their unit. The
 1.0 breakdown is in `runs/power_1_0.rst` and the 1.1 breakdown in
 `runs/power_1_1.rst`. The 1.2 figures come from the sign-off of its ECO'd
-layout (`runs/eco_1_2.rst`) and the 1.3 figures from the release run
-(`runs/release_1_3.rst`).
+layout (`runs/eco_1_2.rst`), the 1.3 figures from its release run
+(`runs/release_1_3.rst`) and the 1.4 figures from the sign-off of the
+changed layout (`runs/release_1_4.rst`). The unit table is that of 1.3 in
+1.4 as well, within 0.01 mW; the spare cells' 0.18 mW holds 0.8 uW of the
+change's gates.
 
 ## Open items
 
@@ -129,8 +138,30 @@ layout (`runs/eco_1_2.rst`) and the 1.3 figures from the release run
 - The bench phase for the IDFT's twiddle valid compares each block with a
   recorded block, not with the model, so a fault that spoils every phase
   solve alike passes it; the bench's per-beat checks still judge each beat.
-  Its reset steps are set for today's IDFT and unpacker latency. A lost
-  reset of the IDFT's group pointer is caught by no run of the bench.
+  Its reset steps, and those of the 1.4 sweep in `exponents` that catches a
+  lost reset of the IDFT's group pointer, are set for today's IDFT and
+  unpacker latency.
+- The 1.4 taps on the lanes' narrowing selects do not go through a spare
+  next to their source, as asked, since no island stands within 7 um of
+  their drivers: the nearest island's gate inputs take them. The design's
+  worst paths keep their slack, but setup through the tapped nets to their
+  1.3 endpoints drops by up to 39 ps (review item M-3).
+- The clipped flag counts a `u` as saturated when `round24` takes its clamp,
+  which includes two quotients whose rounded value is in range (2^23 - 1
+  without a round-up, -2^23 - 1 with one), because the layout has the
+  clamp's select to tap and not the rounded comparison (review item M-7).
+  The customer has to accept that rule. No bench case reaches those two
+  quotients, nor a z or y that rounds exactly onto a bound without a
+  clamped u beside it, so hand mutants that move those boundaries by one
+  survive the bench (`eco/cases/README.rst`); the sign-off's own mutant
+  draw catches 29 of 30 and 20 of 20.
+- The directed z solve of `pivot_eco` is a table in the case generator,
+  found by a search whose scripts are not in the repository. The generator
+  checks on every run that the table still saturates z alone, but the table
+  cannot be found again from the repository.
+- The used spare flops of 1.4 stand outside the chains, so stuck-at faults
+  on them and on the 25 spare gates in front of them are not reached by
+  scan, and the snapshot's clipped bit is set only by function.
 - The register banks of the lanes, the LDL^H, the IDFT and the output stage
   are still clocked in every cycle. The power plan estimates at most 8 mW
   more from gating them, and they were left alone because the SRAM gates met
@@ -146,9 +177,7 @@ layout (`runs/eco_1_2.rst`) and the 1.3 figures from the release run
 - The `scan_en` figures (setup +4,758.6 ps at SS, hold +29.8 ps at FF) are
   the flow's, on its own extraction; the sign-off times `scan_en` and passes
   but reports only each corner's worst path.
-- No metal-only change has been tried on the spares. The spare flops stand
-  outside the chains, so a change that uses one adds state that scan does
-  not reach. A spare flop is the earliest `ring_clk` sink and sets the least
+- A spare flop is the earliest `ring_clk` sink and sets the least
   insertion of the clock figures, and the power breakdown counts the spare
   flops' clock pins but not the leaf buffers that drive them.
 - Synthesis still warns (FLOW-064) that nine outputs can read x in the
@@ -156,13 +185,19 @@ layout (`runs/eco_1_2.rst`) and the 1.3 figures from the release run
   because both arms of a choice agree; the x comes from registers that
   include the configuration core's capture acknowledge. The bench resets the
   block before it looks at them, as the chip must.
-- The locked case files still compare status bytes 9-10 with 0. The bench
-  takes those bytes out of that comparison and checks them itself against
-  the wait cycles that it sees at the ports. The power workload holds
+- The locked case files still compare status bytes 9-10 with 0, and byte 1
+  bit 5 and byte 11 with 0. The bench takes those bytes out of that
+  comparison and checks bytes 9-10 against the wait cycles that it sees at
+  the ports, and bit 5 and byte 11 against the patched model's files in
+  `eco/cases/`. The power workload holds
   `pc_out_ready` high, so the count's power while it counts is an estimate
   (about 20 uW).
-- `rtl` rests 1,505 of its 40,871 compare points on random cycles, in the
-  matrix array, IDFT, unpacker and their arithmetic.
+- `rtl` rests 1,505 of its 40,871 compare points on random cycles in 1.3,
+  and 1,502 of 40,883 in 1.4, in the matrix array, IDFT, unpacker and their
+  arithmetic.
+- The 1.4 layout is read back from DEF after the metal change, which drops
+  the dont-touch marks; the metal stage marks the spare gates again, and no
+  later stage repairs the layout.
 - The clock tree is the builder's balanced tree below a central tap, not a
   literal H-tree of equal branches. The respin's tree clocks the SRAMs a
   little later than that of 1.2, and the layout holds 1,263 hold cells
@@ -173,10 +208,45 @@ layout (`runs/eco_1_2.rst`) and the 1.3 figures from the release run
 - The sign-off's DRC ran on 59 of the die's 294 windows, and LVS traced the
   metal with no device extracted, since ASAP7 has no LVS deck.
 
+## Release 1.4
+
+Release 1.4 is the layout that `make signoff` builds at commit da51cb1 in
+`build/patched`, after it has rebuilt the 1.3 layout in `build/`. What
+changed from 1.3 is in `doc/release_notes.rst`; in short:
+
+- Sources: `eco/rtl.patch`, `eco/model.patch` and `eco/tb.patch` on the 1.3
+  sources, which `make eco-sources` applies to a copy in
+  `build/patched/src`; `rtl/`, `model/`, `tb/`, `constraints/` and the 1.3
+  flow are unchanged. `eco/cases/` holds the patched model's cases
+  (`make check-eco-cases`), and `eco/faults/` the fault of review row R-10.
+- Layout: `eco/metal_change.py` defines the taps and the logic of the
+  change; `scripts/eco/metal_plan.py` finds the taps in the 1.3 netlist,
+  maps the logic onto spare cells and checks the plan; `flow/metal_edit.tcl`,
+  `flow/metal_route.tcl` (the changed nets alone, every other net held),
+  `scripts/eco/splice_def.py`, `flow/metal_load.tcl` and
+  `flow/metal_final.tcl` make the layout (`make metal-layout`), and
+  `scripts/eco/compare_layers.py` compares the two GDS layer by layer
+  (`check-layers`). The plan notes give the change (Metal-only ECO of
+  release 1.4), and `runs/release_1_4.rst` the spare-use table and the
+  masks.
+- Sign-off: `signoff/ullapool_metal.toml`, with the frozen 1.3 layout, the
+  cell goals and the R-10 fault; `make metal-signoff` and `make
+  metal-checks` run it and the own checks on the changed layout.
+- Review: rows M-1 to M-13 of `doc/design_review.rst`.
+
+To build release 1.4, run `make signoff` (the 1.3 layout, its sign-off and
+own checks, then the changed layout, its sign-off and own checks) and
+`make views` for the 1.4 hand-off in `build/patched/handoff/`; the 1.3
+hand-off stays in `build/handoff/`. The hand-off holds the same kinds of
+files as that of 1.3 (below), made from the changed layout.
+
 ## Release 1.3
 
 Release 1.3 is the layout that `make signoff` builds at commit b994dde in
-`build/`. What changed from 1.2 is in `doc/release_notes.rst`; in short:
+`build/`, and that release 1.4 rebuilds byte for byte as its start. To
+rebuild it with its own records and notes, check out b994dde in a clean
+clone and run `make signoff` and `make views` there. What changed from 1.2
+is in `doc/release_notes.rst`; in short:
 
 - Sources: the 1.2 patches are folded into `rtl/`, `model/` and `tb/`, and
   `eco/` holds no patch. Its make rules (`eco-sources`, `eco-layout`,
@@ -192,8 +262,8 @@ Release 1.3 is the layout that `make signoff` builds at commit b994dde in
   abstract is byte for byte that of 1.0 (`check-lef`).
 - Review: rows R-1 to R-11 of `doc/design_review.rst`.
 
-To build release 1.3, run `make signoff` (the layout to GDS, the views, the
-whole sign-off and the own checks) and `make views` for the hand-off in
+At b994dde, `make signoff` builds the layout to GDS, the views, the whole
+sign-off and the own checks, and `make views` writes the hand-off in
 `build/handoff/`. Each of 1.0, 1.1 and 1.2 is rebuilt the same way from a
 clean clone of its own commit (below), with the default of eight threads.
 
@@ -243,8 +313,8 @@ integration notes, README and records are those of that commit.
 
 - `doc/plan.rst`: units, subband schedule, pipelines, clocks, memories,
   the floorplan with its derived sizes, the power plan, the ECO plan of
-  release 1.2 and the respin plan of release 1.3 (spare cells, `scan_en`,
-  views).
+  release 1.2, the respin plan of release 1.3 (spare cells, `scan_en`,
+  views) and the metal-only ECO of release 1.4.
 - `doc/interface.rst`: ports, message formats, the ring map, status, resets
   and the outcome wherever requests meet.
 - `doc/arithmetic.rst`: every number the block computes, to the bit.
@@ -264,29 +334,34 @@ integration notes, README and records are those of that commit.
 | `tb/` | the self-checking testbench and our own SRAM models |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | bench cases generated from the model |
-| `eco/` | the make rules of a functional ECO (release 1.2 was made so; no patch is open) |
+| `eco/` | the release 1.4 patches, the metal-only change, its cases and fault, and the make rules of a functional or metal-only ECO |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | one Tcl script per layout stage, and the stage settings |
-| `scripts/` | the CI driver, the project's own checks and the ECO's patch script |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `scripts/` | the CI driver, the project's own checks and the ECO scripts |
+| `signoff/` | the sign-off configurations of 1.3 and 1.4, the locked limits and the open items |
 | `tools/` | synthesis script, tool command lines and tool notes |
 
 ## Running
 
 `bash .ci/run` installs what CI needs and runs `make ci`, the test command.
 It runs the model's self-test, checks that the generated cases are current,
-runs the sign-off's lock, design, bench, coverage and mutant checks, takes the flow
+runs the sign-off's lock, design, bench, coverage and mutant checks, checks
+that the patched model's cases are current and runs the same sign-off checks
+on the patched sources, takes the flow
 through placement, checks the floorplan rules, proves the placed netlist
 equal to the RTL and runs the sign-off's early check on the placed layout.
 It ends with a line `ci: N passed, N failed`.
 
-`make signoff` rebuilds everything from a clean checkout to GDS and runs
-the whole sign-off and the project's own checks (`make checks`: reset from
-unknown, threshold mix, clock tree, macro drop, views, abutted pair, scan
-flush and the frozen LEF abstract). Other targets: `synth`, `place`, `cts`,
+`make signoff` rebuilds everything from a clean checkout to GDS, the 1.3
+layout and then the 1.4 change, and runs the whole sign-off and the
+project's own checks on each (`make checks`: reset from unknown, threshold
+mix, clock tree, macro drop, views, abutted pair, scan flush and the frozen
+LEF abstract, and on 1.4 also the layer comparison). Other targets: `synth`, `place`, `cts`,
 `route`, `eco`, `final`, `gds`, `views`, `picture`, `picture-spares`,
-`checks`, `pin-table`, `power-activity`, and for a later functional ECO
-`eco-sources`, `eco-layout`, `eco-checks` and `eco-picture`. Runs use
+`checks`, `pin-table`, `power-activity`, for release 1.4 `eco-sources`,
+`check-eco-cases`, `metal-layout`, `metal-signoff`, `metal-checks` and
+`metal-picture`, and for a later functional ECO `eco-layout`, `eco-checks`
+and `eco-picture`. Runs use
 eight threads unless `THREADS` says otherwise, and the recorded layouts
 were made at eight.
 
