@@ -635,7 +635,7 @@ net on both layouts, a simulation of the changed netlist with the two
 accumulator rows drawn apart, and a net-by-net comparison of the two DEFs.
 Every net outside the changed ones kept its 1.3 wiring, the DEF sections
 other than the nets were the same, and no new net broke a slew, capacitance
-or antenna limit.
+or antenna limit. M-14 came from the bench work after the review.
 
 .. list-table::
    :header-rows: 1
@@ -755,3 +755,17 @@ or antenna limit.
      - low
      - Recorded again from the 1.4 sign-off.
      - ``runs/signoff.csv`` rows of ``ullapool_metal``.
+   * - M-14
+     - Hand mutants of the lane's clip event that drop the z term, the y term
+       or an imaginary part passed every bench run, since the cases
+       saturated only the real part of u.
+     - medium
+     - ``pivot_eco`` gains five directed solves, each saturating one part of
+       one value alone (z real and imaginary, y real and imaginary, u
+       imaginary), each followed by a capture that must read bit 5 set and a
+       clean solve whose capture must read it clear, and a solve at exactly
+       -2^23 that must leave the flag clear. Mutants that move a bound by one
+       still pass, since no case reaches the boundary quotients; they are
+       open items.
+     - The bench's ``pivot`` run on the four mutants (each fails), and the
+       metal sign-off's bench and mutants.
