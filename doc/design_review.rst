@@ -676,8 +676,9 @@ or antenna limit. M-14 came from the bench work after the review.
      - medium
      - Not met as asked. The design's worst paths keep their slack (the
        block's worst setup is that of 1.3), and every tapped net keeps at
-       least +53 ps. The slack through each changed net before and after is
-       a report of the metal stage, and the deviation is an open item.
+       least +54 ps in the released plan (at most 35 ps lost). The slack
+       through each changed net before and after is a report of the metal
+       stage, and the deviation is an open item.
      - ``changed_timing_compare.txt`` of the metal stage, and the sign-off's
        setup at SS.
    * - M-4
