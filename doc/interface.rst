@@ -329,9 +329,10 @@ snapshot edge. A capture offered at the first or second ``ring_clk`` edge after
 byte 11 included.
 
 Byte 11 holds the revision of the layout. Every capture that replaces the
-segment writes it, whether the core answers or the capture expires. Tie cells
-in the layout set its value, so that a later change in the metal layers alone
-can set a new one.
+segment writes it, whether the core answers or the capture expires. Tie
+connections in the layout set its value, one gate input a bit on a spare
+island's tie-low net or on an inverter of it, so that a later change in the
+metal layers alone can set a new one.
 
 Resets
 ------

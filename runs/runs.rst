@@ -142,16 +142,31 @@ clocks before the clock tree. Hold is at FF once a clock tree exists.
      - 0
      - 78,186
      - 15,823
+   * - `release_1_4`_ (metal-only change: ``make signoff`` from a clean clone, ``--release``, ``--record``)
+     - da51cb1
+     - GDS
+     - +34.0
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 78,186
+     - 15,823
 
 Whole sign-off runs on the final layout are in `whole_signoff`_, and the
-project's own checks in `own_checks`_. The slack of the last seven rows is
+project's own checks in `own_checks`_. The slack of the last eight rows is
 the sign-off's; the flow's own extraction read +29.8 ps and +7.0 ps for 1.0,
-+29.4 ps and +9.5 ps for 1.1 and 1.2, and +26.9 ps and +10.0 ps for 1.3. The
++29.4 ps and +9.5 ps for 1.1 and 1.2, and +26.9 ps and +10.0 ps for 1.3
+and 1.4. The
 1.0 to 1.2 release runs rebuilt the layout of the row above them byte for
 byte, and the 1.2 release run the 1.1 layout as well. The 1.3 release run
 recorded its figures with ``--record`` in a third sign-off of its build, and
-they are those that the development build of its commit had given. The power of each release is broken down in `power_1_0`_ and
-`power_1_1`_, and for 1.3 in `release_1_3`_.
+they are those that the development build of its commit had given. The 1.4
+row is the metal-only change of the 1.3 layout, which its release run
+rebuilt byte for byte first; the change routes 96 nets again and adds no
+cell, so the cell count and area are those of 1.3. The power of each
+release is broken down in `power_1_0`_ and `power_1_1`_, and for 1.3 and
+1.4 in `release_1_3`_ and `release_1_4`_.
 
 .. _first_synthesis: first_synthesis.rst
 .. _two_lanes: two_lanes.rst
@@ -166,3 +181,4 @@ they are those that the development build of its commit had given. The power of 
 .. _eco_1_2: eco_1_2.rst
 .. _release_1_2: release_1_2.rst
 .. _release_1_3: release_1_3.rst
+.. _release_1_4: release_1_4.rst
