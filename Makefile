@@ -232,3 +232,6 @@ clean:
 
 include eco/eco.mk
 include eco/cases.mk
+ifeq ($(GRADE),)
+include flow/ullapool_1200/grade.mk
+endif

@@ -1,0 +1,46 @@
+# 1.2 GHZ GRADE (level ullapool_1200)
+# The grade is a new layout of the 1.4 sources (build/patched/src) at 833 ps. Its stages are those of
+# 1.3, run by this Makefile in a folder of its own, build/g1200/tree, that shows the shared scripts the
+# grade's files under the names they read: flow/settings.tcl is the 1.3 settings followed by the
+# grade's, constraints/func.sdc is the grade's, tools/synth.tcl the grade's synthesis script, and
+# signoff/ullapool.limits.toml the grade's locked limits. Every other file is a link to the project's
+# own, so the 1.3 and 1.4 scripts, settings and constraints serve the grade unchanged.
+GRADE_DIR := $(BUILD)/g1200
+GRADE_TREE := $(GRADE_DIR)/tree
+GRADE_MAKE := $(MAKE) --no-print-directory -C $(GRADE_TREE) BUILD=$(abspath $(GRADE_DIR)) GRADE=1200
+GRADE_FILES := flow/ullapool_1200/settings.tcl constraints/ullapool_1200/func.sdc tools/ullapool_1200/synth.tcl \
+  signoff/ullapool_1200.limits.toml flow/ullapool_1200/grade.mk
+
+.PHONY: grade-tree grade-layout grade-place grade-checks grade-signoff
+
+# The folder is made afresh whenever the project's files or the grade's change
+$(GRADE_DIR)/tree.sha256: $(GRADE_FILES) $(ECO_DIR)/design.json FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); ls flow tools scripts signoff constraints tests eco doc; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GRADE_DIR)/tree.done: $(GRADE_DIR)/tree.sha256
+	rm -rf $(GRADE_TREE)
+	mkdir -p $(GRADE_TREE)/flow $(GRADE_TREE)/tools $(GRADE_TREE)/constraints $(GRADE_TREE)/signoff
+	for name in Makefile scripts tests eco doc runs; do ln -s $(CURDIR)/$$name $(GRADE_TREE)/$$name; done
+	for name in rtl tb model; do ln -s $(abspath $(ECO_SRC))/$$name $(GRADE_TREE)/$$name; done
+	for file in flow/* tools/* signoff/*; do ln -s $(CURDIR)/$$file $(GRADE_TREE)/$$file; done
+	rm $(GRADE_TREE)/flow/settings.tcl $(GRADE_TREE)/tools/synth.tcl $(GRADE_TREE)/signoff/ullapool.limits.toml
+	cat flow/settings.tcl flow/ullapool_1200/settings.tcl > $(GRADE_TREE)/flow/settings.tcl
+	ln -s $(CURDIR)/tools/ullapool_1200/synth.tcl $(GRADE_TREE)/tools/synth.tcl
+	ln -s $(CURDIR)/signoff/ullapool_1200.limits.toml $(GRADE_TREE)/signoff/ullapool.limits.toml
+	ln -s $(CURDIR)/constraints/ullapool_1200/func.sdc $(GRADE_TREE)/constraints/func.sdc
+	ln -s $(CURDIR)/constraints/shift.sdc $(GRADE_TREE)/constraints/shift.sdc
+	python3 scripts/ullapool_1200/design_json.py $(ECO_DIR)/design.json constraints/ullapool_1200/func.sdc \
+	  $(GRADE_DIR)/design.json
+	ln -s $(abspath $(GRADE_DIR))/design.json $(GRADE_TREE)/design.json
+	touch $@
+
+grade-tree: $(GRADE_DIR)/tree.done
+
+# Through global placement, for CI
+grade-place: $(GRADE_DIR)/tree.done
+	$(GRADE_MAKE) place
+
+grade-layout: $(GRADE_DIR)/tree.done
+	$(GRADE_MAKE) final gds release-views

@@ -1,0 +1,109 @@
+# Ullapool-CSIR, the specification's limits for the 1.2 GHz grade in the same footprint
+
+kind = "block"
+kit = "asap7"
+cells = 100000                      # ceiling: twice the estimate of 50,000 placed cells (about 70,000 at two lanes)
+
+[limits]
+ir_drop_pct = 2                     # static drop per rail
+
+[routing]
+top_layer = "M6"                    # signals on M1 to M6
+top_supply_layer = "M7"             # M7 holds only the grid straps under the chip's M8 and M9
+
+[power]
+macro_mw = { fakeram_256x64 = 3.4, fakeram7_128x64 = 2.3, fakeregfile_64x64 = 2.3 }   # the specification's 3 and 2 mW scaled by 1200/1062.5
+
+# Core clock, 1.2 GHz; setup uncertainty 3% of the period, hold 8 ps
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.025]
+
+# Configuration ring, 125 MHz, asynchronous to the core
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 8.0
+uncertainty_ns = [0.008, 0.240]
+
+# Scan shift, 100 MHz on both clock ports
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# Clock ports
+[[timing.port]]
+name = ["clk", "ring_clk"]
+driver = "BUFx8_ASAP7_75t_R"
+load_ff = 5.0
+
+# Report stream and its repeat, 40% of the period as at 1.0625 GHz
+[[timing.port]]
+name = ["rpt_in_*", "rpt_out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Precoder stream
+[[timing.port]]
+name = ["pc_out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Configuration ring
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Other ports in the functional mode (resets, scan ports)
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Every port in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Throughput: about 1,400 cycles a subband at 3 lanes, scaling inversely with lanes
+[[goal]]
+figure = "lane_cycles_per_subband"
+value = "bench_subband_cycles * bench_lanes"
+max = 4200
+
+[[goal]]
+figure = "bench_lanes"
+min = 2
+max = 4
+
+# The IDFT keeps both channel buffers full, so the solver never waits
+[[goal]]
+figure = "bench_solver_wait_cycles"
+max = 0
+
+# The outline of the 1.0625 GHz grade, 136.512 x 205.200 um, so that either grade stands in any
+# place of the row
+[[goal]]
+figure = "die_area_um2"
+max = 28013
