@@ -671,12 +671,15 @@ or antenna limit. M-14 came from the bench work after the review.
      - The narrowing taps go to the nearest island's gate inputs, 6.7 to
        16 um from their drivers, not through a spare next to the source,
        since no island stands that close. The tapped nets' load grows by
-       13 to 37%, and setup through them to the 1.3 endpoints drops by 5 to
-       39 ps (lane 1's narrow write enable from +100.0 to +60.6 ps).
+       13 to 37%. In the release run, setup through the 24 tapped ``clk``
+       nets to the 1.3 endpoints drops by 4.8 to 75.9 ps (lane 0's
+       ``_013080_`` from +290.9 to +215.0 ps, lane 1's ``_013075_`` from
+       +253.5 to +204.2 ps).
      - medium
      - Not met as asked. The design's worst paths keep their slack (the
-       block's worst setup is that of 1.3), and every tapped net keeps at
-       least +54 ps in the released plan (at most 35 ps lost). The slack
+       block's worst setup is that of 1.3), and every tapped ``clk`` net
+       keeps at least +54.7 ps in the release run (``_059074_``), the ring
+       nets at least 6.5 ns. The slack
        through each changed net before and after is a report of the metal
        stage, and the deviation is an open item.
      - ``changed_timing_compare.txt`` of the metal stage, and the sign-off's

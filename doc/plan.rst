@@ -704,9 +704,9 @@ Taps
    net's load grows by 13 to 37% with the rerouted wire. The metal stage
    reports the slack through each changed net to the 1.3 endpoints before
    and after. The design's worst paths keep their slack, and every tapped
-   net keeps at least +54 ps at SS by the flow's extraction, but setup
-   through the taps drops by up to 35 ps, so the request for a spare next to
-   each source is not met.
+   ``clk`` net keeps at least +54.7 ps at SS by the flow's extraction, but
+   setup through the taps drops by up to 75.9 ps (lane 0's ``_013080_``),
+   so the request for a spare next to each source is not met.
 
 Mapping
    Each group's logic is written as expressions over the taps and mapped by

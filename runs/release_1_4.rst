@@ -248,36 +248,54 @@ its worst path now runs from ``ring_rst_n``, which ``scan_mode`` takes
 past its synchronizer, through the change's NOR2 and AO22 to
 ``segment[13]``.
 
-Through the tapped nets, to the 1.3 endpoints, setup fell by at most
-35 ps, and every tapped net keeps at least +54 ps
+The change taps 27 nets of the 1.3 layout (11 in each lane, 2 in the core
+and 3 in the ring) and moves the old D nets of the nine segment registers
+onto the new gates in front of them. Through the 24 tapped ``clk`` nets, to
+the 1.3 endpoints, setup fell by 4.8 to 75.9 ps. The largest drops are
+lane 0's ``_013080_`` (+290.9 to +215.0 ps) and lane 1's ``_013075_``
+(+253.5 to +204.2 ps), and every tapped ``clk`` net keeps at least
++54.7 ps (``_059074_``). The ring nets lost up to 174.4 ps and keep at
+least 6,512.0 ps. The table gives every changed 1.3 net
 (``build/patched/final/changed_timing_compare.txt``, the flow's
-extraction)::
+extraction, with the kind of each net added)::
 
-    net            setup before  setup after   change  hold before  hold after
-    _013080_              290.9        215.0    -75.9         32.0        54.9
-    _013075_              253.5        204.2    -49.3         35.2        55.2
-    _059241_              109.6         75.0    -34.6        133.7       144.1
-    _034880_              205.3        175.0    -30.3        130.0       141.7
-    net3986               396.9        366.7    -30.2        145.0       157.4
-    net7002               283.9        254.6    -29.3         75.7        85.8
-    _059404_              125.9         99.4    -26.5        155.4       165.9
-    net2718               100.0         77.1    -22.9        109.7       119.0
-    _030796_              395.0        373.5    -21.5         63.5        69.0
-    _058677_              169.5        152.8    -16.7        102.3       107.3
-    _021659_              199.7        183.7    -16.0         96.3       101.2
-    _034847_              155.6        139.8    -15.8         87.7        95.4
-    _047962_              187.7        172.2    -15.5        105.9       112.9
-    _034332_              170.9        155.6    -15.3         97.2       101.0
-    _065080_               93.6         80.4    -13.2        115.0       119.9
-    net6298               206.1        194.6    -11.5         87.4        91.0
-    net7295               369.4        357.9    -11.5        122.9       126.2
-    _058179_               80.0         68.7    -11.3        147.8       153.8
-    _059074_               63.9         54.7     -9.2        135.7       138.5
-    _021641_              242.8        235.6     -7.2        100.5       102.2
-    _059073_               68.2         61.6     -6.6        139.2       142.7
-    _034955_              134.9        128.5     -6.4        106.1       107.4
-    _066098_               99.6         93.4     -6.2        142.4       144.5
-    _066097_              101.5         96.7     -4.8        133.9       136.0
+    net            kind                 setup before  setup after   change  hold before  hold after
+    _057258_       segment old D net          6717.8       6543.4   -174.4         43.4        80.3
+    net2674        ring tap                   6770.9       6597.9   -173.0        317.4       319.8
+    _057259_       segment old D net          6727.8       6567.0   -160.8         44.5        77.8
+    _057256_       segment old D net          6728.7       6570.7   -158.0         47.5        85.8
+    _057257_       segment old D net          6716.4       6559.3   -157.1         44.5        73.8
+    _057254_       segment old D net          6715.4       6585.0   -130.4         45.2        67.8
+    _044836_       segment old D net          7123.5       6999.8   -123.7         42.8        75.6
+    _057081_       segment old D net          6722.7       6617.2   -105.5         44.9        64.8
+    net2965        ring tap                   6639.9       6543.4    -96.5        245.7       250.2
+    _057253_       segment old D net          6720.1       6629.9    -90.2         42.1        54.0
+    _057255_       segment old D net          6718.0       6634.8    -83.2         50.2        60.1
+    _013080_       lane 0 tap                  290.9        215.0    -75.9         32.0        54.9
+    _013075_       lane 1 tap                  253.5        204.2    -49.3         35.2        55.2
+    _059241_       lane 0 tap                  109.6         75.0    -34.6        133.7       144.1
+    _034880_       lane 1 tap                  205.3        175.0    -30.3        130.0       141.7
+    net3986        lane 1 tap                  396.9        366.7    -30.2        145.0       157.4
+    net7002        lane 0 tap                  283.9        254.6    -29.3         75.7        85.8
+    _059404_       lane 1 tap                  125.9         99.4    -26.5        155.4       165.9
+    net3008        ring tap                   6537.7       6512.0    -25.7        164.2       165.7
+    net2718        lane 1 tap                  100.0         77.1    -22.9        109.7       119.0
+    _030796_       core tap                    395.0        373.5    -21.5         63.5        69.0
+    _058677_       lane 1 tap                  169.5        152.8    -16.7        102.3       107.3
+    _021659_       lane 0 tap                  199.7        183.7    -16.0         96.3       101.2
+    _034847_       lane 0 tap                  155.6        139.8    -15.8         87.7        95.4
+    _047962_       lane 1 tap                  187.7        172.2    -15.5        105.9       112.9
+    _034332_       lane 0 tap                  170.9        155.6    -15.3         97.2       101.0
+    _065080_       lane 0 tap                   93.6         80.4    -13.2        115.0       119.9
+    net6298        lane 1 tap                  206.1        194.6    -11.5         87.4        91.0
+    net7295        core tap                    369.4        357.9    -11.5        122.9       126.2
+    _058179_       lane 1 tap                   80.0         68.7    -11.3        147.8       153.8
+    _059074_       lane 1 tap                   63.9         54.7     -9.2        135.7       138.5
+    _021641_       lane 0 tap                  242.8        235.6     -7.2        100.5       102.2
+    _059073_       lane 1 tap                   68.2         61.6     -6.6        139.2       142.7
+    _034955_       lane 0 tap                  134.9        128.5     -6.4        106.1       107.4
+    _066098_       lane 0 tap                   99.6         93.4     -6.2        142.4       144.5
+    _066097_       lane 0 tap                  101.5         96.7     -4.8        133.9       136.0
 
 Own checks
 ----------

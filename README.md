@@ -72,9 +72,10 @@ The 1.4 change draws 6 uW more on the workload, for the switching of its
 gates and of the tapped nets, whose rerouted wires are longer; the workload
 never saturates a value, so the flag's own flops do not toggle. Setup at SS
 stays +34.0 ps on the same lane multiplier path, and hold at FF +9.0 ps on
-the same output-stage path. Setup through the tapped narrowing selects to
-their 1.3 endpoints drops by up to 35 ps, and every tapped net keeps at
-least +54 ps (`build/patched/final/changed_timing_compare.txt`).
+the same output-stage path. Setup through the 24 tapped `clk` nets to their
+1.3 endpoints drops by up to 75.9 ps (lane 0's `_013080_`, to +215.0 ps),
+and every one keeps at least +54.7 ps; the ring's taps and old segment D
+nets keep at least 6.5 ns (`build/patched/final/changed_timing_compare.txt`).
 
 RTL freeze for 1.0 is at commit 6809063. Release 1.1 changed the RTL once,
 at c844d0b, and release 1.3 once more, when it folded in the 1.2 change
@@ -145,7 +146,8 @@ change's gates.
   next to their source, as asked, since no island stands within 7 um of
   their drivers: the nearest island's gate inputs take them. The design's
   worst paths keep their slack, but setup through the tapped nets to their
-  1.3 endpoints drops by up to 35 ps (review item M-3).
+  1.3 endpoints drops by up to 75.9 ps, to no less than +54.7 ps (review
+  item M-3).
 - The clipped flag counts a `u` as saturated when `round24` takes its clamp,
   which includes two quotients whose rounded value is in range (2^23 - 1
   without a round-up, -2^23 - 1 with one), because the layout has the
