@@ -32,10 +32,11 @@ final: $(BUILD)/final/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
 release-views: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).lef $(BUILD)/final/$(TOP).odb liberty
 
-# The hand-off is that of the current release: the metal-only change of 1.4 in build/patched (eco/eco.mk).
-# In a make of an ECO's own, it is that layout's.
-ifeq ($(FUNCTIONAL_ECO)$(METAL_ECO),)
-views: metal-layout
+# The hand-off is that of both grades: 1.0625 GHz from the metal-only change of 1.4 (eco/eco.mk) and
+# 1.2 GHz from release 1.5 (flow/ullapool_1200/grade.mk). In a make of an ECO or grade of its own, it
+# is that layout's.
+ifeq ($(FUNCTIONAL_ECO)$(METAL_ECO)$(GRADE),)
+views: grade-views
 else
 views: release-views
 endif
@@ -216,13 +217,15 @@ ci:
 
 # WHOLE SIGN-OFF
 # The sign-off command and the project's own checks on release 1.3, then on the metal-only change of
-# release 1.4 (eco/eco.mk); any of them failing fails the target
+# release 1.4 (eco/eco.mk), then on the 1.2 GHz grade of release 1.5; any of them failing fails the target
 signoff: final gds release-views
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	$(MAKE) --no-print-directory metal-checks || status=1; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
 	exit $$status
 
 clean:

@@ -33,6 +33,11 @@ step eco-cases make check-eco-cases
 step eco-function signoff run signoff/ullapool_metal.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ullapool_metal_function
 
+# RELEASE 1.5 GRADE
+# The 1.2 GHz grade's lock, and its flow from synthesis at 833 ps through placement
+step grade-lock signoff run signoff/ullapool_1200.toml --only lock --out build/signoff/ullapool_1200_lock
+step grade-place make grade-place
+
 # FLOW TO PLACEMENT
 step place make place
 step floorplan make check-floorplan

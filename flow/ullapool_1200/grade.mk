@@ -44,3 +44,22 @@ grade-place: $(GRADE_DIR)/tree.done
 
 grade-layout: $(GRADE_DIR)/tree.done
 	$(GRADE_MAKE) final gds release-views
+
+# SIGN-OFF AND OWN CHECKS
+# The checks read the grade's sign-off report from the grade's build folder
+grade-signoff: grade-layout
+	signoff run signoff/ullapool_1200.toml --out $(GRADE_DIR)/signoff/$(TOP) -j $(THREADS)
+
+grade-checks: grade-layout
+	$(GRADE_MAKE) checks
+
+# HAND-OFF OF BOTH GRADES
+# Each grade in a folder of its name, with the name in every file, since the cell is ullapool in both
+GRADE_VIEWS := $(BUILD)/views
+
+.PHONY: grade-views
+grade-views: metal-layout grade-layout
+	python3 scripts/ullapool_1200/grade_views.py $(ECO_DIR)/handoff $(GRADE_VIEWS)/ullapool_1062 ullapool_1062 \
+	  "clk at 941 ps (1.0625 GHz), release 1.4"
+	python3 scripts/ullapool_1200/grade_views.py $(GRADE_DIR)/handoff $(GRADE_VIEWS)/ullapool_1200 ullapool_1200 \
+	  "clk at 833 ps (1.2 GHz), release 1.5"
