@@ -766,3 +766,124 @@ Scan
    observable, but the snapshot bit that one of them reads is set only by
    function. The scan check names the used flops and the gates in front of
    each.
+
+1.2 GHz grade of release 1.5
+----------------------------
+
+Release 1.5 adds a grade of the 1.4 block whose core clock runs at 833 ps
+(1.2 GHz). It is a new layout of the 1.4 sources, in the outline, pins, pin
+order and LEF abstract of 1.0, so that either grade stands in any place of
+the chip's row. The limits are those of the grade's own limits file: 25 ps
+of setup uncertainty (3% of the period), 333 ps budgets on the report and
+precoder streams, the ring at 4 ns, the macro power for the drop scaled by
+1200/1062.5, and 69.5 mW on the workload. Nothing in the sources, the
+model, the bench or the cases changes, so the speed has to come from
+synthesis, placement, threshold choice, sizing, buffering and the clock
+tree. The grade's settings (``flow/ullapool_1200/settings.tcl``) are read
+after those of 1.3, and its constraints
+(``constraints/ullapool_1200/func.sdc``) are those of 1.3 with every
+figure that follows the core period scaled with it. No exception is added
+and none is widened.
+
+Where the time must come from
+   We timed the rebuilt 1.3 routed layout at SS with the grade's
+   constraints (``flow/ullapool_1200/measure.tcl``, our own extraction,
+   summary by ``scripts/ullapool_1200/measure_report.py`` in
+   ``runs/release_1_5.rst``). The worst setup slack is -78.1 ps and 1,188
+   of 27,691 endpoints fail (-35.3 ns in all):
+
+   ===================  =========
+   slack (ps)           endpoints
+   ===================  =========
+   below -60            104
+   -60 to -40           309
+   -40 to -20           305
+   -20 to 0             470
+   0 to 20              829
+   20 to 50             1,237
+   ===================  =========
+
+   By unit, the lanes hold 538 failing endpoints (worst -78.0 ps), the LDL
+   and its reciprocal 349 (-78.1 ps), the IDFT 161 (-69.6 ps), the solve
+   queue 72, the unpacker and its converters 63, and the scan outputs 4.
+   The worst paths are the lane multipliers, the LDL's column terms and
+   the reciprocal's correction: 18 to 28 cells and 720 to 770 ps of data
+   path, of which wires take under 1%, since their load shows in the cell
+   delays. The cells on them are mostly LVT and RVT, with 4 to 16 SLVT. A
+   path of 770 ps must lose about 90 ps (78 ps and the flow's 10 ps of
+   setup margin), that is 12% of its delay.
+
+Synthesis
+   Synthesis runs at the grade's constraints (833 ps, 25 ps uncertainty)
+   with all three thresholds offered, as in 1.3, and at high effort, which
+   builds at both high and medium and keeps the better. Its estimate of
+   the 1.3 netlist at 941 ps had left the lane paths 1 ps in hand, so a
+   target of 833 ps makes it rebuild the arithmetic at the new period. The
+   register policy, the dont-use list and the dont-touch reset selects are
+   those of 1.3, so the ``rtl`` and ``equiv`` checks pair the registers as
+   before.
+
+Threshold policy
+   Synthesis and repair may use SLVT on any path. The limit is 32% of the
+   cells. In 1.3 the share was 7.4%, on the multiplier and divider paths.
+   The measured paths need about 12% less delay. An SLVT cell is roughly
+   15% faster than its LVT twin, so moving the worst 1,200 endpoints' cones
+   (about 30 cells each, many shared) to SLVT costs at most about 10% more
+   cells, and we expect a share of 12 to 20%. At TT, the power corner, the
+   standard cells of 1.4 leak 0.08 mW, of which SLVT gives 0.056 mW, so
+   even a doubled share adds under 0.1 mW. At SS the leakage is about seven
+   times larger and still well under 1 mW.
+
+Floorplan and placement
+   The floorplan is that of 1.3: the macros stay where they are, and the
+   outline, keep-out, pin table and abstract are frozen. Wires take under
+   1% of the worst paths, which lie inside the lanes, the LDL and the IDFT
+   logic, so moving macros would gain nothing and would risk the
+   abstract's obstructions. The placement density stays 0.62. The 1.3
+   placement used 58% of the core less the keep-out, and synthesis at
+   833 ps gives about the same area (13,811 um2 against 13,831 um2 in
+   1.3), so the room for repair and hold buffers is that of 1.3.
+
+Clock tree
+   The tree is built as in 1.3: LVT buffers on M5, a BUFx24 root, a target
+   skew of 40 ps, and the SRAM clock pins hung on the register tree's
+   leaves afterwards. 1.3 had 232.7 ps of insertion and 15.3 ps of skew at
+   SS, well inside 350 and 80 ps. No useful skew is used, so the skew
+   figure stays the spread of the register clock pins' arrivals at SS.
+
+Hold
+   Faster cells shorten the short paths too, so hold repair at FF adds more
+   buffers than in 1.3 (1,263 cells). The margins stay 10 ps at FF after
+   the tree and 13 ps for paths from input ports on the routed layout.
+   Each hold buffer costs setup only on paths that share its net, and the
+   repair reports any that it cannot mend.
+
+Power
+   The workload's switching scales with the clock. From the 1.4 breakdown
+   at TT, the design's 31.5 mW of switching and internal power (flops
+   15.8, clock tree 6.7, buffers 2.0, logic 3.5, SRAM cells 4.6, spares
+   0.2) scales by 1200/1062.5 to 35.5 mW. The macro allowance of the limits
+   becomes 2 x 3.4 + 7 x 2.3 = 22.9 mW, and leakage stays about 1.3 mW.
+   The grade is then about 60 mW, 9.5 mW under the budget of 69.5 mW. The
+   sign-off's ``power_mw`` goal holds the budget.
+
+Static drop
+   The grid is that of 1.3. The drop of 1.4 was 0.22% with 20 mW in the
+   macros and 32.7 mW in the cells. Both currents grow by about 13%, so we
+   expect about 0.25%, far under the 2% limit. The place stage and the
+   macro drop check use the scaled macro power.
+
+Spares
+   The spare rule of 1.3 stands unchanged: islands on a grid of at most
+   22 um, every site within 20 um of an island, and 1 to 2% of the placed
+   cells (1.8% in 1.3, 1,436 cells).
+
+Attempts
+   The first attempt is the flow of 1.3 with the grade's constraints and
+   settings above. The routed layout's ECO stage repairs what is left. If
+   setup still fails, the next attempt is chosen from the failing paths:
+   synthesis with a free period traded against area where the arithmetic
+   is the cause, a tighter repair margin at the tree where routing costs
+   the slack, or a floorplan with the lanes nearer their buffers where
+   wires appear on the worst paths. After three such attempts a miss
+   would be listed as pending, with the pipeline stages that it needs.

@@ -18,6 +18,18 @@ BUFFER_CELL = re.compile(r"^(BUF|INV|HB|CKINV)")
 LEVEL = re.compile(r"^(u_|g_)")
 
 
+THRESHOLDS = ["LVT", "RVT", "SLVT", "macro"]
+
+
+def threshold_of(cell):
+    if MACRO_CELL.match(cell):
+        return "macro"
+    match = re.search(r"_(R|L|SL)$", cell)
+    if not match:
+        fail(f"{cell}: no threshold in the cell name")
+    return {"R": "RVT", "L": "LVT", "SL": "SLVT"}[match[1]]
+
+
 def fail(message):
     print(f"power breakdown: {message}", file=sys.stderr)
     sys.exit(1)
@@ -101,6 +113,7 @@ def main():
     counts = defaultdict(int)
     unit_groups = defaultdict(lambda: defaultdict(float))
     leakage = 0.0
+    leakage_vt = defaultdict(float)
     spare = defaultdict(float)
     for instance, cell, internal, switching, leak, total in rows:
         if abs(internal + switching + leak - total) > 1e-9 + 1e-6 * abs(total):
@@ -113,6 +126,7 @@ def main():
         if total > 0 or group in ("SRAM", "flop"):
             counts[group] += 1
         leakage += leak * 1e3
+        leakage_vt[threshold_of(cell)] += leak * 1e3
         if group == "spare":
             spare["cells"] += 1
             spare["leakage"] += leak * 1e6
@@ -136,6 +150,7 @@ def main():
     print(f"macro allowance {allowance:.2f}")
     print(f"design {design:.2f}")
     print(f"leakage {leakage:.2f}")
+    print("leakage by threshold " + ", ".join(f"{name} {leakage_vt[name]:.3f}" for name in THRESHOLDS))
     print(f"spare cells {int(spare['cells'])}: leakage {spare['leakage']:.1f} uW, flop clock pins "
           f"{spare['flop clock pins']:.1f} uW, gate internal {spare['gate internal']:.1f} uW, "
           f"switching {spare['switching']:.1f} uW")
@@ -152,7 +167,7 @@ def main():
     if arguments.json:
         Path(arguments.json).write_text(json.dumps({
             "power_mw": power, "allowance_mw": allowance, "design_mw": design,
-            "leakage_mw": leakage, "groups_mw": by_group, "cells": counts,
+            "leakage_mw": leakage, "leakage_threshold_mw": leakage_vt, "groups_mw": by_group, "cells": counts,
             "units_mw": by_unit, "spare_uw": spare}, indent=1) + "\n")
 
 
