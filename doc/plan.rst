@@ -789,23 +789,23 @@ Where the time must come from
    We timed the rebuilt 1.3 routed layout at SS with the grade's
    constraints (``flow/ullapool_1200/measure.tcl``, our own extraction,
    summary by ``scripts/ullapool_1200/measure_report.py`` in
-   ``runs/release_1_5.rst``). The worst setup slack is -78.1 ps and 1,188
-   of 27,691 endpoints fail (-35.3 ns in all):
+   ``runs/release_1_5.rst``). The worst setup slack is -78.1 ps and 1,184
+   of 27,691 endpoints fail (-35.2 ns in all):
 
    ===================  =========
    slack (ps)           endpoints
    ===================  =========
-   below -60            104
+   below -60            103
    -60 to -40           309
-   -40 to -20           305
-   -20 to 0             470
-   0 to 20              829
-   20 to 50             1,237
+   -40 to -20           304
+   -20 to 0             468
+   0 to 20              825
+   20 to 50             1,210
    ===================  =========
 
    By unit, the lanes hold 538 failing endpoints (worst -78.0 ps), the LDL
    and its reciprocal 349 (-78.1 ps), the IDFT 161 (-69.6 ps), the solve
-   queue 72, the unpacker and its converters 63, and the scan outputs 4.
+   queue 72, and the unpacker and its converters 63. No port path fails.
    The worst paths are the lane multipliers, the LDL's column terms and
    the reciprocal's correction: 18 to 28 cells and 720 to 770 ps of data
    path, of which wires take under 1%, since their load shows in the cell

@@ -12,6 +12,8 @@ read_db $::env(MEASURE_ODB)
 utl::redirectStringBegin
 report_worst_slack -max
 utl::redirectStringEnd
+# Port budgets count from the routed tree's mean arrival, as in the flow after the tree
+set ::clock_tree_built 1
 set_mode func
 read_constraints $::env(MEASURE_SDC)
 unset_case_analysis [get_ports scan_en]
