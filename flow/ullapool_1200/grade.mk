@@ -7,7 +7,9 @@
 # own, so the 1.3 and 1.4 scripts, settings and constraints serve the grade unchanged.
 GRADE_DIR := $(BUILD)/g1200
 GRADE_TREE := $(GRADE_DIR)/tree
-GRADE_MAKE := $(MAKE) --no-print-directory -C $(GRADE_TREE) BUILD=$(abspath $(GRADE_DIR)) GRADE=1200
+# The hand-off manifest names the commit, so git is pointed at the project from inside the folder
+GRADE_MAKE := GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR) $(MAKE) --no-print-directory -C $(GRADE_TREE) \
+  BUILD=$(abspath $(GRADE_DIR)) GRADE=1200
 GRADE_FILES := flow/ullapool_1200/settings.tcl constraints/ullapool_1200/func.sdc tools/ullapool_1200/synth.tcl \
   signoff/ullapool_1200.limits.toml flow/ullapool_1200/grade.mk
 
