@@ -332,7 +332,9 @@ Byte 11 holds the revision of the layout. Every capture that replaces the
 segment writes it, whether the core answers or the capture expires. Tie
 connections in the layout set its value, one gate input a bit on a spare
 island's tie-low net or on an inverter of it, so that a later change in the
-metal layers alone can set a new one.
+metal layers alone can set a new one. The 1.2 GHz grade of release 1.5 is a new layout of
+the same sources and reads 0x14 too, so the firmware tells the two grades
+apart by the part and its views, not by the status.
 
 Resets
 ------

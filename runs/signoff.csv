@@ -16,6 +16,23 @@ ullapool,setup_slack_ns,0.033952
 ullapool,synth_cells,70589
 ullapool,timed_endpoints,68262
 ullapool,wire_length_um,432632
+ullapool_1200,bench_lanes,2
+ullapool_1200,bench_solver_wait_cycles,0
+ullapool_1200,bench_subband_cycles,1771
+ullapool_1200,cell_area_um2,11982.9
+ullapool_1200,core_area_um2,27278.8
+ullapool_1200,die_area_um2,28012.3
+ullapool_1200,excepted_endpoints,2956
+ullapool_1200,exceptions,15
+ullapool_1200,hold_slack_ns,0.008177
+ullapool_1200,lane_cycles_per_subband,3542
+ullapool_1200,max_delays_ns,18.833
+ullapool_1200,period_ns,0.833
+ullapool_1200,power_mw,60.0328
+ullapool_1200,setup_slack_ns,0.026865
+ullapool_1200,synth_cells,69414
+ullapool_1200,timed_endpoints,68277
+ullapool_1200,wire_length_um,441110
 ullapool_metal,bench_lanes,2
 ullapool_metal,bench_solver_wait_cycles,0
 ullapool_metal,bench_subband_cycles,1771
