@@ -65,3 +65,10 @@ grade-views: metal-layout grade-layout
 	  "clk at 941 ps (1.0625 GHz), release 1.4"
 	python3 scripts/ullapool_1200/grade_views.py $(GRADE_DIR)/handoff $(GRADE_VIEWS)/ullapool_1200 ullapool_1200 \
 	  "clk at 833 ps (1.2 GHz), release 1.5"
+
+# PICTURE
+# The routed layout, small, for the run record
+.PHONY: grade-picture
+grade-picture: grade-layout
+	PICTURE_RESOLUTION=0.5 PICTURE_DEF=$(abspath $(GRADE_DIR))/route/$(TOP).def PICTURE_PNG=$(CURDIR)/runs/layout_1_5.png \
+	  $(call run_view,flow/picture.tcl)
