@@ -34,9 +34,13 @@ step eco-function signoff run signoff/ullapool_metal.toml --only lock,design,ben
     --out build/signoff/ullapool_metal_function
 
 # RELEASE 1.5 GRADE
-# The 1.2 GHz grade's lock, and its flow from synthesis at 833 ps through placement
+# The 1.2 GHz grade's lock, its flow from synthesis at 833 ps through placement, and the checks of
+# the placed layout
 step grade-lock signoff run signoff/ullapool_1200.toml --only lock --out build/signoff/ullapool_1200_lock
 step grade-place make grade-place
+step grade-floorplan make grade-check-floorplan
+step grade-equivalence make grade-equivalence
+step grade-early make grade-early
 
 # FLOW TO PLACEMENT
 step place make place

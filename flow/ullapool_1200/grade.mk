@@ -1,24 +1,26 @@
 # 1.2 GHZ GRADE (level ullapool_1200)
 # The grade is a new layout of the 1.4 sources (build/patched/src) at 833 ps. Its stages are those of
 # 1.3, run by this Makefile in a folder of its own, build/g1200/tree, that shows the shared scripts the
-# grade's files under the names they read: flow/settings.tcl is the 1.3 settings followed by the
-# grade's, constraints/func.sdc is the grade's, tools/synth.tcl the grade's synthesis script, and
-# signoff/ullapool.limits.toml the grade's locked limits. Every other file is a link to the project's
-# own, so the 1.3 and 1.4 scripts, settings and constraints serve the grade unchanged.
+# grade's files under the names they read: flow/settings.tcl is the 1.3 settings with the grade's
+# values put in place of theirs, constraints/func.sdc is the grade's, tools/synth.tcl the grade's synthesis
+# script, and signoff/ holds only the grade's locked limits, as signoff/ullapool.limits.toml. Every
+# other file is a link to the project's own, so the 1.3 and 1.4 scripts, settings and constraints
+# serve the grade unchanged.
 GRADE_DIR := $(BUILD)/g1200
 GRADE_TREE := $(GRADE_DIR)/tree
 # The hand-off manifest names the commit, so git is pointed at the project from inside the folder
 GRADE_MAKE := GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR) $(MAKE) --no-print-directory -C $(GRADE_TREE) \
   BUILD=$(abspath $(GRADE_DIR)) GRADE=1200
-GRADE_FILES := flow/ullapool_1200/settings.tcl constraints/ullapool_1200/func.sdc tools/ullapool_1200/synth.tcl \
-  signoff/ullapool_1200.limits.toml flow/ullapool_1200/grade.mk
+GRADE_FILES := flow/settings.tcl flow/ullapool_1200/settings.tcl constraints/ullapool_1200/func.sdc \
+  tools/ullapool_1200/synth.tcl signoff/ullapool_1200.limits.toml flow/ullapool_1200/grade.mk \
+  scripts/ullapool_1200/merge_settings.py scripts/ullapool_1200/design_json.py
 
 .PHONY: grade-tree grade-layout grade-place grade-checks grade-signoff
 
 # The folder is made afresh whenever the project's files or the grade's change
 $(GRADE_DIR)/tree.sha256: $(GRADE_FILES) $(ECO_DIR)/design.json FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); ls flow tools scripts signoff constraints tests eco doc; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); ls flow tools scripts constraints tests eco doc; echo $(CURDIR); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(GRADE_DIR)/tree.done: $(GRADE_DIR)/tree.sha256
@@ -26,9 +28,10 @@ $(GRADE_DIR)/tree.done: $(GRADE_DIR)/tree.sha256
 	mkdir -p $(GRADE_TREE)/flow $(GRADE_TREE)/tools $(GRADE_TREE)/constraints $(GRADE_TREE)/signoff
 	for name in Makefile scripts tests eco doc runs; do ln -s $(CURDIR)/$$name $(GRADE_TREE)/$$name; done
 	for name in rtl tb model; do ln -s $(abspath $(ECO_SRC))/$$name $(GRADE_TREE)/$$name; done
-	for file in flow/* tools/* signoff/*; do ln -s $(CURDIR)/$$file $(GRADE_TREE)/$$file; done
-	rm $(GRADE_TREE)/flow/settings.tcl $(GRADE_TREE)/tools/synth.tcl $(GRADE_TREE)/signoff/ullapool.limits.toml
-	cat flow/settings.tcl flow/ullapool_1200/settings.tcl > $(GRADE_TREE)/flow/settings.tcl
+	for file in flow/* tools/*; do ln -s $(CURDIR)/$$file $(GRADE_TREE)/$$file; done
+	rm $(GRADE_TREE)/flow/settings.tcl $(GRADE_TREE)/tools/synth.tcl
+	python3 scripts/ullapool_1200/merge_settings.py flow/settings.tcl flow/ullapool_1200/settings.tcl \
+	  $(GRADE_TREE)/flow/settings.tcl
 	ln -s $(CURDIR)/tools/ullapool_1200/synth.tcl $(GRADE_TREE)/tools/synth.tcl
 	ln -s $(CURDIR)/signoff/ullapool_1200.limits.toml $(GRADE_TREE)/signoff/ullapool.limits.toml
 	ln -s $(CURDIR)/constraints/ullapool_1200/func.sdc $(GRADE_TREE)/constraints/func.sdc
@@ -53,7 +56,20 @@ grade-signoff: grade-layout
 	signoff run signoff/ullapool_1200.toml --out $(GRADE_DIR)/signoff/$(TOP) -j $(THREADS)
 
 grade-checks: grade-layout
-	$(GRADE_MAKE) checks
+	$(GRADE_MAKE) checks check-floorplan
+
+# For CI: the placed netlist against the patched RTL, the floorplan check and the sign-off's early run
+.PHONY: grade-equivalence grade-check-floorplan grade-early
+grade-equivalence: grade-place
+	$(GRADE_MAKE) equivalence
+
+grade-check-floorplan: grade-place
+	$(GRADE_MAKE) check-floorplan
+
+grade-early: grade-place
+	$(GRADE_MAKE) $(abspath $(GRADE_DIR))/place/$(TOP).def
+	signoff run signoff/ullapool_1200.toml --early $(GRADE_DIR)/place/$(TOP).def --out $(GRADE_DIR)/signoff/early \
+	  -j $(THREADS)
 
 # HAND-OFF OF BOTH GRADES
 # Each grade in a folder of its name, with the name in every file, since the cell is ullapool in both
