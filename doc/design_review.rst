@@ -773,3 +773,134 @@ or antenna limit. M-14 came from the bench work after the review.
        open items.
      - The bench's ``pivot`` run on the four mutants (each fails), and the
        metal sign-off's bench and mutants.
+
+Review of the release 1.5 grade
+-------------------------------
+
+A fresh reviewer read the closure plan of the 1.2 GHz grade (plan notes,
+1.2 GHz grade of release 1.5) with the requirements, the grade's limits,
+constraints, settings and make file, the measurement of the 1.3 layout at
+833 ps, and the first full layout of the grade with its sign-off. We ran
+that first layout directly after the measurement, before the plan was
+written, so the review judged a plan whose first attempt had already met
+every target. The reviewer found no constraint kinder than the 1.0625 GHz
+one scaled and no new exception (15, as in 1.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - CI ran only the grade's lock and its flow to placement. A change to
+       the grade's synthesis script or settings that broke the function
+       would have passed CI, since only the sign-off's ``rtl`` check, which
+       rests 1,508 of 40,880 points on random cycles, compares the grade's
+       netlist with the RTL.
+     - high
+     - CI also runs the equivalence check of the grade's placed netlist
+       against the patched RTL, its floorplan check and the sign-off's early
+       run on its placed DEF; ``make grade-checks`` runs the floorplan check
+       too.
+     - CI steps ``grade-equivalence``, ``grade-floorplan`` and
+       ``grade-early``, the same checks as for 1.3.
+   * - S-2
+     - The grade's build folder was made afresh only when the grade's own
+       files changed, so an edit of a 1.3 setting left a stale copy that no
+       stage noticed. The combined settings set ``macro_power`` twice, and
+       a script that reads the first ``set`` got the 1.3 value. The folder
+       also linked the 1.3 sign-off configuration beside the grade's limits.
+     - medium
+     - The folder's stamp hashes the 1.3 settings, the project's path and
+       the scripts that make it. ``scripts/ullapool_1200/merge_settings.py``
+       puts each of the grade's values in place of the 1.3 one and fails on
+       a name set twice or on unbalanced braces, so every variable is set
+       once. The folder's ``signoff/`` holds only the grade's limits.
+     - The merge script, seen to fail on both bad inputs; the grade's layout
+       rebuilt from the merged settings byte for byte as before.
+   * - S-3
+     - The interface notes said that byte 11 is set by tie connections, so
+       that a metal-only change can set a new revision. In the grade,
+       synthesis builds 0x14 into the logic in front of ``segment[88]`` to
+       ``segment[95]``, so no tie holds it, and the two grades read the same.
+     - medium
+     - The interface and integration notes say that the grade reads 0x14,
+       that its revision cannot be changed in metal, and that the chip, not
+       the status, tells the grades apart, as the release asks.
+     - The bench's byte 11 check on the grade (sign-off bench), and the
+       notes.
+   * - S-4
+     - The plan named the 69.5 mW budget among the limits of the locked
+       file, where it is not.
+     - medium
+     - The plan states that the budget is a ``power_mw`` goal of the grade's
+       sign-off configuration, as the release asks.
+     - The sign-off's goals check (60.03 mW).
+   * - S-5
+     - The integration notes said nothing of the grade: its insertion delay
+       (mean 9 ps earlier than the other grade at SS), its 333 ps port
+       budgets, its power and drop, and that the two grades share the cell
+       name, so a chip library holds one of them. A mixed row was never
+       timed.
+     - medium
+     - A section of the integration notes on the grade gives its clock
+       table, port budgets, abutted margins, power, drop and byte 11, and
+       states that a row holds one grade.
+     - The grade's clock files and check-abutted, whose figures the section
+       quotes.
+   * - S-6
+     - The place stage's own drop analysis reads 2.08% on ``VDD`` for the
+       grade, over the 2% limit, against 0.26% from the sign-off.
+     - low
+     - The plan says which analysis holds the limit (the sign-off's at the
+       workload's power) and why the place stage's vectorless figure at SS
+       reads about eight times higher.
+     - The sign-off's ir check and ``check-ir-macros``.
+   * - S-7
+     - The threshold policy was not derived: moving 1,200 cones of 30 cells
+       to SLVT is not 10% of the cells, and a faster threshold alone cannot
+       close a path that is already half SLVT.
+     - low
+     - The plan derives that thresholds give about 55 ps of the 86 ps that
+       the worst LDL path needs, so synthesis at 833 ps must rebuild the
+       arithmetic, and judges an attempt at synthesis if its netlist holds
+       over 20% SLVT.
+     - ``check-vt`` (12.54%; 10.4% after synthesis).
+   * - S-8
+     - The plan kept the 1.3 clock and hold figures, but the grade's skew is
+       33.7 ps (1.3: 15.3 ps), its latest sink is an SRAM pin, and the tree
+       stage added 1,173 hold cells (1.3: 647).
+     - low
+     - The plan budgets 65 ps of skew and 260 ps of insertion, and up to
+       twice the hold cells of 1.3; the run record gives the measured
+       figures.
+     - ``check-clock-tree`` and the tree report of the grade.
+   * - S-9
+     - Plan figures did not add up: the unpacker holds 64 failing endpoints,
+       not 63, and the 31.5 mW scaled in the power plan were given with
+       items that include 1.24 mW of leakage.
+     - low
+     - Corrected.
+     - ``measure_report.py`` on the measurement, and the 1.4 breakdown.
+   * - S-10
+     - The plan cited a run record that did not exist, and the runs that
+       failed on the way (a layout whose build folder was moved during the
+       run, a hand-off manifest that could not find the repository from the
+       grade's folder, and a measurement that counted port budgets from the
+       ideal edge) were not recorded.
+     - low
+     - The run record of release 1.5 gives every attempt and failed run.
+     - The run record.
+   * - S-11
+     - The plan kept the spare rule without saying what a metal-only change
+       of the grade can absorb: a tap in 1.4 cost up to 75.9 ps, and the
+       grade keeps 26.9 ps of setup.
+     - low
+     - The plan states that the rule gives room, not timing, and that a
+       change to the grade must tap nets with that much slack or buffer
+       them at the source.
+     - Open: no metal-only change of the grade has been planned.

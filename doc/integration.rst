@@ -462,14 +462,14 @@ and on the 25 spare gates in front of them are not reached by the chains
 (``check-scan`` names them). The ring gates of the change feed segment
 flops on the chains and stay observable.
 
-=============  ============  ===========  =====================================================
-port           ``func``      ``shift``    role
-=============  ============  ===========  =====================================================
-``scan_en``    0             1 to shift,  selects SI on every scan flop and opens every clock
-                             0 to capture gate, so that gated flops shift
-``scan_mode``  0             1            bypasses both reset synchronizers, so that ``rst_n``
-                                          and ``ring_rst_n`` reach every register directly
-=============  ============  ===========  =====================================================
+=============  ============  ============  =====================================================
+port           ``func``      ``shift``     role
+=============  ============  ============  =====================================================
+``scan_en``    0             1 to shift,   selects SI on every scan flop and opens every clock
+                             0 to capture  gate, so that gated flops shift
+``scan_mode``  0             1             bypasses both reset synchronizers, so that ``rst_n``
+                                           and ``ring_rst_n`` reach every register directly
+=============  ============  ============  =====================================================
 
 In mode ``shift`` the tester drives ``clk`` and ``ring_clk`` of every
 instance from one 100 MHz clock. It must hold ``rst_n`` and ``ring_rst_n``
@@ -607,6 +607,117 @@ block's 52.7 mW at TT on the workload, of which 20 mW is that allowance
 (runs, release 1.3). The kit's views charge each clock edge at a macro pin
 whatever the enable, and the gates stop the edges of the cycles with no
 access. The chip should redo this with the power of its own SRAMs.
+
+1.2 GHz grade
+-------------
+
+Release 1.5 adds a grade of the block for a core clock of 833 ps
+(1.2 GHz). It is a new layout of the 1.4 sources, with the outline, pins,
+pin order and LEF abstract of 1.0 byte for byte, so it stands in any place
+of the row and the chip's floorplan, pin map and supply straps are the same.
+The function, status and scan are those of 1.4 (16 chains of 523 to 852
+flops). Its views are in ``build/views/ullapool_1200/`` and those of the
+1.0625 GHz grade in ``build/views/ullapool_1062/``, each file named with its
+grade. The cell in both is ``ullapool``, so a chip library holds one grade,
+and a row holds eight instances of one grade. Only pairs of the same grade
+were timed across the joint, so a mixed row is not supported.
+
+Byte 11 of the status reads 0x14 in both grades (interface notes, Status
+capture), so the firmware cannot tell them apart by it. The chip knows the
+grade from the part that it placed.
+
+The figures below come from the whole sign-off of ``ullapool_1200`` and
+the own checks of its layout (runs, release 1.5).
+
+.. list-table:: Insertion delay of the 1.2 GHz grade in ps (``clocks_CORNER.txt``)
+   :header-rows: 1
+   :widths: 14 10 10 12 12 12 12
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Least
+     - Greatest
+     - Mean
+     - Skew
+   * - ``clk``
+     - SS
+     - 12,925
+     - 164.1
+     - 210.8
+     - 190.2
+     - 33.5
+   * - ``clk``
+     - TT
+     - 12,925
+     - 130.6
+     - 165.2
+     - 149.4
+     - 25.5
+   * - ``clk``
+     - FF
+     - 12,925
+     - 109.8
+     - 140.3
+     - 126.1
+     - 24.2
+   * - ``ring_clk``
+     - SS
+     - 585
+     - 183.4
+     - 199.2
+     - 197.1
+     - 6.9
+   * - ``ring_clk``
+     - TT
+     - 585
+     - 141.1
+     - 156.9
+     - 154.5
+     - 9.0
+   * - ``ring_clk``
+     - FF
+     - 585
+     - 116.7
+     - 133.0
+     - 130.2
+     - 10.9
+
+With the specification's driver on the clock pin the greatest insertion of
+``clk`` at SS is 236.5 ps and its skew 33.7 ps, and of ``ring_clk``
+220.5 ps and 6.9 ps (limits 350 and 80 ps). The mean of ``clk`` is 9 ps
+earlier than in the 1.0625 GHz grade, so the chip balances its tree to the
+grade's own clock files.
+
+The port budgets follow the period. Each counts from the mean clock arrival
+at the registers:
+
+=================================  ============  ==========  ==========
+ports                              clock         ``func``    ``shift``
+=================================  ============  ==========  ==========
+report stream and its repeat       ``clk``       333 ps      4 ns
+precoder stream                    ``clk``       333 ps      4 ns
+scan ports of chains 0 to 14       ``clk``       333.2 ps    4 ns
+configuration ring                 ``ring_clk``  4 ns        4 ns
+``scan_in[15]``, ``scan_out[15]``  ``ring_clk``  3.2 ns      4 ns
+=================================  ============  ==========  ==========
+
+``rst_n`` is bounded by one core period (833 ps) and ``ring_rst_n`` by one
+ring period, as in the other grade. Across the joint of two 1.2 GHz
+instances on one clock net the pair keeps +154.7 ps of setup at SS and
++83.7 ps of hold at FF in ``func``, and +9,243.7 ps and +73.4 ps in
+``shift`` (check-abutted). In ``shift`` the capture paths between the two
+clocks inside an instance hold at FF with 24.8 ps (``clk`` to ``ring_clk``)
+and 32.6 ps (``ring_clk`` to ``clk``), so the chip keeps the skew between
+an instance's two clock pins below those figures.
+
+Each instance draws 60.0 mW at TT on the workload (22.9 mW of it the
+specification's allowance for the nine SRAMs, scaled by 1200/1062.5), so
+the row of eight draws about 480 mW, against a budget of 69.5 mW an
+instance. The static drop with ideal supplies on the M7 pins is 0.26%
+(1.83 mV, at a clock buffer near the south edge) on ``VDD`` and 0.24%
+(1.66 mV, at the factor store) on ``VSS``, which leaves the chip's grid
+1.74% of the 2% budget.
 
 What rests on estimates
 -----------------------

@@ -332,9 +332,14 @@ Byte 11 holds the revision of the layout. Every capture that replaces the
 segment writes it, whether the core answers or the capture expires. Tie
 connections in the layout set its value, one gate input a bit on a spare
 island's tie-low net or on an inverter of it, so that a later change in the
-metal layers alone can set a new one. The 1.2 GHz grade of release 1.5 is a new layout of
-the same sources and reads 0x14 too, so the firmware tells the two grades
-apart by the part and its views, not by the status.
+metal layers alone can set a new one.
+
+The 1.2 GHz grade of release 1.5 is a new layout of the same sources and
+also reads 0x14. In that layout synthesis builds the value into the logic in
+front of the segment, so no tie connection holds it and a change in the
+metal layers alone cannot set a new one. Byte 11 therefore does not tell the
+grades apart. The chip knows which part it placed, from its views, and
+software that needs the grade must be told it by the chip.
 
 Resets
 ------

@@ -775,8 +775,10 @@ Release 1.5 adds a grade of the 1.4 block whose core clock runs at 833 ps
 order and LEF abstract of 1.0, so that either grade stands in any place of
 the chip's row. The limits are those of the grade's own limits file: 25 ps
 of setup uncertainty (3% of the period), 333 ps budgets on the report and
-precoder streams, the ring at 4 ns, the macro power for the drop scaled by
-1200/1062.5, and 69.5 mW on the workload. Nothing in the sources, the
+precoder streams (376 ps scaled by 833/941 and rounded up), the ring at
+4 ns, and the macro power for the drop scaled by 1200/1062.5. The power
+budget of 69.5 mW on the workload is a goal of the grade's sign-off
+configuration, ``signoff/ullapool_1200.toml``. Nothing in the sources, the
 model, the bench or the cases changes, so the speed has to come from
 synthesis, placement, threshold choice, sizing, buffering and the clock
 tree. The grade's settings (``flow/ullapool_1200/settings.tcl``) are read
@@ -805,7 +807,7 @@ Where the time must come from
 
    By unit, the lanes hold 538 failing endpoints (worst -78.0 ps), the LDL
    and its reciprocal 349 (-78.1 ps), the IDFT 161 (-69.6 ps), the solve
-   queue 72, and the unpacker and its converters 63. No port path fails.
+   queue 72, and the unpacker and its converters 64. No port path fails.
    The worst paths are the lane multipliers, the LDL's column terms and
    the reciprocal's correction: 18 to 28 cells and 720 to 770 ps of data
    path, of which wires take under 1%, since their load shows in the cell
@@ -826,13 +828,18 @@ Synthesis
 Threshold policy
    Synthesis and repair may use SLVT on any path. The limit is 32% of the
    cells. In 1.3 the share was 7.4%, on the multiplier and divider paths.
-   The measured paths need about 12% less delay. An SLVT cell is roughly
-   15% faster than its LVT twin, so moving the worst 1,200 endpoints' cones
-   (about 30 cells each, many shared) to SLVT costs at most about 10% more
-   cells, and we expect a share of 12 to 20%. At TT, the power corner, the
-   standard cells of 1.4 leak 0.08 mW, of which SLVT gives 0.056 mW, so
-   even a doubled share adds under 0.1 mW. At SS the leakage is about seven
-   times larger and still well under 1 mW.
+   Thresholds alone cannot close the grade: at SS an SLVT cell takes 0.81
+   to 0.85 of its LVT twin's delay, and the measured paths already hold 4
+   to 16 SLVT cells. On ``column_term[0][39]`` (28 cells, 16 of them SLVT,
+   -76.2 ps) moving the 12 LVT cells to SLVT gains about 55 ps of the 86 ps
+   needed. The period has to come from synthesis, which rebuilds the
+   arithmetic at 833 ps, with SLVT as the repair's tool on what is left.
+   We therefore set no share of our own below the limit, and check the
+   synthesized netlist first: if it holds more than 20% SLVT, the share
+   left for repair is too small and the attempt is judged there. At TT,
+   the power corner, the standard cells of 1.4 leak 0.08 mW, of which SLVT
+   gives 0.056 mW, so even a doubled share adds under 0.1 mW. At SS the
+   leakage is about seven times larger and still well under 1 mW.
 
 Floorplan and placement
    The floorplan is that of 1.3: the macros stay where they are, and the
@@ -848,35 +855,49 @@ Clock tree
    The tree is built as in 1.3: LVT buffers on M5, a BUFx24 root, a target
    skew of 40 ps, and the SRAM clock pins hung on the register tree's
    leaves afterwards. 1.3 had 232.7 ps of insertion and 15.3 ps of skew at
-   SS, well inside 350 and 80 ps. No useful skew is used, so the skew
-   figure stays the spread of the register clock pins' arrivals at SS.
+   SS. The builder's target of 40 ps is half the limit, and the SRAM pins,
+   which sit one buffer below a leaf, may add up to the delay of that
+   buffer (about 25 ps), so we budget 65 ps of skew and 260 ps of
+   insertion against 350 and 80 ps. No useful skew is used, so the skew
+   figure stays the spread of the register and SRAM clock pins' arrivals
+   at SS (check-clock-tree).
 
 Hold
    Faster cells shorten the short paths too, so hold repair at FF adds more
-   buffers than in 1.3 (1,263 cells). The margins stay 10 ps at FF after
-   the tree and 13 ps for paths from input ports on the routed layout.
-   Each hold buffer costs setup only on paths that share its net, and the
-   repair reports any that it cannot mend.
+   buffers than in 1.3, which had 647 at the tree stage. We allow up to
+   twice that (about 0.7% of the cells and 1.5% of their area). The margins
+   stay 10 ps at FF after the tree and 13 ps for paths from input ports on
+   the routed layout. Each hold buffer costs setup only on paths that share
+   its net, and the repair reports any that it cannot mend.
 
 Power
    The workload's switching scales with the clock. From the 1.4 breakdown
-   at TT, the design's 31.5 mW of switching and internal power (flops
-   15.8, clock tree 6.7, buffers 2.0, logic 3.5, SRAM cells 4.6, spares
-   0.2) scales by 1200/1062.5 to 35.5 mW. The macro allowance of the limits
-   becomes 2 x 3.4 + 7 x 2.3 = 22.9 mW, and leakage stays about 1.3 mW.
-   The grade is then about 60 mW, 9.5 mW under the budget of 69.5 mW. The
-   sign-off's ``power_mw`` goal holds the budget.
+   at TT, the design draws 32.7 mW (flops 15.8, clock tree 6.7, buffers
+   2.0, logic 3.5, SRAM cells 4.6, spares 0.2), of which 1.24 mW is
+   leakage. The other 31.5 mW scales by 1200/1062.5 to 35.5 mW. The macro
+   allowance of the limits becomes 2 x 3.4 + 7 x 2.3 = 22.9 mW, and
+   leakage stays about 1.3 mW. The grade is then about 60 mW, 9.5 mW under
+   the budget of 69.5 mW. The sign-off's ``power_mw`` goal holds the
+   budget.
 
 Static drop
    The grid is that of 1.3. The drop of 1.4 was 0.22% with 20 mW in the
    macros and 32.7 mW in the cells. Both currents grow by about 13%, so we
-   expect about 0.25%, far under the 2% limit. The place stage and the
-   macro drop check use the scaled macro power.
+   expect about 0.25%, far under the 2% limit. The limit is held by the
+   sign-off's analysis at the workload's power, and the macro drop check
+   compares it with a figure derived from the straps. The place stage's own
+   analysis, which charges every cell at a default activity at SS, reads
+   about eight times higher (1.62% in 1.3) and serves only to compare
+   floorplans; the place stage and the macro drop check use the scaled
+   macro power.
 
 Spares
    The spare rule of 1.3 stands unchanged: islands on a grid of at most
    22 um, every site within 20 um of an island, and 1 to 2% of the placed
-   cells (1.8% in 1.3, 1,436 cells).
+   cells (1.8% in 1.3, 1,436 cells). The rule gives room for a change, not
+   timing: in 1.4 a tapped net lost up to 75.9 ps, more than the grade's
+   setup margin, so a metal-only change of the grade must take its taps
+   from nets with that much slack or buffer them at the source.
 
 Attempts
    The first attempt is the flow of 1.3 with the grade's constraints and
