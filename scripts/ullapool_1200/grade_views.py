@@ -19,12 +19,12 @@ if out.exists():
     shutil.rmtree(out)
 out.mkdir(parents=True)
 lines = [f"Grade {grade}: {description}", "The cell in every view is ullapool, with the abstract of release 1.0.", ""]
-lines.append(f"{'file':<32} {'copied from':<24} sha256")
+lines.append(f"{'file':<34} {'copied from':<24} sha256")
 for name in names:
     copy = grade + name[len("ullapool"):] if name.startswith("ullapool") else f"{grade}_{name}"
     shutil.copy2(handoff / name, out / copy)
     digest = hashlib.sha256((out / copy).read_bytes()).hexdigest()[:16]
-    lines.append(f"{copy:<32} {name:<24} {digest}")
+    lines.append(f"{copy:<34} {name:<24} {digest}")
 lines += ["", "Manifest of the hand-off that was copied:", ""]
 lines += manifest.read_text().splitlines()
 (out / "manifest.txt").write_text("\n".join(lines) + "\n")
