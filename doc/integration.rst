@@ -18,7 +18,8 @@ with release 1.3 is one that the 1.4 run gave again unchanged (runs,
 release 1.4, which compares the two). Every release has the outline, pins and abstract of
 release 1.0, so an instance of any release can stand in any place of the
 row. Pin offsets are frozen in the pin table of the flow, which the floorplan check holds. Offsets
-are in um from the south-west corner of the instance.
+are in um from the south-west corner of the instance. The section on the 1.2 GHz grade gives the figures of release 1.5 that
+differ.
 
 Array
 -----

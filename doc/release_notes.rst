@@ -4,7 +4,39 @@ Release notes
 Every release has the outline (136.512 x 205.200 um), pins, pin order and
 LEF abstract of release 1.0, so an instance of any release can stand in any
 place of the row. The integration notes give the figures of the latest
-release, and the run records those of each release.
+release of each grade, and the run records those of each release.
+
+Release 1.5
+-----------
+
+Release 1.5 is a 1.2 GHz grade of the 1.4 block for a core clock of 833 ps,
+a new layout of the same sources in the same footprint. The 1.0625 GHz
+grade stays release 1.4.
+
+Function
+   That of 1.4, status byte 11 included (0x14). In this grade synthesis
+   builds the revision into logic, so it cannot be changed in metal, and
+   the status does not tell the grades apart (interface notes, Status
+   capture).
+
+Timing
+   Budgets of 333 ps on the report and precoder streams, and the core
+   clock's uncertainty, resets and crossings bounded at 833 ps. Setup
+   +26.9 ps at SS, hold +8.2 ps at FF, clock insertion 236.5 ps and skew
+   33.7 ps at SS. The integration notes give the grade's clock table and
+   port budgets (1.2 GHz grade).
+
+Layout
+   Synthesized at 833 ps at high effort, then the 1.3 flow with its spare
+   islands: 69,414 synthesized and 77,627 placed cells, 12.54% SLVT, 1,434
+   spares. Power 60.03 mW on the workload (22.90 mW of it the scaled SRAM
+   allowance), static drop 0.26%. The views are named by grade
+   (``ullapool_1200``), and the cell is ``ullapool`` as in the other grade.
+
+Verification
+   The bench, coverage and mutants of 1.4 on the same sources, the sign-off
+   of level ``ullapool_1200`` with the R-10 fault planted, and review rows
+   S-1 to S-11.
 
 Release 1.4
 -----------
