@@ -152,13 +152,42 @@ clocks before the clock tree. Hold is at FF once a clock tree exists.
      - 0
      - 78,186
      - 15,823
+   * - `release_1_5`_ measurement: the 1.3 layout timed at 833 ps with the grade's constraints
+     - de4064e
+     - GDS (1.3)
+     - -78.1
+     - -35,200
+     - not run
+     - 0
+     - 0
+     - 78,186
+     - 15,823
+   * - `release_1_5`_ (1.2 GHz grade, attempt 1: ``make grade-layout``, whole sign-off with ``--record``)
+     - 6bdd425
+     - GDS
+     - +26.9
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 77,627
+     - 15,912
+   * - `release_1_5`_ (1.2 GHz grade: ``make signoff`` from a clean clone, ``--release``, ``--record``)
+     - bd705cd
+     - GDS
+     - +26.9
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 77,627
+     - 15,912
 
 Whole sign-off runs on the final layout are in `whole_signoff`_, and the
-project's own checks in `own_checks`_. The slack of the last eight rows is
-the sign-off's; the flow's own extraction read +29.8 ps and +7.0 ps for 1.0,
-+29.4 ps and +9.5 ps for 1.1 and 1.2, and +26.9 ps and +10.0 ps for 1.3
-and 1.4. The
-1.0 to 1.2 release runs rebuilt the layout of the row above them byte for
+project's own checks in `own_checks`_. The slack of the eight rows before
+the 1.5 rows is the sign-off's; the flow's own extraction read +29.8 ps and
++7.0 ps for 1.0, +29.4 ps and +9.5 ps for 1.1 and 1.2, and +26.9 ps and
++10.0 ps for 1.3 and 1.4. The 1.0 to 1.2 release runs rebuilt the layout of the row above them byte for
 byte, and the 1.2 release run the 1.1 layout as well. The 1.3 release run
 recorded its figures with ``--record`` in a third sign-off of its build, and
 they are those that the development build of its commit had given. The 1.4
@@ -166,7 +195,11 @@ row is the metal-only change of the 1.3 layout, which its release run
 rebuilt byte for byte first; the change routes 96 nets again and adds no
 cell, so the cell count and area are those of 1.3. The power of each
 release is broken down in `power_1_0`_ and `power_1_1`_, and for 1.3 and
-1.4 in `release_1_3`_ and `release_1_4`_.
+1.4 in `release_1_3`_ and `release_1_4`_. The 1.5 rows are the 1.2 GHz
+grade, timed at 833 ps with 25 ps of setup uncertainty; the measurement row
+is the flow's own extraction of the 1.3 layout, and the grade's rows the
+sign-off's (the flow read +22.7 ps and +9.0 ps), with its power in
+`release_1_5`_.
 
 .. _first_synthesis: first_synthesis.rst
 .. _two_lanes: two_lanes.rst
@@ -182,3 +215,4 @@ release is broken down in `power_1_0`_ and `power_1_1`_, and for 1.3 and
 .. _release_1_2: release_1_2.rst
 .. _release_1_3: release_1_3.rst
 .. _release_1_4: release_1_4.rst
+.. _release_1_5: release_1_5.rst

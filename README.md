@@ -3,12 +3,23 @@
 Ullapool-CSIR rebuilds the downlink channel of up to 32 layers from Enhanced
 Type II port-selection CSI reports and solves the regularized MMSE precoder of
 8 co-scheduled layers, one 32 x 8 precoder per subband for up to 38 subbands.
-It is one flat ASAP7 macro, `ullapool`, at 1.0625 GHz (941 ps), with nine
-SRAMs, and the chip abuts eight instances west to east, one per carrier. The
-report stream, the configuration ring and the scan chains pass through each
+It is one flat ASAP7 macro, `ullapool`, with nine SRAMs, in two grades: a
+1.0625 GHz grade (941 ps, release 1.4) and a 1.2 GHz grade (833 ps,
+release 1.5) of the same function in the same footprint. The chip abuts
+eight instances of one grade west to east, one per carrier. The report
+stream, the configuration ring and the scan chains pass through each
 instance to its east neighbour.
 
-<img src="runs/spares_1_4.png" width="300" alt="Release 1.4: the cells of the layout, with the spares that the metal-only change uses boxed by group"> <img src="runs/spares_1_3.png" width="300" alt="Release 1.3: the cells of the routed layout, with the spare islands boxed">
+<img src="runs/spares_1_4.png" width="300" alt="Release 1.4: the cells of the layout, with the spares that the metal-only change uses boxed by group"> <img src="runs/layout_1_5.png" width="280" alt="Release 1.5: the routed layout of the 1.2 GHz grade">
+
+Release 1.5 is the 1.2 GHz grade: a new layout of the 1.4 sources at
+833 ps, closed by synthesis, placement, threshold choice, sizing,
+buffering and the clock tree alone, with no new timing exception and no
+kinder constraint. Its first attempt met every target. It has its own level
+and sign-off configuration (`ullapool_1200`), constraints
+(`constraints/ullapool_1200/func.sdc`), settings
+(`flow/ullapool_1200/settings.tcl`) and build folder (`build/g1200`), and
+the 1.3 and 1.4 scripts, settings and constraints are unchanged.
 
 Release 1.4 changes the routed 1.3 layout in its metal layers alone, on
 the spare cells of 1.3, so that its base layers are reused: no cell is
@@ -21,6 +32,15 @@ byte for byte. The outline, pins, pin order and LEF abstract are those of
 1.0, so an instance of any release can stand in any place of the row. What
 changed in each release is in `doc/release_notes.rst`.
 
+Release 1.5 is signed off at commit bd705cd. `make signoff` from a clean
+clone of that commit rebuilt the 1.3 layout, the 1.4 change and the 1.2 GHz
+grade, and gave **SIGNOFF PASS** on `ullapool`, `ullapool_metal` and
+`ullapool_1200`, with every one of the project's own checks passing on
+each, in 79 minutes; the 1.3 and 1.4 layouts came out byte for byte as
+released. The sign-off of `ullapool_1200` with its release bars
+(`--release`) and the one that recorded its figures (`--record`, which left
+`runs/signoff.csv` unchanged) passed too (`runs/release_1_5.rst`).
+
 Release 1.4 is signed off at commit da51cb1. `make signoff` from a clean
 clone of that commit rebuilt the 1.3 layout and then the changed layout,
 and gave **SIGNOFF PASS** on both `ullapool` and `ullapool_metal`, with
@@ -32,36 +52,38 @@ ba44969, 1.1 at 9545ed6 and 1.0 at c53a042. `signoff/pending` is empty.
 
 ## Targets and results
 
-The 1.4 figures come from the whole sign-off of `ullapool_metal` and the own
-checks of the changed layout, recorded in `runs/signoff.csv`
-(`runs/release_1_4.rst`), and the 1.3 figures from the release run at
-b994dde (`runs/release_1_3.rst`), whose rows `runs/signoff.csv` keeps.
-Timing is at SS with 5% on-chip variation unless a fast corner is named.
+The 1.0625 GHz figures come from the whole sign-off of `ullapool_metal` and
+the own checks of the 1.4 layout (`runs/release_1_4.rst`), and the 1.2 GHz
+figures from the whole sign-off of `ullapool_1200` and the own checks of
+the grade's layout (`runs/release_1_5.rst`); `runs/signoff.csv` holds the
+recorded rows of each. The 1.3 figures, which 1.4 keeps but for the change,
+are in `runs/release_1_3.rst`. Timing is at SS with 5% on-chip variation
+unless a fast corner is named.
 
-| Target | Limit | 1.3 (b994dde) | 1.4 (da51cb1) | From |
+| Target | Limit | 1.0625 GHz, release 1.4 (da51cb1) | 1.2 GHz, release 1.5 | From |
 |---|---|---|---|---|
-| Power on the workload, TT | at most 69.5 mW | 52.71 mW | 52.72 mW | sign-off power |
-| Core clock, setup | 941 ps, slack at least 0 | +34.0 ps | +34.0 ps | sign-off slack |
-| Hold, `func` and `shift` | slack at least 0 at FF | +9.0 ps | +9.0 ps | sign-off slack |
-| Scan shift, 100 MHz | slack at least 0 | setup +4.60 ns; `scan_en` setup +4,758.6 ps at SS, hold +29.8 ps at FF | setup +4.57 ns; `scan_en` setup +4,758.5 ps at SS, hold +29.8 ps at FF | sign-off slack, `build/patched/final/scan_en.txt` |
-| Port budgets | 376 ps report and precoder, 4 ns ring, 40% in shift | met | met | sign-off sdc, clocks and slack |
-| Clock insertion at SS | at most 350 ps | 232.7 ps (`clk`), 233.6 ps (`ring_clk`) | 232.7 ps (`clk`), 233.7 ps (`ring_clk`) | `check-clock-tree` |
-| Clock skew at SS | at most 80 ps | 15.3 ps (`clk`), 7.1 ps (`ring_clk`) | the same | `check-clock-tree` (SRAM pins included) |
-| SLVT share | at most 32% | 7.44% | 7.44% | `check-vt` |
-| Outline | 1.5 times as tall as wide, at most 28,013 um2 | 136.512 x 205.200 um, 28,012 um2 | the same | sign-off goals and frozen |
-| Pins, pin order and LEF abstract | those of 1.0 | the same, byte for byte | the same, byte for byte | `check-lef`, sign-off frozen |
-| Static drop | at most 2% per rail | 0.22% (1.52 mV) | 0.22% (1.52 mV) | sign-off ir |
-| Liberty views against flat timing | 5 ps or 3% | `func` 652 arcs, `shift` 656 arcs at SS, TT and FF within 0.8 ps | the same | `check-views` |
+| Power on the workload, TT | at most 69.5 mW | 52.72 mW | 60.03 mW | sign-off power |
+| Core clock, setup | 941 ps or 833 ps, slack at least 0 | +34.0 ps at 941 ps | +26.9 ps at 833 ps | sign-off slack |
+| Hold, `func` and `shift` | slack at least 0 at FF | +9.0 ps | +8.2 ps | sign-off slack |
+| Scan shift, 100 MHz | slack at least 0 | setup +4.57 ns; `scan_en` setup +4,758.5 ps at SS, hold +29.8 ps at FF | setup +4.11 ns; `scan_en` setup +4,090.2 ps at SS, hold +34.9 ps at FF | sign-off slack, `final/scan_en.txt` |
+| Port budgets | report and precoder 376 ps or 333 ps, ring 4 ns, 40% in shift | met | met | sign-off sdc, clocks and slack |
+| Clock insertion at SS | at most 350 ps | 232.7 ps (`clk`), 233.7 ps (`ring_clk`) | 236.5 ps (`clk`), 220.5 ps (`ring_clk`) | `check-clock-tree` |
+| Clock skew at SS | at most 80 ps | 15.3 ps (`clk`), 7.1 ps (`ring_clk`) | 33.7 ps (`clk`), 6.9 ps (`ring_clk`) | `check-clock-tree` (SRAM pins included) |
+| SLVT share | at most 32% | 7.44% | 12.54% | `check-vt` |
+| Outline | 1.5 times as tall as wide, at most 28,013 um2 | 136.512 x 205.200 um, 28,012 um2 | the same | sign-off goals |
+| Pins, pin order and LEF abstract | those of 1.0 | the same, byte for byte | the same, byte for byte | `check-lef` |
+| Static drop | at most 2% per rail | 0.22% (1.52 mV) | 0.26% (1.83 mV) | sign-off ir |
+| Liberty views against flat timing | 5 ps or 3% | `func` 652 arcs, `shift` 656 arcs at SS, TT and FF within 0.8 ps | the same arcs within 0.4 ps | `check-views` |
 | Throughput | `subband_cycles * lanes` at most 4,200 | 1,771 x 2 = 3,542 | 1,771 x 2 = 3,542 | bench `workload` |
 | Solver wait | 0 cycles | 0 | 0 | bench `workload` |
 | Lanes | 2 to 4 | 2 | 2 | bench `workload` |
-| Size | about 50,000 placed cells (estimate) | 70,589 synthesized, 78,186 placed (1,436 spares) | 78,186 placed, none added, removed, moved or resized; the patched RTL synthesizes to 70,360 for the equivalence checks | sign-off size, placement and goals |
-| Spare cells | 1 to 2% of the placed cells, an island within 20 um of any site | 1,436 cells (1.8%) in 69 islands | 46 gates and 4 flops used in 10 islands, 1,386 left; a second change of the same size still fits everywhere | `build/patched/final/spares.txt` |
-| Metal layers changed | metal only, M7 and the grid unchanged | | V1, M2, V2, M3, V3, M4, V4, M5, V5, M6; 96 nets rerouted | `check-layers`, sign-off frozen and goals |
-| Abutted pair | slack at least 0 across the joint | `func` +303.4 / +82.4 ps, `shift` +9,081.3 / +68.6 ps | `func` +303.4 / +82.4 ps, `shift` +9,081.2 / +68.6 ps | `check-abutted` (setup at SS / hold at FF) |
-| Full scan | 16 chains | 523 to 852 flops, flushed | the same chains, flushed; the 4 used spare flops are off them | `check-scan` |
+| Size | about 50,000 placed cells (estimate) | 78,186 placed, the 1.3 layout with none added, removed, moved or resized | 69,414 synthesized, 77,627 placed (1,434 spares) | sign-off size and placement |
+| Spare cells | 1 to 2% of the placed cells, an island within 20 um of any site | 46 gates and 4 flops of 1.3's 1,436 used in 10 islands, 1,386 left | 1,434 cells (1.85%) in 69 islands, farthest site 13.4 um | `final/spares.txt` |
+| Metal layers changed | 1.4: metal only, M7 and the grid unchanged | V1, M2, V2, M3, V3, M4, V4, M5, V5, M6; 96 nets rerouted | a new layout on every layer | `check-layers`, sign-off frozen and goals |
+| Abutted pair | slack at least 0 across the joint | `func` +303.4 / +82.4 ps, `shift` +9,081.2 / +68.6 ps | `func` +154.7 / +83.7 ps, `shift` +9,243.7 / +73.4 ps | `check-abutted` (setup at SS / hold at FF) |
+| Full scan | 16 chains | 523 to 852 flops, flushed; the 4 used spare flops are off them | 523 to 852 flops, flushed | `check-scan` |
 | DRC, LVS | clean | pass | pass | sign-off drc, lvs |
-| Coverage | 90% lines and branches | 99.4%, 99.1% | 99.4%, 99.1% (patched RTL and bench) | sign-off coverage |
+| Coverage | 90% lines and branches | 99.4%, 99.1% | 99.4%, 99.1% | sign-off coverage |
 | Mutants | 85% and 70% caught | 96.7% (29 of 30), 100% (20 of 20) | 96.7% (29 of 30), 100% (20 of 20) | sign-off mutants |
 
 The placed count includes the scan, clock tree, repair buffers and spare
@@ -91,32 +113,37 @@ counts register-bank loads and SRAM accesses on the RTL workload run.
 Release 1.2 drew 0.03 mW more than 1.1 on the workload, for the clock of
 its 16 count flops. Release 1.3 draws 0.50 mW more than 1.2, for the clock
 pins of the 194 spare flops and the tree that reaches them, and release 1.4
-6 uW more than 1.3, for the switching of its gates and tapped nets.
+6 uW more than 1.3, for the switching of its gates and tapped nets. The
+1.2 GHz grade of release 1.5 draws 60.03 mW: every switching group grows
+with the clock by about 13%, the sign-off's allowance for the SRAMs is
+scaled by 1200/1062.5 to 22.90 mW, and leakage rises by 0.05 mW. Of its
+standard-cell leakage at TT, SLVT gives 0.098 mW (1.4: 0.056 mW), LVT
+0.020 mW and RVT 0.007 mW; the SRAMs' own 1.16 mW is unchanged.
 
-| Group, mW at TT | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 |
+| Group, mW at TT | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5, 1.2 GHz |
+|---|---|---|---|---|---|---|
+| SRAM macros | 29.81 | 4.61 | 4.61 | 4.61 | 4.61 | 5.04 |
+| flops | 15.77 | 15.76 | 15.78 | 15.79 | 15.79 | 17.86 |
+| clock tree and clock gates | 6.31 | 6.36 | 6.37 | 6.71 | 6.71 | 7.61 |
+| other buffers and inverters | 2.00 | 1.94 | 1.94 | 1.96 | 1.97 | 2.41 |
+| other logic | 3.44 | 3.51 | 3.51 | 3.46 | 3.46 | 4.01 |
+| spare cells (flop clock pins, leakage, the change's gates) | | | | 0.18 | 0.18 | 0.20 |
+| fixed macro allowance of the sign-off | 20.00 | 20.00 | 20.00 | 20.00 | 20.00 | 22.90 |
+| total | 77.32 | 52.18 | 52.21 | 52.71 | 52.72 | 60.03 |
+| of which leakage | 1.24 | 1.25 | 1.25 | 1.24 | 1.24 | 1.29 |
+
+| Unit, mW at TT | 1.0 | 1.1 | 1.2 | 1.3 | 1.5, 1.2 GHz |
 |---|---|---|---|---|---|
-| SRAM macros | 29.81 | 4.61 | 4.61 | 4.61 | 4.61 |
-| flops | 15.77 | 15.76 | 15.78 | 15.79 | 15.79 |
-| clock tree and clock gates | 6.31 | 6.36 | 6.37 | 6.71 | 6.71 |
-| other buffers and inverters | 2.00 | 1.94 | 1.94 | 1.96 | 1.97 |
-| other logic | 3.44 | 3.51 | 3.51 | 3.46 | 3.46 |
-| spare cells (flop clock pins, leakage, the change's gates) | | | | 0.18 | 0.18 |
-| fixed macro allowance of the sign-off | 20.00 | 20.00 | 20.00 | 20.00 | 20.00 |
-| total | 77.32 | 52.18 | 52.21 | 52.71 | 52.72 |
-| of which leakage | 1.24 | 1.25 | 1.25 | 1.24 | 1.24 |
-
-| Unit, mW at TT | 1.0 | 1.1 | 1.2 | 1.3 |
-|---|---|---|---|---|
-| channel buffer | 12.23 | 2.53 | 2.53 | 2.53 |
-| top level (clock tree, repair buffers, all logic) | 11.72 | 11.76 | 11.77 | 12.08 |
-| output stage | 7.83 | 2.51 | 2.51 | 2.51 |
-| coefficient store | 5.98 | 0.44 | 0.44 | 0.44 |
-| factor store | 5.87 | 1.27 | 1.27 | 1.26 |
-| each lane | 3.6 | 3.6 | 3.6 | 3.61 |
-| LDL^H | 2.89 | 2.89 | 2.89 | 2.89 |
-| IDFT | 2.16 | 2.16 | 2.16 | 2.16 |
-| configuration core | | 0.06 | 0.08 | 0.08 |
-| spare cells | | | | 0.18 |
+| channel buffer | 12.23 | 2.53 | 2.53 | 2.53 | 2.77 |
+| top level (clock tree, repair buffers, all logic) | 11.72 | 11.76 | 11.77 | 12.08 | 13.99 |
+| output stage | 7.83 | 2.51 | 2.51 | 2.51 | 2.80 |
+| coefficient store | 5.98 | 0.44 | 0.44 | 0.44 | 0.46 |
+| factor store | 5.87 | 1.27 | 1.27 | 1.26 | 1.40 |
+| each lane | 3.6 | 3.6 | 3.6 | 3.61 | 4.08 |
+| LDL^H | 2.89 | 2.89 | 2.89 | 2.89 | 3.28 |
+| IDFT | 2.16 | 2.16 | 2.16 | 2.16 | 2.45 |
+| configuration core | | 0.06 | 0.08 | 0.08 | 0.09 |
+| spare cells | | | | 0.18 | 0.20 |
 
 Synthesis flattens the logic, so only flops and macros keep their unit. The
 1.0 breakdown is in `runs/power_1_0.rst` and the 1.1 breakdown in
@@ -125,7 +152,8 @@ layout (`runs/eco_1_2.rst`), the 1.3 figures from its release run
 (`runs/release_1_3.rst`) and the 1.4 figures from the sign-off of the
 changed layout (`runs/release_1_4.rst`). The unit table is that of 1.3 in
 1.4 as well, within 0.01 mW; the spare cells' 0.18 mW holds 0.8 uW of the
-change's gates.
+change's gates. The 1.5 figures come from the sign-off of the 1.2 GHz grade
+(`runs/release_1_5.rst`).
 
 ## Open items
 
@@ -152,15 +180,31 @@ change's gates.
   which includes two quotients whose rounded value is in range (2^23 - 1
   without a round-up, -2^23 - 1 with one), because the layout has the
   clamp's select to tap and not the rounded comparison (review item M-7).
-  The customer has to accept that rule. No bench case reaches those two
+  The rule stands as the interface notes give it, in both grades. No bench case reaches those two
   quotients, nor a z or y that rounds exactly onto a bound without a
   clamped u beside it, so hand mutants that move those boundaries by one
   survive the bench (`eco/cases/README.rst`); the sign-off's own mutant
   draw catches 29 of 30 and 20 of 20.
-- The directed z solve of `pivot_eco` is a table in the case generator,
-  found by a search whose scripts are not in the repository. The generator
-  checks on every run that the table still saturates z alone, but the table
-  cannot be found again from the repository.
+- `make eco-search` (not in CI) finds the directed z table of `pivot_eco`
+  again from scratch, but only with NumPy 2.4's rounding, and picks the y
+  and u solves only among recorded candidate families; the settings inside
+  each family were never searched.
+- The 1.2 GHz grade reads 0x14 in byte 11 like the other grade, and its
+  synthesis builds the value into logic, so the firmware cannot tell the
+  grades apart by the status and a metal-only change of the grade cannot
+  set a new revision (review item S-3).
+- The two grades share the cell name `ullapool`, so a chip library holds
+  one of them, and only pairs of one grade were timed across the joint; a
+  row that mixes grades is not supported.
+- No metal-only change of the 1.2 GHz grade has been planned. Its setup
+  margin (+26.9 ps) is below what a tap cost in 1.4 (up to 75.9 ps), so
+  such a change must tap nets with that much slack or buffer them at the
+  source (review item S-11).
+- The grade's closure plan was written after its first layout had run, so
+  its review judged a plan whose first attempt had already met every target.
+- The grade's place stage reads a static drop of 2.08% on `VDD` with every
+  cell at a default activity at SS; the sign-off's 0.26% at the workload's
+  power is the figure held to the limit (review item S-6).
 - The used spare flops of 1.4 stand outside the chains, so stuck-at faults
   on them and on the 25 spare gates in front of them are not reached by
   scan, and the snapshot's clipped bit is set only by function.
@@ -176,8 +220,9 @@ change's gates.
   period in shift would lift that limit, but changes the tester's protocol
   and was not done. The scan chains have no lockup latch, so neighbouring
   instances are bound by the joint's hold slack in shift too.
-- The `scan_en` figures (setup +4,758.6 ps at SS, hold +29.8 ps at FF) are
-  the flow's, on its own extraction; the sign-off times `scan_en` and passes
+- The `scan_en` figures (setup +4,758.6 ps at SS, hold +29.8 ps at FF, and
+  +4,090.2 ps and +34.9 ps in the 1.2 GHz grade) are the flow's, on its own
+  extraction; the sign-off times `scan_en` and passes
   but reports only each corner's worst path.
 - A spare flop is the earliest `ring_clk` sink and sets the least
   insertion of the clock figures, and the power breakdown counts the spare
@@ -195,8 +240,8 @@ change's gates.
   `pc_out_ready` high, so the count's power while it counts is an estimate
   (about 20 uW).
 - `rtl` rests 1,505 of its 40,871 compare points on random cycles in 1.3,
-  and 1,502 of 40,883 in 1.4, in the matrix array, IDFT, unpacker and their
-  arithmetic.
+  1,502 of 40,883 in 1.4 and 1,508 of 40,880 in the 1.2 GHz grade, in the
+  matrix array, IDFT, unpacker and their arithmetic.
 - The 1.4 layout is read back from DEF after the metal change, which drops
   the dont-touch marks; the metal stage marks the spare gates again, and no
   later stage repairs the layout.
@@ -206,9 +251,45 @@ change's gates.
   against 1,074 (review item R-4).
 - The SRAMs have typical timing views only, so every path through them, and
   their power and drop, are estimates.
-- The thinnest margin is hold at FF, +9.0 ps (1.2: +9.4 ps).
+- The thinnest margin is hold at FF, +9.0 ps in the 1.0625 GHz grade (1.2:
+  +9.4 ps) and +8.2 ps in the 1.2 GHz grade. The grade's `clk` skew is
+  33.7 ps (1.3: 15.3 ps), and its `scan_en` tree has 18 levels of buffers
+  (1.3: 10), both within their limits.
 - The sign-off's DRC ran on 59 of the die's 294 windows, and LVS traced the
   metal with no device extracted, since ASAP7 has no LVS deck.
+
+## Release 1.5
+
+Release 1.5 is the 1.2 GHz grade, the layout that `make signoff` builds in
+`build/g1200` after the 1.3 and 1.4 layouts. What changed is in
+`doc/release_notes.rst`; in short:
+
+- Level `ullapool_1200`, with the locked limits
+  `signoff/ullapool_1200.limits.toml` (833 ps, 25 ps of setup uncertainty,
+  333 ps stream budgets, the macro power for the drop scaled by
+  1200/1062.5) and the configuration `signoff/ullapool_1200.toml`, which
+  adds the `power_mw` goal of 69.5 mW and plants the R-10 fault.
+- Sources: those of 1.4 (`build/patched/src`), unchanged.
+- Constraints: `constraints/ullapool_1200/func.sdc`, the 1.3 functional
+  constraints with every figure that follows the core period scaled;
+  `shift` uses `constraints/shift.sdc`.
+- Flow: the 1.3 stage scripts, run by `flow/ullapool_1200/grade.mk` in
+  `build/g1200/tree`, where the grade's settings
+  (`flow/ullapool_1200/settings.tcl`, merged into the 1.3 settings by
+  `scripts/ullapool_1200/merge_settings.py`), constraints, synthesis script
+  and limits stand under the names the scripts read. The plan notes give
+  the closure plan (1.2 GHz grade of release 1.5), and
+  `flow/ullapool_1200/measure.tcl` with
+  `scripts/ullapool_1200/measure_report.py` times a routed layout at the
+  grade's constraints.
+- Review: rows S-1 to S-11 of `doc/design_review.rst`.
+
+To build it alone, run `make grade-layout`, `make grade-signoff` and
+`make grade-checks`; `make signoff` runs them after the other two levels.
+`make views` writes the hand-off of both grades to `build/views/`, one
+folder each (`ullapool_1062` for 1.4 and `ullapool_1200` for 1.5), with
+the grade in every file name and a manifest. The cell in both is
+`ullapool`.
 
 ## Release 1.4
 
@@ -237,9 +318,11 @@ changed from 1.3 is in `doc/release_notes.rst`; in short:
 - Review: rows M-1 to M-13 of `doc/design_review.rst`.
 
 To build release 1.4, run `make signoff` (the 1.3 layout, its sign-off and
-own checks, then the changed layout, its sign-off and own checks) and
-`make views` for the 1.4 hand-off in `build/patched/handoff/`; the 1.3
-hand-off stays in `build/handoff/`. The hand-off holds the same kinds of
+own checks, then the changed layout, its sign-off and own checks, then
+those of the 1.2 GHz grade) and `make views`, whose `build/views/ullapool_1062/`
+is the 1.4 hand-off (also in `build/patched/handoff/`); the 1.3 hand-off
+stays in `build/handoff/`. To rebuild 1.4 with its own records and notes,
+check out da51cb1 in a clean clone and run the same there. The hand-off holds the same kinds of
 files as that of 1.3 (below), made from the changed layout.
 
 ## Release 1.3
@@ -316,7 +399,8 @@ integration notes, README and records are those of that commit.
 - `doc/plan.rst`: units, subband schedule, pipelines, clocks, memories,
   the floorplan with its derived sizes, the power plan, the ECO plan of
   release 1.2, the respin plan of release 1.3 (spare cells, `scan_en`,
-  views) and the metal-only ECO of release 1.4.
+  views), the metal-only ECO of release 1.4 and the closure plan of the
+  1.2 GHz grade of release 1.5.
 - `doc/interface.rst`: ports, message formats, the ring map, status, resets
   and the outcome wherever requests meet.
 - `doc/arithmetic.rst`: every number the block computes, to the bit.
@@ -336,11 +420,11 @@ integration notes, README and records are those of that commit.
 | `tb/` | the self-checking testbench and our own SRAM models |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | bench cases generated from the model |
-| `eco/` | the release 1.4 patches, the metal-only change, its cases and fault, and the make rules of a functional or metal-only ECO |
-| `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | one Tcl script per layout stage, and the stage settings |
-| `scripts/` | the CI driver, the project's own checks and the ECO scripts |
-| `signoff/` | the sign-off configurations of 1.3 and 1.4, the locked limits and the open items |
+| `eco/` | the release 1.4 patches, the metal-only change, its cases, searches and fault, and the make rules of a functional or metal-only ECO |
+| `constraints/` | SDC for the modes `func` and `shift`, and in `ullapool_1200/` the 1.2 GHz grade's `func` |
+| `flow/` | one Tcl script per layout stage, and the stage settings; in `ullapool_1200/` the grade's settings, make rules and timing measurement |
+| `scripts/` | the CI driver, the project's own checks, the ECO scripts and the grade's helper scripts |
+| `signoff/` | the sign-off configurations of 1.3, 1.4 and the 1.2 GHz grade, the locked limits and the open items |
 | `tools/` | synthesis script, tool command lines and tool notes |
 
 ## Running
@@ -349,20 +433,25 @@ integration notes, README and records are those of that commit.
 It runs the model's self-test, checks that the generated cases are current,
 runs the sign-off's lock, design, bench, coverage and mutant checks, checks
 that the patched model's cases are current and runs the same sign-off checks
-on the patched sources, takes the flow
-through placement, checks the floorplan rules, proves the placed netlist
-equal to the RTL and runs the sign-off's early check on the placed layout.
+on the patched sources, takes the 1.2 GHz grade's flow through placement
+with its lock, floorplan check, equivalence and early check, takes the 1.3
+flow through placement, checks the floorplan rules, proves the placed
+netlist equal to the RTL and runs the sign-off's early check on the placed
+layout.
 It ends with a line `ci: N passed, N failed`.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the 1.3
-layout and then the 1.4 change, and runs the whole sign-off and the
-project's own checks on each (`make checks`: reset from unknown, threshold
+layout, the 1.4 change and the 1.2 GHz grade, and runs the whole sign-off
+and the project's own checks on each (`make checks`: reset from unknown, threshold
 mix, clock tree, macro drop, views, abutted pair, scan flush and the frozen
-LEF abstract, and on 1.4 also the layer comparison). Other targets: `synth`, `place`, `cts`,
+LEF abstract, on 1.4 also the layer comparison, and on the grade also the
+floorplan check). Other targets: `synth`, `place`, `cts`,
 `route`, `eco`, `final`, `gds`, `views`, `picture`, `picture-spares`,
 `checks`, `pin-table`, `power-activity`, for release 1.4 `eco-sources`,
 `check-eco-cases`, `metal-layout`, `metal-signoff`, `metal-checks` and
-`metal-picture`, and for a later functional ECO `eco-layout`, `eco-checks`
+`metal-picture`, `eco-search` (not in CI), for release 1.5 `grade-layout`,
+`grade-signoff`, `grade-checks`, `grade-place`, `grade-equivalence`,
+`grade-early` and `grade-picture`, and for a later functional ECO `eco-layout`, `eco-checks`
 and `eco-picture`. Runs use
 eight threads unless `THREADS` says otherwise, and the recorded layouts
 were made at eight.
