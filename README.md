@@ -423,7 +423,7 @@ integration notes, README and records are those of that commit.
 | `eco/` | the release 1.4 patches, the metal-only change, its cases, searches and fault, and the make rules of a functional or metal-only ECO |
 | `constraints/` | SDC for the modes `func` and `shift`, and in `ullapool_1200/` the 1.2 GHz grade's `func` |
 | `flow/` | one Tcl script per layout stage, and the stage settings; in `ullapool_1200/` the grade's settings, make rules and timing measurement |
-| `scripts/` | the CI driver, the project's own checks, the ECO scripts and the grade's helper scripts |
+| `scripts/` | the CI driver, the project's own checks, the ECO scripts and the grade's scripts |
 | `signoff/` | the sign-off configurations of 1.3, 1.4 and the 1.2 GHz grade, the locked limits and the open items |
 | `tools/` | synthesis script, tool command lines and tool notes |
 
