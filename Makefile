@@ -237,4 +237,5 @@ include eco/eco.mk
 include eco/cases.mk
 ifeq ($(GRADE),)
 include flow/ullapool_1200/grade.mk
+include flow/ullapool_4lane/derivative.mk
 endif

@@ -1,0 +1,70 @@
+# FOUR-LANE DERIVATIVE (level ullapool_4lane)
+# The derivative is the function of release 1.4 (build/patched/src) at LANES = 4, with the top named
+# ullapool_4lane, in an outline of its own at 941 ps. Its sources are a copy of the patched sources with
+# the derivative's patches (src/ullapool_4lane). Its stages run in build/l4/tree, which shows the shared
+# scripts the derivative's files under the names they read: flow/settings.tcl is the 1.3 settings with
+# the derivative's values put in place of theirs, flow/floorplan.tcl and the constraints are the
+# derivative's, and signoff/ holds only its locked limits, as signoff/ullapool.limits.toml. Every other
+# file is a link to the project's own, so the 1.3, 1.4 and 1.5 scripts, settings and constraints stay
+# as they are.
+L4_TOP := ullapool_4lane
+L4_DIR := $(BUILD)/l4
+L4_SRC := $(L4_DIR)/src
+L4_TREE := $(L4_DIR)/tree
+L4_PATCHES := $(sort $(wildcard src/$(L4_TOP)/*.patch))
+L4_RTL := $(patsubst rtl/%,$(abspath $(L4_SRC))/rtl/%,$(RTL))
+L4_MAKE := GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR) $(MAKE) --no-print-directory -C $(L4_TREE) \
+  BUILD=$(abspath $(L4_DIR)) TOP=$(L4_TOP) RTL="$(L4_RTL)" GRADE=4lane DERIVATIVE=1
+L4_FILES := flow/settings.tcl flow/$(L4_TOP)/settings.tcl flow/$(L4_TOP)/floorplan.tcl \
+  constraints/$(L4_TOP)/shift.sdc signoff/$(L4_TOP).limits.toml flow/$(L4_TOP)/derivative.mk \
+  scripts/ullapool_1200/merge_settings.py scripts/$(L4_TOP)/design_json.py
+
+.PHONY: l4-sources l4-tree l4-synth l4-place l4-layout l4-checks l4-signoff
+
+# SOURCES
+# The patched sources of 1.4 with the derivative's patches, made afresh when either changes
+$(L4_DIR)/sources.sha256: $(ECO_DIR)/design.json $(L4_PATCHES) scripts/$(L4_TOP)/design_json.py FORCE
+	$(stamp)
+
+$(L4_DIR)/design.json: $(L4_DIR)/sources.sha256
+	rm -rf $(L4_SRC)
+	mkdir -p $(L4_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(L4_SRC)/
+	for patch in $(L4_PATCHES); do patch -d $(L4_SRC) -p1 --batch --forward < $$patch || exit 1; done
+	python3 scripts/$(L4_TOP)/design_json.py $(ECO_DIR)/design.json $(L4_SRC) $(L4_TOP) constraints/func.sdc $@
+
+l4-sources: $(L4_DIR)/design.json
+
+# TREE
+$(L4_DIR)/tree.sha256: $(L4_FILES) $(L4_DIR)/design.json FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); ls flow tools scripts constraints tests eco doc; echo $(CURDIR); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(L4_DIR)/tree.done: $(L4_DIR)/tree.sha256
+	rm -rf $(L4_TREE)
+	mkdir -p $(L4_TREE)/flow $(L4_TREE)/tools $(L4_TREE)/constraints $(L4_TREE)/signoff
+	for name in Makefile scripts tests eco doc runs src; do ln -s $(CURDIR)/$$name $(L4_TREE)/$$name; done
+	for name in rtl tb model; do ln -s $(abspath $(L4_SRC))/$$name $(L4_TREE)/$$name; done
+	for file in flow/* tools/*; do ln -s $(CURDIR)/$$file $(L4_TREE)/$$file; done
+	rm $(L4_TREE)/flow/settings.tcl $(L4_TREE)/flow/floorplan.tcl
+	python3 scripts/ullapool_1200/merge_settings.py flow/settings.tcl flow/$(L4_TOP)/settings.tcl \
+	  $(L4_TREE)/flow/settings.tcl
+	ln -s $(CURDIR)/flow/$(L4_TOP)/floorplan.tcl $(L4_TREE)/flow/floorplan.tcl
+	ln -s $(CURDIR)/signoff/$(L4_TOP).limits.toml $(L4_TREE)/signoff/ullapool.limits.toml
+	ln -s $(CURDIR)/constraints/func.sdc $(L4_TREE)/constraints/func.sdc
+	ln -s $(CURDIR)/constraints/$(L4_TOP)/shift.sdc $(L4_TREE)/constraints/shift.sdc
+	ln -s $(abspath $(L4_DIR))/design.json $(L4_TREE)/design.json
+	touch $@
+
+l4-tree: $(L4_DIR)/tree.done
+
+l4-synth: $(L4_DIR)/tree.done
+	$(L4_MAKE) synth
+
+l4-floorplan: $(L4_DIR)/tree.done
+	$(L4_MAKE) floorplan
+
+# Through global placement, for CI
+l4-place: $(L4_DIR)/tree.done
+	$(L4_MAKE) place

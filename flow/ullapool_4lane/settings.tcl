@@ -1,0 +1,11 @@
+# Read in place of the values of flow/settings.tcl that it names; a value not given here is that of
+# release 1.3
+
+# KIT
+set design_top ullapool_4lane
+
+# FLOORPLAN
+set die_width {}                              ;# derived from the first synthesis until frozen
+
+# PINS
+set pin_table flow/ullapool_4lane/pins.txt    ;# frozen pin offsets, held by the floorplan check
