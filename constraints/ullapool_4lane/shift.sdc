@@ -5,6 +5,13 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 300 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
 
+# The chip may bring the two clock pins up to 80 ps apart either way, so every path between the
+# domains, chain links and capture paths alike, carries 80 ps more than the clocks' own uncertainty
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks ring_clk] -setup 380
+set_clock_uncertainty -from [get_clocks ring_clk] -to [get_clocks clk] -setup 380
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks ring_clk] -hold 88
+set_clock_uncertainty -from [get_clocks ring_clk] -to [get_clocks clk] -hold 88
+
 # MODE
 # scan_mode is set for the whole test session, so it stays a constant here and the resets come
 # straight from their ports. scan_en switches between shift and capture and is timed from its port

@@ -5,7 +5,7 @@
 set design_top ullapool_4lane
 
 # FLOORPLAN
-set die_width {}                              ;# derived from the first synthesis until frozen
+set die_width 155.520                         ;# frozen from the first synthesis; the height follows from the aspect
 
 # PINS
 set pin_table flow/ullapool_4lane/pins.txt    ;# frozen pin offsets, held by the floorplan check
