@@ -908,3 +908,213 @@ Attempts
    the slack, or a floorplan with the lanes nearer their buffers where
    wires appear on the worst paths. After three such attempts a miss
    would be listed as pending, with the pipeline stages that it needs.
+
+Four-lane derivative of release 1.6
+-----------------------------------
+
+Release 1.6 adds a derivative of the 1.4 block for a chip whose scheduler
+needs each subband's precoder in about half the time. It is the same
+function at ``LANES`` = 4, the top of the accepted range, at the core clock
+of 941 ps, with the top and cell named ``ullapool_4lane`` so that a chip
+library can hold both blocks. The chip abuts eight instances west to east,
+as with the base block. The sources are the 1.4 sources (the 1.3 RTL with
+the ECO patch, as make builds them) with the derivative's patch, which
+renames the top and sets ``LANES`` to 4, and the bench is the 1.4 bench with
+a patch of its own (``src/ullapool_4lane``). The limits are those of
+``ullapool`` with the lanes fixed at 4 and a cell ceiling of 220,000. The
+derivative's sign-off configuration adds two goals: the energy of a
+subband (workload power at TT times the subband time) at most 87.9 nJ,
+which is the 1.4 figure (52.72 mW over 1,771 cycles), and the die area at
+most that of the outline frozen below. The derivative has its own build
+folder (``build/l4``), make targets (``flow/ullapool_4lane/derivative.mk``),
+settings, floorplan script and shift constraints. Its functional
+constraints are those of 1.3, since the clocks and budgets are the same.
+
+Subband schedule
+   The ``workload`` run of the derivative's bench measures 981 cycles a
+   subband and no solver wait. A probe of the array's phase register
+   (``scripts/ullapool_4lane/phase_probe.sv``) splits each of its 24
+   subbands into the same three phases:
+
+   ==============  ==============  ==========  ==========
+   phase           table, 4 lanes  2 lanes     4 lanes
+   ==============  ==============  ==========  ==========
+   Gram            288             590         312
+   LDL^H           143             146         146
+   substitution    512             1,035       522
+   phase changes   about 100       0           1
+   total           about 1,043     1,771       981
+   ==============  ==============  ==========  ==========
+
+   The phase changes cost less than the table allowed, so the subband takes
+   981 cycles against the 1,050 of the throughput goal, 69 cycles in hand.
+   The LDL^H does not scale, and at four lanes it is 15% of the subband. The
+   IDFT fills a buffer in 274 or 275 cycles, 28% of the array's subband, so
+   a buffer is always full before the array asks for it and the solver
+   never waits.
+
+First synthesis and outline
+   The first synthesis at 941 ps (the 1.3 synthesis script with the
+   derivative's top) gives 100,360 cells, 18,661 registers and 14,399 um2 of
+   standard cells. By unit, from ``scripts/ullapool_4lane/units.py``, which
+   gives each gate to the nearest register or macro that it feeds:
+
+   ==================  ============  ============  ===========
+   unit                1.3, 2 lanes  4 lanes       area (um2)
+   ==================  ============  ============  ===========
+   each lane           14,292 to     14,215 to     2,050 to
+                       14,468        14,577        2,070
+   LDL^H, reciprocal   16,125        16,288        2,215
+   IDFT                8,847         9,028         1,329
+   output stage        6,949         7,620         1,092
+   unpacker            4,710         4,499         681
+   ring                1,122         1,119         202
+   the rest            4,085         4,425         646
+   total               70,598        100,360       14,399
+   ==================  ============  ============  ===========
+
+   The estimate of about 15,600 cells a lane (first synthesis at three
+   lanes) gives 70,598 + 2 x 15,600 = 101,800, and a lane came out at about
+   14,400, so the netlist is 1.4% under it. The output stage grows by 670
+   cells, since its row store takes four lanes' results. We size the
+   outline by the rule of 1.0 (Floorplan, Size): cells and macros
+   (14,399 + 3,806 um2) at 52% of the core less the keep-out, the width
+   rounded to 1.728 um and the height, 1.5 times the width, to 2.16 um.
+   That gives 155.520 x 233.280 um (36,279.7 um2, 1.30 times the base
+   block's), frozen in the settings and in the ``die_area_um2`` goal. The
+   flow reaches about 111,000 placed cells with the tree, repair, hold
+   buffers and spares (1.3 placed 1.09 times its synthesized cells), half
+   of the 220,000 ceiling.
+
+Floorplan
+   The macros are placed by the derivative's floorplan script from the
+   outline and the data flow, by their roles (master and instance name),
+   with the pair, halo, grid and edge rules of 1.3. No 1.0 coordinate is
+   used. From north to south:
+
+   ===================  ===================================  ===================
+   macros               place (um, lower left)               reason
+   ===================  ===================================  ===================
+   coefficient store    flush north, x 14.0 to 61.8          beside the west
+                                                             pins under the
+                                                             keep-out, with the
+                                                             unpacker between
+   channel buffers      one row at y 145.7, pairs at x 19.9  the lanes below,
+                        and 87.7                             the IDFT above
+   factor store         x 73.6, y 103.7, centred, one edge   its read reaches
+                        distance below the buffers           every lane alike
+   staging SRAMs        centred, y 14.0                      over the south
+                                                             pins
+   ===================  ===================================  ===================
+
+   The report slice and unpacker lie between the west pins and the
+   coefficient store, and the IDFT in the band of 24 um between the store's
+   row and the buffers, as in 1.3. The four lanes take the area below the
+   buffer row (about 155 x 105 um), one under each buffer SRAM, with the
+   LDL^H beside the factor store between the two middle lanes. The lanes
+   are identical and are not fenced, because the broadcast reaches every
+   lane's flops alike, so the placer is free to arrange them by their own
+   wiring, and we judge that at global placement by the lane registers'
+   spread.
+
+   The broadcast register stands by the buffer SRAMs near the middle of
+   their row, and the farthest lane register lies about 77 um west and
+   105 um south of it, 182 um of wire. With the flow's signal RC
+   (32.3 ohm/um, 0.173 fF/um) an unbuffered wire of that length has an
+   Elmore delay of r c L^2 / 2 = 92 ps, and the repair's buffers at about
+   60 um bring it under 80 ps. With the clock to output and the setup of
+   the flops, the path takes under 200 ps of the 941 ps cycle. The
+   factor-store read reaches the farthest lane register over about 170 um,
+   with the same bound, after the store's own registered output. Neither
+   is a critical path, so the floorplan only has to keep the lanes out of
+   the IDFT band and away from the north-west corner.
+
+Pins
+   The pin rule of 1.3, applied to the new outline by the same code. The
+   95 west pins (report input, ring input, scan inputs) lie in one band
+   below the keep-out on M4 and M6, from 1 um under it down about 22 um.
+   Each east pin has its west partner's offset and layer. The 141 south
+   pins are on M5, with ``clk`` on the free track nearest the middle of
+   the edge (77.76 um), the precoder stream either side of it, then
+   ``ring_clk``, the resets and the scan controls. The pin table is frozen
+   from the first placed layout (``flow/ullapool_4lane/pins.txt``) and held
+   by the floorplan check, and the LEF abstract is written from the layout
+   as in 1.3.
+
+Power grid
+   The grid of 1.3 on the new outline: M1 and M2 rails, M5 straps at
+   1.44 um, M6 and M7 straps at 4.32 um, the M5 pattern centred on the die
+   so that ``clk`` gets the gap at the middle. The macros draw their current
+   through the same straps as in 1.3, so each macro's own drop is that of
+   1.3 (0.039%, 0.050% and 0.083% of 0.7 V at 3, 2 and 2 mW). The cells'
+   current density stays about that of 1.4 (about 1.3 times the power over
+   1.30 times the area), so we expect a static drop of about 0.3% on each
+   rail at the workload's power, against the 2% limit, with the
+   macros at 3 mW for each 256x64 and 2 mW for each other.
+
+Clock tree
+   The tree of 1.3: LVT buffers on M5, a BUFx24 root from the south pin, a
+   target skew of 40 ps, and each SRAM clock pin behind its own gate. 1.3
+   had 232.7 ps of insertion and 15.3 ps of skew at SS with 13,305
+   registers. The derivative has 40% more sinks and a die 14% larger each
+   way, so the root runs about 14 um further and the tree may need one more
+   level, about 25 ps. We budget 290 ps of insertion and 65 ps of skew
+   (the target plus one buffer below a leaf for the SRAM pins) against
+   350 and 80 ps, for both clocks.
+
+Threshold policy, density and hold
+   Synthesis and repair may use SLVT on any path, as in 1.3, within the
+   32% limit. The first synthesis holds 10.3% SLVT (1.3: 10.1%, and 7.4%
+   after layout). The placement density stays 0.62, and the 52% start
+   leaves the same room for repair and hold buffers as in 1.3. Hold is
+   repaired at FF with the 1.3 margins (10 ps after the tree, 13 ps for
+   paths from input ports on the routed layout). 1.3 added 647 hold
+   buffers, and we expect about 40% more.
+
+Spares
+   The rule of 1.3: islands on a grid of at most 22 um, every site within
+   20 um of an island, and 1 to 2% of the placed cells. The script derives
+   the grid from the core, so the larger die gets about 80 islands of
+   about 21 cells, some 1,700 cells or 1.5% of 111,000.
+
+Power and energy
+   From the 1.4 breakdown at TT (52.72 mW: flops 15.8, clock tree 6.7,
+   buffers 2.0, logic 3.5, SRAM cells 4.6, spares 0.2, the macro allowance
+   20.0, with 1.24 mW of leakage), the clock tree, the flops' clock pins
+   and the leakage scale with the registers (1.40 times), and the logic,
+   buffers and SRAM access with the work done in a given time. The
+   workload is bound by the array (24 subbands, 37,370 ns in 1.5 at
+   1.2 GHz), so the same work takes about 0.58 of the time, and the
+   switching rate of the work grows by 1/0.58. That gives about 9.4 mW for
+   the tree, 22 mW for the flops, 9 mW for logic and buffers, 8 mW for the
+   SRAM cells, 20.0 mW of allowance and 1.7 mW of leakage, about 70 mW in
+   all. The energy of a subband is then 70 mW x 981 x 0.941 ns = 65 nJ,
+   against 87.9 nJ, since the clock and leakage of each subband last 0.55
+   as long. The goal fails only above 95 mW.
+
+Scan
+   16 chains: 15 on ``clk`` and one on ``ring_clk``, stitched by location
+   after global placement, with the bit synchronizers out of the chains.
+   With about 18,300 ``clk`` flops the chains are about 1,220 long (1.3:
+   about 870). ``scan_en`` gets its own buffered tree after stitching, with
+   about 1,200 cells for some 18,700 scan-enable and test-enable pins, and
+   is timed from its port in shift. The shift constraints hold the two
+   clock pins of an instance up to 80 ps apart either way: every path
+   between ``clk`` and ``ring_clk`` registers carries 80 ps more than
+   the clocks' own uncertainty (380 ps setup, 88 ps hold), so chain links
+   and capture paths between the domains are repaired and signed off with
+   that offset. The final stage reports the worst hold each way at SS and
+   FF. This designs out review row R-1 for the derivative, and the chip
+   needs to match the two clock pins no more closely than it balances the
+   instances.
+
+Attempts
+   The first attempt is the flow of 1.3 with the settings, floorplan and
+   constraints above. We judge it at global placement (lane spread,
+   congestion, the drop estimate) and at global route (overflow, slack),
+   and route in detail only with no overflow and timing nearly met. The
+   ECO stage on the routed database repairs what is left. If setup still
+   fails, the next attempt follows from the paths: synthesis at high
+   effort where the arithmetic is the cause, fences for the lanes where
+   the broadcast or factor-store wires show on the worst paths, or a
+   lower density where congestion does.
