@@ -68,3 +68,4 @@ l4-floorplan: $(L4_DIR)/tree.done
 # Through global placement, for CI
 l4-place: $(L4_DIR)/tree.done
 	$(L4_MAKE) place
+include tools/ullapool_4lane/phases.mk
