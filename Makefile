@@ -33,10 +33,11 @@ gds: $(BUILD)/final/$(TOP).gds
 release-views: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).lef $(BUILD)/final/$(TOP).odb liberty
 
 # The hand-off is that of both grades: 1.0625 GHz from the metal-only change of 1.4 (eco/eco.mk) and
-# 1.2 GHz from release 1.5 (flow/ullapool_1200/grade.mk). In a make of an ECO or grade of its own, it
-# is that layout's.
+# 1.2 GHz from release 1.5 (flow/ullapool_1200/grade.mk), and that of the four-lane derivative of
+# release 1.6 (flow/ullapool_4lane/derivative.mk). In a make of an ECO or grade of its own, it is that
+# layout's.
 ifeq ($(FUNCTIONAL_ECO)$(METAL_ECO)$(GRADE),)
-views: grade-views
+views: grade-views l4-views
 else
 views: release-views
 endif
@@ -217,7 +218,8 @@ ci:
 
 # WHOLE SIGN-OFF
 # The sign-off command and the project's own checks on release 1.3, then on the metal-only change of
-# release 1.4 (eco/eco.mk), then on the 1.2 GHz grade of release 1.5; any of them failing fails the target
+# release 1.4 (eco/eco.mk), then on the 1.2 GHz grade of release 1.5, then on the four-lane derivative
+# of release 1.6; any of them failing fails the target
 signoff: final gds release-views
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
@@ -226,6 +228,8 @@ signoff: final gds release-views
 	$(MAKE) --no-print-directory metal-checks || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
+	$(MAKE) --no-print-directory l4-signoff || status=1; \
+	$(MAKE) --no-print-directory l4-checks || status=1; \
 	exit $$status
 
 clean:
@@ -238,4 +242,7 @@ include eco/cases.mk
 ifeq ($(GRADE),)
 include flow/ullapool_1200/grade.mk
 include flow/ullapool_4lane/derivative.mk
+endif
+ifneq ($(DERIVATIVE),)
+include flow/ullapool_4lane/checks.mk
 endif

@@ -42,6 +42,15 @@ step grade-floorplan make grade-check-floorplan
 step grade-equivalence make grade-equivalence
 step grade-early make grade-early
 
+# RELEASE 1.6 DERIVATIVE
+# The four-lane derivative's lock, its flow from synthesis through placement, and the checks of the
+# placed layout
+step l4-lock signoff run signoff/ullapool_4lane.toml --only lock --out build/signoff/ullapool_4lane_lock
+step l4-place make l4-place
+step l4-floorplan make l4-check-floorplan
+step l4-equivalence make l4-equivalence
+step l4-early make l4-early
+
 # FLOW TO PLACEMENT
 step place make place
 step floorplan make check-floorplan

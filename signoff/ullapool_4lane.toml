@@ -3,6 +3,7 @@
 include = "signoff/ullapool_4lane.limits.toml"
 design = "build/l4/design.json"
 name = "ullapool_4lane"
+patience = 2                                  # every tool's time-out doubled, for 1.4 times the cells of 1.3
 
 [files]
 synth = "build/l4/synth/ullapool_4lane.v"

@@ -15,7 +15,7 @@ L4_PATCHES := $(sort $(wildcard src/$(L4_TOP)/*.patch))
 L4_RTL := $(patsubst rtl/%,$(abspath $(L4_SRC))/rtl/%,$(RTL))
 L4_MAKE := GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR) $(MAKE) --no-print-directory -C $(L4_TREE) \
   BUILD=$(abspath $(L4_DIR)) TOP=$(L4_TOP) RTL="$(L4_RTL)" GRADE=4lane DERIVATIVE=1
-L4_FILES := flow/settings.tcl flow/$(L4_TOP)/settings.tcl flow/$(L4_TOP)/floorplan.tcl \
+L4_FILES := flow/settings.tcl src/$(L4_TOP)/checks/reset_x.patch flow/$(L4_TOP)/checks.mk flow/$(L4_TOP)/settings.tcl flow/$(L4_TOP)/floorplan.tcl \
   constraints/$(L4_TOP)/shift.sdc signoff/$(L4_TOP).limits.toml flow/$(L4_TOP)/derivative.mk \
   scripts/ullapool_1200/merge_settings.py scripts/$(L4_TOP)/design_json.py
 
@@ -44,7 +44,12 @@ $(L4_DIR)/tree.sha256: $(L4_FILES) $(L4_DIR)/design.json FORCE
 $(L4_DIR)/tree.done: $(L4_DIR)/tree.sha256
 	rm -rf $(L4_TREE)
 	mkdir -p $(L4_TREE)/flow $(L4_TREE)/tools $(L4_TREE)/constraints $(L4_TREE)/signoff
-	for name in Makefile scripts tests eco doc runs src; do ln -s $(CURDIR)/$$name $(L4_TREE)/$$name; done
+	for name in Makefile tests eco doc runs src; do ln -s $(CURDIR)/$$name $(L4_TREE)/$$name; done
+	mkdir -p $(L4_TREE)/scripts/checks/reset_x
+	for file in scripts/* scripts/checks/*; do [ -d $$file ] || ln -s $(CURDIR)/$$file $(L4_TREE)/$$file; done
+	for file in scripts/*/ scripts/checks/*/; do [ -e $(L4_TREE)/$${file%/} ] || ln -s $(CURDIR)/$${file%/} $(L4_TREE)/$${file%/}; done
+	patch -d $(L4_TREE) -p1 --batch -o scripts/checks/reset_x/reset_x_tb.sv \
+	  < src/$(L4_TOP)/checks/reset_x.patch $(CURDIR)/scripts/checks/reset_x/reset_x_tb.sv
 	for name in rtl tb model; do ln -s $(abspath $(L4_SRC))/$$name $(L4_TREE)/$$name; done
 	for file in flow/* tools/*; do ln -s $(CURDIR)/$$file $(L4_TREE)/$$file; done
 	rm $(L4_TREE)/flow/settings.tcl $(L4_TREE)/flow/floorplan.tcl
@@ -68,4 +73,54 @@ l4-floorplan: $(L4_DIR)/tree.done
 # Through global placement, for CI
 l4-place: $(L4_DIR)/tree.done
 	$(L4_MAKE) place
+
+l4-layout: $(L4_DIR)/tree.done
+	$(L4_MAKE) final gds release-views
+
+# SIGN-OFF AND OWN CHECKS
+# The checks of 1.3 in the derivative's tree, with its own abstract check in place of the 1.0 checksum
+L4_CHECKS := $(filter-out check-lef,$(CHECK_TARGETS)) check-abstract
+
+# The sign-off of about 110,000 cells needs about 40 GB at four jobs, and more at eight
+L4_JOBS := 4
+
+l4-signoff: l4-layout
+	signoff run signoff/$(L4_TOP).toml --out $(L4_DIR)/signoff/$(L4_TOP) -j $(L4_JOBS)
+
+l4-checks: l4-layout
+	$(L4_MAKE) CHECK_TARGETS="$(L4_CHECKS)" checks check-floorplan
+
+# For CI: the placed netlist against the derivative's RTL, the floorplan check and the early run
+.PHONY: l4-equivalence l4-check-floorplan l4-early l4-pin-table l4-picture
+l4-equivalence: l4-place
+	$(L4_MAKE) equivalence
+
+l4-check-floorplan: l4-place
+	$(L4_MAKE) check-floorplan
+
+l4-early: l4-place
+	$(L4_MAKE) $(abspath $(L4_DIR))/place/$(L4_TOP).def
+	signoff run signoff/$(L4_TOP).toml --early $(L4_DIR)/place/$(L4_TOP).def --out $(L4_DIR)/signoff/early \
+	  -j $(THREADS)
+
+# The pin table is written once from the first placed layout and committed
+l4-pin-table: l4-place
+	$(L4_MAKE) pin-table
+
+# PICTURES
+# The placed floorplan and the routed layout, small, for the run record
+l4-picture: l4-layout
+	PICTURE_RESOLUTION=0.5 PICTURE_DEF=$(abspath $(L4_DIR))/place/$(L4_TOP).def \
+	  PICTURE_PNG=$(CURDIR)/runs/floorplan_1_6.png $(call run_view,flow/picture.tcl)
+	PICTURE_RESOLUTION=0.5 PICTURE_DEF=$(abspath $(L4_DIR))/route/$(L4_TOP).def \
+	  PICTURE_PNG=$(CURDIR)/runs/layout_1_6.png $(call run_view,flow/picture.tcl)
+
+# HAND-OFF
+# The derivative's views in a folder of its name beside the two grades'; the cell is ullapool_4lane
+.PHONY: l4-views
+l4-views: l4-layout
+	rm -rf $(BUILD)/views/$(L4_TOP)
+	mkdir -p $(BUILD)/views
+	cp -rp $(L4_DIR)/handoff $(BUILD)/views/$(L4_TOP)
+
 include tools/ullapool_4lane/phases.mk
