@@ -904,3 +904,108 @@ one scaled and no new exception (15, as in 1.3).
        change to the grade must tap nets with that much slack or buffer
        them at the source.
      - Open: no metal-only change of the grade has been planned.
+
+Review of the release 1.6 derivative
+------------------------------------
+
+A fresh reviewer read the plan of the four-lane derivative (plan notes,
+Four-lane derivative of release 1.6) with the requirements, the
+derivative's limits, configuration, patches, constraints, settings,
+floorplan script and make file, and its first synthesis, floorplan, scan
+and grid stages, before the first placement. The reviewer found the shift
+constraint for the 80 ps offset sound (a clock-pair uncertainty replaces
+the clocks' own, so 380 and 88 ps are the 300 and 8 ps of the
+specification with 80 ps added, both ways), the bench patch exact (only a
+2 in byte 8 becomes 4, and an expected 0 stands), no exception added, and
+no file of 1.3, 1.4 or 1.5 changed but the make file and the CI script,
+by additions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L-1
+     - The first floorplan put the coefficient store at x = 14 um, 2 um
+       from the keep-out, and left a strip of 10.9 x 30 um between it and
+       the 95 west pins, room for about 200 um2 of cells, where the plan
+       placed the report slice and unpacker (770 um2). Neither floorplan
+       check tested a macro's distance from the keep-out.
+     - high
+     - The store now stands east of a band sized for the slice and
+       unpacker at the placement density (29.6 um, so x = 32.7 um), and
+       the derivative's floorplan script counts the keep-out as a die
+       edge. The script failed on a band of 200 um2 ("leaves a gap under
+       14.0 um to the keep-out") and passes at 770 um2.
+     - The derivative's floorplan stage, and the placed layout's cells
+       of the unpacker and slice.
+   * - L-2
+     - CI ran only the derivative's lock, so a change to its patches or
+       bench that broke the function would have landed.
+     - high
+     - CI runs lock, design, bench, coverage and mutants on the
+       derivative (step ``l4-function``).
+     - The CI log.
+   * - L-3
+     - The derivative's configuration planted the R-10 fault with the
+       patch of ``ullapool_metal``, which edits the 1.4 copy of the IDFT
+       under ``build/patched``, a file that the derivative's bench does not
+       compile, so the fault could never fail it.
+     - medium
+     - A patch of the derivative's own copy
+       (``src/ullapool_4lane/faults``).
+     - The sign-off's ``faults`` check on the derivative.
+   * - L-4
+     - Lanes 2 and 3 are new instances and the row-to-lane map moves with
+       the lanes, so the clip cases built for two lanes may no longer
+       saturate in every lane. No run had measured coverage or mutants at
+       four lanes.
+     - medium
+     - Coverage and mutants run on the derivative in CI and at sign-off.
+       The cases stay those of the model, as the release requires.
+     - The sign-off's ``coverage`` and ``mutants`` on the derivative.
+   * - L-5
+     - The outline and energy goals stand in the derivative's own
+       configuration, not in the locked limits, so an edit of the
+       configuration could loosen them and ``lock`` would pass.
+     - medium
+     - None in the project: the release request puts both goals in the
+       configuration, and the outline was frozen after the limits were
+       locked. The README and closing note list it.
+     - Open.
+   * - L-6
+     - The plan's spare figures (80 islands, 1,700 cells) were not those
+       of the script's grid, which gives 8 x 12 points.
+     - low
+     - The plan derives the grid and the share, and the share at the
+       placed count.
+     - The place stage's spare report.
+   * - L-7
+     - The plan's hold budget left out the 80 ps shift offset, which
+       starts the crossings between the domains at about -61 and -47 ps
+       at FF.
+     - low
+     - The plan budgets a few hundred buffers for them, and the run
+       record counts them.
+     - The final stage's worst hold each way at SS and FF.
+   * - L-8
+     - The power and drop estimates mixed figures: leakage counted twice,
+       the time ratio taken from the 1.2 GHz run, and the cells' power
+       ratio given as 1.3 where the breakdown gave 1.5.
+     - low
+     - Corrected from the 1.4 run (42,065 ns, 0.576 of the time, about
+       69 mW and 64 nJ, drop about 0.26%).
+     - The sign-off's ``power``, ``ir`` and ``goals``.
+   * - L-9
+     - The pin table named in the settings did not exist yet, the plan
+       gave ``clk`` at 77.76 um where the track is at 77.676 um, and the
+       derivative's merged settings called its values the 1.2 GHz grade's.
+     - low
+     - The table is written once from the first placed layout and
+       committed, the figure is corrected, and the derivative merges its
+       settings with its own label.
+     - The derivative's floorplan check in CI.

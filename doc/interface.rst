@@ -254,6 +254,12 @@ byte     status
 12-23    0
 =======  ============================================================
 
+The four-lane derivative of release 1.6 (cell ``ullapool_4lane``) reads 4 in
+byte 8, where the base block reads 2, and 0x14 in byte 11 like the 1.4
+block, since its layout is new but its sources are those of 1.4. Firmware
+tells the two blocks apart by byte 8 alone. As in every core field, a
+capture that expires or meets the core in reset returns 0 there.
+
 The solver wait count grows in every cycle in which the matrix array has
 finished a subband, another subband is due (the solve has more, or a further
 solve is queued or in the IDFT), and no filled channel buffer is ready for it.

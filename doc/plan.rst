@@ -995,7 +995,7 @@ Floorplan
    ===================  ===================================  ===================
    macros               place (um, lower left)               reason
    ===================  ===================================  ===================
-   coefficient store    flush north, x 14.0 to 61.8          beside the west
+   coefficient store    flush north, x 32.7 to 80.5          beside the west
                                                              pins under the
                                                              keep-out, with the
                                                              unpacker between
@@ -1007,9 +1007,14 @@ Floorplan
                                                              pins
    ===================  ===================================  ===================
 
-   The report slice and unpacker lie between the west pins and the
-   coefficient store, and the IDFT in the band of 24 um between the store's
-   row and the buffers, as in 1.3. The four lanes take the area below the
+   The report slice and unpacker (770 um2 at the first synthesis) lie in a
+   band between the west pins and the coefficient store. At the placement
+   density of 0.62 over the store's height of 42 um that band is 29.6 um
+   wide, so the store starts at 32.7 um with its halo, 20.7 um east of the
+   keep-out. The floorplan script counts the keep-out as a die edge, so a
+   macro flush with it or at least 14 um from it passes and one nearer
+   fails. The IDFT lies east of the store (about 73 um of the top band)
+   and in the band of 24 um between the store and the buffers, as in 1.3. The four lanes take the area below the
    buffer row (about 155 x 105 um), one under each buffer SRAM, with the
    LDL^H beside the factor store between the two middle lanes. The lanes
    are identical and are not fenced, because the broadcast reaches every
@@ -1035,7 +1040,7 @@ Pins
    below the keep-out on M4 and M6, from 1 um under it down about 22 um.
    Each east pin has its west partner's offset and layer. The 141 south
    pins are on M5, with ``clk`` on the free track nearest the middle of
-   the edge (77.76 um), the precoder stream either side of it, then
+   the edge (77.676 um, the track nearest 77.76 um), the precoder stream either side of it, then
    ``ring_clk``, the resets and the scan controls. The pin table is frozen
    from the first placed layout (``flow/ullapool_4lane/pins.txt``) and held
    by the floorplan check, and the LEF abstract is written from the layout
@@ -1046,11 +1051,12 @@ Power grid
    1.44 um, M6 and M7 straps at 4.32 um, the M5 pattern centred on the die
    so that ``clk`` gets the gap at the middle. The macros draw their current
    through the same straps as in 1.3, so each macro's own drop is that of
-   1.3 (0.039%, 0.050% and 0.083% of 0.7 V at 3, 2 and 2 mW). The cells'
-   current density stays about that of 1.4 (about 1.3 times the power over
-   1.30 times the area), so we expect a static drop of about 0.3% on each
-   rail at the workload's power, against the 2% limit, with the
-   macros at 3 mW for each 256x64 and 2 mW for each other.
+   1.3 (0.039%, 0.050% and 0.083% of 0.7 V at 3, 2 and 2 mW). The cells
+   draw about 49 mW against 32.7 mW in 1.4 (Power and energy below), 1.5
+   times as much over 1.30 times the area, so the drop of 1.4 (0.22%)
+   grows by about 1.16 to about 0.26% on each rail at the workload's
+   power, against the 2% limit, with the macros at 3 mW for each 256x64
+   and 2 mW for each other.
 
 Clock tree
    The tree of 1.3: LVT buffers on M5, a BUFx24 root from the south pin, a
@@ -1069,28 +1075,40 @@ Threshold policy, density and hold
    leaves the same room for repair and hold buffers as in 1.3. Hold is
    repaired at FF with the 1.3 margins (10 ps after the tree, 13 ps for
    paths from input ports on the routed layout). 1.3 added 647 hold
-   buffers, and we expect about 40% more.
+   buffers, and we expect about 40% more, plus those of the 80 ps shift
+   offset (Scan below). In 1.3 the worst shift hold between the domains
+   at FF was +19.0 ps from ``ring_clk`` to ``clk`` (``cfg_lambda``) and
+   +33.3 ps from ``clk`` to ``ring_clk`` (the segment), so with 88 ps of
+   hold uncertainty they start at about -61 and -47 ps. About 155
+   configuration bits and the status snapshot cross, so a few hundred more
+   buffers stand near the ring logic, each on a path with the whole shift
+   period of setup.
 
 Spares
    The rule of 1.3: islands on a grid of at most 22 um, every site within
    20 um of an island, and 1 to 2% of the placed cells. The script derives
-   the grid from the core, so the larger die gets about 80 islands of
-   about 21 cells, some 1,700 cells or 1.5% of 111,000.
+   the grid from the core: 8 x 12 points at 20.67 x 20.23 um, 96 in all,
+   less those that fall in macros, halos or the keep-out. At about 21
+   cells an island (1.3: 20.8) that is at most about 2,000 cells, 1.8% of
+   111,000. The share passes 2% only below about 100,000 placed cells, so
+   the place stage's island count is checked against it.
 
 Power and energy
    From the 1.4 breakdown at TT (52.72 mW: flops 15.8, clock tree 6.7,
    buffers 2.0, logic 3.5, SRAM cells 4.6, spares 0.2, the macro allowance
-   20.0, with 1.24 mW of leakage), the clock tree, the flops' clock pins
-   and the leakage scale with the registers (1.40 times), and the logic,
-   buffers and SRAM access with the work done in a given time. The
-   workload is bound by the array (24 subbands, 37,370 ns in 1.5 at
-   1.2 GHz), so the same work takes about 0.58 of the time, and the
-   switching rate of the work grows by 1/0.58. That gives about 9.4 mW for
-   the tree, 22 mW for the flops, 9 mW for logic and buffers, 8 mW for the
-   SRAM cells, 20.0 mW of allowance and 1.7 mW of leakage, about 70 mW in
-   all. The energy of a subband is then 70 mW x 981 x 0.941 ns = 65 nJ,
-   against 87.9 nJ, since the clock and leakage of each subband last 0.55
-   as long. The goal fails only above 95 mW.
+   20.0; the 1.24 mW of leakage lies within the groups), the clock tree
+   and the flops, whose clock pins dominate, scale with the registers
+   (1.40 times), and the logic, buffers and SRAM access with the work done
+   in a given time. The 1.4 workload took 42,065 ns (44,703 cycles), of
+   which 24 subbands of 1,771 cycles in the array, so it is bound by the
+   array. At 981 cycles a subband it takes about 25,700 cycles, 0.576 of
+   the time, and the rate of the work grows by 1.74. That gives about
+   9.4 mW for the tree, 22.1 mW for the flops, 9.4 mW for logic and
+   buffers, 8.0 mW for the SRAM cells, 0.3 mW for the spares and 20.0 mW
+   of allowance, about 69 mW in all, of which about 1.7 mW is leakage. The
+   energy of a subband is then 69 mW x 981 x 0.941 ns = 64 nJ against
+   87.9 nJ, since the clock and leakage of each subband last 0.55 as long.
+   The goal fails only above 95 mW.
 
 Scan
    16 chains: 15 on ``clk`` and one on ``ring_clk``, stitched by location
@@ -1110,7 +1128,8 @@ Scan
 
 Attempts
    The first attempt is the flow of 1.3 with the settings, floorplan and
-   constraints above. We judge it at global placement (lane spread,
+   constraints above, once the plan has been reviewed (design review, rows
+   L-1 to L-9). We judge it at global placement (lane spread,
    congestion, the drop estimate) and at global route (overflow, slack),
    and route in detail only with no overflow and timing nearly met. The
    ECO stage on the routed database repairs what is left. If setup still

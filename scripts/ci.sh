@@ -43,9 +43,11 @@ step grade-equivalence make grade-equivalence
 step grade-early make grade-early
 
 # RELEASE 1.6 DERIVATIVE
-# The four-lane derivative's lock, its flow from synthesis through placement, and the checks of the
-# placed layout
-step l4-lock signoff run signoff/ullapool_4lane.toml --only lock --out build/signoff/ullapool_4lane_lock
+# The four-lane derivative's lock, its patched sources and bench, its flow from synthesis through
+# placement, and the checks of the placed layout
+step l4-sources make l4-sources
+step l4-function signoff run signoff/ullapool_4lane.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/ullapool_4lane_function
 step l4-place make l4-place
 step l4-floorplan make l4-check-floorplan
 step l4-equivalence make l4-equivalence

@@ -91,7 +91,7 @@ to = ["u_ring.segment"]
 reason = "the core's status snapshot is held from the capture request until the handshake is idle; the ring writes it into the segment only at the edge where the synchronized acknowledge is first seen"
 
 # FAULTS
-# Review row R-10: a lost reset of the IDFT's group pointer must fail the bench
+# Review rows R-10 and L-3: a lost reset of the IDFT's group pointer must fail the derivative's bench
 [[fault]]
-patch = "eco/faults/idft_group_reset.patch"
+patch = "src/ullapool_4lane/faults/idft_group_reset.patch"
 fails = "bench:run/test=exponents,ready=always"

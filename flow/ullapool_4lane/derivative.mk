@@ -17,7 +17,7 @@ L4_MAKE := GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR) $(MAKE) --no-print-dir
   BUILD=$(abspath $(L4_DIR)) TOP=$(L4_TOP) RTL="$(L4_RTL)" GRADE=4lane DERIVATIVE=1
 L4_FILES := flow/settings.tcl src/$(L4_TOP)/checks/reset_x.patch flow/$(L4_TOP)/checks.mk flow/$(L4_TOP)/settings.tcl flow/$(L4_TOP)/floorplan.tcl \
   constraints/$(L4_TOP)/shift.sdc signoff/$(L4_TOP).limits.toml flow/$(L4_TOP)/derivative.mk \
-  scripts/ullapool_1200/merge_settings.py scripts/$(L4_TOP)/design_json.py
+  scripts/$(L4_TOP)/merge_settings.py scripts/$(L4_TOP)/design_json.py
 
 .PHONY: l4-sources l4-tree l4-synth l4-place l4-layout l4-checks l4-signoff
 
@@ -53,7 +53,7 @@ $(L4_DIR)/tree.done: $(L4_DIR)/tree.sha256
 	for name in rtl tb model; do ln -s $(abspath $(L4_SRC))/$$name $(L4_TREE)/$$name; done
 	for file in flow/* tools/*; do ln -s $(CURDIR)/$$file $(L4_TREE)/$$file; done
 	rm $(L4_TREE)/flow/settings.tcl $(L4_TREE)/flow/floorplan.tcl
-	python3 scripts/ullapool_1200/merge_settings.py flow/settings.tcl flow/$(L4_TOP)/settings.tcl \
+	python3 scripts/$(L4_TOP)/merge_settings.py flow/settings.tcl flow/$(L4_TOP)/settings.tcl \
 	  $(L4_TREE)/flow/settings.tcl
 	ln -s $(CURDIR)/flow/$(L4_TOP)/floorplan.tcl $(L4_TREE)/flow/floorplan.tcl
 	ln -s $(CURDIR)/signoff/$(L4_TOP).limits.toml $(L4_TREE)/signoff/ullapool.limits.toml

@@ -122,12 +122,13 @@ proc put_pair {left right x y} {
   put_macro $right [expr {$x + $width + $channel}] $y R0
 }
 
-# Coefficient store, flush with the north edge one edge distance from the west edge, beside the west
-# pins under the keep-out, so that the unpacker lies between the report pins and the store and the IDFT
-# east of it
+# Coefficient store flush with the north edge, east of a band beside the west pins that holds the report
+# slice and unpacker at the placement density over the store's height; the IDFT lies east of the store
 lassign [macros_of coefficient] coefficient_0 coefficient_1
 lassign [macro_size $coefficient_0] coefficient_width coefficient_height
-put_pair $coefficient_0 $coefficient_1 [snap $edge $grid_x up] [expr {$die_y - $coefficient_height}]
+set band [expr {round($west_band_area / $place_density / $coefficient_height * $dbu * $dbu)}]
+set x [expr {max($margin + $band + round($macro_halo * $dbu), $edge)}]
+put_pair $coefficient_0 $coefficient_1 [snap $x $grid_x up] [expr {$die_y - $coefficient_height}]
 
 # Channel buffers in one row above the lanes; the outer pairs go flush with the edges when the row
 # leaves less than the edge distance beside it
@@ -181,6 +182,12 @@ foreach inst [$block getInsts] {
   lassign $keepout_box kx0 ky0 kx1 ky1
   if {$x0 < $kx1 && $x1 > $kx0 && $y0 < $ky1 && $y1 > $ky0} {
     lappend faults "$name enters the keep-out"
+  }
+  # The keep-out counts as a die edge, so that no short row is left between it and a macro
+  set keepout_gap_x [expr {$x0 - $kx1}]
+  set keepout_gap_y [expr {$ky0 - $y1}]
+  if {($y1 > $ky0 && $keepout_gap_x > 0 && $keepout_gap_x < $edge) || ($x0 < $kx1 && $keepout_gap_y > 0 && $keepout_gap_y < $edge)} {
+    lappend faults "$name leaves a gap under $macro_edge um to the keep-out"
   }
   # Rows between two macros, as between a macro and the die edge, get taps only from the edge distance on
   foreach {other other_corners} $boxes {

@@ -6,6 +6,7 @@ set design_top ullapool_4lane
 
 # FLOORPLAN
 set die_width 155.520                         ;# frozen from the first synthesis; the height follows from the aspect
+set west_band_area 770                        ;# um2, report slice and unpacker at the first synthesis
 
 # PINS
 set pin_table flow/ullapool_4lane/pins.txt    ;# frozen pin offsets, held by the floorplan check
