@@ -124,3 +124,8 @@ l4-views: l4-layout
 	cp -rp $(L4_DIR)/handoff $(BUILD)/views/$(L4_TOP)
 
 include tools/ullapool_4lane/phases.mk
+
+# Through global routing, to judge a layout before detailed routing
+.PHONY: l4-grt
+l4-grt: $(L4_DIR)/tree.done
+	$(L4_MAKE) $(abspath $(L4_DIR))/grt/$(L4_TOP).odb
