@@ -124,6 +124,7 @@ l4-views: l4-layout
 	cp -rp $(L4_DIR)/handoff $(BUILD)/views/$(L4_TOP)
 
 include tools/ullapool_4lane/phases.mk
+include tools/ullapool_4lane/clips.mk
 
 # Through global routing, to judge a layout before detailed routing
 .PHONY: l4-grt
