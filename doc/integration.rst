@@ -720,6 +720,127 @@ instance. The static drop with ideal supplies on the M7 pins is 0.26%
 (1.66 mV, at the factor store) on ``VSS``, which leaves the chip's grid
 1.74% of the 2% budget.
 
+Four-lane derivative
+--------------------
+
+Release 1.6 adds a derivative of the 1.4 block with four matrix-array lanes,
+for a chip whose scheduler needs each subband in about half the time. It
+runs at the same core clock of 941 ps and takes 981 cycles a subband
+against 1,771, with no solver wait. The function, ports, status, resets
+and scan protocol are those of 1.4. The cell is ``ullapool_4lane`` in
+every view (netlist, LEF, Liberty, GDS), so a chip library can hold it
+beside ``ullapool``. Its views are in ``build/views/ullapool_4lane/``. The
+chip abuts eight instances of the derivative west to east. Only pairs of
+derivatives were timed across the joint, and its outline differs from the
+base block's, so a row does not mix the two.
+
+Firmware tells the derivative apart by byte 8 of the status, which reads 4
+(interface notes, Status capture). Byte 11 reads 0x14, as in 1.4.
+
+The figures below come from the whole sign-off of ``ullapool_4lane`` and
+the own checks of its layout (runs, release 1.6).
+
+Outline, pins and abstract
+   The outline is 155.520 x 233.280 um (36,279.7 um2) with the same
+   12 x 12 um keep-out at the north-west corner, on every layer. The pins
+   follow the base block's rule on the new outline: 95 west pins (report
+   input, ring input, scan inputs) in one band below the keep-out on M4
+   and M6, from y = 220.28 um down, each east pin at its west partner's
+   offset and layer, and 141 south pins on M5 with ``clk`` at 77.676 um.
+   The pin table is ``flow/ullapool_4lane/pins.txt``. The LEF abstract has
+   the signal pins as routed, ``VDD`` and ``VSS`` as the M7 straps, and M1
+   to M6 closed outside the pins. The supply straps are those of the base
+   block (M7 at 4.32 um) on the wider die.
+
+.. list-table:: Insertion delay of the derivative in ps (``clocks_CORNER.txt``)
+   :header-rows: 1
+   :widths: 14 10 10 12 12 12 12
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Least
+     - Greatest
+     - Mean
+     - Skew
+   * - ``clk``
+     - SS
+     - 18,322
+     - 209.4
+     - 247.8
+     - 230.6
+     - 25.7
+   * - ``clk``
+     - TT
+     - 18,322
+     - 162.0
+     - 191.5
+     - 177.7
+     - 20.5
+   * - ``clk``
+     - FF
+     - 18,322
+     - 134.4
+     - 161.8
+     - 148.3
+     - 20.8
+   * - ``ring_clk``
+     - SS
+     - 599
+     - 198.7
+     - 216.3
+     - 213.1
+     - 6.5
+   * - ``ring_clk``
+     - TT
+     - 599
+     - 158.2
+     - 174.0
+     - 170.8
+     - 7.8
+   * - ``ring_clk``
+     - FF
+     - 599
+     - 133.3
+     - 149.7
+     - 146.6
+     - 9.7
+
+With the specification's driver on the clock pin the greatest insertion of
+``clk`` at SS is 269.4 ps and its skew 25.7 ps, and of ``ring_clk``
+239.7 ps and 6.5 ps (limits 350 and 80 ps). The mean of ``clk`` is about
+20 ps later than in the 1.4 block, so the chip balances its tree to the
+derivative's own clock files.
+
+The port budgets are those of the base block (Pins): 376 ps for the report
+and precoder streams, 376.4 ps for the scan ports of chains 0 to 14, 4 ns
+for the ring and 40% of the period in ``shift``, each counted from the
+mean clock arrival at the registers. Across the joint of two derivative
+instances on one clock net the pair keeps +290.8 ps of setup at SS and
++66.8 ps of hold at FF in ``func``, and +9,165.3 ps and +92.1 ps in
+``shift`` (check-abutted).
+
+In ``shift`` the two clock pins of a derivative instance may stand up to
+80 ps apart either way, in place of the 19.0 ps and 33.3 ps of the base
+block (Scan). Its
+shift constraints time every path between ``clk`` and ``ring_clk``
+registers with 80 ps more uncertainty than the clocks' own, and those paths
+hold at FF with 40.9 ps (``clk`` to ``ring_clk``) and 36.6 ps (``ring_clk``
+to ``clk``) still to spare. The chip therefore needs to match the two
+clock pins no more closely than it balances the instances. Between
+neighbouring derivatives the east instance's clock pins may be at most
+92.1 ps later than the west one's, the joint's hold slack in ``shift`` at
+FF.
+
+Each instance draws 67.7 mW at TT on the workload (20.0 mW of it the
+specification's allowance for the nine SRAMs), so the row of eight draws
+about 542 mW. A subband costs 62.5 nJ (1.4: 87.9 nJ), since the work takes
+0.55 of the time. The static drop with ideal supplies on the M7 pins is
+0.23% (1.63 mV) on ``VDD`` and 0.23% (1.61 mV) on ``VSS``, both at the
+factor store, which leaves the chip's grid 1.77% of the 2% budget.
+The 16 chains hold 1,208 or 1,209 ``clk`` flops (chains 0 to 14) and 523
+``ring_clk`` flops (chain 15), so a load takes 1,209 shift cycles.
+
 What rests on estimates
 -----------------------
 
@@ -790,3 +911,11 @@ setup and a hold arc against ``clk`` and against ``ring_clk``, and
 ``scan_mode`` arcs, since it is a constant in each mode. Neither view holds
 the capture paths between the two clocks inside the block, so the chip
 keeps the skew between its two clock pins within the limits under Scan.
+
+``make views`` also copies each level's hand-off into ``build/views``: the
+two grades' under ``ullapool_1062/`` and ``ullapool_1200/``, each file
+named with its grade, and the four-lane derivative's under
+``ullapool_4lane/``, where every file carries the derivative's cell name
+(``ullapool_4lane.gds``, ``ullapool_4lane_SS.lib``,
+``ullapool_4lane_shift_SS.lib`` and so on) and its own ``func.sdc`` and
+``shift.sdc``, the latter with the 80 ps offset between the two clocks.

@@ -1,10 +1,43 @@
 Release notes
 =============
 
-Every release has the outline (136.512 x 205.200 um), pins, pin order and
-LEF abstract of release 1.0, so an instance of any release can stand in any
-place of the row. The integration notes give the figures of the latest
-release of each grade, and the run records those of each release.
+Every release of ``ullapool`` has the outline (136.512 x 205.200 um), pins,
+pin order and LEF abstract of release 1.0, so an instance of any release can
+stand in any place of the row. The four-lane derivative of release 1.6 is a
+cell of its own, ``ullapool_4lane``, in an outline of its own. The
+integration notes give the figures of the latest release of each grade and
+of the derivative, and the run records those of each release.
+
+Release 1.6
+-----------
+
+Release 1.6 is a four-lane derivative of the 1.4 block, ``ullapool_4lane``,
+for a chip whose scheduler needs each subband in about half the time. The
+two grades of ``ullapool`` stay releases 1.4 and 1.5.
+
+Function
+   That of 1.4 at ``LANES`` = 4: 981 cycles a subband (1.4: 1,771) with no
+   solver wait. Status byte 8 reads 4, byte 11 0x14 (interface notes,
+   Status capture).
+
+Timing
+   The clocks, budgets and constraints of 1.4 in ``func``. In ``shift`` the
+   two clock pins of an instance may be 80 ps apart either way (base
+   block: 19.0 ps and 33.3 ps). Setup +31.6 ps at SS, hold +9.4 ps at FF,
+   clock insertion 269.4 ps and skew 25.7 ps at SS.
+
+Layout
+   A new outline of 155.520 x 233.280 um derived from the first synthesis
+   at 52%, pins by the base block's rule on it, and a floorplan from the
+   data flow. 100,351 synthesized and 113,067 placed cells, 9.17% SLVT,
+   1,888 spares, 4,058 hold buffers. Power 67.72 mW on the workload,
+   62.5 nJ a subband (1.4: 87.9 nJ), static drop 0.23%.
+
+Verification
+   The 1.4 bench with a patch of the derivative's own (the top's name, and
+   the lanes field expected as 4), coverage and mutants on the derivative,
+   the sign-off of level ``ullapool_4lane`` with the R-10 fault planted in
+   its sources, and review rows L-1 to L-9.
 
 Release 1.5
 -----------

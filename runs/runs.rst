@@ -182,7 +182,16 @@ clocks before the clock tree. Hold is at FF once a clock tree exists.
      - 0
      - 77,627
      - 15,912
-
+   * - `release_1_6`_ (four-lane derivative, attempt 1: ``make l4-layout``, whole sign-off, then ``--record``)
+     - e9065c9
+     - GDS
+     - +31.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 113,067
+     - 21,007
 Whole sign-off runs on the final layout are in `whole_signoff`_, and the
 project's own checks in `own_checks`_. The slack of the eight rows before
 the 1.5 rows is the sign-off's; the flow's own extraction read +29.8 ps and
@@ -199,7 +208,9 @@ release is broken down in `power_1_0`_ and `power_1_1`_, and for 1.3 and
 grade, timed at 833 ps with 25 ps of setup uncertainty; the measurement row
 is the flow's own extraction of the 1.3 layout, and the grade's rows the
 sign-off's (the flow read +22.7 ps and +9.0 ps), with its power in
-`release_1_5`_.
+`release_1_5`_. The 1.6 rows are the four-lane derivative in its own outline, with the
+sign-off's slack (the flow read +25.7 ps and +9.8 ps) and its power in
+`release_1_6`_.
 
 .. _first_synthesis: first_synthesis.rst
 .. _two_lanes: two_lanes.rst
@@ -216,3 +227,4 @@ sign-off's (the flow read +22.7 ps and +9.0 ps), with its power in
 .. _release_1_3: release_1_3.rst
 .. _release_1_4: release_1_4.rst
 .. _release_1_5: release_1_5.rst
+.. _release_1_6: release_1_6.rst

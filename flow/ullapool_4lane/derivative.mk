@@ -110,8 +110,8 @@ l4-pin-table: l4-place
 # PICTURES
 # The placed floorplan and the routed layout, small, for the run record
 l4-picture: l4-layout
-	PICTURE_RESOLUTION=0.5 PICTURE_DEF=$(abspath $(L4_DIR))/place/$(L4_TOP).def \
-	  PICTURE_PNG=$(CURDIR)/runs/floorplan_1_6.png $(call run_view,flow/picture.tcl)
+	PICTURE_DEF=$(abspath $(L4_DIR))/place/$(L4_TOP).def PICTURE_PNG=$(CURDIR)/runs/floorplan_1_6.png \
+	  $(call run_view,flow/$(L4_TOP)/picture_placed.tcl)
 	PICTURE_RESOLUTION=0.5 PICTURE_DEF=$(abspath $(L4_DIR))/route/$(L4_TOP).def \
 	  PICTURE_PNG=$(CURDIR)/runs/layout_1_6.png $(call run_view,flow/picture.tcl)
 

@@ -5,12 +5,30 @@ Type II port-selection CSI reports and solves the regularized MMSE precoder of
 8 co-scheduled layers, one 32 x 8 precoder per subband for up to 38 subbands.
 It is one flat ASAP7 macro, `ullapool`, with nine SRAMs, in two grades: a
 1.0625 GHz grade (941 ps, release 1.4) and a 1.2 GHz grade (833 ps,
-release 1.5) of the same function in the same footprint. The chip abuts
-eight instances of one grade west to east, one per carrier. The report
+release 1.5) of the same function in the same footprint. Release 1.6 adds
+a four-lane derivative, `ullapool_4lane`, a cell of its own in a larger
+outline at 941 ps that solves a subband in 981 cycles instead of 1,771.
+The chip abuts eight instances of one kind west to east, one per carrier. The report
 stream, the configuration ring and the scan chains pass through each
 instance to its east neighbour.
 
-<img src="runs/spares_1_4.png" width="300" alt="Release 1.4: the cells of the layout, with the spares that the metal-only change uses boxed by group"> <img src="runs/layout_1_5.png" width="280" alt="Release 1.5: the routed layout of the 1.2 GHz grade">
+<img src="runs/spares_1_4.png" width="300" alt="Release 1.4: the cells of the layout, with the spares that the metal-only change uses boxed by group"> <img src="runs/layout_1_5.png" width="280" alt="Release 1.5: the routed layout of the 1.2 GHz grade"> <img src="runs/layout_1_6.png" width="320" alt="Release 1.6: the routed layout of the four-lane derivative">
+
+Release 1.6 is the four-lane derivative: the function of release 1.4 at
+`LANES` = 4, with the top and cell named `ullapool_4lane`, in an outline
+of 155.520 x 233.280 um derived from its first synthesis, with a
+floorplan, grid, clock tree and layout of its own. Its first attempt met
+every target. It has its own level and sign-off configuration
+(`ullapool_4lane`), sources patch and bench patch (`src/ullapool_4lane`),
+shift constraints (`constraints/ullapool_4lane/shift.sdc`, which hold the
+two clock pins up to 80 ps apart), settings and floorplan script
+(`flow/ullapool_4lane`) and build folder (`build/l4`), and the 1.3, 1.4
+and 1.5 scripts, settings and constraints are unchanged.
+
+The derivative's whole sign-off on its development build, at commit
+e9065c9 of its sources, flow and settings, gave every check passing but
+`record`, since `runs/signoff.csv` had no rows of `ullapool_4lane` yet, and
+every own check passed (`runs/release_1_6.rst`).
 
 Release 1.5 is the 1.2 GHz grade: a new layout of the 1.4 sources at
 833 ps, closed by synthesis, placement, threshold choice, sizing,
@@ -55,36 +73,38 @@ ba44969, 1.1 at 9545ed6 and 1.0 at c53a042. `signoff/pending` is empty.
 The 1.0625 GHz figures come from the whole sign-off of `ullapool_metal` and
 the own checks of the 1.4 layout (`runs/release_1_4.rst`), and the 1.2 GHz
 figures from the whole sign-off of `ullapool_1200` and the own checks of
-the grade's layout (`runs/release_1_5.rst`); `runs/signoff.csv` holds the
-recorded rows of each. The 1.3 figures, which 1.4 keeps but for the change,
+the grade's layout (`runs/release_1_5.rst`), and the four-lane figures
+from the whole sign-off of `ullapool_4lane` and the own checks of its
+layout (`runs/release_1_6.rst`); `runs/signoff.csv` holds the recorded rows
+of each. The 1.3 figures, which 1.4 keeps but for the change,
 are in `runs/release_1_3.rst`. Timing is at SS with 5% on-chip variation
 unless a fast corner is named.
 
-| Target | Limit | 1.0625 GHz, release 1.4 (da51cb1) | 1.2 GHz, release 1.5 | From |
-|---|---|---|---|---|
-| Power on the workload, TT | at most 69.5 mW | 52.72 mW | 60.03 mW | sign-off power |
-| Core clock, setup | 941 ps or 833 ps, slack at least 0 | +34.0 ps at 941 ps | +26.9 ps at 833 ps | sign-off slack |
-| Hold, `func` and `shift` | slack at least 0 at FF | +9.0 ps | +8.2 ps | sign-off slack |
-| Scan shift, 100 MHz | slack at least 0 | setup +4.57 ns; `scan_en` setup +4,758.5 ps at SS, hold +29.8 ps at FF | setup +4.11 ns; `scan_en` setup +4,090.2 ps at SS, hold +34.9 ps at FF | sign-off slack, `final/scan_en.txt` |
-| Port budgets | report and precoder 376 ps or 333 ps, ring 4 ns, 40% in shift | met | met | sign-off sdc, clocks and slack |
-| Clock insertion at SS | at most 350 ps | 232.7 ps (`clk`), 233.7 ps (`ring_clk`) | 236.5 ps (`clk`), 220.5 ps (`ring_clk`) | `check-clock-tree` |
-| Clock skew at SS | at most 80 ps | 15.3 ps (`clk`), 7.1 ps (`ring_clk`) | 33.7 ps (`clk`), 6.9 ps (`ring_clk`) | `check-clock-tree` (SRAM pins included) |
-| SLVT share | at most 32% | 7.44% | 12.54% | `check-vt` |
-| Outline | 1.5 times as tall as wide, at most 28,013 um2 | 136.512 x 205.200 um, 28,012 um2 | the same | sign-off goals |
-| Pins, pin order and LEF abstract | those of 1.0 | the same, byte for byte | the same, byte for byte | `check-lef` |
-| Static drop | at most 2% per rail | 0.22% (1.52 mV) | 0.26% (1.83 mV) | sign-off ir |
-| Liberty views against flat timing | 5 ps or 3% | `func` 652 arcs, `shift` 656 arcs at SS, TT and FF within 0.8 ps | the same arcs within 0.4 ps | `check-views` |
-| Throughput | `subband_cycles * lanes` at most 4,200 | 1,771 x 2 = 3,542 | 1,771 x 2 = 3,542 | bench `workload` |
-| Solver wait | 0 cycles | 0 | 0 | bench `workload` |
-| Lanes | 2 to 4 | 2 | 2 | bench `workload` |
-| Size | about 50,000 placed cells (estimate) | 78,186 placed, the 1.3 layout with none added, removed, moved or resized | 69,414 synthesized, 77,627 placed (1,434 spares) | sign-off size and placement |
-| Spare cells | 1 to 2% of the placed cells, an island within 20 um of any site | 46 gates and 4 flops of 1.3's 1,436 used in 10 islands, 1,386 left | 1,434 cells (1.85%) in 69 islands, farthest site 13.4 um | `final/spares.txt` |
-| Metal layers changed | 1.4: metal only, M7 and the grid unchanged | V1, M2, V2, M3, V3, M4, V4, M5, V5, M6; 96 nets rerouted | a new layout on every layer | `check-layers`, sign-off frozen and goals |
-| Abutted pair | slack at least 0 across the joint | `func` +303.4 / +82.4 ps, `shift` +9,081.2 / +68.6 ps | `func` +154.7 / +83.7 ps, `shift` +9,243.7 / +73.4 ps | `check-abutted` (setup at SS / hold at FF) |
-| Full scan | 16 chains | 523 to 852 flops, flushed; the 4 used spare flops are off them | 523 to 852 flops, flushed | `check-scan` |
-| DRC, LVS | clean | pass | pass | sign-off drc, lvs |
-| Coverage | 90% lines and branches | 99.4%, 99.1% | 99.4%, 99.1% | sign-off coverage |
-| Mutants | 85% and 70% caught | 96.7% (29 of 30), 100% (20 of 20) | 96.7% (29 of 30), 100% (20 of 20) | sign-off mutants |
+| Target | Limit | 1.0625 GHz, release 1.4 (da51cb1) | 1.2 GHz, release 1.5 | 4 lanes, release 1.6 | From |
+| --- | --- | --- | --- | --- | --- |
+| Power on the workload, TT | at most 69.5 mW | 52.72 mW | 60.03 mW | 67.72 mW; 62.5 nJ a subband, at most 87.9 nJ | sign-off power |
+| Core clock, setup | 941 ps or 833 ps, slack at least 0 | +34.0 ps at 941 ps | +26.9 ps at 833 ps | +31.6 ps at 941 ps | sign-off slack |
+| Hold, `func` and `shift` | slack at least 0 at FF | +9.0 ps | +8.2 ps | +9.4 ps | sign-off slack |
+| Scan shift, 100 MHz | slack at least 0 | setup +4.57 ns; `scan_en` setup +4,758.5 ps at SS, hold +29.8 ps at FF | setup +4.11 ns; `scan_en` setup +4,090.2 ps at SS, hold +34.9 ps at FF | setup +3.72 ns; `scan_en` setup +3,708.2 ps at SS, hold +36.3 ps at FF | sign-off slack, `final/scan_en.txt` |
+| Port budgets | report and precoder 376 ps or 333 ps, ring 4 ns, 40% in shift | met | met | met (those of 1.4) | sign-off sdc, clocks and slack |
+| Clock insertion at SS | at most 350 ps | 232.7 ps (`clk`), 233.7 ps (`ring_clk`) | 236.5 ps (`clk`), 220.5 ps (`ring_clk`) | 269.4 ps (`clk`), 239.7 ps (`ring_clk`) | `check-clock-tree` |
+| Clock skew at SS | at most 80 ps | 15.3 ps (`clk`), 7.1 ps (`ring_clk`) | 33.7 ps (`clk`), 6.9 ps (`ring_clk`) | 25.7 ps (`clk`), 6.5 ps (`ring_clk`) | `check-clock-tree` (SRAM pins included) |
+| SLVT share | at most 32% | 7.44% | 12.54% | 9.17% | `check-vt` |
+| Outline | 1.5 times as tall as wide, at most 28,013 um2 | 136.512 x 205.200 um, 28,012 um2 | the same | 155.520 x 233.280 um, 36,280 um2, at most 36,280 um2 | sign-off goals |
+| Pins, pin order and LEF abstract | those of 1.0 | the same, byte for byte | the same, byte for byte | its own: east pins at their west partners' offsets and layers, keep-out free | `check-lef` |
+| Static drop | at most 2% per rail | 0.22% (1.52 mV) | 0.26% (1.83 mV) | 0.23% (1.63 mV) | sign-off ir |
+| Liberty views against flat timing | 5 ps or 3% | `func` 652 arcs, `shift` 656 arcs at SS, TT and FF within 0.8 ps | the same arcs within 0.4 ps | the same arcs within 0.9 ps | `check-views` |
+| Throughput | `subband_cycles * lanes` at most 4,200 | 1,771 x 2 = 3,542 | 1,771 x 2 = 3,542 | 981 x 4 = 3,924; at most 1,050 cycles a subband | bench `workload` |
+| Solver wait | 0 cycles | 0 | 0 | 0 | bench `workload` |
+| Lanes | 2 to 4 | 2 | 2 | 4 (exactly 4) | bench `workload` |
+| Size | about 50,000 placed cells (estimate) | 78,186 placed, the 1.3 layout with none added, removed, moved or resized | 69,414 synthesized, 77,627 placed (1,434 spares) | 100,351 synthesized, 113,067 placed (1,888 spares), ceiling 220,000 | sign-off size and placement |
+| Spare cells | 1 to 2% of the placed cells, an island within 20 um of any site | 46 gates and 4 flops of 1.3's 1,436 used in 10 islands, 1,386 left | 1,434 cells (1.85%) in 69 islands, farthest site 13.4 um | 1,888 cells (1.67%) in 91 islands, farthest site 15.3 um | `final/spares.txt` |
+| Metal layers changed | 1.4: metal only, M7 and the grid unchanged | V1, M2, V2, M3, V3, M4, V4, M5, V5, M6; 96 nets rerouted | a new layout on every layer | a new layout on every layer | `check-layers`, sign-off frozen and goals |
+| Abutted pair | slack at least 0 across the joint | `func` +303.4 / +82.4 ps, `shift` +9,081.2 / +68.6 ps | `func` +154.7 / +83.7 ps, `shift` +9,243.7 / +73.4 ps | `func` +290.8 / +66.8 ps, `shift` +9,165.3 / +92.1 ps | `check-abutted` (setup at SS / hold at FF) |
+| Full scan | 16 chains | 523 to 852 flops, flushed; the 4 used spare flops are off them | 523 to 852 flops, flushed | 1,208 or 1,209 (`clk`) and 523 (`ring_clk`) flops, flushed | `check-scan` |
+| DRC, LVS | clean | pass | pass | pass | sign-off drc, lvs |
+| Coverage | 90% lines and branches | 99.4%, 99.1% | 99.4%, 99.1% | 99.4%, 99.2% | sign-off coverage |
+| Mutants | 85% and 70% caught | 96.7% (29 of 30), 100% (20 of 20) | 96.7% (29 of 30), 100% (20 of 20) | 96.7% (29 of 30), 95% (19 of 20) | sign-off mutants |
 
 The placed count includes the scan, clock tree, repair buffers and spare
 cells. The locked size ceiling of 100,000 cells is twice the estimate, which
@@ -120,30 +140,30 @@ scaled by 1200/1062.5 to 22.90 mW, and leakage rises by 0.05 mW. Of its
 standard-cell leakage at TT, SLVT gives 0.098 mW (1.4: 0.056 mW), LVT
 0.020 mW and RVT 0.007 mW; the SRAMs' own 1.16 mW is unchanged.
 
-| Group, mW at TT | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5, 1.2 GHz |
-|---|---|---|---|---|---|---|
-| SRAM macros | 29.81 | 4.61 | 4.61 | 4.61 | 4.61 | 5.04 |
-| flops | 15.77 | 15.76 | 15.78 | 15.79 | 15.79 | 17.86 |
-| clock tree and clock gates | 6.31 | 6.36 | 6.37 | 6.71 | 6.71 | 7.61 |
-| other buffers and inverters | 2.00 | 1.94 | 1.94 | 1.96 | 1.97 | 2.41 |
-| other logic | 3.44 | 3.51 | 3.51 | 3.46 | 3.46 | 4.01 |
-| spare cells (flop clock pins, leakage, the change's gates) | | | | 0.18 | 0.18 | 0.20 |
-| fixed macro allowance of the sign-off | 20.00 | 20.00 | 20.00 | 20.00 | 20.00 | 22.90 |
-| total | 77.32 | 52.18 | 52.21 | 52.71 | 52.72 | 60.03 |
-| of which leakage | 1.24 | 1.25 | 1.25 | 1.24 | 1.24 | 1.29 |
+| Group, mW at TT | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5, 1.2 GHz | 1.6, 4 lanes |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| SRAM macros | 29.81 | 4.61 | 4.61 | 4.61 | 4.61 | 5.04 | 5.71 |
+| flops | 15.77 | 15.76 | 15.78 | 15.79 | 15.79 | 17.86 | 22.92 |
+| clock tree and clock gates | 6.31 | 6.36 | 6.37 | 6.71 | 6.71 | 7.61 | 9.60 |
+| other buffers and inverters | 2.00 | 1.94 | 1.94 | 1.96 | 1.97 | 2.41 | 3.53 |
+| other logic | 3.44 | 3.51 | 3.51 | 3.46 | 3.46 | 4.01 | 5.72 |
+| spare cells (flop clock pins, leakage, the change's gates) |  |  |  | 0.18 | 0.18 | 0.20 | 0.24 |
+| fixed macro allowance of the sign-off | 20.00 | 20.00 | 20.00 | 20.00 | 20.00 | 22.90 | 20.00 |
+| total | 77.32 | 52.18 | 52.21 | 52.71 | 52.72 | 60.03 | 67.72 |
+| of which leakage | 1.24 | 1.25 | 1.25 | 1.24 | 1.24 | 1.29 | 1.30 |
 
-| Unit, mW at TT | 1.0 | 1.1 | 1.2 | 1.3 | 1.5, 1.2 GHz |
-|---|---|---|---|---|---|
-| channel buffer | 12.23 | 2.53 | 2.53 | 2.53 | 2.77 |
-| top level (clock tree, repair buffers, all logic) | 11.72 | 11.76 | 11.77 | 12.08 | 13.99 |
-| output stage | 7.83 | 2.51 | 2.51 | 2.51 | 2.80 |
-| coefficient store | 5.98 | 0.44 | 0.44 | 0.44 | 0.46 |
-| factor store | 5.87 | 1.27 | 1.27 | 1.26 | 1.40 |
-| each lane | 3.6 | 3.6 | 3.6 | 3.61 | 4.08 |
-| LDL^H | 2.89 | 2.89 | 2.89 | 2.89 | 3.28 |
-| IDFT | 2.16 | 2.16 | 2.16 | 2.16 | 2.45 |
-| configuration core | | 0.06 | 0.08 | 0.08 | 0.09 |
-| spare cells | | | | 0.18 | 0.20 |
+| Unit, mW at TT | 1.0 | 1.1 | 1.2 | 1.3 | 1.5, 1.2 GHz | 1.6, 4 lanes |
+| --- | --- | --- | --- | --- | --- | --- |
+| channel buffer | 12.23 | 2.53 | 2.53 | 2.53 | 2.77 | 3.07 |
+| top level (clock tree, repair buffers, all logic) | 11.72 | 11.76 | 11.77 | 12.08 | 13.99 | 18.83 |
+| output stage | 7.83 | 2.51 | 2.51 | 2.51 | 2.80 | 2.82 |
+| coefficient store | 5.98 | 0.44 | 0.44 | 0.44 | 0.46 | 0.57 |
+| factor store | 5.87 | 1.27 | 1.27 | 1.26 | 1.40 | 1.40 |
+| each lane | 3.6 | 3.6 | 3.6 | 3.61 | 4.08 | 3.55 |
+| LDL^H | 2.89 | 2.89 | 2.89 | 2.89 | 3.28 | 2.93 |
+| IDFT | 2.16 | 2.16 | 2.16 | 2.16 | 2.45 | 2.22 |
+| configuration core |  | 0.06 | 0.08 | 0.08 | 0.09 | 0.08 |
+| spare cells |  |  |  | 0.18 | 0.20 | 0.24 |
 
 Synthesis flattens the logic, so only flops and macros keep their unit. The
 1.0 breakdown is in `runs/power_1_0.rst` and the 1.1 breakdown in
@@ -153,9 +173,40 @@ layout (`runs/eco_1_2.rst`), the 1.3 figures from its release run
 changed layout (`runs/release_1_4.rst`). The unit table is that of 1.3 in
 1.4 as well, within 0.01 mW; the spare cells' 0.18 mW holds 0.8 uW of the
 change's gates. The 1.5 figures come from the sign-off of the 1.2 GHz grade
-(`runs/release_1_5.rst`).
+(`runs/release_1_5.rst`), and the 1.6 figures from the sign-off of the
+four-lane derivative (`runs/release_1_6.rst`). The derivative draws
+15.0 mW more than 1.4 for 40% more registers and clock sinks, working
+through the same workload in 0.58 of the time, so a subband costs 62.5 nJ
+against 87.9 nJ.
 
 ## Open items
+
+- The four-lane derivative's outline and energy goals stand in its own
+  configuration, as its release asked, not in the locked limits, so the
+  lock does not hold them (review item L-5).
+- The derivative's bench runs the cases of the two-lane model. Every lane
+  saturates a u or y value in at least one run, but a z value saturates
+  only in lane 1, and no run saturates a Gram result or an accumulator sum
+  in any lane (`make l4-clips`). Coverage is counted by module, so it does
+  not show this.
+- In the derivative the control mutant that lets a subband's first pass
+  drain without the staging side's ready (`ullapool_matrix_array.sv` line
+  702) survives: the sign-off catches 19 of 20 control mutants. It only
+  moves every later port event one cycle earlier, and only when both
+  staging SRAMs are still full as the first pass ends, which needs
+  `pc_out_ready` held low for about 1,420 cycles with three subbands in
+  flight; no bench run does that, and the bench does not check the cycle
+  of a beat. The same mutant would survive at two lanes. A better test
+  needs a change to the locked bench, which the release did not allow.
+- The derivative holds 4,058 hold buffers (1.4: 1,260), 2,262 of them on
+  the paths into the ring and the configuration core that the 80 ps shift
+  offset makes short; the plan had budgeted a few hundred for the offset
+  (review item L-7). Its `scan_en` tree has 24 levels (1.3: 10), within
+  its timing.
+- The derivative's placer did not put one lane under each buffer SRAM as
+  the plan drew it: lanes 0 and 3 share the middle and east, lanes 1 and 2
+  the south, and the LDL^H the west at the factor store's height. No path
+  between units is among the worst, so no fence was tried.
 
 - The mutant `u_unpacker.g_write[3].u_gate.u_cell` with an inverted clock
   survives the bench, and no test can catch it: it is equivalent at every
@@ -240,8 +291,9 @@ change's gates. The 1.5 figures come from the sign-off of the 1.2 GHz grade
   `pc_out_ready` high, so the count's power while it counts is an estimate
   (about 20 uW).
 - `rtl` rests 1,505 of its 40,871 compare points on random cycles in 1.3,
-  1,502 of 40,883 in 1.4 and 1,508 of 40,880 in the 1.2 GHz grade, in the
-  matrix array, IDFT, unpacker and their arithmetic.
+  1,502 of 40,883 in 1.4, 1,508 of 40,880 in the 1.2 GHz grade and 2,041
+  of 56,939 in the four-lane derivative, in the matrix array, IDFT,
+  unpacker and their arithmetic.
 - The 1.4 layout is read back from DEF after the metal change, which drops
   the dont-touch marks; the metal stage marks the spare gates again, and no
   later stage repairs the layout.
@@ -252,11 +304,58 @@ change's gates. The 1.5 figures come from the sign-off of the 1.2 GHz grade
 - The SRAMs have typical timing views only, so every path through them, and
   their power and drop, are estimates.
 - The thinnest margin is hold at FF, +9.0 ps in the 1.0625 GHz grade (1.2:
-  +9.4 ps) and +8.2 ps in the 1.2 GHz grade. The grade's `clk` skew is
+  +9.4 ps), +8.2 ps in the 1.2 GHz grade and +9.4 ps in the four-lane
+  derivative. The grade's `clk` skew is
   33.7 ps (1.3: 15.3 ps), and its `scan_en` tree has 18 levels of buffers
   (1.3: 10), both within their limits.
-- The sign-off's DRC ran on 59 of the die's 294 windows, and LVS traced the
-  metal with no device extracted, since ASAP7 has no LVS deck.
+- The sign-off's DRC ran on 59 of the die's 294 windows (on the derivative
+  77 of 384), and LVS traced the metal with no device extracted, since
+  ASAP7 has no LVS deck.
+
+## Release 1.6
+
+Release 1.6 is the four-lane derivative, the layout that `make signoff`
+builds in `build/l4` after the two grades. What changed is in
+`doc/release_notes.rst`; in short:
+
+- Level `ullapool_4lane`, with the locked limits
+  `signoff/ullapool_4lane.limits.toml` (the clocks, budgets, ring, shift,
+  drop and macro power of `ullapool`, exactly 4 lanes, a ceiling of
+  220,000 cells) and the configuration `signoff/ullapool_4lane.toml`, which
+  adds the goals `energy_per_subband_nj` (at most 87.9) and `die_area_um2`
+  (at most the frozen outline's 36,279.71) and plants the R-10 fault in the
+  derivative's sources.
+- Sources: those of 1.4 (`build/patched/src`) with
+  `src/ullapool_4lane/rtl.patch` (top `ullapool_4lane`, `LANES` = 4) and
+  `src/ullapool_4lane/tb.patch` (the top's name, and the lanes field
+  expected as 4 where the cases hold the model's 2, with the failing run
+  that called for each hunk), applied by `make l4-sources` to a copy in
+  `build/l4/src`. `rtl/`, `tb/`, `model/`, `tests/` and `eco/` are
+  unchanged.
+- Constraints: the 1.3 functional constraints, and
+  `constraints/ullapool_4lane/shift.sdc`, the 1.3 shift constraints with
+  80 ps more uncertainty between the two clocks (review row R-1 designed
+  out).
+- Flow: the 1.3 stage scripts, run by `flow/ullapool_4lane/derivative.mk`
+  in `build/l4/tree`, with the derivative's settings
+  (`flow/ullapool_4lane/settings.tcl`, merged by
+  `scripts/ullapool_4lane/merge_settings.py`), its floorplan script, which
+  places the macros from the outline and the data flow, its frozen pin
+  table, its limits, and a copy of the reset check's bench with the
+  derivative's top. The plan notes give the derivation (Four-lane
+  derivative of release 1.6).
+- Probes: `make l4-phases` (cycles of each array phase and IDFT fill on
+  the workload), `make l4-clips` (saturation events of each lane over every
+  bench run), `scripts/ullapool_4lane/units.py` (cells by unit of a
+  netlist), `scripts/ullapool_4lane/spread.py` (where each unit's registers
+  stand) and `scripts/ullapool_4lane/drain_probe.sv`.
+- Review: rows L-1 to L-9 of `doc/design_review.rst`.
+
+To build it alone, run `make l4-layout`, `make l4-signoff` and
+`make l4-checks`; `make signoff` runs them after the other three levels.
+The derivative's sign-off runs at four jobs, for its memory. `make views`
+writes its hand-off to `build/views/ullapool_4lane/`, where every file
+carries the cell name `ullapool_4lane`, beside the two grades'.
 
 ## Release 1.5
 
