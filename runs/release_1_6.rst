@@ -12,6 +12,12 @@ derivative yet, in 47 minutes at four jobs::
 
     SIGNOFF FAIL ullapool_4lane (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
 
+A second whole sign-off of the same build with ``--record`` then passed
+every check and added the derivative's 18 rows to ``runs/signoff.csv``,
+leaving every other row as it was::
+
+    SIGNOFF PASS ullapool_4lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
 Order of work
 -------------
 

@@ -33,6 +33,24 @@ ullapool_1200,setup_slack_ns,0.026865
 ullapool_1200,synth_cells,69414
 ullapool_1200,timed_endpoints,68277
 ullapool_1200,wire_length_um,441110
+ullapool_4lane,bench_lanes,4
+ullapool_4lane,bench_solver_wait_cycles,0
+ullapool_4lane,bench_subband_cycles,981
+ullapool_4lane,cell_area_um2,17039.7
+ullapool_4lane,core_area_um2,35444.6
+ullapool_4lane,die_area_um2,36279.7
+ullapool_4lane,energy_per_subband_nj,62.5151
+ullapool_4lane,excepted_endpoints,3020
+ullapool_4lane,exceptions,15
+ullapool_4lane,hold_slack_ns,0.009394
+ullapool_4lane,lane_cycles_per_subband,3924
+ullapool_4lane,max_delays_ns,18.941
+ullapool_4lane,period_ns,0.941
+ullapool_4lane,power_mw,67.7215
+ullapool_4lane,setup_slack_ns,0.031592
+ullapool_4lane,synth_cells,100351
+ullapool_4lane,timed_endpoints,94984
+ullapool_4lane,wire_length_um,685264
 ullapool_metal,bench_lanes,2
 ullapool_metal,bench_solver_wait_cycles,0
 ullapool_metal,bench_subband_cycles,1771

@@ -26,9 +26,9 @@ two clock pins up to 80 ps apart), settings and floorplan script
 and 1.5 scripts, settings and constraints are unchanged.
 
 The derivative's whole sign-off on its development build, at commit
-e9065c9 of its sources, flow and settings, gave every check passing but
-`record`, since `runs/signoff.csv` had no rows of `ullapool_4lane` yet, and
-every own check passed (`runs/release_1_6.rst`).
+e9065c9 of its sources, flow and settings, passed every check, and every
+own check passed; its sign-off with `--record` wrote the `ullapool_4lane`
+rows of `runs/signoff.csv` (`runs/release_1_6.rst`).
 
 Release 1.5 is the 1.2 GHz grade: a new layout of the 1.4 sources at
 833 ps, closed by synthesis, placement, threshold choice, sizing,
