@@ -808,9 +808,9 @@ Outline, pins and abstract
 
 With the specification's driver on the clock pin the greatest insertion of
 ``clk`` at SS is 269.4 ps and its skew 25.7 ps, and of ``ring_clk``
-239.7 ps and 6.5 ps (limits 350 and 80 ps). The mean of ``clk`` is about
-20 ps later than in the 1.4 block, so the chip balances its tree to the
-derivative's own clock files.
+239.7 ps and 6.5 ps (limits 350 and 80 ps). The mean of ``clk`` at SS is
+31.4 ps later than in the 1.4 block (230.6 against 199.2 ps), so the chip
+balances its tree to the derivative's own clock files.
 
 The port budgets are those of the base block (Pins): 376 ps for the report
 and precoder streams, 376.4 ps for the scan ports of chains 0 to 14, 4 ns

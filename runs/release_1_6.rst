@@ -6,8 +6,88 @@ the function of release 1.4 at ``LANES`` = 4 in an outline of its own at
 941 ps. Its first layout met every target, so it was signed off from its
 first attempt.
 
-The development build's whole sign-off of ``ullapool_4lane`` passed every
-check but ``record``, since ``runs/signoff.csv`` had no rows of the
+Release 1.6 was built by ``make signoff`` from a clean clone of commit
+82db456, with the default of eight threads and an empty build folder. The
+target rebuilt the 1.3 layout, the 1.4 metal-only change and the 1.2 GHz
+grade with their sign-offs and own checks, then built the derivative in
+``build/l4`` from its sources to GDS and its views and ran the whole
+sign-off of ``ullapool_4lane`` at four jobs and the own checks on it. It
+took 152 minutes and ended with exit status 0, with SIGNOFF PASS on all
+four levels and ``checks passed`` after each. The rebuilt 1.3 database, DEF
+and netlist, the 1.4 DEF, netlist and metal plan, and the grade's
+synthesized netlist, DEF and netlist are byte for byte those of the 1.5
+release build, and the derivative's synthesized netlist, placed DEF, final
+DEF and netlist those of its development build below. The rows of the
+other levels in ``runs/signoff.csv`` were not touched.
+
+Sign-off
+--------
+
+The other three levels ended as in the 1.5 release run::
+
+    SIGNOFF PASS ullapool: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ullapool_metal: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ullapool_1200: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The verdict lines of the derivative's whole sign-off in that run, with the
+notes under each check left out (the README's open items give what they
+say)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 40 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    6 of 6 items passed, 72 s
+    PASS  placement    4 of 4 items passed, 77 s
+    PASS  grid         7 of 7 items passed, 103 s
+    PASS  design       14 of 14 items passed, 156 s
+    PASS  crossings    10 of 10 items passed, 232 s
+    PASS  lvs          7 of 7 items passed, 552 s
+    PASS  parasitics   3 of 3 items passed, 855 s
+    PASS  electrical   13 of 13 items passed, 855 s
+    PASS  slack        42 of 42 items passed, 860 s
+    PASS  corners      11 of 11 items passed, 860 s
+    PASS  equiv        6 of 6 items passed, 1183 s
+    PASS  bench        16 of 16 items passed, 1232 s
+    PASS  macros       15 of 15 items passed, 1462 s
+    PASS  exceptions   3 of 3 items passed, 1464 s
+    PASS  constrained  19 of 19 items passed, 1464 s
+    PASS  clocks       16 of 16 items passed, 1465 s
+    PASS  sdc          21 of 21 items passed, 1465 s
+    PASS  coverage     3 of 3 items passed, 1465 s
+    PASS  power        4 of 4 items passed, 1766 s
+    PASS  rtl          7 of 7 items passed, 2086 s
+    PASS  ir           2 of 2 items passed, 2144 s
+    PASS  routing      6 of 6 items passed, 2436 s
+    PASS  gatesim      24 of 24 items passed, 2575 s
+    PASS  drc          3 of 3 items passed, 2695 s
+    PASS  mutants      2 of 2 items passed, 2962 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 86 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ullapool_4lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``--release`` then ran on ``ullapool_4lane`` in a sign-off of its own on
+the same build, in 54 minutes at four jobs. Every check passed again; the
+goals, faults and record checks and the verdict::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       1 of 1 items passed, 101 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ullapool_4lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``make views`` in the same clone then wrote ``build/views/ullapool_1062``,
+``ullapool_1200`` and ``ullapool_4lane``. A further sign-off with
+``--record`` was not run in the release clone, for time. The derivative's
+rows of ``runs/signoff.csv`` are those that the development build's
+``--record`` wrote, and the release build's figures equal them (the
+release run's ``record`` check, 20 of 20, and the same power, slack, cell
+and wire figures in both reports).
+
+Before the release run, the development build's whole sign-off of
+``ullapool_4lane`` passed every check but ``record``, since ``runs/signoff.csv`` had no rows of the
 derivative yet, in 47 minutes at four jobs::
 
     SIGNOFF FAIL ullapool_4lane (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels

@@ -192,6 +192,17 @@ clocks before the clock tree. Hold is at FF once a clock tree exists.
      - 0
      - 113,067
      - 21,007
+   * - `release_1_6`_ (four-lane derivative: ``make signoff`` from a clean clone, ``--release``)
+     - 82db456
+     - GDS
+     - +31.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 113,067
+     - 21,007
+
 Whole sign-off runs on the final layout are in `whole_signoff`_, and the
 project's own checks in `own_checks`_. The slack of the eight rows before
 the 1.5 rows is the sign-off's; the flow's own extraction read +29.8 ps and

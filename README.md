@@ -25,10 +25,17 @@ two clock pins up to 80 ps apart), settings and floorplan script
 (`flow/ullapool_4lane`) and build folder (`build/l4`), and the 1.3, 1.4
 and 1.5 scripts, settings and constraints are unchanged.
 
-The derivative's whole sign-off on its development build, at commit
-e9065c9 of its sources, flow and settings, passed every check, and every
-own check passed; its sign-off with `--record` wrote the `ullapool_4lane`
-rows of `runs/signoff.csv` (`runs/release_1_6.rst`).
+Release 1.6 is signed off at commit 82db456. `make signoff` from a clean
+clone of that commit rebuilt the 1.3 layout, the 1.4 change, the 1.2 GHz
+grade and the four-lane derivative, and gave **SIGNOFF PASS** on
+`ullapool`, `ullapool_metal`, `ullapool_1200` and `ullapool_4lane`, with
+every one of the project's own checks passing on each, in 152 minutes;
+the 1.3, 1.4 and 1.5 layouts came out byte for byte as released, and the
+derivative's as in its development build, whose sign-off with `--record`
+wrote the `ullapool_4lane` rows of `runs/signoff.csv`. The sign-off of
+`ullapool_4lane` with its release bars (`--release`) then passed on the
+same build; `--record` was not run again there, for time
+(`runs/release_1_6.rst`).
 
 Release 1.5 is the 1.2 GHz grade: a new layout of the 1.4 sources at
 833 ps, closed by synthesis, placement, threshold choice, sizing,
@@ -181,6 +188,10 @@ against 87.9 nJ.
 
 ## Open items
 
+- The release run of 1.6 did not run `--record` again after `--release`,
+  for time; the derivative's rows in `runs/signoff.csv` come from its
+  development build, whose layout the release build reproduced byte for
+  byte.
 - The four-lane derivative's outline and energy goals stand in its own
   configuration, as its release asked, not in the locked limits, so the
   lock does not hold them (review item L-5).
