@@ -1,9 +1,4 @@
 # FUNCTIONAL ECO
-# A later change is written as patches in eco/ against rtl/, tb/ and model/. They are applied to a
-# copy of the sources under build/patched/src, and the patched layout is the routed database of this
-# release changed by the functional ECO stage. Its stages run in a make of their own, with
-# build/patched as the build folder. Release 1.2 was made so (see the README); eco/ holds no patch
-# since its change was folded into the sources.
 ECO_DIR := $(BUILD)/patched
 ECO_SRC := $(ECO_DIR)/src
 PATCHES := $(sort $(wildcard eco/*.patch))

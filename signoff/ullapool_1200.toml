@@ -1,5 +1,3 @@
-# Release 1.5: the 1.2 GHz grade, a new layout of the 1.4 sources at 833 ps in the outline of 1.0
-# (flow/ullapool_1200/grade.mk). The design file names the patched sources and the core clock's period.
 include = "signoff/ullapool_1200.limits.toml"
 design = "build/g1200/design.json"
 name = "ullapool_1200"

@@ -102,3 +102,14 @@ max = 4
 [[goal]]
 figure = "bench_solver_wait_cycles"
 max = 0
+
+# Outline frozen from the first synthesis at the starting utilization, 155.520 x 233.280 um
+[[goal]]
+figure = "die_area_um2"
+max = 36279.71
+
+# A subband may cost no more energy than at two lanes: 52.72 mW for 1,771 cycles of 941 ps
+[[goal]]
+figure = "energy_per_subband_nj"
+value = "power_mw * bench_subband_cycles * 0.941 / 1000"
+max = 87.9

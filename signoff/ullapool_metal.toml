@@ -1,5 +1,3 @@
-# Release 1.4: the 1.3 layout changed in its metal layers alone (eco/eco.mk). The design file names
-# the patched sources, and synth is their synthesis, against which equiv compares the final netlist.
 include = "signoff/ullapool.limits.toml"
 design = "build/patched/design.json"
 name = "ullapool_metal"

@@ -1,6 +1,4 @@
 # CLOCKS
-# The 1.2 GHz grade: the constraints of constraints/func.sdc with the core clock at 833 ps, and every
-# budget and bound that follows the core period scaled with it
 create_clock -name clk -period 833 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

@@ -1,11 +1,4 @@
-# 1.2 GHZ GRADE (level ullapool_1200)
-# The grade is a new layout of the 1.4 sources (build/patched/src) at 833 ps. Its stages are those of
-# 1.3, run by this Makefile in a folder of its own, build/g1200/tree, that shows the shared scripts the
-# grade's files under the names they read: flow/settings.tcl is the 1.3 settings with the grade's
-# values put in place of theirs, constraints/func.sdc is the grade's, tools/synth.tcl the grade's synthesis
-# script, and signoff/ holds only the grade's locked limits, as signoff/ullapool.limits.toml. Every
-# other file is a link to the project's own, so the 1.3 and 1.4 scripts, settings and constraints
-# serve the grade unchanged.
+# 1.2 GHZ GRADE
 GRADE_DIR := $(BUILD)/g1200
 GRADE_TREE := $(GRADE_DIR)/tree
 # The hand-off manifest names the commit, so git is pointed at the project from inside the folder

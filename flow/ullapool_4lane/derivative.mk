@@ -1,12 +1,4 @@
-# FOUR-LANE DERIVATIVE (level ullapool_4lane)
-# The derivative is the function of release 1.4 (build/patched/src) at LANES = 4, with the top named
-# ullapool_4lane, in an outline of its own at 941 ps. Its sources are a copy of the patched sources with
-# the derivative's patches (src/ullapool_4lane). Its stages run in build/l4/tree, which shows the shared
-# scripts the derivative's files under the names they read: flow/settings.tcl is the 1.3 settings with
-# the derivative's values put in place of theirs, flow/floorplan.tcl and the constraints are the
-# derivative's, and signoff/ holds only its locked limits, as signoff/ullapool.limits.toml. Every other
-# file is a link to the project's own, so the 1.3, 1.4 and 1.5 scripts, settings and constraints stay
-# as they are.
+# FOUR-LANE DERIVATIVE
 L4_TOP := ullapool_4lane
 L4_DIR := $(BUILD)/l4
 L4_SRC := $(L4_DIR)/src
