@@ -975,8 +975,11 @@ by additions.
      - medium
      - None in the project: the release request puts both goals in the
        configuration, and the outline was frozen after the limits were
-       locked. The README and closing note list it.
-     - Open.
+       locked. The README and closing note list it. Closed in release
+       1.7: both goals now stand in the derivative's locked limits, and
+       its configuration no longer holds them.
+     - The sign-off's ``lock`` check (LOCK PASS, 0 of 116 locked files
+       changed).
    * - L-6
      - The plan's spare figures (80 islands, 1,700 cells) were not those
        of the script's grid, which gives 8 x 12 points.
@@ -1009,3 +1012,63 @@ by additions.
        committed, the figure is corrected, and the derivative merges its
        settings with its own label.
      - The derivative's floorplan check in CI.
+
+Saturation reach and the drain mutant (release 1.7)
+---------------------------------------------------
+
+Release 1.7 is test work on the bench of all four levels. The rows below
+are the gaps that it is to close. Their state is that of the development
+build at the first commit of 1.7; none is closed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 20
+
+   * - Row
+     - Finding
+     - Severity
+     - Fix
+     - Run
+   * - V-1
+     - At four lanes the bench saturates a z value in lane 1 alone (two
+       cycles, in ``test=pivot``). The clip probe of the derivative
+       counts 0 z cycles in lanes 0, 2 and 3 over all twelve runs.
+     - medium
+     - Open: directed cases that saturate z in every lane, in each part,
+       at two and four lanes.
+     - ``make l4-clips`` (runs/release_1_7.rst, Reach today).
+   * - V-2
+     - No run saturates a Gram result (sat32) or a lane's 40-bit
+       accumulator sum, in any lane, at four lanes (0 cycles of each over
+       all runs).
+     - medium
+     - Open: directed cases from the model with large equal layers.
+     - ``make l4-clips``.
+   * - V-3
+     - The reach of every other narrowing (LDL^H column value and factor,
+       reciprocal mantissa and Newton clamp, IDFT element, unpacker
+       coefficient, output stage staging and alignment) is neither
+       measured by a probe nor derived in the specification, at either
+       size.
+     - medium
+     - Open: the inventory of narrowings in the arithmetic notes, the
+       probe extended to each, and a derivation or a run for each.
+     - None yet.
+   * - V-4
+     - No clip table exists for the two-lane block: the probe is bound to
+       the derivative's top alone.
+     - low
+     - Open: the probe bound to either top and a base-block target.
+     - None yet.
+   * - V-5
+     - The control mutant that drains a subband's first pass without the
+       staging side's ready (matrix array, line 702) survives at four
+       lanes, and no run holds ``pc_out_ready`` low for about 1,420
+       cycles with three subbands in flight. The drain probe reaches the
+       wait only with a hold that no bench run applies.
+     - medium
+     - Open: the mutant's effect at the ports in every state in which it
+       acts, and the sustained run.
+     - The sign-off's ``mutants`` on the derivative (29 of 30 and 19 of
+       20 in release 1.6).
+

@@ -14,6 +14,15 @@ instance to its east neighbour.
 
 <img src="runs/spares_1_4.png" width="300" alt="Release 1.4: the cells of the layout, with the spares that the metal-only change uses boxed by group"> <img src="runs/layout_1_5.png" width="280" alt="Release 1.5: the routed layout of the 1.2 GHz grade"> <img src="runs/layout_1_6.png" width="320" alt="Release 1.6: the routed layout of the four-lane derivative">
 
+Release 1.7, a verification release, is in progress and not signed off.
+So far the derivative's outline and energy goals are locked limits
+(review item L-5 closed), header comments left four configuration and
+make files, and the cause of the derivative's 24-level `scan_en` tree is
+recorded (`runs/release_1_7.rst`). Open: every saturation reached or
+derived in every lane at two and four lanes, the clip probe on every
+narrowing and on the two-lane block, and the drain mutant of the matrix
+array (review rows V-1 to V-5).
+
 Release 1.6 is the four-lane derivative: the function of release 1.4 at
 `LANES` = 4, with the top and cell named `ullapool_4lane`, in an outline
 of 155.520 x 233.280 um derived from its first synthesis, with a
@@ -534,7 +543,7 @@ integration notes, README and records are those of that commit.
 | `constraints/` | SDC for the modes `func` and `shift`, and in `ullapool_1200/` the 1.2 GHz grade's `func` |
 | `flow/` | one Tcl script per layout stage, and the stage settings; in `ullapool_1200/` the grade's settings, make rules and timing measurement |
 | `scripts/` | the CI driver, the project's own checks, the ECO scripts and the grade's scripts |
-| `signoff/` | the sign-off configurations of 1.3, 1.4 and the 1.2 GHz grade, the locked limits and the open items |
+| `signoff/` | the sign-off configurations of 1.3, 1.4, the 1.2 GHz grade and the four-lane derivative, the locked limits and the open items |
 | `tools/` | synthesis script, tool command lines and tool notes |
 
 ## Running
