@@ -1,6 +1,6 @@
 diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
---- a/tb/ullapool_tb.sv	2026-12-21 15:32:08.621987592 +0000
-+++ b/tb/ullapool_tb.sv	2026-12-21 15:51:08.346355618 +0000
+--- a/tb/ullapool_tb.sv
++++ b/tb/ullapool_tb.sv
 @@ -30,6 +30,7 @@
    localparam logic [7:0] OP_CAPTURE_ONLY = 8'h13;
    localparam logic [7:0] OP_RECORD_BLOCK = 8'h14;
@@ -21,28 +21,24 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
    localparam int ERROR_PRINT_LIMIT = 40;
    localparam int ERROR_STOP_LIMIT = 400;
  
-@@ -138,6 +144,20 @@
-   int expected_count = 0;
-   int expected_blocks = 0;
+@@ -151,6 +157,16 @@
+   int section_first_beat = 0;
+   int section_first_block = 0;
  
 +  // Clipped flag and layout revision of each case capture: bits 15:8 byte 11, bit 0 byte 1 bit 5
 +  logic [15:0]  clipped_value [STATUS_DEPTH];
 +  logic [15:0]  clipped_mask [STATUS_DEPTH];
 +
-+  // Directed phase after the case commands, with its own captures
++  // Directed phase after the case sections, with its own captures
 +  logic [191:0] directed_status_value [STATUS_DEPTH];
 +  logic [191:0] directed_status_mask [STATUS_DEPTH];
 +  string eco_cases = "eco/cases";
-+  int sections = 1;                          // the case, then the directed phase if the run hosts one
-+  int section = 0;
-+  int section_end [2] = '{0, 0};             // expected beats up to the end of each section
-+  int section_first_beat = 0;
-+  int section_first_block = 0;
++  int directed_section = -1;                 // the last section, if the run hosts a directed phase
 +
    // SCOREBOARD
    int errors = 0;
    int current_command = 0;
-@@ -169,6 +189,7 @@
+@@ -182,6 +198,7 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("ready=%s", ready_mode));
      void'($value$plusargs("seed=%d", seed));
@@ -50,7 +46,7 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
      verbose = $test$plusargs("verbose");
      if ($value$plusargs("period_ns=%f", period_ns))
        clk_period_ps = $rtoi(period_ns * 1000.0 + 0.5);
-@@ -189,6 +210,10 @@
+@@ -199,12 +216,19 @@
      for (int i = 0; i < STATUS_DEPTH; i++) begin
        status_value[i] = '0;
        status_mask[i] = '0;
@@ -60,71 +56,62 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
 +      directed_status_mask[i] = '0;
      end
  
-     if (!file_exists({folder, "commands.hex"})) begin
-@@ -209,21 +234,82 @@
-         command_count = i + 1;
-         break;
-       end
--    expected_count = EXPECT_DEPTH;
--    for (int i = 0; i < EXPECT_DEPTH; i++)
--      if (expected[i][143:136] == 8'hFF) begin
--        expected_count = i;
--        break;
--      end
-+    expected_count = expected_end(0);
-+    section_end[0] = expected_count;
-+    load_clipped();
+     section_name[0] = test_name;
+     host_sections();
+-    for (int index = 0; index < sections; index++)
++    for (int index = 0; index < sections; index++) begin
+       load_section(index);
++      load_clipped(index);
++    end
 +    load_directed_phase();
-+
+ 
      for (int i = 0; i < expected_count; i++)
        if (expected[i][132])
-         expected_blocks++;
--    if (expected_count % BLOCK_BEATS != 0 || expected_blocks * BLOCK_BEATS != expected_count)
--      fail($sformatf("expect file holds %0d beats in %0d blocks", expected_count, expected_blocks));
-+    if (expected_count % BLOCK_BEATS != 0 || expected_blocks * BLOCK_BEATS != expected_count ||
-+        section_end[0] % BLOCK_BEATS != 0)
-+      fail($sformatf("expect files hold %0d beats in %0d blocks, %0d of them in the case", expected_count,
-+                     expected_blocks, section_end[0]));
+@@ -213,6 +237,9 @@
+       fail($sformatf("expect files hold %0d beats in %0d blocks", expected_count, expected_blocks));
      $display("test %s: %0d commands, %0d expected beats in %0d blocks, ready %s, seed %0d, clk %0d ps",
               test_name, command_count, expected_count, expected_blocks, ready_mode, seed, clk_period_ps);
-+    if (sections > 1)
++    if (directed_section >= 0)
 +      $display("directed phase %s/%s_eco: %0d commands, %0d expected beats", eco_cases, test_name,
-+               command_count - case_command_count, expected_count - section_end[0]);
-+  endtask
-+
-+  function automatic int expected_end(int first);
-+    for (int i = first; i < EXPECT_DEPTH; i++)
-+      if (expected[i][143:136] == 8'hFF)
-+        return i;
-+    return EXPECT_DEPTH;
-+  endfunction
-+
++               command_count - case_command_count, expected_count - section_end[directed_section - 1]);
+   endtask
+ 
+   // Cases that a run replays after its own
+@@ -277,6 +304,58 @@
+                command_count - first_command, section_end[index] - section_end[index - 1]);
+   endtask
+ 
 +  // Both files are needed, since the locked status files expect 0 in byte 11 and in byte 1 bit 5
-+  task automatic load_clipped();
++  task automatic load_clipped(int index);
 +    string folder;
-+    folder = {eco_cases, "/", test_name, "/"};
++    folder = {eco_cases, "/", section_name[index], "/"};
 +    if (!file_exists({folder, "clipped.hex"}) || !file_exists({folder, "clipped_mask.hex"})) begin
 +      fail($sformatf("no clipped.hex or clipped_mask.hex in %s", folder));
 +      finish_run();
 +    end
-+    $readmemh({folder, "clipped.hex"}, clipped_value);
-+    $readmemh({folder, "clipped_mask.hex"}, clipped_mask);
++    $readmemh({folder, "clipped.hex"}, clipped_value, section_status[index]);
++    $readmemh({folder, "clipped_mask.hex"}, clipped_mask, section_status[index]);
 +  endtask
 +
-+  // Appended behind the case's end command, with its expected beats behind the case's
++  // Appended behind the last case section's end command, with its expected beats behind that section's
 +  int case_command_count = 0;
 +
 +  task automatic load_directed_phase();
 +    string folder;
 +    folder = {eco_cases, "/", test_name, "_eco/"};
 +    case_command_count = command_count;
-+    section_end[1] = expected_count;
 +    if (!file_exists({folder, "commands.hex"})) begin
 +      if (test_name inside {"pivot", "invalid", "ring"})
 +        fail($sformatf("no directed phase %scommands.hex", folder));
 +      return;
 +    end
-+    sections = 2;
++    if (sections == SECTION_LIMIT) begin
++      fail($sformatf("no section left for the directed phase of run %s", test_name));
++      return;
++    end
++    directed_section = sections;
++    section_name[sections] = {test_name, "_eco"};
++    sections++;
 +    $readmemh({folder, "commands.hex"}, commands, command_count);
 +    if (file_exists({folder, "expect.hex"}))
 +      $readmemh({folder, "expect.hex"}, expected, expected_count);
@@ -141,18 +128,15 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
 +    if (command_count == case_command_count)
 +      fail($sformatf("%scommands.hex has no end within %0d commands", folder, COMMAND_DEPTH));
 +    expected_count = expected_end(expected_count);
-+    section_end[1] = expected_count;
-   endtask
- 
-+  // Expected beats of the running section
-+  function automatic int section_limit();
-+    return section < sections ? section_end[section] : expected_count;
-+  endfunction
++    section_end[directed_section] = expected_count;
++    if (expected_count % BLOCK_BEATS != 0)
++      fail($sformatf("%sexpect.hex ends within a block", folder));
++  endtask
 +
-   // BENCH PHASES
-   // Appended to the case commands, with a set and reports of their own
-   localparam int PHASE_SLOT = 24;
-@@ -237,6 +323,11 @@
+   // Expected beats of the running section
+   function automatic int section_limit();
+     return section < sections ? section_end[section] : expected_count;
+@@ -295,6 +374,11 @@
    localparam int STALE_RESET_FIRST = 241;    // core cycles from the solve beat, 17 before the fill's last operation
    localparam int STALE_RESET_STEPS = 24;
  
@@ -164,7 +148,7 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
    int case_commands = 0;
  
    function automatic void add_command(logic [7:0] op, logic [87:0] argument = '0);
-@@ -402,6 +493,33 @@
+@@ -460,6 +544,33 @@
          end
          add_command(OP_IDLE, BLOCK_BEATS);
        end
@@ -198,7 +182,7 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
        default: ;
      endcase
      if (command_count != case_commands)
-@@ -761,21 +879,105 @@
+@@ -819,24 +930,105 @@
      captures_checked++;
      check_output_wait(taken_before, got, label);
      if (index < 0) begin
@@ -206,20 +190,20 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
 -        fail($sformatf("%s: byte 0 %02h, bytes 23-11 %026h, expected 5a and 0", label, got[7:0], got[191:88]));
 +      if (snapshots_taken != taken_before)
 +        check_bench_capture(got, label);
-+      return;
-+    end
-+    if (index >= STATUS_DEPTH || section >= sections) begin
-+      fail($sformatf("capture index %0d beyond the status file, or after the directed phase", index));
        return;
      end
--    if (index >= STATUS_DEPTH) begin
--      fail($sformatf("capture index %0d beyond the status file", index));
-+    if (section == 0)
-+      check_case_capture(index, got);
-+    else
+     if (index >= SECTION_CAPTURES || section >= sections) begin
+       fail($sformatf("capture index %0d beyond the status entries of a section, or after the last section", index));
+       return;
+     end
+-    check_case_capture(section_status[section] + index, got);
++    if (section == directed_section)
 +      check_directed_capture(index, got);
-+  endtask
-+
++    else
++      check_case_capture(section_status[section] + index, got);
+   endtask
+ 
+-  // Bytes 9 and 10 are checked against the waits seen, not against the file
 +  // CLIPPED FLAG AND LAYOUT REVISION
 +  int  clipped_compared = 0;               // captures whose clipped bit is compared with the model
 +  int  clipped_set = 0;
@@ -232,7 +216,7 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
 +  int  bench_clipped_open = 0;
 +
 +  // Bytes 9 and 10 are checked against the waits seen, byte 11 and byte 1 bit 5 against the clipped files
-+  task automatic check_case_capture(int index, logic [191:0] got);
+   task automatic check_case_capture(int index, logic [191:0] got);
 +    logic [7:0] mask;
 +    for (int k = 0; k < SEGMENT_BYTES; k++) begin
 +      mask = status_mask[index][8 * k +: 8];
@@ -254,8 +238,8 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
 +    mask = clipped_mask[index];
 +    if ($isunknown({value, mask}) || value[7:1] != 7'd0 || mask[7:1] != 7'd0) begin
 +      fail($sformatf("capture %0d has no entry in clipped.hex and clipped_mask.hex", index));
-       return;
-     end
++      return;
++    end
 +    seen = {got[8 * REVISION_BYTE +: 8], 7'd0, got[CLIPPED_BIT]};
 +    if (((seen ^ value) & mask) !== 16'h0000)
 +      fail($sformatf("capture %0d: byte 11 %02h and clipped bit %b, expected %02h and %b under mask %04h", index,
@@ -269,8 +253,7 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
 +      clipped_open++;
 +    end
 +  endtask
- 
--    // Bytes 9 and 10 are checked against the waits seen, not against the file
++
 +  task automatic check_directed_capture(int index, logic [191:0] got);
 +    logic [191:0] value;
 +    logic [191:0] mask;
@@ -312,7 +295,7 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
    endtask
  
    function automatic int output_wait_status();
-@@ -808,6 +1010,7 @@
+@@ -869,6 +1061,7 @@
    bit  reference_compare = 1'b0;           // one block after each core reset must repeat it
    int  reference_beats = 0;
    int  reference_wrong = 0;
@@ -320,7 +303,7 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
  
    function automatic int max_magnitude(int peak, logic signed [15:0] part);
      int magnitude;
-@@ -835,6 +1038,8 @@
+@@ -896,6 +1089,8 @@
                         reference_block[phase_beats][131:128], reference_block[phase_beats][127:0]));
        block_failed = 1'b1;
        reference_wrong++;
@@ -329,27 +312,7 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
      end
    endtask
  
-@@ -857,8 +1062,8 @@
-     if (phase_running) begin
-       check_phase_beat();
-       phase_beats++;
--    end else if (expect_index >= expected_count) begin
--      fail($sformatf("precoder beat %0d beyond the %0d expected", pc_beats, expected_count));
-+    end else if (expect_index >= section_limit()) begin
-+      fail($sformatf("precoder beat %0d beyond the %0d expected", pc_beats, section_limit()));
-     end else begin
-       entry = expected[expect_index];
-       if ({pc_out_last, pc_out_exp, pc_out_data} !== entry[132:0]) begin
-@@ -902,7 +1107,7 @@
- 
-   // Expected beats of solves up to the tag are dropped, and so is the rest of a partly received block
-   task automatic drop_expected();
--    while (expect_index < expected_count &&
-+    while (expect_index < section_limit() &&
-            (expected[expect_index][143:136] <= drop_tag || expect_index % BLOCK_BEATS != 0)) begin
-       if (expected[expect_index][132]) begin
-         blocks_consumed++;
-@@ -1064,6 +1269,8 @@
+@@ -1125,6 +1320,8 @@
        repeat_queue.delete();
        repeat_position = 0;
        phase_beats = 0;
@@ -358,44 +321,7 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
        if (drop_pending)
          drop_expected();
      end
-@@ -1262,11 +1469,16 @@
-     for (current_command = 0; current_command < command_count; current_command++) begin
-       command = commands[current_command];
-       case (command[95:88])
-+        // The directed phase counts beats, blocks and captures from its own start
-         OP_END: begin
-           idle_clk(1);
--          while (expect_index < expected_count)
-+          while (expect_index < section_limit())
-             next_clk();
--          if (current_command + 1 < command_count)
-+          if (section < sections)
-+            section++;
-+          section_first_beat = expect_index;
-+          section_first_block = blocks_consumed;
-+          if (section == sections && current_command + 1 < command_count)
-             phase_running = 1'b1;
-         end
-         OP_BEAT:
-@@ -1284,7 +1496,7 @@
-           idle_clk(command[31:0]);
-         OP_WAIT_BLOCKS: begin
-           idle_clk(1);
--          while (blocks_consumed < int'(command[31:0]))
-+          while (blocks_consumed < section_first_block + int'(command[31:0]))
-             next_clk();
-         end
-         OP_CORE_RESET:
-@@ -1305,7 +1517,7 @@
-         end
-         OP_WAIT_BEATS: begin
-           idle_clk(1);
--          while (expect_index < int'(command[31:0]))
-+          while (expect_index < section_first_beat + int'(command[31:0]))
-             next_clk();
-         end
-         OP_SCAN_MODE: begin
-@@ -1341,6 +1553,8 @@
+@@ -1408,6 +1605,8 @@
            reference_first = phase_beats;
            reference_recorded = 0;
          end
@@ -404,8 +330,8 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
          OP_REPEAT_BLOCK: begin
            if (reference_recorded != BLOCK_BEATS)
              fail($sformatf("recorded block holds %0d beats, not %0d", reference_recorded, BLOCK_BEATS));
-@@ -1386,6 +1600,9 @@
-              output_waits, output_captures, output_saturated, command_count - case_commands);
+@@ -1456,6 +1655,9 @@
+                sections, sections - 1, section < sections ? section : sections - 1);
      if (reference_compare)
        $display("SUMMARY recorded block: %0d phase beats compared with it, %0d wrong", reference_beats, reference_wrong);
 +    $display("SUMMARY clipped flag: %0d case captures compared with the model (%0d set, %0d left open), %0d directed captures compared (%0d set), %0d bench captures at 0 (%0d left open); layout revision in %0d captures",

@@ -138,6 +138,19 @@ module ullapool_tb;
   int expected_count = 0;
   int expected_blocks = 0;
 
+  // SECTIONS
+  // A host run replays further cases after its own, each from both resets, with its
+  // beats, blocks and captures counted from its own start
+  localparam int SECTION_LIMIT = 8;
+  localparam int SECTION_CAPTURES = 64;      // status entries that one section may use
+  string section_name [SECTION_LIMIT];
+  int sections = 1;
+  int section = 0;
+  int section_end [SECTION_LIMIT];           // expected beats up to the end of each section
+  int section_status [SECTION_LIMIT];        // first status entry of each section
+  int section_first_beat = 0;
+  int section_first_block = 0;
+
   // SCOREBOARD
   int errors = 0;
   int current_command = 0;
@@ -178,9 +191,6 @@ module ullapool_tb;
   endtask
 
   task automatic load_case();
-    string folder;
-    folder = {"tests/cases/", test_name, "/"};
-
     // Unread entries are cleared first, because a random start state fills them otherwise
     for (int i = 0; i < COMMAND_DEPTH; i++)
       commands[i] = '0;
@@ -191,38 +201,86 @@ module ullapool_tb;
       status_mask[i] = '0;
     end
 
-    if (!file_exists({folder, "commands.hex"})) begin
-      fail($sformatf("no command file %scommands.hex", folder));
-      finish_run();
-    end
-    $readmemh({folder, "commands.hex"}, commands);
-    if (file_exists({folder, "expect.hex"}))
-      $readmemh({folder, "expect.hex"}, expected);
-    if (file_exists({folder, "status.hex"}))
-      $readmemh({folder, "status.hex"}, status_value);
-    if (file_exists({folder, "status_mask.hex"}))
-      $readmemh({folder, "status_mask.hex"}, status_mask);
+    section_name[0] = test_name;
+    host_sections();
+    for (int index = 0; index < sections; index++)
+      load_section(index);
 
-    command_count = COMMAND_DEPTH;
-    for (int i = 0; i < COMMAND_DEPTH; i++)
-      if (commands[i][95:88] == OP_END) begin
-        command_count = i + 1;
-        break;
-      end
-    expected_count = EXPECT_DEPTH;
-    for (int i = 0; i < EXPECT_DEPTH; i++)
-      if (expected[i][143:136] == 8'hFF) begin
-        expected_count = i;
-        break;
-      end
     for (int i = 0; i < expected_count; i++)
       if (expected[i][132])
         expected_blocks++;
     if (expected_count % BLOCK_BEATS != 0 || expected_blocks * BLOCK_BEATS != expected_count)
-      fail($sformatf("expect file holds %0d beats in %0d blocks", expected_count, expected_blocks));
+      fail($sformatf("expect files hold %0d beats in %0d blocks", expected_count, expected_blocks));
     $display("test %s: %0d commands, %0d expected beats in %0d blocks, ready %s, seed %0d, clk %0d ps",
              test_name, command_count, expected_count, expected_blocks, ready_mode, seed, clk_period_ps);
   endtask
+
+  // Cases that a run replays after its own
+  function automatic void host_sections();
+    case (test_name)
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void add_section(string name);
+    if (sections == SECTION_LIMIT)
+      $fatal(1, "more than %0d sections in run %s", SECTION_LIMIT, test_name);
+    section_name[sections] = name;
+    sections++;
+  endfunction
+
+  function automatic int expected_end(int first);
+    for (int i = first; i < EXPECT_DEPTH; i++)
+      if (expected[i][143:136] == 8'hFF)
+        return i;
+    return EXPECT_DEPTH;
+  endfunction
+
+  // Each section's commands, beats and status entries go behind those of the one before
+  task automatic load_section(int index);
+    string folder;
+    int first_command;
+    folder = {"tests/cases/", section_name[index], "/"};
+    if (!file_exists({folder, "commands.hex"})) begin
+      fail($sformatf("no command file %scommands.hex", folder));
+      finish_run();
+    end
+    first_command = command_count;
+    section_status[index] = index * SECTION_CAPTURES;
+    $readmemh({folder, "commands.hex"}, commands, first_command);
+    if (file_exists({folder, "expect.hex"}))
+      $readmemh({folder, "expect.hex"}, expected, expected_count);
+    if (file_exists({folder, "status.hex"}))
+      $readmemh({folder, "status.hex"}, status_value, section_status[index]);
+    if (file_exists({folder, "status_mask.hex"}))
+      $readmemh({folder, "status_mask.hex"}, status_mask, section_status[index]);
+
+    command_count = COMMAND_DEPTH;
+    for (int i = first_command; i < COMMAND_DEPTH; i++)
+      if (commands[i][95:88] == OP_END) begin
+        command_count = i + 1;
+        break;
+      end
+    if (command_count == COMMAND_DEPTH && commands[COMMAND_DEPTH - 1][95:88] != OP_END)
+      fail($sformatf("%scommands.hex has no end within %0d commands", folder, COMMAND_DEPTH));
+    for (int i = first_command; i < command_count; i++)
+      if (commands[i][95:88] == OP_RING_CAPTURE && commands[i][15:0] != BENCH_CAPTURE &&
+          int'(commands[i][15:0]) >= SECTION_CAPTURES)
+        fail($sformatf("%scommands.hex captures into entry %0d, beyond the %0d of a section", folder,
+                       commands[i][15:0], SECTION_CAPTURES));
+    expected_count = expected_end(expected_count);
+    section_end[index] = expected_count;
+    if (expected_count % BLOCK_BEATS != 0)
+      fail($sformatf("%sexpect.hex ends within a block", folder));
+    if (index > 0)
+      $display("section %0d %s: %0d commands, %0d expected beats", index, section_name[index],
+               command_count - first_command, section_end[index] - section_end[index - 1]);
+  endtask
+
+  // Expected beats of the running section
+  function automatic int section_limit();
+    return section < sections ? section_end[section] : expected_count;
+  endfunction
 
   // BENCH PHASES
   // Appended to the case commands, with a set and reports of their own
@@ -765,12 +823,15 @@ module ullapool_tb;
         fail($sformatf("%s: byte 0 %02h, bytes 23-11 %026h, expected 5a and 0", label, got[7:0], got[191:88]));
       return;
     end
-    if (index >= STATUS_DEPTH) begin
-      fail($sformatf("capture index %0d beyond the status file", index));
+    if (index >= SECTION_CAPTURES || section >= sections) begin
+      fail($sformatf("capture index %0d beyond the status entries of a section, or after the last section", index));
       return;
     end
+    check_case_capture(section_status[section] + index, got);
+  endtask
 
-    // Bytes 9 and 10 are checked against the waits seen, not against the file
+  // Bytes 9 and 10 are checked against the waits seen, not against the file
+  task automatic check_case_capture(int index, logic [191:0] got);
     for (int k = 0; k < SEGMENT_BYTES; k++)
       if (k != OUTPUT_WAIT_BYTE && k != OUTPUT_WAIT_BYTE + 1 &&
           ((got[8 * k +: 8] ^ status_value[index][8 * k +: 8]) & status_mask[index][8 * k +: 8]) !== 8'h00)
@@ -857,8 +918,8 @@ module ullapool_tb;
     if (phase_running) begin
       check_phase_beat();
       phase_beats++;
-    end else if (expect_index >= expected_count) begin
-      fail($sformatf("precoder beat %0d beyond the %0d expected", pc_beats, expected_count));
+    end else if (expect_index >= section_limit()) begin
+      fail($sformatf("precoder beat %0d beyond the %0d expected", pc_beats, section_limit()));
     end else begin
       entry = expected[expect_index];
       if ({pc_out_last, pc_out_exp, pc_out_data} !== entry[132:0]) begin
@@ -902,7 +963,7 @@ module ullapool_tb;
 
   // Expected beats of solves up to the tag are dropped, and so is the rest of a partly received block
   task automatic drop_expected();
-    while (expect_index < expected_count &&
+    while (expect_index < section_limit() &&
            (expected[expect_index][143:136] <= drop_tag || expect_index % BLOCK_BEATS != 0)) begin
       if (expected[expect_index][132]) begin
         blocks_consumed++;
@@ -1264,9 +1325,15 @@ module ullapool_tb;
       case (command[95:88])
         OP_END: begin
           idle_clk(1);
-          while (expect_index < expected_count)
+          while (expect_index < section_limit())
             next_clk();
-          if (current_command + 1 < command_count)
+          if (section < sections)
+            section++;
+          section_first_beat = expect_index;
+          section_first_block = blocks_consumed;
+          if (section < sections && verbose)
+            $display("section %0d %s starts at cycle %0d", section, section_name[section], cycle);
+          if (section == sections && current_command + 1 < command_count)
             phase_running = 1'b1;
         end
         OP_BEAT:
@@ -1284,7 +1351,7 @@ module ullapool_tb;
           idle_clk(command[31:0]);
         OP_WAIT_BLOCKS: begin
           idle_clk(1);
-          while (blocks_consumed < int'(command[31:0]))
+          while (blocks_consumed < section_first_block + int'(command[31:0]))
             next_clk();
         end
         OP_CORE_RESET:
@@ -1305,7 +1372,7 @@ module ullapool_tb;
         end
         OP_WAIT_BEATS: begin
           idle_clk(1);
-          while (expect_index < int'(command[31:0]))
+          while (expect_index < section_first_beat + int'(command[31:0]))
             next_clk();
         end
         OP_SCAN_MODE: begin
@@ -1384,6 +1451,9 @@ module ullapool_tb;
              rpt_refused, pc_refused, exact_releases, ring_inputs_ignored, errors);
     $display("SUMMARY output waits: %0d cycles seen, %0d captures checked against them, %0d saturated; %0d phase commands",
              output_waits, output_captures, output_saturated, command_count - case_commands);
+    if (sections > 1)
+      $display("SUMMARY %0d sections, the case and %0d replayed after it; the last one started was %0d",
+               sections, sections - 1, section < sections ? section : sections - 1);
     if (reference_compare)
       $display("SUMMARY recorded block: %0d phase beats compared with it, %0d wrong", reference_beats, reference_wrong);
     if (errors == 0)
