@@ -208,6 +208,11 @@ $(BUILD)/place/$(TOP).def: $(BUILD)/place/$(TOP).odb
 early: $(BUILD)/place/$(TOP).def
 	signoff run signoff/$(TOP).toml --early $< -j $(THREADS)
 
+# Bounds of the specification's saturation table that hold for every legal input
+.PHONY: check-bounds
+check-bounds:
+	python3 model/check_bounds.py
+
 check-cases:
 	rm -rf $(BUILD)/cases
 	python3 model/gen_cases.py --out $(BUILD)/cases

@@ -204,3 +204,235 @@ row exponent, and every part leaves as::
 
 The part's value is ``out * 2^-(8 + e_blk)``, and e_blk is sent on
 ``pc_out_exp``.
+
+Saturation
+----------
+
+Every clamp written above as sat, min or a floor is listed here, with the
+bound at which it acts and whether a legal input can reach it. The legal
+inputs are those of the interface notes: weights and loading of 0 to 65535,
+M = 1 to 4, exactly 8 selected ports in every report, and any f0, step,
+window, phase and amplitude field. The bounds of the coefficient, IDFT,
+reciprocal and output rows are enumerated by ``model/check_bounds.py``,
+which fails when one of them no longer holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 36 8 16 16
+
+   * - Unit
+     - Value
+     - Input
+     - Width
+     - Acts beyond
+     - Legal input reaches it
+   * - Coefficients
+     - c, each part
+     - amp times C16 or S16, 11-bit unsigned by 12-bit signed, within
+       2^20, rhe by 10
+     - 12
+     - -2048, 2047
+     - No
+   * - IDFT
+     - H, each part
+     - w_l (16-bit unsigned) times the exact sum of M products c W, each
+       part within 16,777,442, rhe by 26
+     - 16
+     - -2^15, 2^15 - 1
+     - Yes, for w_l of 32768 or more
+   * - Gram
+     - accumulator, each part
+     - running sum of H_i conj(H_j) over the ports, terms within 2^31
+     - 40
+     - -2^39, 2^39 - 1
+     - No
+   * - Gram
+     - A_ij (i > j), each part
+     - rhe(G_ij, 4), G_ij within 2^34
+     - 32
+     - -2^31, 2^31 - 1
+     - No
+   * - Gram
+     - A_ii, real part
+     - rhe(Re G_ii, 4) + lambda * 2^8
+     - 32
+     - 2^31 - 1
+     - No (the imaginary part is exactly 0)
+   * - LDL^H
+     - S_i, each part
+     - column sum acc_i, exact in 52 bits, rhe by 12
+     - 32
+     - -2^31, 2^31 - 1
+     - Yes
+   * - LDL^H
+     - pivot D_j
+     - Re S_j
+     - 31, unsigned
+     - floor of 1
+     - Yes
+   * - LDL^H
+     - L_ij, each part
+     - S_i * r_j (46 bits), rhe by n_j + 2
+     - 16
+     - -2^15, 2^15 - 1
+     - Yes
+   * - Reciprocal
+     - mantissa m (n > 15)
+     - rhe(D, n - 15), D of n + 1 bits
+     - 16, unsigned
+     - 65535
+     - Yes, for n = 16 to 29
+   * - Reciprocal
+     - r
+     - rhe(SEED * e, 14), 14-bit seed by an error of 16368 to 16400
+     - 15, unsigned
+     - 16384
+     - No
+   * - Substitution
+     - forward sum, each part
+     - acc - L_ik z_k, products within 2^39
+     - 40
+     - -2^39, 2^39 - 1
+     - Yes, for k >= 1
+   * - Substitution
+     - z_i, each part
+     - rhe(acc, 12) of the 40-bit sum
+     - 24
+     - -2^23, 2^23 - 1
+     - Yes, for i >= 1
+   * - Substitution
+     - u_i, each part
+     - quotient q = floor(z_i r_i 2^(6 - n_i)) and its increment, 24-bit
+       z by 15-bit r
+     - 24
+     - q >= 2^23 - 1 or q < -2^23
+     - Yes
+   * - Substitution
+     - back sum, each part
+     - acc - conj(L_ki) y_k, products within 2^39
+     - 40
+     - -2^39, 2^39 - 1
+     - Yes
+   * - Substitution
+     - y_i, each part
+     - rhe(acc, 12) of the 40-bit sum
+     - 24
+     - -2^23, 2^23 - 1
+     - Yes
+   * - Output
+     - e_row
+     - least redundant sign bits over 16 parts, 0 to 23
+     - 4, unsigned
+     - 15
+     - Yes
+   * - Output
+     - staged part
+     - rhe(v, 8 - e_row) of a 24-bit y
+     - 16
+     - 2^15 - 1
+     - Yes, for e_row <= 7
+   * - Output
+     - out part
+     - rhe(staged, e_row - e_blk) of a 16-bit staged part
+     - 16
+     - -2^15, 2^15 - 1
+     - No
+
+Bounds that always hold
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Coefficients. The amplitude is at most 1024 (REF[0] and DIFF[0]), and no
+entry of C16 or S16 exceeds 1024 in magnitude. A part of ``amp * C16`` is then
+within 2^20, and rhe by 10 leaves at most 1024 in magnitude. The SCI
+coefficient 1024 + j0 lies in the same range. sat12 never acts, and the
+coefficient converter has no clamp for that reason.
+
+Gram. A part of H lies in [-2^15, 2^15 - 1] whatever the weight, because the
+weight is applied before sat16. A part of a term (``ac + bd`` or ``bc - ad``)
+is therefore at most 2^31 in magnitude. Every report selects exactly 8 ports,
+and the IDFT leaves the other 24 at zero, so a Gram sum has at most 8 nonzero
+terms and every partial sum lies within 2^34. Even 32 nonzero terms would stay
+within 2^36, well below 2^39, so sat40 never acts. After rhe by 4 a part lies
+within 2^30. The loading adds at most 65535 * 2^8 on the diagonal, for at most
+2^30 + 2^24 - 2^8, so neither sat32 acts. The imaginary part of
+``H_i[P] conj(H_i[P])`` is ``ba - ab = 0`` at every port, so the diagonal's
+imaginary sum is exactly 0, and A_ii is real without a clamp.
+
+Newton result. From a seed y the step gives ``y (2 - m y)``, which is
+``(1 - (1 - m y)^2) / m`` and never exceeds 1/m. Before rounding, r therefore
+cannot pass ``2^29 / m``, which is at most 16384. We enumerate all 32768
+mantissas with both roundings. r lies in [8192, 16384] and equals 16384 only
+for m = 32768 and 32769, so the min never changes a value.
+
+Alignment. The shift ``e_row - e_blk`` is never negative. A shift of 0 leaves
+the staged part as it is. For a shift k of 1 or more, a staged part in
+[-2^15, 2^15 - 1] divided by 2^k lies in [-2^14, 2^14 - 2^-k] and rounds to at
+most 2^14 in magnitude, so sat16 never acts.
+
+Clamps that legal inputs reach
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+IDFT. A part of ``c W`` reaches 16,777,442, a little above 2^24, since the
+magnitudes of c and W can exceed 1024 and 16384 slightly. The fields of each
+basis vector are free, so we enumerate the largest sum over f, window and M.
+A positive part saturates from w_l = 65535 for M = 2, 43690 for M = 3 and
+32768 for M = 4, and a negative part from 43691 for M = 3 and 32769 for
+M = 4. No weight saturates M = 1. The clamp therefore needs a weight of 2.0
+or more and a port whose basis terms add in phase. At f = 0 with every field
+of a port at ra = 0, da = 0 and phase 0, each term is exactly 2^24, and
+H = w_l for M = 4.
+
+LDL^H column value. Column 0 gives S_i = A_i0 exactly. Later columns subtract
+``E_ik conj(L_jk)``, with parts of L up to 8 and of E up to 2^31, so S can pass
+2^31. This needs factors that saturate and no longer cancel the column, after
+which the error grows from column to column. It takes a near-singular Gram at
+low loading. The model reaches it with eight layers rebuilt from one report,
+with weights alternating between 1024 and 65535 and a loading of 64 or less.
+
+Pivot floor. Re S_j is below 1 when column j has nothing left over. A zero
+weight with zero loading gives A_jj = 0. Two layers from the same report with
+equal weights and zero loading leave rounding noise of either sign. With
+unequal copies, saturated factors can drive Re S_j far below zero, and the
+model shows this with a loading of up to 64 as well.
+
+Factor. L_ij saturates when a part of S_i / D_j reaches 8. A pivot at the
+floor has n = 0 and r = 16384, so ``L = sat16(S_i * 2^12)`` saturates as soon
+as a part of S_i is 8 or more, or -9 or less. Otherwise it needs a layer more
+than eight times stronger than the residual of the pivot's layer, such as a
+weak layer (w_j below w_i / 8) ahead of a stronger one rebuilt from the same
+report, at low loading.
+
+Mantissa. For n > 15, ``rhe(D, n - 15)`` is 2^16 exactly when
+D >= 2^(n+1) - 2^(n-16), so the min acts on the top 2^(n-16) values of each
+exponent, from D = 131071 for n = 16 to [2^31 - 2^14, 2^31 - 1] for n = 30.
+Without it the table index would wrap to 0. The pivot never exceeds A_jj,
+because each term subtracted from it, ``Re E_jk Re L_jk + Im E_jk Im L_jk``,
+is zero or positive (every part of L has the sign of the same part of E). D is
+thus at most 2^30 + 2^24 - 2^8, and the window of n = 30 is out of reach.
+Column 0 alone reaches the other windows, since ``D_0 = rhe(Re G_00, 4) +
+lambda * 2^8`` can be placed in any of them by the weight of layer 0 and the
+loading. For example, eight ports at 32767 + j32767 (M = 4, phase 2, f = 0,
+w_0 = 65535) and lambda = 224 give D_0 = 2^30 - 2^13 + 1 with n = 29.
+
+Substitution. The first forward subtraction cannot saturate, since
+z_0 = 16 h_0 lies within 2^19 and a part of L_i0 z_0 within 2^35. A later
+product reaches 2^39 in a part once L and z are near full scale, and a
+single product can then saturate either 40-bit sum. The quotient of u is
+about ``z_i / D_i`` in value (``u = z 2^20 / D`` in integers), so u is clamped
+once a part of that ratio reaches 128. All five clamps follow from small
+pivots and saturated factors, that is from zero or low loading with a weak,
+repeated or nearly dependent layer. The pattern given for the column value
+reaches all of them in the model.
+
+Row exponent. The cap of 15 acts on every row whose parts all lie in
+[-128, 127], for example the zero row of a port that no layer selects. It only
+limits the left shift of staging to 7, which is exact.
+
+Staging. In a row with exponent e_row every part lies in
+[-2^(23 - e_row), 2^(23 - e_row) - 1]. For e_row >= 8 the shift is zero or to
+the left, and the result fits 16 bits. For e_row <= 7 the low end maps to
+-2^15 exactly, but a part of 2^(23 - e_row) - 2^(7 - e_row) or more rounds up
+to 2^15 and is clamped to 2^15 - 1. The clamp thus acts on the top
+2^(7 - e_row) values of the range, 128 values for e_row = 0 down to the single
+value 65535 for e_row = 7. A y saturated at 2^23 - 1 gives e_row = 0 and is
+always clamped here. An unsaturated part can land in the window as well.

@@ -25,6 +25,7 @@ step() {
 # MODEL AND BENCH
 step model python3 model/test_model.py
 step cases make check-cases
+step bounds make check-bounds
 
 # RELEASE 1.4 SOURCES
 # The patches applied to a copy of the sources and the cases regenerated
