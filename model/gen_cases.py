@@ -1,4 +1,5 @@
 import argparse
+import importlib
 import os
 import random
 import sys
@@ -353,6 +354,13 @@ def search(rng, candidate, accept, tries=2000):
 
 def with_slot(report, slot):
     return Report(**{**report.__dict__, "slot": slot})
+
+
+def directed(module, function):
+    # The directed generators build on this module's Case, so they are imported when their run is made
+    def run(lanes):
+        return getattr(importlib.import_module(module), function)(lanes)
+    return run
 
 
 # RUNS
@@ -900,6 +908,7 @@ RUNS = {
     "invalid": run_invalid,
     "pivot": run_pivot,
     "stall": run_stall,
+    "drain": directed("gen_drain", "run_drain"),
     "random": run_random,
     "ring": run_ring,
 }

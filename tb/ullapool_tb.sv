@@ -22,9 +22,9 @@ module ullapool_tb;
   localparam logic [7:0] OP_RESET_LATER = 8'h0D;
   localparam logic [7:0] OP_BEAT_AT_RELEASE = 8'h0E;
   localparam logic [7:0] OP_SCAN_MODE = 8'h0F;
+  localparam logic [7:0] OP_HOLD_OUTPUT = 8'h10;       // pc_out_ready held low while the argument is 1
 
   // Bench phases only, never in a case file
-  localparam logic [7:0] OP_HOLD_OUTPUT = 8'h10;
   localparam logic [7:0] OP_WAIT_PHASE_BEATS = 8'h11;
   localparam logic [7:0] OP_EXPECT_OUTPUT_WAIT = 8'h12;
   localparam logic [7:0] OP_CAPTURE_ONLY = 8'h13;
@@ -218,6 +218,7 @@ module ullapool_tb;
   // Cases that a run replays after its own
   function automatic void host_sections();
     case (test_name)
+      "ring": add_section("drain");
       default: ;
     endcase
   endfunction
