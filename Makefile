@@ -244,6 +244,7 @@ clean:
 
 include eco/eco.mk
 include eco/cases.mk
+include tools/clips.mk
 ifeq ($(GRADE),)
 include flow/ullapool_1200/grade.mk
 include flow/ullapool_4lane/derivative.mk
