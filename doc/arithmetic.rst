@@ -364,6 +364,11 @@ cannot pass ``2^29 / m``, which is at most 16384. We enumerate all 32768
 mantissas with both roundings. r lies in [8192, 16384] and equals 16384 only
 for m = 32768 and 32769, so the min never changes a value.
 
+Scale step. The lanes form ``z_i r_i`` in the same 40-bit accumulator as the
+sums, as one product from a zero start. r_i is real and at most 2^14, and a
+part of z_i is at most 2^23 in magnitude, so a part of the product is within
+2^37 and the accumulator's saturation never acts in this step.
+
 Alignment. The shift ``e_row - e_blk`` is never negative. A shift of 0 leaves
 the staged part as it is. For a shift k of 1 or more, a staged part in
 [-2^15, 2^15 - 1] divided by 2^k lies in [-2^14, 2^14 - 2^-k] and rounds to at
