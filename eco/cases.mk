@@ -30,3 +30,17 @@ eco-search: eco-sources
 	  --out $(ECO_SEARCH)/repeated_layer.py | tee $(ECO_SEARCH)/survey_u.log
 	python3 eco/search/compare.py $(ECO_SRC)/model/gen_cases.py $(ECO_SEARCH)/forward_clip_table.py \
 	  $(ECO_SEARCH)/shared_ports.py $(ECO_SEARCH)/repeated_layer.py
+
+# SATURATION SEARCH
+# Not run by CI. The search writes the solves of the saturation cases in the form of the generator,
+# and they must equal its tables. About 15 seconds.
+SATURATION_SEARCH = $(BUILD)/saturation
+
+.PHONY: saturation-search
+
+saturation-search:
+	rm -rf $(SATURATION_SEARCH)
+	mkdir -p $(SATURATION_SEARCH)
+	timeout $(SEARCH_MINUTES)m python3 model/search_saturation.py --out $(SATURATION_SEARCH)/found.py \
+	  | tee $(SATURATION_SEARCH)/search.log
+	python3 eco/search/compare.py model/gen_saturation.py $(SATURATION_SEARCH)/found.py

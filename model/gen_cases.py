@@ -908,6 +908,8 @@ RUNS = {
     "invalid": run_invalid,
     "pivot": run_pivot,
     "stall": run_stall,
+    "saturate_rows": directed("gen_saturation", "run_rows"),
+    "saturate_factors": directed("gen_saturation", "run_factors"),
     "drain": directed("gen_drain", "run_drain"),
     "random": run_random,
     "ring": run_ring,

@@ -218,6 +218,10 @@ module ullapool_tb;
   // Cases that a run replays after its own
   function automatic void host_sections();
     case (test_name)
+      "exponents": begin
+        add_section("saturate_rows");
+        add_section("saturate_factors");
+      end
       "ring": add_section("drain");
       default: ;
     endcase

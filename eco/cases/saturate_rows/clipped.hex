@@ -1,0 +1,2 @@
+1400
+1401

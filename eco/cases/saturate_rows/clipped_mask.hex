@@ -1,0 +1,2 @@
+ff01
+ff01
