@@ -1,8 +1,10 @@
 # Saturation cycles of every narrowing in the runs of a bench, with the clip probe bound into the
 # design, in the simulator. CLIP_TESTS limits the runs to those named; a name that is no run of the
-# bench runs the case folder tests/cases/NAME with CLIP_CASE_ARGS.
+# bench runs the case folder tests/cases/NAME with CLIP_CASE_ARGS. The table fails unless every
+# narrowing saturates but those listed in CLIP_EXPECT; CLIP_EXPECT= turns that check off.
 CLIP_TESTS ?=
 CLIP_CASE_ARGS ?= +ready=always
+CLIP_EXPECT ?= scripts/clips/unreachable.txt
 
 # clip_table DESIGN SOURCES OUT BIND LANES: each chosen run of the bench with the probe, then the table.
 # A run that fails, times out or never reaches BENCH PASS stops the target.
@@ -25,7 +27,8 @@ define clip_table
 	    grep -q '^BENCH PASS' $(3)/runs/$$name.log || { grep -v "^CLIP" $(3)/runs/$$name.log | tail -5; exit 1; }; \
 	    echo $(3)/runs/$$name.log >> $(3)/logs.txt; \
 	  done; } < $(3)/runs.txt
-	python3 scripts/clips/clip_table.py --lanes $(5) $$(cat $(3)/logs.txt) > $(3)/clips.txt.new
+	python3 scripts/clips/clip_table.py --lanes $(5) $(if $(CLIP_EXPECT),--expect $(CLIP_EXPECT)) \
+	  $$(cat $(3)/logs.txt) > $(3)/clips.txt.new || { tail -5 $(3)/clips.txt.new; exit 1; }
 	mv $(3)/clips.txt.new $(3)/clips.txt
 	cat $(3)/clips.txt
 endef
