@@ -1017,8 +1017,10 @@ Saturation reach and the drain mutant (release 1.7)
 ---------------------------------------------------
 
 Release 1.7 is test work on the bench of all four levels. The rows below
-are the gaps that it is to close. Their state is that of the development
-build at the first commit of 1.7; none is closed yet.
+are the gaps that it set out to close and what its runs found. The reach
+figures are cycles over all runs of a bench, from ``make clips`` (two
+lanes, on the 1.4 sources) and ``make l4-clips`` (four lanes), as recorded
+in the release 1.7 run record.
 
 .. list-table::
    :header-rows: 1
@@ -1030,45 +1032,72 @@ build at the first commit of 1.7; none is closed yet.
      - Fix
      - Run
    * - V-1
-     - At four lanes the bench saturates a z value in lane 1 alone (two
-       cycles, in ``test=pivot``). The clip probe of the derivative
-       counts 0 z cycles in lanes 0, 2 and 3 over all twelve runs.
+     - At four lanes the bench saturated a z value in lane 1 alone (one
+       cycle, in ``test=pivot``), and at two lanes only in lane 1. Hand
+       mutants that remove the z clamp of one lane and part pass all twelve
+       runs, in every lane at two lanes and outside lane 1 at four.
      - medium
-     - Open: directed cases that saturate z in every lane, in each part,
-       at two and four lanes.
-     - ``make l4-clips`` (runs/release_1_7.rst, Reach today).
+     - Closed: the case ``saturate_rows`` (one report in all eight layers
+       at spread weights with no loading, on ports of every lane) saturates
+       z, u, y and both lane sums in both parts in every lane at either
+       size. The ``exponents`` run replays it as a section.
+     - ``make clips``, ``make l4-clips``: z 19 to 22 cycles a lane and part
+       at two lanes, 9 to 13 at four. Every lane mutant fails it.
    * - V-2
-     - No run saturates a Gram result (sat32) or a lane's 40-bit
-       accumulator sum, in any lane, at four lanes (0 cycles of each over
-       all runs).
+     - No run saturated a Gram result or a lane's 40-bit sum in any lane.
      - medium
-     - Open: directed cases from the model with large equal layers.
-     - ``make l4-clips``.
+     - Closed: the Gram result, the Gram's 40-bit sum and the diagonal with
+       the loading can not saturate for any legal input, since every layer
+       has 8 ports and a Gram part stays within 2^34 (arithmetic notes,
+       Saturation). The forward and back sums saturate in every lane and
+       part in ``saturate_rows``.
+     - ``make l4-clips``: forward sum 1 to 8, back sum 35 to 65 cycles a
+       lane and part at four lanes; Gram rows 0, as derived.
    * - V-3
-     - The reach of every other narrowing (LDL^H column value and factor,
-       reciprocal mantissa and Newton clamp, IDFT element, unpacker
-       coefficient, output stage staging and alignment) is neither
-       measured by a probe nor derived in the specification, at either
-       size.
+     - The reach of every other narrowing was neither measured by a probe
+       nor derived in the specification, at either size.
      - medium
-     - Open: the inventory of narrowings in the arithmetic notes, the
-       probe extended to each, and a derivation or a run for each.
-     - None yet.
+     - Closed: the arithmetic notes list every narrowing with its bound
+       and derive the six that never act (``make check-bounds``). The probe
+       covers each of them, and ``saturate_factors`` reaches the channel
+       element, the column value, the factor, the pivot floor, the
+       reciprocal's mantissa clamp and the staged output, which no run
+       reached before for the column value and the mantissa.
+     - ``make clips``, ``make l4-clips``: every row that the notes mark
+       reachable is reached at both sizes, and every row that they derive
+       as unreachable reads 0.
    * - V-4
-     - No clip table exists for the two-lane block: the probe is bound to
-       the derivative's top alone.
+     - No clip table existed for the two-lane block.
      - low
-     - Open: the probe bound to either top and a base-block target.
-     - None yet.
+     - Closed: one probe source bound into either top
+       (``scripts/clips``) and the target ``make clips``.
+     - ``make clips``.
    * - V-5
      - The control mutant that drains a subband's first pass without the
-       staging side's ready (matrix array, line 702) survives at four
-       lanes, and no run holds ``pc_out_ready`` low for about 1,420
-       cycles with three subbands in flight. The drain probe reaches the
-       wait only with a hold that no bench run applies.
+       staging side's ready (matrix array, line 702 of the 1.4 sources)
+       survives at four lanes, and no run held ``pc_out_ready`` low for
+       about 1,420 cycles with three subbands in flight.
      - medium
-     - Open: the mutant's effect at the ports in every state in which it
-       acts, and the sustained run.
-     - The sign-off's ``mutants`` on the derivative (29 of 30 and 19 of
-       20 in release 1.6).
-
+     - Kept as a survivor, equivalent at the ports as far as the
+       specification goes. The output stage takes a row only with
+       ``st_row_ready``, which implies the staging side's ready, so the
+       mutant writes nothing early and loses, repeats or alters no beat.
+       It only lets the drain start one cycle earlier once the staging SRAM
+       frees, which moves later port events earlier, and the interface
+       notes fix no such delay (they now say so). The case ``drain`` holds
+       ``pc_out_ready`` for 1,500 and 2,900 cycles in that state at either
+       size and compares every beat; the ``ring`` run replays it.
+     - The mutant simulated with and without the case at two and four
+       lanes (release 1.7 run record, The drain mutant).
+   * - V-6
+     - The derivative's patched sources are made again when the 1.4
+       ``design.json`` changes, not when the 1.4 sources do. In a kept
+       build folder a change of the bench or the cases alone left the
+       derivative's bench as it was, and it then failed on cases that no
+       longer existed.
+     - low
+     - Open: the derivative's source stamp should take the 1.4 source
+       stamp as an input. The flow's make files are frozen in this
+       release, so the fix waits for the next one. CI and the release build
+       start from an empty build folder and are not affected.
+     - Seen in the development build while the sections were added.

@@ -176,6 +176,12 @@ cycle. A stall of any length on ``pc_out_ready`` holds the beat on the port;
 the solver stages the next subband in the other staging SRAM meanwhile, with
 its own row exponents, and then waits.
 
+The order and content of the beats do not depend on the stall. The delay from
+the end of a stall, or from any other event, to the next beat is not fixed:
+the cycle in which the first beat of the next block leaves can differ by a
+cycle or more between implementations of this specification, and a testbench
+or a weight memory must not depend on it.
+
 Configuration ring
 ------------------
 

@@ -32,8 +32,8 @@ step bounds make check-bounds
 step eco-cases make check-eco-cases
 
 # RELEASE 1.6 DERIVATIVE
-# The four-lane derivative's lock, its patched sources and bench, its flow from synthesis through
-# placement, and the checks of the placed layout. It runs beside the base block's steps to keep CI
+# The four-lane derivative's lock, its patched sources and bench, the saturation reach of both
+# sizes, its flow from synthesis through placement, and the checks of the placed layout. It runs beside the base block's steps to keep CI
 # within its time. It starts once the 1.4 sources stand, and the grade's steps wait for it, since
 # both makes renew the stamp of those sources.
 derivative() {
@@ -43,6 +43,8 @@ derivative() {
     step l4-sources make l4-sources
     step l4-function signoff run signoff/ullapool_4lane.toml --only lock,design,bench,coverage,mutants \
         --out build/signoff/ullapool_4lane_function
+    step clips make clips
+    step l4-clips make l4-clips
     step l4-place make l4-place
     step l4-floorplan make l4-check-floorplan
     step l4-equivalence make l4-equivalence

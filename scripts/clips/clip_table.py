@@ -128,11 +128,29 @@ def read_run(path, lanes_wanted):
     return Run(path.stem, lane_count, counts, checks, loaded)
 
 
+def read_unreachable(path):
+    names = set()
+    known = {name for name, _, _ in NARROWINGS}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        text = line.split("#")[0].strip()
+        if not text:
+            continue
+        if text not in known:
+            fail(f"{path}:{number}: no narrowing {text}")
+        names.add(text)
+    if not names:
+        fail(f"{path}: no narrowing listed")
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser(description="Saturation cycles by run, narrowing, lane and part")
     parser.add_argument("logs", nargs="+", type=Path, help="one log per bench run, named after its test")
     parser.add_argument("--lanes", type=int, help="lane count of the top that the runs simulate")
+    parser.add_argument("--expect", type=Path,
+                        help="narrowings that never saturate, one a line; every other row must saturate")
     args = parser.parse_args()
+    unreachable = read_unreachable(args.expect) if args.expect else None
 
     runs = [read_run(path, args.lanes) for path in args.logs]
     tests = [run.test for run in runs]
@@ -191,6 +209,22 @@ def main():
     print()
     print(f"{never} of {len(keys) - absent} rows never saturate ({absent} loading rows of lanes without the loading "
           f"left out)")
+
+    # EXPECTED REACH
+    # A narrowing that the arithmetic notes derive as unreachable must read 0 in every row, and
+    # every other row must saturate in some run
+    if unreachable is None:
+        return
+    missed = [key for key in keys if key[0] not in unreachable and reach[key] == 0
+              and not (key[0] == "loading" and loaded[key[1]] == 0)]
+    broken = [key for key in keys if key[0] in unreachable and reach[key] != 0]
+    for name, lane, part in missed:
+        print(f"MISSED {name} lane {lane} {part}: no run saturates it")
+    for name, lane, part in broken:
+        print(f"REACHED {name} lane {lane} {part}: saturates, but is listed as unreachable")
+    if missed or broken:
+        fail(f"{len(missed)} reachable rows never saturate, {len(broken)} unreachable rows saturate")
+    print(f"reach as expected: every row saturates but those of {len(unreachable)} unreachable narrowings")
 
 
 if __name__ == "__main__":
