@@ -1101,3 +1101,17 @@ in the release 1.7 run record.
        release, so the fix waits for the next one. CI and the release build
        start from an empty build folder and are not affected.
      - Seen in the development build while the sections were added.
+   * - V-7
+     - The new cases saturate the column value S only at its negative
+       bound, and no run takes the factor's branch for a quotient of
+       exactly 32767 (LDL^H unit, lines 293 and 211, the two LDL^H
+       branches that coverage still lists). Both are reachable. A model
+       search found a solve for each: one report in every layer with one
+       layer turned by a half or quarter period of its window, which turns
+       a negative S into a positive one, and a weak layer with two copies
+       about 8.2 times stronger whose column-0 quotient is exactly 32767
+       and rounds up.
+     - low
+     - Open: the two solves as a further case. They were found after the
+       release build had started, so they wait for the next release.
+     - Sign-off coverage of the release 1.7 build (runs/release_1_7.rst).
