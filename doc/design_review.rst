@@ -1114,4 +1114,5 @@ in the release 1.7 run record.
      - low
      - Open: the two solves as a further case. They were found after the
        release build had started, so they wait for the next release.
-     - Sign-off coverage of the release 1.7 build (runs/release_1_7.rst).
+     - Sign-off coverage of the release 1.7 build (release 1.7 run record,
+       Coverage and mutants).
