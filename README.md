@@ -538,11 +538,11 @@ integration notes, README and records are those of that commit.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking testbench and our own SRAM models |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/cases/` | bench cases generated from the model |
+| `tests/cases/` | bench cases generated from the model, among them the saturation and drain cases that host runs replay as sections |
 | `eco/` | the release 1.4 patches, the metal-only change, its cases, searches and fault, and the make rules of a functional or metal-only ECO |
 | `constraints/` | SDC for the modes `func` and `shift`, and in `ullapool_1200/` the 1.2 GHz grade's `func` |
 | `flow/` | one Tcl script per layout stage, and the stage settings; in `ullapool_1200/` the grade's settings, make rules and timing measurement |
-| `scripts/` | the CI driver, the project's own checks, the ECO scripts and the grade's scripts |
+| `scripts/` | the CI driver, the project's own checks, the ECO scripts, the grade's and the derivative's scripts, and the clip probe |
 | `signoff/` | the sign-off configurations of 1.3, 1.4, the 1.2 GHz grade and the four-lane derivative, the locked limits and the open items |
 | `tools/` | synthesis script, tool command lines and tool notes |
 
@@ -556,11 +556,17 @@ on the patched sources, takes the 1.2 GHz grade's flow through placement
 with its lock, floorplan check, equivalence and early check, takes the 1.3
 flow through placement, checks the floorplan rules, proves the placed
 netlist equal to the RTL and runs the sign-off's early check on the placed
-layout.
+layout. Beside these it runs the four-lane derivative's sign-off checks of
+function and its flow through placement, the saturation bounds of the
+specification (`make check-bounds`) and the clip tables of both sizes
+(`make clips`, `make l4-clips`), which fail unless every reachable
+narrowing saturates in every lane and part. Every bench run of CI and of
+`make signoff` replays its sections, so CI runs all the cases of release
+1.7.
 It ends with a line `ci: N passed, N failed`.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the 1.3
-layout, the 1.4 change and the 1.2 GHz grade, and runs the whole sign-off
+layout, the 1.4 change, the 1.2 GHz grade and the four-lane derivative, and runs the whole sign-off
 and the project's own checks on each (`make checks`: reset from unknown, threshold
 mix, clock tree, macro drop, views, abutted pair, scan flush and the frozen
 LEF abstract, on 1.4 also the layer comparison, and on the grade also the
@@ -570,7 +576,9 @@ floorplan check). Other targets: `synth`, `place`, `cts`,
 `check-eco-cases`, `metal-layout`, `metal-signoff`, `metal-checks` and
 `metal-picture`, `eco-search` (not in CI), for release 1.5 `grade-layout`,
 `grade-signoff`, `grade-checks`, `grade-place`, `grade-equivalence`,
-`grade-early` and `grade-picture`, and for a later functional ECO `eco-layout`, `eco-checks`
+`grade-early` and `grade-picture`, for release 1.6 `l4-layout`,
+`l4-signoff`, `l4-checks` and `l4-phases`, for release 1.7 `clips`,
+`l4-clips`, `check-bounds` and `saturation-search` (not in CI), and for a later functional ECO `eco-layout`, `eco-checks`
 and `eco-picture`. Runs use
 eight threads unless `THREADS` says otherwise, and the recorded layouts
 were made at eight.
