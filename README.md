@@ -14,14 +14,21 @@ instance to its east neighbour.
 
 <img src="runs/spares_1_4.png" width="300" alt="Release 1.4: the cells of the layout, with the spares that the metal-only change uses boxed by group"> <img src="runs/layout_1_5.png" width="280" alt="Release 1.5: the routed layout of the 1.2 GHz grade"> <img src="runs/layout_1_6.png" width="320" alt="Release 1.6: the routed layout of the four-lane derivative">
 
-Release 1.7, a verification release, is in progress and not signed off.
-So far the derivative's outline and energy goals are locked limits
-(review item L-5 closed), header comments left four configuration and
-make files, and the cause of the derivative's 24-level `scan_en` tree is
-recorded (`runs/release_1_7.rst`). Open: every saturation reached or
-derived in every lane at two and four lanes, the clip probe on every
-narrowing and on the two-lane block, and the drain mutant of the matrix
-array (review rows V-1 to V-5).
+Release 1.7 is a verification release of all four levels: the RTL,
+constraints, flow and layouts stay those of 9618c1c, and the bench grows.
+Three cases run as sections of existing runs. `saturate_rows` and
+`saturate_factors` saturate every narrowing that a legal input can reach,
+in both parts and in every lane at two and at four lanes, and the
+arithmetic notes derive the seven that none can reach. `drain` holds
+`pc_out_ready` in the state in which the matrix array's drain mutant acts;
+that mutant is equivalent at the ports as far as the specification goes
+and stays a survivor. One clip probe covers every narrowing at both sizes
+(`make clips`, `make l4-clips`), and CI fails when the reach departs from
+the derivation. Release 1.7 is signed off at commit @@COMMIT@@: `make
+signoff` from a clean clone gave **SIGNOFF PASS** on `ullapool`,
+`ullapool_metal`, `ullapool_1200` and `ullapool_4lane`, with every own
+check passing, and the four layouts came out byte for byte as at 9618c1c
+(`runs/release_1_7.rst`). @@RELEASE@@
 
 Release 1.6 is the four-lane derivative: the function of release 1.4 at
 `LANES` = 4, with the top and cell named `ullapool_4lane`, in an outline
@@ -201,23 +208,22 @@ against 87.9 nJ.
   for time; the derivative's rows in `runs/signoff.csv` come from its
   development build, whose layout the release build reproduced byte for
   byte.
-- The four-lane derivative's outline and energy goals stand in its own
-  configuration, as its release asked, not in the locked limits, so the
-  lock does not hold them (review item L-5).
-- The derivative's bench runs the cases of the two-lane model. Every lane
-  saturates a u or y value in at least one run, but a z value saturates
-  only in lane 1, and no run saturates a Gram result or an accumulator sum
-  in any lane (`make l4-clips`). Coverage is counted by module, so it does
-  not show this.
+- The column value of the LDL^H unit saturates only at its negative bound
+  in the bench, and no run takes the factor's branch for a quotient of
+  exactly 32767. A model search found a solve for each after the 1.7
+  build had started, and they wait for the next release (review row V-7).
 - In the derivative the control mutant that lets a subband's first pass
   drain without the staging side's ready (`ullapool_matrix_array.sv` line
-  702) survives: the sign-off catches 19 of 20 control mutants. It only
-  moves every later port event one cycle earlier, and only when both
-  staging SRAMs are still full as the first pass ends, which needs
-  `pc_out_ready` held low for about 1,420 cycles with three subbands in
-  flight; no bench run does that, and the bench does not check the cycle
-  of a beat. The same mutant would survive at two lanes. A better test
-  needs a change to the locked bench, which the release did not allow.
+  702 of the 1.4 sources) survives: the sign-off catches 19 of 20 control
+  mutants. The case `drain` reaches the state in which it acts and shows
+  that it writes nothing early and changes no beat; it only moves later
+  port events one cycle earlier, which the interface notes leave free
+  (review row V-5).
+- The derivative's patched sources follow a change of the 1.4
+  `design.json`, not of the 1.4 sources, so in a kept build folder a
+  change of the bench alone leaves the derivative's bench stale. CI and
+  the release build start empty; the make rule is frozen in 1.7 (review
+  row V-6).
 - The derivative holds 4,058 hold buffers (1.4: 1,260), 2,262 of them on
   the paths into the ring and the configuration core that the 80 ps shift
   offset makes short; the plan had budgeted a few hundred for the offset
@@ -331,6 +337,30 @@ against 87.9 nJ.
 - The sign-off's DRC ran on 59 of the die's 294 windows (on the derivative
   77 of 384), and LVS traced the metal with no device extracted, since
   ASAP7 has no LVS deck.
+
+## Release 1.7
+
+Release 1.7 changes the bench of all four levels and nothing that a layout
+is built from. What changed is in `doc/release_notes.rst`; in short:
+
+- Bench: a run may replay further cases after its own as sections, each
+  from both resets and counted from its own start (`tests/cases`, Sections).
+  `exponents` replays `saturate_rows` and `saturate_factors`, and `ring`
+  replays `drain`. The 1.4 bench patch (`eco/tb.patch`) is rebuilt on this,
+  with its directed phase as the last section, and the derivative's bench
+  patch applies unchanged. `pc_out_ready` holds are now a case command.
+- Cases: `model/gen_saturation.py`, whose two solves
+  `model/search_saturation.py` finds (`make saturation-search`), and
+  `model/gen_drain.py`, registered in the case generator and written to
+  `tests/cases` and, for the 1.4 clipped flag, `eco/cases`.
+- Specification: the arithmetic notes list every narrowing with its bound
+  (Saturation), and `model/check_bounds.py` (`make check-bounds`)
+  enumerates the bounds of those that never act. The interface notes say
+  that the delay from a stall to the next beat is not fixed.
+- Probe: `scripts/clips`, one probe of every narrowing bound into either
+  top, with the tables of `make clips` and `make l4-clips` checked against
+  `scripts/clips/unreachable.txt`.
+- Review: rows V-1 to V-7 of `doc/design_review.rst`.
 
 ## Release 1.6
 
