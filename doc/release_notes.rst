@@ -8,6 +8,30 @@ cell of its own, ``ullapool_4lane``, in an outline of its own. The
 integration notes give the figures of the latest release of each grade and
 of the derivative, and the run records those of each release.
 
+Release 1.7
+-----------
+
+Release 1.7 is a verification release. The RTL, constraints, flow and
+layouts of ``ullapool`` (both grades) and ``ullapool_4lane`` are those of
+release 1.6, and every GDS, LEF, netlist, SPEF and Liberty view is
+unchanged.
+
+Function
+   Unchanged. The interface notes now state that the delay from the end of
+   a ``pc_out_ready`` stall to the next beat is not fixed (Precoder
+   stream).
+
+Verification
+   Three cases run as sections of existing runs on all four levels:
+   ``saturate_rows`` and ``saturate_factors`` saturate every narrowing that
+   a legal input reaches, in both parts and in every lane at two and four
+   lanes, and ``drain`` holds the output while a first pass waits for a
+   staging SRAM. The arithmetic notes list every narrowing with its bound
+   and derive the seven that never act. The clip probe covers every
+   narrowing at both sizes, and CI checks its reach. Coverage and mutants
+   are given by level in the release 1.7 run record. Review rows V-1 to
+   V-7.
+
 Release 1.6
 -----------
 
