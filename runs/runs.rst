@@ -202,6 +202,16 @@ clocks before the clock tree. Hold is at FF once a clock tree exists.
      - 0
      - 113,067
      - 21,007
+   * - `release_1_7`_ (bench grown, all four levels: ``make signoff`` from a clean clone, ``--release`` on ``ullapool`` and ``ullapool_4lane``)
+     - 395bae2
+     - GDS
+     - as 1.3 to 1.6
+     - as 1.3 to 1.6
+     - as 1.3 to 1.6
+     - 0
+     - 0
+     - as 1.3 to 1.6
+     - as 1.3 to 1.6
 
 Whole sign-off runs on the final layout are in `whole_signoff`_, and the
 project's own checks in `own_checks`_. The slack of the eight rows before
@@ -221,7 +231,9 @@ is the flow's own extraction of the 1.3 layout, and the grade's rows the
 sign-off's (the flow read +22.7 ps and +9.0 ps), with its power in
 `release_1_5`_. The 1.6 rows are the four-lane derivative in its own outline, with the
 sign-off's slack (the flow read +25.7 ps and +9.8 ps) and its power in
-`release_1_6`_.
+`release_1_6`_. The 1.7 row rebuilt the four layouts of 1.3 to 1.6 byte for
+byte (but the dates in the GDS) with a grown bench, and every recorded
+figure held (`release_1_7`_).
 
 .. _first_synthesis: first_synthesis.rst
 .. _two_lanes: two_lanes.rst
@@ -239,3 +251,4 @@ sign-off's slack (the flow read +25.7 ps and +9.8 ps) and its power in
 .. _release_1_4: release_1_4.rst
 .. _release_1_5: release_1_5.rst
 .. _release_1_6: release_1_6.rst
+.. _release_1_7: release_1_7.rst
