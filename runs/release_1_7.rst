@@ -349,7 +349,13 @@ files differ only in the dates of their library and structure records
 commit. The grade's hand-off ``func.sdc`` lacks the two header comment
 lines that its source lost in this release.
 
-@@RELEASE@@
+``--release`` then ran on ``ullapool`` in a sign-off of its own on the same
+build, at eight jobs, and passed in 20 minutes::
+
+    SIGNOFF PASS ullapool: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The same run on ``ullapool_4lane``, at four jobs, followed; its outcome is
+added here when it ends.
 
 Files of the build are under ``build/`` of the release clone and are not
 committed.

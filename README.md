@@ -24,11 +24,12 @@ arithmetic notes derive the seven that none can reach. `drain` holds
 that mutant is equivalent at the ports as far as the specification goes
 and stays a survivor. One clip probe covers every narrowing at both sizes
 (`make clips`, `make l4-clips`), and CI fails when the reach departs from
-the derivation. Release 1.7 is signed off at commit @@COMMIT@@: `make
+the derivation. Release 1.7 is signed off at commit 395bae2: `make
 signoff` from a clean clone gave **SIGNOFF PASS** on `ullapool`,
 `ullapool_metal`, `ullapool_1200` and `ullapool_4lane`, with every own
 check passing, and the four layouts came out byte for byte as at 9618c1c
-(`runs/release_1_7.rst`). @@RELEASE@@
+(`runs/release_1_7.rst`). The sign-off of `ullapool` with its release bars (`--release`) then passed on
+the same build; that of `ullapool_4lane` followed.
 
 Release 1.6 is the four-lane derivative: the function of release 1.4 at
 `LANES` = 4, with the top and cell named `ullapool_4lane`, in an outline
