@@ -357,6 +357,9 @@ build, at eight jobs, and passed in 20 minutes::
 The same run on ``ullapool_4lane``, at four jobs, followed; its outcome is
 added here when it ends.
 
+The commits after 395bae2 change the clip table and its expected reach,
+CI and the documents, none of which the build or the bench reads.
+
 Files of the build are under ``build/`` of the release clone and are not
 committed.
 
