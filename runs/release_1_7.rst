@@ -354,8 +354,10 @@ build, at eight jobs, and passed in 20 minutes::
 
     SIGNOFF PASS ullapool: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The same run on ``ullapool_4lane``, at four jobs, followed; its outcome is
-added here when it ends.
+The same run on ``ullapool_4lane`` followed, at four jobs for its memory,
+and passed in 47 minutes::
+
+    SIGNOFF PASS ullapool_4lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The commits after 395bae2 change the clip table and its expected reach,
 CI and the documents, none of which the build or the bench reads.

@@ -28,8 +28,8 @@ the derivation. Release 1.7 is signed off at commit 395bae2: `make
 signoff` from a clean clone gave **SIGNOFF PASS** on `ullapool`,
 `ullapool_metal`, `ullapool_1200` and `ullapool_4lane`, with every own
 check passing, and the four layouts came out byte for byte as at 9618c1c
-(`runs/release_1_7.rst`). The sign-off of `ullapool` with its release bars (`--release`) then passed on
-the same build; that of `ullapool_4lane` followed.
+(`runs/release_1_7.rst`). The sign-offs of `ullapool` and `ullapool_4lane` with their release bars
+(`--release`) then passed on the same build.
 
 Release 1.6 is the four-lane derivative: the function of release 1.4 at
 `LANES` = 4, with the top and cell named `ullapool_4lane`, in an outline
