@@ -69,9 +69,15 @@ whatever the carrier. Two beats can wait in the repeat slice.
 
 - the repeat slice holds two beats because ``rpt_out_ready`` is low,
 - the unpacker's beat buffer is nearly full, while it converts a layer report
-  for this carrier at two coefficients a cycle,
+  for this carrier,
+- for up to seven ``clk`` cycles after the port takes a first beat that cuts
+  an open message,
 - two solve commands wait in the queue,
 - the core is in reset.
+
+The unpacker writes all 16 words of a slot, one a cycle, whatever M, and
+takes at most 24 cycles a report while the IDFT leaves the coefficient store
+free.
 
 Layer report
 ~~~~~~~~~~~~
@@ -121,11 +127,14 @@ Acceptance rules
 
 A message is open from its first beat until its last beat, or until the beat
 count of its header is reached, whichever comes first. A solve command counts
-one beat, and a message of type 2 or 3 stays open until its last beat. Every
+one beat, and a message of type 2 or 3 stays open until its last beat. A
+beats field of 0 or 1 reaches the count at the header, and a field of 0 raises
+the framing flag whether or not the header carries ``rpt_in_last``. Every
 type carries its carrier in bits 4:2. An
 instance acts only on messages whose carrier equals the configured one, and
 only while its core holds a valid configuration. Every other message is
-repeated and otherwise ignored, with no flag.
+repeated and otherwise ignored, and raises no flag however it is framed, but
+beats after its count is reached are stray beats.
 
 ================================================  ==================================================
 case                                              outcome
@@ -148,14 +157,21 @@ clean solve                                       queued; its 8 slots are locked
 ================================================  ==================================================
 
 A report that fails the format or lock check stays open for the framing
-check, so a wrong beat count is flagged as well.
+check, so a wrong beat count is flagged as well. A report that fails the
+format check raises the format flag and not the locked flag. A solve command
+without ``rpt_in_last`` raises the framing flag alone.
+
+A solve runs, and holds its slots, until the IDFT has filled the channel
+buffer of its last subband (status byte 5 bit 2).
 
 A report that passes the format and lock checks clears its slot's valid bit at
 its header, so a report that is later discarded leaves the slot invalid. A
 report that fails either check leaves the slot as it was. Valid is set once the last coefficient word
 of a clean report is in the coefficient store. Messages are handled in stream
 order, so a solve that follows a report for one of its slots sees that slot
-valid.
+valid. The unpacker raises a flag within 1,000 ``clk`` cycles of the beat that
+causes it, and queues a clean solve within 1,000 cycles of its beat, unless a
+solve command ahead of it waits for room in the queue.
 
 After a core reset the unpacker has no open message. Beats before the next
 beat marked first are discarded without a flag, and a complete message that
@@ -210,7 +226,8 @@ byte     field        format    meaning
 
 A cycle with ``ring_in_load`` high copies the segment to the ring's hold set
 when byte 0 is 0xA5. Otherwise the hold set is kept and the check flag is set,
-so a segment shifted by a byte is never used.
+so a segment shifted by a byte is never used. A load in a cycle that also
+shifts copies the segment as it stood before that shift.
 
 Configuration sets
 ~~~~~~~~~~~~~~~~~~
@@ -224,11 +241,14 @@ The configuration passes through three sets:
   subband of a solve.
 
 Every load reaches the shadow set whole. A load during a transfer in flight
-is sent after it, and the later load wins. The core's set-valid flag is set by
+is sent after it, and the later load wins. A transfer reaches the shadow set
+within 8 ``ring_clk`` cycles of its load, or of the end of the transfer that
+it waits for. The core's set-valid flag is set by
 the first transfer after a core reset, and the instance matches no carrier
 until then. The core returns its set-valid level to the ring, and while the
 ring sees it low and holds a loaded set, with no transfer in flight, it sends
-the set again. A core reset of any length is therefore followed by a resend.
+the set again. A core reset of any length is therefore followed by a resend,
+which arrives within 8 ``ring_clk`` cycles of the core leaving reset.
 
 The IDFT applies the weights of the active set as it fills a channel buffer,
 and copies the loading with that buffer. The matrix array uses the loading of
@@ -240,17 +260,21 @@ Status capture
 
 A cycle with ``ring_in_capture`` high asks the core for its status. Within 8
 ``ring_clk`` cycles the segment is replaced by the status below, and the core's
-sticky flags and the ring's check flag are cleared. The ring controller must
-not shift, load or capture again in those 8 cycles.
+sticky flags and the ring's check flag are cleared. A capture must not share
+its cycle with a shift or a load, and the ring controller must not shift, load
+or capture again in those 8 cycles.
 
 =======  ============================================================
 byte     status
 =======  ============================================================
 0        0x5A, so that a load straight after a capture is refused
 1        core flags, below
-2        bit 0 check flag, bit 1 core set-valid as the ring sees it
-3-4      completed solves, low byte first, wraps at 2^16
-5        bits 1:0 queued solves, bit 2 the IDFT holds a solve
+2        bit 0 check flag, bit 1 core set-valid as the ring sees it,
+         bits 7:2 read 0
+3-4      completed solves, low byte first, wraps at 2^16, a solve
+         counted when the last beat of its last block is taken
+5        bits 1:0 queued solves, bit 2 the IDFT holds a solve,
+         bits 7:3 read 0
 6-7      solver wait cycles, low byte first, saturates at 0xFFFF
 8        ``LANES``, the number of matrix-array lanes
 9-10     output wait cycles, low byte first, saturates at 0xFFFF
@@ -430,6 +454,9 @@ solver and streamer, one staging SRAM          the solver fills only a free SRAM
 factor store read and write on one edge        always of different words, since the two ports
                                                are clocked by separate gates; asserted in the RTL
 =============================================  ==================================================
+
+Solve commands taken before the queue is full wait in the unpacker, at most
+four, and are queued in stream order. Status byte 5 counts the queue alone.
 
 Throughput
 ----------
