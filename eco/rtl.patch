@@ -1,7 +1,7 @@
 diff -ruN a/rtl/ullapool.sv b/rtl/ullapool.sv
---- a/rtl/ullapool.sv	2026-12-21 15:26:40.766125734 +0000
-+++ b/rtl/ullapool.sv	2026-12-21 15:26:40.969622374 +0000
-@@ -72,6 +72,8 @@
+--- a/rtl/ullapool.sv	2026-12-23 04:10:22.108177719 +0000
++++ b/rtl/ullapool.sv	2026-12-23 04:10:22.120316100 +0000
+@@ -89,6 +89,8 @@
    logic         capture_request;
    logic         capture_acknowledge;
    logic [4:0]   status_flags;
@@ -10,7 +10,7 @@ diff -ruN a/rtl/ullapool.sv b/rtl/ullapool.sv
    logic [15:0]  status_solves;
    logic [1:0]   status_queue;
    logic         status_running;
-@@ -109,6 +111,7 @@
+@@ -126,6 +128,7 @@
      .capture_request    (capture_request),
      .capture_acknowledge(capture_acknowledge),
      .status_flags       (status_flags),
@@ -18,7 +18,7 @@ diff -ruN a/rtl/ullapool.sv b/rtl/ullapool.sv
      .status_solves      (status_solves),
      .status_queue       (status_queue),
      .status_running     (status_running),
-@@ -151,6 +154,7 @@
+@@ -168,6 +171,7 @@
      .flag_locked         (flag_locked),
      .flag_solve          (flag_solve),
      .flag_pivot          (flag_pivot),
@@ -26,7 +26,7 @@ diff -ruN a/rtl/ullapool.sv b/rtl/ullapool.sv
      .solve_complete      (solve_complete),
      .solver_wait         (solver_wait),
      .queue_count         (queue_count),
-@@ -160,6 +164,7 @@
+@@ -177,6 +181,7 @@
      .capture_request     (capture_request),
      .capture_acknowledge (capture_acknowledge),
      .status_flags        (status_flags),
@@ -34,7 +34,7 @@ diff -ruN a/rtl/ullapool.sv b/rtl/ullapool.sv
      .status_solves       (status_solves),
      .status_queue        (status_queue),
      .status_running      (status_running),
-@@ -383,6 +388,7 @@
+@@ -401,6 +406,7 @@
      .idft_busy       (idft_busy),
      .queue_count     (queue_count),
      .flag_pivot      (flag_pivot),
@@ -43,8 +43,8 @@ diff -ruN a/rtl/ullapool.sv b/rtl/ullapool.sv
    );
  
 diff -ruN a/rtl/ullapool_config_core.sv b/rtl/ullapool_config_core.sv
---- a/rtl/ullapool_config_core.sv	2026-12-21 15:26:40.766431046 +0000
-+++ b/rtl/ullapool_config_core.sv	2026-12-21 15:26:40.966266610 +0000
+--- a/rtl/ullapool_config_core.sv	2026-12-23 04:10:22.108707000 +0000
++++ b/rtl/ullapool_config_core.sv	2026-12-23 04:10:22.120701050 +0000
 @@ -28,6 +28,7 @@
    input  logic         flag_locked,
    input  logic         flag_solve,
@@ -88,8 +88,8 @@ diff -ruN a/rtl/ullapool_config_core.sv b/rtl/ullapool_config_core.sv
    logic [15:0] solve_count;
  
 diff -ruN a/rtl/ullapool_lane.sv b/rtl/ullapool_lane.sv
---- a/rtl/ullapool_lane.sv	2026-12-21 15:26:40.766679421 +0000
-+++ b/rtl/ullapool_lane.sv	2026-12-21 15:26:40.964214717 +0000
+--- a/rtl/ullapool_lane.sv	2026-12-23 04:10:22.109007773 +0000
++++ b/rtl/ullapool_lane.sv	2026-12-23 04:10:22.121172392 +0000
 @@ -29,6 +29,7 @@
  
    output logic         gram_valid,
@@ -126,8 +126,8 @@ diff -ruN a/rtl/ullapool_lane.sv b/rtl/ullapool_lane.sv
 +
  endmodule
 diff -ruN a/rtl/ullapool_matrix_array.sv b/rtl/ullapool_matrix_array.sv
---- a/rtl/ullapool_matrix_array.sv	2026-12-21 15:26:40.766795929 +0000
-+++ b/rtl/ullapool_matrix_array.sv	2026-12-21 15:26:40.965385630 +0000
+--- a/rtl/ullapool_matrix_array.sv	2026-12-23 04:10:22.109183251 +0000
++++ b/rtl/ullapool_matrix_array.sv	2026-12-23 04:10:30.083057157 +0000
 @@ -25,6 +25,7 @@
    input  logic         idft_busy,
    input  logic [1:0]   queue_count,
@@ -136,19 +136,38 @@ diff -ruN a/rtl/ullapool_matrix_array.sv b/rtl/ullapool_matrix_array.sv
    output logic         solver_wait
  );
  
-@@ -731,6 +732,11 @@
+@@ -731,6 +732,30 @@
    // LANES
    logic [383:0] lane_row_data [LANES];
  
 +  // CLIPPED LANES
++  // When LANES does not divide 16, lanes with no row pair in the last pass run it on the words
++  // left from the pass before, and their events are dropped. The mask follows each slot to the
++  // lane's clipped register, five cycles after the lane control. Scale writes come a cycle later
++  // than that, but in the middle of a pass, where the mask does not change.
 +  logic [LANES-1:0] lane_clipped;
 +
-+  assign flag_clipped = |lane_clipped;
++  if (LANES * PASSES == 16) begin : g_all_lanes
++    assign flag_clipped = |lane_clipped;
++  end else begin : g_task_mask
++    logic [2:0]       slot_pass;
++    logic [LANES-1:0] lane_has_task [6];
++
++    always_ff @(posedge clk) begin
++      if (slot_read) slot_pass <= slot_zero ? pre_pass : ops_pass;
++      for (int lane = 0; lane < LANES; lane++)
++        lane_has_task[0][lane] <= 5'(LANES) * {2'd0, slot_pass} + 5'(lane) < 5'd16;
++      for (int stage = 1; stage < 6; stage++)
++        lane_has_task[stage] <= lane_has_task[stage - 1];
++    end
++
++    assign flag_clipped = |(lane_clipped & lane_has_task[5]);
++  end
 +
    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
      ullapool_lane u_lane (
        .clk            (clk),
-@@ -759,7 +765,8 @@
+@@ -759,7 +784,8 @@
        .gram_valid     (lane_gram_valid[lane]),
        .gram_value     (lane_gram_value[lane]),
        .read_row       (drain_row),
@@ -159,8 +178,8 @@ diff -ruN a/rtl/ullapool_matrix_array.sv b/rtl/ullapool_matrix_array.sv
    end
  
 diff -ruN a/rtl/ullapool_ring.sv b/rtl/ullapool_ring.sv
---- a/rtl/ullapool_ring.sv	2026-12-21 15:26:40.767227257 +0000
-+++ b/rtl/ullapool_ring.sv	2026-12-21 15:26:40.968081709 +0000
+--- a/rtl/ullapool_ring.sv	2026-12-23 04:10:22.109681965 +0000
++++ b/rtl/ullapool_ring.sv	2026-12-23 04:10:23.762869829 +0000
 @@ -28,6 +28,7 @@
    output logic         capture_request,
    input  logic         capture_acknowledge,   // core clock
@@ -179,7 +198,7 @@ diff -ruN a/rtl/ullapool_ring.sv b/rtl/ullapool_ring.sv
  
    logic [23:0][7:0] segment;
  
-@@ -135,13 +139,13 @@
+@@ -135,14 +139,14 @@
      end
    end
  
@@ -189,13 +208,14 @@ diff -ruN a/rtl/ullapool_ring.sv b/rtl/ullapool_ring.sv
    logic [7:0]  core_queue;
    logic [15:0] core_wait;
    logic [15:0] core_output_wait;
+   logic [7:0]  core_lanes;
  
 -  assign core_flags  = capture_answer ? status_flags : 5'd0;
 +  assign core_flags  = capture_answer ? {status_clipped, status_flags} : 6'd0;
    assign core_solves = capture_answer ? status_solves : 16'd0;
    assign core_queue  = capture_answer ? {5'd0, status_running, status_queue} : 8'd0;
    assign core_wait   = capture_answer ? status_wait : 16'd0;
-@@ -163,7 +167,7 @@
+@@ -165,7 +169,7 @@
        segment <= '0;
      end else if (replace) begin
        segment[0]     <= STATUS_BYTE;
@@ -204,7 +224,7 @@ diff -ruN a/rtl/ullapool_ring.sv b/rtl/ullapool_ring.sv
        segment[2]     <= {6'd0, set_valid_sync, check_flag};
        segment[3]     <= core_solves[7:0];
        segment[4]     <= core_solves[15:8];
-@@ -174,7 +178,8 @@
+@@ -176,7 +180,8 @@
        // Bytes 9 and 10 hold the output wait count since release 1.2
        segment[9]     <= core_output_wait[7:0];
        segment[10]    <= core_output_wait[15:8];

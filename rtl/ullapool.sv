@@ -61,6 +61,23 @@ module ullapool #(
     .port_rst_n()
   );
 
+  // STREAM RESET
+  // The entries of the repeat slice are cleared only while both domains are in reset, as at
+  // power-on, so that a reset of either domain alone loses no beat that the slice has taken.
+  // The ring reset has a second synchronizer in the core clock for this.
+  logic stream_ring_rst_n;
+  logic stream_rst_n;
+
+  ullapool_reset_sync u_stream_reset (
+    .clk       (clk),
+    .raw_rst_n (ring_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n     (stream_ring_rst_n),
+    .port_rst_n()
+  );
+
+  assign stream_rst_n = core_rst_n | stream_ring_rst_n;
+
   // CONFIGURATION RING
   logic         transfer_request;
   logic         transfer_acknowledge;
@@ -179,6 +196,7 @@ module ullapool #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .port_rst_n   (core_port_rst_n),
+    .stream_rst_n (stream_rst_n),
     .rpt_in_valid (rpt_in_valid),
     .rpt_in_first (rpt_in_first),
     .rpt_in_last  (rpt_in_last),

@@ -3,6 +3,7 @@ module ullapool_report_slice (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        port_rst_n,
+  input  logic        stream_rst_n,   // both domains in reset
 
   // WEST
   input  logic        rpt_in_valid,
@@ -53,25 +54,37 @@ module ullapool_report_slice (
   // An accepted beat fills the slice when one beat stays and none leaves
   assign slice_fill = rpt_in_ready && rpt_out_valid && !spare_valid && !rpt_out_ready;
 
+  // SLICE RESET
+  // A core reset alone stops the input and keeps the entries, which go on east. The entries are
+  // cleared only when both domains are in reset, and one edge late: the reset falls between
+  // edges, after the ready of that cycle has been given, so the first edge still takes a beat.
+  logic slice_rst_n;
+
+  always_ff @(posedge clk) begin
+    slice_rst_n <= stream_rst_n;
+  end
+
   // HANDSHAKE FLOPS
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
-      rpt_in_ready  <= 1'b0;
+    if (!port_rst_n)
+      rpt_in_ready <= 1'b0;
+    else
+      rpt_in_ready <= !unpacker_hold && !spare_keeps && !(rpt_in_valid && slice_fill);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!slice_rst_n) begin
       rpt_out_valid <= 1'b0;
+      spare_valid   <= 1'b0;
     end else begin
-      rpt_in_ready  <= !unpacker_hold && !spare_keeps && !(rpt_in_valid && slice_fill);
       rpt_out_valid <= output_keeps || (rpt_in_valid && rpt_in_ready);
+      spare_valid   <= spare_keeps || (rpt_in_valid && spare_fill);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      spare_valid <= 1'b0;
-      beat_valid  <= 1'b0;
-    end else begin
-      spare_valid <= spare_keeps || (rpt_in_valid && spare_fill);
-      beat_valid  <= rpt_in_valid && rpt_in_ready;
-    end
+    if (!rst_n) beat_valid <= 1'b0;
+    else beat_valid <= rpt_in_valid && rpt_in_ready;
   end
 
   // OUTPUT ENTRY

@@ -140,12 +140,14 @@ module ullapool_ring (
   logic [7:0]  core_queue;
   logic [15:0] core_wait;
   logic [15:0] core_output_wait;
+  logic [7:0]  core_lanes;
 
   assign core_flags  = capture_answer ? status_flags : 5'd0;
   assign core_solves = capture_answer ? status_solves : 16'd0;
   assign core_queue  = capture_answer ? {5'd0, status_running, status_queue} : 8'd0;
   assign core_wait   = capture_answer ? status_wait : 16'd0;
   assign core_output_wait = capture_answer ? status_output_wait : 16'd0;
+  assign core_lanes  = capture_answer ? status_lanes : 8'd0;
 
   // SEGMENT
   logic segment_clk;
@@ -170,7 +172,7 @@ module ullapool_ring (
       segment[5]     <= core_queue;
       segment[6]     <= core_wait[7:0];
       segment[7]     <= core_wait[15:8];
-      segment[8]     <= status_lanes;
+      segment[8]     <= core_lanes;
       // Bytes 9 and 10 hold the output wait count since release 1.2
       segment[9]     <= core_output_wait[7:0];
       segment[10]    <= core_output_wait[15:8];

@@ -106,11 +106,20 @@ module ullapool_unpacker (
     endcase
   end
 
+  // CARRIER MATCH ON ARRIVAL
+  // A beat can wait in the buffer for as long as the output stalls, across a change of the
+  // shadow set, so it keeps the match with the set that stood when it arrived.
+  logic arriving_acting;
+
+  assign arriving_acting = cfg_valid && beat_data[4:2] == cfg_carrier;
+
   // BEAT BUFFER
-  logic [63:0] entry_data      [BUFFER_DEPTH];
-  logic        entry_first     [BUFFER_DEPTH];
-  logic        entry_last      [BUFFER_DEPTH];
-  logic        entry_header_ok [BUFFER_DEPTH];
+  logic [63:0] entry_data       [BUFFER_DEPTH];
+  logic        entry_first      [BUFFER_DEPTH];
+  logic        entry_last       [BUFFER_DEPTH];
+  logic        entry_header_ok  [BUFFER_DEPTH];
+  logic        entry_configured [BUFFER_DEPTH];
+  logic        entry_acting     [BUFFER_DEPTH];
   logic [1:0]  buffer_write_pointer;
   logic [1:0]  buffer_read_pointer;
   logic [2:0]  buffer_count;
@@ -131,18 +140,24 @@ module ullapool_unpacker (
     logic        stored_first;
     logic        stored_last;
     logic        stored_header_ok;
+    logic        stored_configured;
+    logic        stored_acting;
 
     always_ff @(posedge entry_clk) begin
-      stored_data      <= beat_data;
-      stored_first     <= beat_first;
-      stored_last      <= beat_last;
-      stored_header_ok <= arriving_header_ok;
+      stored_data       <= beat_data;
+      stored_first      <= beat_first;
+      stored_last       <= beat_last;
+      stored_header_ok  <= arriving_header_ok;
+      stored_configured <= cfg_valid;
+      stored_acting     <= arriving_acting;
     end
 
-    assign entry_data[e]      = stored_data;
-    assign entry_first[e]     = stored_first;
-    assign entry_last[e]      = stored_last;
-    assign entry_header_ok[e] = stored_header_ok;
+    assign entry_data[e]       = stored_data;
+    assign entry_first[e]      = stored_first;
+    assign entry_last[e]       = stored_last;
+    assign entry_header_ok[e]  = stored_header_ok;
+    assign entry_configured[e] = stored_configured;
+    assign entry_acting[e]     = stored_acting;
   end
 
   always_ff @(posedge clk) begin
@@ -171,17 +186,19 @@ module ullapool_unpacker (
   logic        head_first;
   logic        head_last;
   logic        head_header_ok;
+  logic        head_configured;
   logic [63:0] head_data;
   logic        next_valid;
   logic [6:0]  next_field;
 
-  assign head_valid     = buffer_count != 3'd0;
-  assign head_first     = entry_first[buffer_read_pointer];
-  assign head_last      = entry_last[buffer_read_pointer];
-  assign head_header_ok = entry_header_ok[buffer_read_pointer];
-  assign head_data      = entry_data[buffer_read_pointer];
-  assign next_valid     = buffer_count >= 3'd2;
-  assign next_field     = entry_data[buffer_read_pointer + 2'd1][6:0];
+  assign head_valid      = buffer_count != 3'd0;
+  assign head_first      = entry_first[buffer_read_pointer];
+  assign head_last       = entry_last[buffer_read_pointer];
+  assign head_header_ok  = entry_header_ok[buffer_read_pointer];
+  assign head_configured = entry_configured[buffer_read_pointer];
+  assign head_data       = entry_data[buffer_read_pointer];
+  assign next_valid      = buffer_count >= 3'd2;
+  assign next_field      = entry_data[buffer_read_pointer + 2'd1][6:0];
 
   // HEADER FIELDS
   logic [1:0]  header_type;
@@ -195,7 +212,7 @@ module ullapool_unpacker (
 
   assign header_type   = head_data[1:0];
   assign header_slot   = head_data[9:5];
-  assign header_acting = cfg_valid && head_data[4:2] == cfg_carrier;
+  assign header_acting = entry_acting[buffer_read_pointer];
 
   // Types 2 and 3 have no beat count, a solve command has one beat
   assign header_expected_known = !header_type[1];
@@ -312,7 +329,7 @@ module ullapool_unpacker (
         if (head_valid && !head_first) begin
           // A beat outside a message, silent until the first message after reset
           pop           = 1'b1;
-          framing_event = state == STATE_IDLE && cfg_valid;
+          framing_event = state == STATE_IDLE && head_configured;
         end else if (head_valid) begin
           message_start = 1'b1;
           state_next    = header_closes ? STATE_IDLE : STATE_OPEN;

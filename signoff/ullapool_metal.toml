@@ -94,6 +94,13 @@ modes = ["func"]
 reason = "outside pin, asynchronous ring reset into its two-flop synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_stream_reset.first_stage", "u_stream_reset.second_stage"]
+modes = ["func"]
+reason = "outside pin, asynchronous ring reset into the two-flop synchronizer in the core clock that, with the core reset, clears the repeat slice"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ring.transfer_weights", "u_ring.transfer_step", "u_ring.transfer_lambda", "u_ring.transfer_f0", "u_ring.transfer_carrier"]
 to = ["u_config_core.cfg_weights", "u_config_core.cfg_step", "u_config_core.cfg_lambda", "u_config_core.cfg_f0", "u_config_core.cfg_carrier"]
