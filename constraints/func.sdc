@@ -88,9 +88,9 @@ set_false_path -hold -from $core_reset
 set_max_delay 8000 -ignore_clock_latency -from $ring_reset
 set_false_path -hold -from $ring_reset
 
-# ring_rst_n also clears the stream's synchronizer in the core clock, where one core period
-# bounds it
-set_max_delay 941 -ignore_clock_latency -from $ring_reset -to [get_clocks clk]
+# ring_rst_n also clears the stream's synchronizer in the core clock. Its arrival is given against
+# the ring clock, so the bound there is that arrival, 3,200 ps, and one core period.
+set_max_delay 4141 -ignore_clock_latency -from $ring_reset -to [get_clocks clk]
 
 # RING AND CORE CROSSINGS
 # The core copies the ring's hold set only after the load request has passed its two-flop
