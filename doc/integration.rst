@@ -349,9 +349,12 @@ and the clock of each domain must run while its reset is asserted. Each
 reset clears the two synchronizer flops of its domain at once and is released
 through them on the domain's clock. Every other register uses the
 synchronized reset synchronously, so it is cleared at the next edge of its
-clock. The port handshake flops (``rpt_in_ready``, ``rpt_out_valid``,
-``pc_out_valid``) are low from the first ``clk`` edge after ``rst_n`` falls
-and leave reset one cycle after the rest of the core.
+clock. ``rpt_in_ready`` and ``pc_out_valid`` are low from the first ``clk``
+edge after ``rst_n`` falls and leave reset one cycle after the rest of the
+core. The repeat slice, ``rpt_out_valid`` included, is cleared only while
+both resets are low, through a second synchronizer of ``ring_rst_n`` in the
+``clk`` domain, so at power-on the chip must hold both resets low together
+for at least two ``clk`` edges.
 
 Because the synchronizer clears without a clock, a pulse shorter than a
 clock period still resets the domain, and the bench runs one that holds no
@@ -365,12 +368,12 @@ Resets).
 The interface notes (Resets) give the behaviour at the ports in full. A core
 reset of one instance (``rst_n`` alone):
 
-- drops ``rpt_in_ready``, ``rpt_out_valid`` and ``pc_out_valid`` for the
-  length of the reset. A beat offered at the first edge still sees ready
-  high, so the west neighbour counts it as sent, and it is lost.
-- loses the beats in the repeat slice. The instances to the east see the
-  message cut and discard it by the framing rules, and the instances to the
-  west stall behind the low ready until the reset ends.
+- drops ``rpt_in_ready`` and ``pc_out_valid`` for the length of the reset.
+  A beat offered at the first edge still sees ready high, so the west
+  neighbour counts it as sent. The slice takes it and sends it east.
+- keeps the beats in the repeat slice, which go on east, so the instances to
+  the east see every message whole. The instances to the west stall behind
+  the low ready until the reset ends.
 - clears the slots, the solve queue, the running solve, the subband being
   streamed south, the flags, the solve count and the configuration in the
   core. A precoder block can therefore stop without ``pc_out_last``.
@@ -382,12 +385,14 @@ set and check flag, holds ``ring_out_valid``, ``ring_out_load`` and
 ``ring_out_capture`` low and ignores ``ring_in_*``. Bytes shifted during the
 reset do not reach the instances to the east, so the controller must shift
 and load the whole ring again afterwards. A transfer or capture in flight is
-dropped. The core keeps its configuration and goes on with its solves.
+dropped. The core keeps its configuration and goes on with its solves, and
+the report stream runs on.
 
 The block's own constraints bound each reset by one period of its clock with
-the clock latency left out (941 ps for ``rst_n``, 8 ns for ``ring_rst_n``)
-and check no hold on them, since each reaches only the clear pins of its
-synchronizer. In mode ``shift`` the bound is 10 ns.
+the clock latency left out (941 ps for ``rst_n``, 8 ns for ``ring_rst_n``,
+and 941 ps for ``ring_rst_n`` into its ``clk`` synchronizer) and check no
+hold on them, since each reaches only the clear pins of its synchronizers.
+In mode ``shift`` the bound is 10 ns.
 
 A Liberty view can state an input only against its clock pin with the tree's
 latency folded in, so the views give each reset a setup (recovery) arc

@@ -131,8 +131,12 @@ one beat, and a message of type 2 or 3 stays open until its last beat. A
 beats field of 0 or 1 reaches the count at the header, and a field of 0 raises
 the framing flag whether or not the header carries ``rpt_in_last``. Every
 type carries its carrier in bits 4:2. An
-instance acts only on messages whose carrier equals the configured one, and
-only while its core holds a valid configuration. Every other message is
+instance acts only on messages whose carrier equals that of its shadow set,
+and only while that set is valid. It compares the carrier, and takes
+set-valid from the same set, in the ``clk`` cycle after the port takes the
+message's first beat, so a ring load that lands while the message waits in
+the unpacker does not change its outcome. A stray beat takes set-valid for
+the framing flag in the same way. Every other message is
 repeated and otherwise ignored, and raises no flag however it is framed, but
 beats after its count is reached are stray beats.
 
@@ -405,12 +409,13 @@ taken.
 
 Core reset (``rst_n`` alone):
 
-- ``rpt_in_ready``, ``rpt_out_valid`` and ``pc_out_valid`` are low from the
-  first ``clk`` edge after ``rst_n`` falls until the fourth edge after it
-  rises. A beat offered at that first edge still sees ``rpt_in_ready`` high,
-  so the west neighbour counts it as sent, and it is lost with the slice.
-- Beats in the repeat slice are lost. The message that they belonged to is
-  discarded downstream by the framing rules.
+- ``rpt_in_ready`` and ``pc_out_valid`` are low from the first ``clk`` edge
+  after ``rst_n`` falls until the fourth edge after it rises. A beat offered
+  at that first edge still sees ``rpt_in_ready`` high. The slice takes it and
+  sends it east, and the core does not see it.
+- The repeat slice keeps its beats, and ``rpt_out_valid`` offers them east
+  during the reset and after it, so the stream to the east loses no beat.
+  The core sees no beat that the port takes in the reset.
 - Slots, the solve queue, a running solve, the subband being streamed, the
   sticky flags (the clipped flag included), the solve count, both wait counts
   and the shadow and active sets are cleared. Set-valid falls, so the instance matches no carrier until
@@ -426,10 +431,19 @@ Ring reset (``ring_rst_n`` alone):
   operation.
 - No transfer is requested, and a transfer or capture in flight is dropped.
   The core keeps its shadow and active sets and goes on with its solves.
+- The report stream runs on, and the repeat slice keeps its beats.
 
-With ``scan_mode`` high both synchronizers are bypassed, and all the logic of
+Both resets low, as at power-on, also clear the repeat slice. It is cleared
+at the second ``clk`` edge after the later of the two falls, so the beats in
+it are lost, and it leaves reset when either reset is released. The ring
+reset reaches the slice through a synchronizer of its own in the ``clk``
+domain. At power-on both resets must be low together for at least two
+``clk`` edges.
+
+With ``scan_mode`` high the synchronizers are bypassed, and all the logic of
 a domain, the handshake flops included, takes its reset pin as it is at each
-clock edge. The logic then runs from the first edge after the rise, and a
+clock edge. The repeat slice is then cleared one edge after an edge at which
+both pins are low. The logic then runs from the first edge after the rise, and a
 pulse that holds no clock edge has no effect. The functional mode keeps
 ``scan_mode`` low.
 
