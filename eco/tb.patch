@@ -6,13 +6,13 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
    localparam logic [7:0] OP_RECORD_BLOCK = 8'h14;
    localparam logic [7:0] OP_REPEAT_BLOCK = 8'h15;
 +  localparam logic [7:0] OP_STOP_ON_WRONG = 8'h16;
+   localparam logic [7:0] OP_HOLD_REPEAT = 8'h17;       // rpt_out_ready held low while the argument is 1
    localparam logic [15:0] BENCH_CAPTURE = 16'hFFFF;      // capture index with no entry in the status file
    localparam int AT_RELEASE = 16;                      // argument bit of a capture driven as rst_n rises
- 
-@@ -37,6 +38,11 @@
-   localparam int SEGMENT_BYTES = 24;
-   localparam int OUTPUT_WAIT_BYTE = 9;       // bytes 9 and 10, low byte first
+@@ -42,6 +43,11 @@
    localparam int OUTPUT_WAIT_MAX = 65535;
+   localparam int STATUS_LANES_BYTE = 8;
+   localparam int CAPTURE_EXPIRY_EDGE = 7;    // ring_clk edges after the capture edge
 +  localparam int FLAGS_BYTE = 1;
 +  localparam int CLIPPED_BIT = 8 * FLAGS_BYTE + 5;
 +  localparam int REVISION_BYTE = 11;
@@ -21,7 +21,7 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
    localparam int ERROR_PRINT_LIMIT = 40;
    localparam int ERROR_STOP_LIMIT = 400;
  
-@@ -151,6 +157,16 @@
+@@ -156,6 +162,16 @@
    int section_first_beat = 0;
    int section_first_block = 0;
  
@@ -38,7 +38,7 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
    // SCOREBOARD
    int errors = 0;
    int current_command = 0;
-@@ -182,6 +198,7 @@
+@@ -187,6 +203,7 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("ready=%s", ready_mode));
      void'($value$plusargs("seed=%d", seed));
@@ -46,7 +46,7 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
      verbose = $test$plusargs("verbose");
      if ($value$plusargs("period_ns=%f", period_ns))
        clk_period_ps = $rtoi(period_ns * 1000.0 + 0.5);
-@@ -199,12 +216,19 @@
+@@ -204,12 +221,19 @@
      for (int i = 0; i < STATUS_DEPTH; i++) begin
        status_value[i] = '0;
        status_mask[i] = '0;
@@ -67,7 +67,7 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
  
      for (int i = 0; i < expected_count; i++)
        if (expected[i][132])
-@@ -213,6 +237,9 @@
+@@ -218,6 +242,9 @@
        fail($sformatf("expect files hold %0d beats in %0d blocks", expected_count, expected_blocks));
      $display("test %s: %0d commands, %0d expected beats in %0d blocks, ready %s, seed %0d, clk %0d ps",
               test_name, command_count, expected_count, expected_blocks, ready_mode, seed, clk_period_ps);
@@ -77,7 +77,7 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
    endtask
  
    // Cases that a run replays after its own
-@@ -277,6 +304,58 @@
+@@ -287,6 +314,58 @@
                 command_count - first_command, section_end[index] - section_end[index - 1]);
    endtask
  
@@ -136,9 +136,9 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
    // Expected beats of the running section
    function automatic int section_limit();
      return section < sections ? section_end[section] : expected_count;
-@@ -295,6 +374,11 @@
-   localparam int STALE_RESET_FIRST = 241;    // core cycles from the solve beat, 17 before the fill's last operation
-   localparam int STALE_RESET_STEPS = 24;
+@@ -310,6 +389,11 @@
+   localparam int SLICE_RESET_CYCLES = 6;
+   localparam int EXPIRY_RESET_RING_CYCLES = 12;   // from the capture edge, past the expiry at the seventh
  
 +  // Group pointer sweep: layer 0 on ports 0 to 7 in the solve that a reset cuts, on ports 24 to 31 after it
 +  localparam int POINTER_RESET_FIRST = 60;     // core cycles from the solve beat, late in the fill's first layer
@@ -148,7 +148,7 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
    int case_commands = 0;
  
    function automatic void add_command(logic [7:0] op, logic [87:0] argument = '0);
-@@ -460,6 +544,33 @@
+@@ -515,6 +599,33 @@
          end
          add_command(OP_IDLE, BLOCK_BEATS);
        end
@@ -182,9 +182,9 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
        default: ;
      endcase
      if (command_count != case_commands)
-@@ -819,24 +930,105 @@
-     captures_checked++;
-     check_output_wait(taken_before, got, label);
+@@ -951,14 +1062,22 @@
+     if (taken && (index < 0 || outcome != ANSWERED))
+       check_lanes(outcome, got, label);
      if (index < 0) begin
 -      if (snapshots_taken != taken_before && (got[7:0] !== 8'h5A || got[191:88] !== '0))
 -        fail($sformatf("%s: byte 0 %02h, bytes 23-11 %026h, expected 5a and 0", label, got[7:0], got[191:88]));
@@ -196,11 +196,19 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
        fail($sformatf("capture index %0d beyond the status entries of a section, or after the last section", index));
        return;
      end
--    check_case_capture(section_status[section] + index, got);
-+    if (section == directed_section)
++    if (section == directed_section) begin
++      if (taken && outcome != ANSWERED)
++        directed_status_mask[index][8 * STATUS_LANES_BYTE +: 8] = 8'h00;
 +      check_directed_capture(index, got);
-+    else
-+      check_case_capture(section_status[section] + index, got);
++      if (taken && outcome == ANSWERED && directed_status_mask[index][8 * STATUS_LANES_BYTE +: 8] == 8'hFF)
++        lanes_seen = int'(got[8 * STATUS_LANES_BYTE +: 8]);
++      return;
++    end
+     entry = section_status[section] + index;
+     if (taken && outcome != ANSWERED)
+       status_mask[entry][8 * STATUS_LANES_BYTE +: 8] = 8'h00;
+@@ -967,13 +1086,91 @@
+       lanes_seen = int'(got[8 * STATUS_LANES_BYTE +: 8]);
    endtask
  
 -  // Bytes 9 and 10 are checked against the waits seen, not against the file
@@ -295,7 +303,7 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
    endtask
  
    function automatic int output_wait_status();
-@@ -869,6 +1061,7 @@
+@@ -1006,6 +1203,7 @@
    bit  reference_compare = 1'b0;           // one block after each core reset must repeat it
    int  reference_beats = 0;
    int  reference_wrong = 0;
@@ -303,7 +311,7 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
  
    function automatic int max_magnitude(int peak, logic signed [15:0] part);
      int magnitude;
-@@ -896,6 +1089,8 @@
+@@ -1033,6 +1231,8 @@
                         reference_block[phase_beats][131:128], reference_block[phase_beats][127:0]));
        block_failed = 1'b1;
        reference_wrong++;
@@ -312,16 +320,16 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
      end
    endtask
  
-@@ -1125,6 +1320,8 @@
-       repeat_queue.delete();
-       repeat_position = 0;
+@@ -1336,6 +1536,8 @@
+     // Beats in the core are lost at a core reset
+     if (core_reset_edge) begin
        phase_beats = 0;
 +      if (phase_running)
 +        clip_settled = 1'b1;
        if (drop_pending)
          drop_expected();
      end
-@@ -1408,6 +1605,8 @@
+@@ -1629,6 +1831,8 @@
            reference_first = phase_beats;
            reference_recorded = 0;
          end
@@ -330,13 +338,13 @@ diff -ruN a/tb/ullapool_tb.sv b/tb/ullapool_tb.sv
          OP_REPEAT_BLOCK: begin
            if (reference_recorded != BLOCK_BEATS)
              fail($sformatf("recorded block holds %0d beats, not %0d", reference_recorded, BLOCK_BEATS));
-@@ -1456,6 +1655,9 @@
+@@ -1677,6 +1881,9 @@
                 sections, sections - 1, section < sections ? section : sections - 1);
      if (reference_compare)
        $display("SUMMARY recorded block: %0d phase beats compared with it, %0d wrong", reference_beats, reference_wrong);
 +    $display("SUMMARY clipped flag: %0d case captures compared with the model (%0d set, %0d left open), %0d directed captures compared (%0d set), %0d bench captures at 0 (%0d left open); layout revision in %0d captures",
 +             clipped_compared, clipped_set, clipped_open, directed_compared, directed_set, bench_clipped_zero,
 +             bench_clipped_open, revisions_checked);
-     if (errors == 0)
-       $display("BENCH PASS");
-     else
+     $display("SUMMARY repeat slice: %0d beats taken at the first edge of a core reset, %0d held in the slice through one, %0d cleared with both domains in reset, %0d lost",
+              reset_edge_beats, slice_carried, slice_cleared, repeat_lost);
+     $display("SUMMARY lanes field: %0d answered captures checked, %0d expired at 0, %0d met a core reset",

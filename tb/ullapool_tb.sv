@@ -30,13 +30,18 @@ module ullapool_tb;
   localparam logic [7:0] OP_CAPTURE_ONLY = 8'h13;
   localparam logic [7:0] OP_RECORD_BLOCK = 8'h14;
   localparam logic [7:0] OP_REPEAT_BLOCK = 8'h15;
+  localparam logic [7:0] OP_HOLD_REPEAT = 8'h17;       // rpt_out_ready held low while the argument is 1
   localparam logic [15:0] BENCH_CAPTURE = 16'hFFFF;      // capture index with no entry in the status file
   localparam int AT_RELEASE = 16;                      // argument bit of a capture driven as rst_n rises
+  localparam int AT_HALF_PERIOD = 40;                  // argument bit of a core reset that falls half a period before the edge
+  localparam int ON_RING_CLK = 41;                     // argument bit of a later core reset timed in ring_clk cycles
 
   localparam int BLOCK_BEATS = 64;
   localparam int SEGMENT_BYTES = 24;
   localparam int OUTPUT_WAIT_BYTE = 9;       // bytes 9 and 10, low byte first
   localparam int OUTPUT_WAIT_MAX = 65535;
+  localparam int STATUS_LANES_BYTE = 8;
+  localparam int CAPTURE_EXPIRY_EDGE = 7;    // ring_clk edges after the capture edge
   localparam int ERROR_PRINT_LIMIT = 40;
   localparam int ERROR_STOP_LIMIT = 400;
 
@@ -300,6 +305,11 @@ module ullapool_tb;
   localparam int STALE_RESET_FIRST = 241;    // core cycles from the solve beat, 17 before the fill's last operation
   localparam int STALE_RESET_STEPS = 24;
 
+  // Repeat slice through a core reset: solves for the instance three carriers east
+  localparam logic [2:0] EAST_CARRIER = PHASE_CARRIER + 3'd3;
+  localparam int SLICE_RESET_CYCLES = 6;
+  localparam int EXPIRY_RESET_RING_CYCLES = 12;   // from the capture edge, past the expiry at the seventh
+
   int case_commands = 0;
 
   function automatic void add_command(logic [7:0] op, logic [87:0] argument = '0);
@@ -351,6 +361,15 @@ module ullapool_tb;
     for (int layer = 0; layer < 8; layer++)
       solve_word[11 + 5 * layer +: 5] = 5'(PHASE_SLOT) + 5'(order[3 * layer +: 3]);
     add_command(OP_BEAT, {22'd0, 2'b11, solve_word});
+  endfunction
+
+  function automatic void add_east_solve(int first_slot, logic [7:0] op = OP_BEAT);
+    logic [63:0] solve_word;
+
+    solve_word = {13'd0, 40'd0, 6'd1, EAST_CARRIER, 2'd1};
+    for (int layer = 0; layer < 8; layer++)
+      solve_word[11 + 5 * layer +: 5] = 5'(first_slot + layer);
+    add_command(op, {22'd0, 2'b11, solve_word});
   endfunction
 
   function automatic void add_setup(int subbands);
@@ -410,6 +429,37 @@ module ullapool_tb;
         add_command(OP_WAIT_PHASE_BEATS, BLOCK_BEATS);
         add_command(OP_IDLE, BLOCK_BEATS);
         add_capture();
+
+        // A beat offered as rst_n falls half a period before an edge is taken there and leaves east
+        add_east_solve(0, OP_BEAT_AT_RESET);
+        add_command(OP_CORE_RESET, 88'(1) << AT_HALF_PERIOD | 88'(SLICE_RESET_CYCLES));
+        add_command(OP_WAIT_RING_SETTLE);
+
+        // Two beats held in the slice by rpt_out_ready leave after a core reset. The hold outlasts
+        // the port run edge, so rpt_in_ready must stay low there on the full slice.
+        add_command(OP_HOLD_REPEAT, 1);
+        add_east_solve(8);
+        add_east_solve(16);
+        add_command(OP_CORE_RESET, SLICE_RESET_CYCLES);
+        add_command(OP_IDLE, PORT_RUN_EDGE + 4);
+        add_command(OP_HOLD_REPEAT, 0);
+        add_command(OP_WAIT_RING_SETTLE);
+
+        // A capture taken half a ring cycle after rst_n falls expires, and the next one is answered
+        add_command(OP_IDLE, 1);
+        add_command(OP_RESET_LATER, {24'd0, 16'd1, 6'd0, 1'b1, 1'b0, 8'd0, 32'(EXPIRY_RESET_RING_CYCLES)});
+        add_capture();
+        add_command(OP_WAIT_RING_SETTLE);
+        add_capture();
+
+        // Both domains in reset clear the slice
+        add_command(OP_HOLD_REPEAT, 1);
+        add_east_solve(0);
+        add_east_solve(8);
+        add_command(OP_RESET_LATER, {24'd0, 16'd0, 6'd0, 1'b0, 1'b1, 8'd0, 32'd4});
+        add_command(OP_CORE_RESET, SLICE_RESET_CYCLES);
+        add_command(OP_HOLD_REPEAT, 0);
+        add_command(OP_WAIT_RING_SETTLE);
       end
 
       // The ring reset drops an answer after the core has taken its snapshot
@@ -563,9 +613,9 @@ module ullapool_tb;
     core_resets++;
   endtask
 
-  // Reset edges fall between clock edges: assertion at 30% of the period, release at 70%.
-  // A reset of zero cycles is a pulse that holds no clk edge.
-  task automatic core_reset(int unsigned cycles, logic [7:0] tag);
+  // Reset edges fall between clock edges: assertion at 30% of the period, or at 50% with
+  // at_half_period, release at 70%. A reset of zero cycles is a pulse that holds no clk edge.
+  task automatic core_reset(int unsigned cycles, logic [7:0] tag, bit at_half_period = 1'b0);
     longint unsigned taken;
     enter_clk_domain();
     if (reset_beat_pending) begin
@@ -576,7 +626,10 @@ module ullapool_tb;
     end else begin
       rpt_in_valid = 1'b0;
     end
-    #((clk_period_ps * 3 / 10 - clk_hold_ps) * 1ps);
+    if (at_half_period)
+      #((clk_period_ps / 2 - clk_hold_ps) * 1ps);
+    else
+      #((clk_period_ps * 3 / 10 - clk_hold_ps) * 1ps);
     pull_rst_n(tag);
 
     if (cycles == 0) begin
@@ -633,6 +686,14 @@ module ullapool_tb;
         #(RING_PERIOD_PS * 7 / 10 * 1ps);
       end
       ring_rst_n = 1'b1;
+    end else if (command[ON_RING_CLK]) begin
+      // Falls half a ring cycle before the next ring_clk edge and rises the given cycles after that edge
+      repeat (delay)
+        @(posedge ring_clk);
+      #(RING_PERIOD_PS / 2 * 1ps);
+      pull_rst_n(command[39:32]);
+      #((cycles * RING_PERIOD_PS + RING_PERIOD_PS / 2) * 1ps);
+      rst_n = 1'b1;
     end else begin
       repeat (delay)
         @(posedge clk);
@@ -702,6 +763,7 @@ module ullapool_tb;
   real  last_clk_time = 0.0;
   real  ring_edge_time = 0.0;
   bit   output_hold = 1'b0;                 // pc_out_ready held low by a phase
+  bit   repeat_hold = 1'b0;                 // rpt_out_ready held low by a phase
 
   int   snapshots_taken = 0;
   bit   snapshot_open = 1'b0;               // the snapshot edge is still to come
@@ -719,6 +781,15 @@ module ullapool_tb;
   longint unsigned snapshot_base_high = 0;
   int   output_captures = 0;
   int   output_saturated = 0;
+
+  // The core answers a capture unless it is in reset at a clk edge after the first ring cycle of
+  // the timeout, and cannot answer one that finds it in reset at every edge up to the expiry
+  localparam int ANSWERED = 0;
+  localparam int EXPIRED = 1;
+  localparam int EITHER = 2;
+  int   capture_ring_edges = CAPTURE_EXPIRY_EDGE;   // ring_clk edges since the capture edge
+  bit   capture_held_late = 1'b0;
+  bit   capture_held_always = 1'b0;
 
   function automatic longint unsigned clamp_count(longint unsigned later, longint unsigned earlier);
     if (later <= earlier)
@@ -738,7 +809,16 @@ module ullapool_tb;
     snapshot_held_edges = core_held_edges;
     snapshot_base_low = wait_base_low;
     snapshot_base_high = wait_base_high;
+    capture_ring_edges = 0;
+    capture_held_late = 1'b0;
+    capture_held_always = 1'b1;
   endtask
+
+  function automatic int capture_outcome();
+    if (capture_held_always)
+      return EXPIRED;
+    return capture_held_late ? EITHER : ANSWERED;
+  endfunction
 
   task automatic check_output_wait(int taken_before, logic [191:0] got, string label);
     longint unsigned value;
@@ -785,11 +865,54 @@ module ullapool_tb;
   int  captures_checked = 0;
   bit  status_seen = 1'b0;
 
+  // LANES FIELD
+  // The case files hold LANES in byte 8 of every capture that the core takes, so byte 8 of one
+  // that it may not have answered is taken out of their comparison and judged here. An answered
+  // bench capture must read what the answered case captures of the run read.
+  int  lanes_seen = -1;
+  int  lanes_answered = 0;
+  int  lanes_expired = 0;
+  int  lanes_either = 0;
+
+  task automatic check_lanes(int outcome, logic [191:0] got, string label);
+    logic [7:0] lanes;
+    logic [63:0] core_fields;
+    lanes = got[8 * STATUS_LANES_BYTE +: 8];
+    core_fields = {got[87:72], got[63:24], got[15:8]};     // bytes 9-10, 3-7 and 1
+    if (outcome == EXPIRED) begin
+      lanes_expired++;
+      if (lanes !== 8'h00 || core_fields !== '0)
+        fail($sformatf("%s: expired with the core in reset, byte 8 %02h and bytes 1, 3-7, 9-10 %016h, expected 0",
+                       label, lanes, core_fields));
+      return;
+    end
+    if (lanes_seen < 0) begin
+      fail($sformatf("%s: byte 8 %02h cannot be judged, since no answered case capture came before it", label, lanes));
+      return;
+    end
+    if (outcome == ANSWERED) begin
+      lanes_answered++;
+      if (lanes !== 8'(lanes_seen))
+        fail($sformatf("%s: byte 8 %02h, expected %02h in an answered capture", label, lanes, lanes_seen));
+    end else begin
+      lanes_either++;
+      if (lanes !== 8'h00 && lanes !== 8'(lanes_seen))
+        fail($sformatf("%s: byte 8 %02h, expected 0 or %02h, since the core was in reset during the capture", label,
+                       lanes, lanes_seen));
+      else if (lanes === 8'h00 && core_fields !== '0)
+        fail($sformatf("%s: byte 8 is 0 as in an expired capture, but bytes 1, 3-7, 9-10 read %016h", label,
+                       core_fields));
+    end
+  endtask
+
   // An index below 0 has no entry in the status file
   task automatic capture_status(int index, bit at_once = 1'b0);
     logic [191:0] got;
     int taken_before;
     string label;
+    bit taken;
+    int outcome;
+    int entry;
     taken_before = snapshots_taken;
     label = index < 0 ? "bench capture" : $sformatf("capture %0d", index);
     if (at_once) begin
@@ -823,6 +946,10 @@ module ullapool_tb;
     status_seen = 1'b1;
     captures_checked++;
     check_output_wait(taken_before, got, label);
+    taken = snapshots_taken != taken_before && !snapshot_ring_reset;
+    outcome = capture_outcome();
+    if (taken && (index < 0 || outcome != ANSWERED))
+      check_lanes(outcome, got, label);
     if (index < 0) begin
       if (snapshots_taken != taken_before && (got[7:0] !== 8'h5A || got[191:88] !== '0))
         fail($sformatf("%s: byte 0 %02h, bytes 23-11 %026h, expected 5a and 0", label, got[7:0], got[191:88]));
@@ -832,7 +959,12 @@ module ullapool_tb;
       fail($sformatf("capture index %0d beyond the status entries of a section, or after the last section", index));
       return;
     end
-    check_case_capture(section_status[section] + index, got);
+    entry = section_status[section] + index;
+    if (taken && outcome != ANSWERED)
+      status_mask[entry][8 * STATUS_LANES_BYTE +: 8] = 8'h00;
+    check_case_capture(entry, got);
+    if (taken && outcome == ANSWERED && status_mask[entry][8 * STATUS_LANES_BYTE +: 8] == 8'hFF)
+      lanes_seen = int'(got[8 * STATUS_LANES_BYTE +: 8]);
   endtask
 
   // Bytes 9 and 10 are checked against the waits seen, not against the file
@@ -1023,8 +1155,24 @@ module ullapool_tb;
   int   exact_releases = 0;
   int   port_run_edge = PORT_RUN_EDGE;
 
+  // The repeat slice is cleared only with both domains in reset, one edge after
+  // the ring reset's synchronizer in the core clock and the core's are both seen low
+  bit   stream_ring_fell = 1'b0;          // ring_rst_n fell since the last clk edge
+  int   stream_release_edge = -1;         // as release_edge, for ring_rst_n counted in clk edges
+  bit   stream_was_held = 1'b0;           // both domains in reset at the previous edge
+  bit   slice_clear_edge = 1'b0;          // the slice's entries are cleared at this edge
+  bit   slice_was_full = 1'b0;            // two beats refused at the previous edge
+  bit   stream_ready_for_checks = 1'b0;   // the power-on reset has cleared the slice
+  int   reset_edge_beats = 0;             // beats taken at the first edge of a core reset
+  int   slice_carried = 0;                // beats in the slice after the first edge of a core reset
+  int   slice_cleared = 0;
+  int   repeat_lost = 0;                  // beats dropped by the slice, each one an error
+
   always @(negedge rst_n)
     core_fell = 1'b1;
+
+  always @(negedge ring_rst_n)
+    stream_ring_fell = 1'b1;
 
   task automatic track_core_reset();
     port_was_reset = port_reset_edge;
@@ -1041,6 +1189,27 @@ module ullapool_tb;
       release_edge = -1;
     core_fell = 1'b0;
     port_reset_edge = core_reset_edge || (release_edge >= 1 && release_edge < port_run_edge);
+    track_stream_reset();
+  endtask
+
+  task automatic track_stream_reset();
+    bit ring_held;
+    int run_edge;
+    run_edge = scan_mode ? SCAN_RUN_EDGE : CORE_RUN_EDGE;
+    if (scan_mode)
+      stream_ring_fell = 1'b0;
+    if (!ring_rst_n)
+      stream_release_edge = 0;
+    else if (stream_ring_fell)
+      stream_release_edge = 1;
+    else if (stream_release_edge >= 0 && stream_release_edge < run_edge)
+      stream_release_edge++;
+    else
+      stream_release_edge = -1;
+    ring_held = !ring_rst_n || stream_ring_fell || (stream_release_edge >= 1 && stream_release_edge < run_edge);
+    stream_ring_fell = 1'b0;
+    slice_clear_edge = stream_was_held;
+    stream_was_held = ring_held && core_held();
   endtask
 
   function automatic bit core_held();
@@ -1051,6 +1220,12 @@ module ullapool_tb;
   task automatic track_output_wait();
     bit held;
     held = core_held();
+    if (capture_ring_edges < CAPTURE_EXPIRY_EDGE) begin
+      if (!held)
+        capture_held_always = 1'b0;
+      else if (capture_ring_edges >= 1)
+        capture_held_late = 1'b1;
+    end
     if (snapshot_unchecked) begin
       if ($realtime == snapshot_ring_time)
         snapshot_close = 1'b1;
@@ -1082,53 +1257,84 @@ module ullapool_tb;
     last_clk_time = $realtime;
   endtask
 
+  // Beats that the slice has dropped are reported once, so that the beats after them are still compared
+  task automatic lose_repeat_beats();
+    if (rpt_out_valid === 1'b0 && repeat_queue.size() != 0) begin
+      repeat_lost += repeat_queue.size();
+      repeat_queue.delete();
+    end
+  endtask
+
   task automatic check_clk_edge();
-    // X on the outputs
-    if ($isunknown({rpt_in_ready, rpt_out_valid, pc_out_valid}))
+    bit slice_beats;
+    bit slice_full;
+
+    // X on the outputs; rpt_out only once the power-on reset has cleared the slice
+    if ($isunknown({rpt_in_ready, pc_out_valid}) || (stream_ready_for_checks && $isunknown(rpt_out_valid)))
       fail("X on rpt_in_ready, rpt_out_valid or pc_out_valid");
-    if (rpt_out_valid && $isunknown({rpt_out_first, rpt_out_last, rpt_out_data}))
+    if (stream_ready_for_checks && rpt_out_valid && $isunknown({rpt_out_first, rpt_out_last, rpt_out_data}))
       fail("X on a valid rpt_out beat");
     if (pc_out_valid && $isunknown({pc_out_last, pc_out_exp, pc_out_data}))
       fail("X on a valid pc_out beat");
 
-    // No handshake while the flops behind the ports are in reset, and rpt_in_ready back at an exact edge
-    if (port_was_reset && (rpt_in_ready !== 1'b0 || rpt_out_valid !== 1'b0 || pc_out_valid !== 1'b0))
-      fail($sformatf("core reset, edge %0d after release: rpt_in_ready %b rpt_out_valid %b pc_out_valid %b, expected low",
-                     release_edge, rpt_in_ready, rpt_out_valid, pc_out_valid));
+    // No beat taken and no subband offered while the flops behind the ports are in reset, and rpt_in_ready
+    // back at an exact edge unless the slice is full. The slice keeps its beats through a core reset
+    // alone, so rpt_out_valid is high there exactly while it holds one.
+    slice_beats = repeat_queue.size() != 0;
+    slice_full = repeat_queue.size() >= 2 && rpt_out_ready !== 1'b1;
+    if (port_was_reset && (rpt_in_ready !== 1'b0 || pc_out_valid !== 1'b0 ||
+                           (stream_ready_for_checks && rpt_out_valid !== slice_beats))) begin
+      fail($sformatf("core reset, edge %0d after release: rpt_in_ready %b rpt_out_valid %b pc_out_valid %b, expected 0 %b 0 with %0d beats in the repeat slice",
+                     release_edge, rpt_in_ready, rpt_out_valid, pc_out_valid, slice_beats, repeat_queue.size()));
+      lose_repeat_beats();
+    end
     if (release_edge == port_run_edge + 1) begin
       exact_releases++;
-      if (rpt_in_ready !== 1'b1 || rpt_out_valid !== 1'b0 || pc_out_valid !== 1'b0)
-        fail($sformatf("core reset, edge %0d after release: rpt_in_ready %b rpt_out_valid %b pc_out_valid %b, expected 1 0 0",
-                       release_edge, rpt_in_ready, rpt_out_valid, pc_out_valid));
+      if (rpt_in_ready !== !slice_was_full || rpt_out_valid !== slice_beats || pc_out_valid !== 1'b0) begin
+        fail($sformatf("core reset, edge %0d after release: rpt_in_ready %b rpt_out_valid %b pc_out_valid %b, expected %b %b 0 with %0d beats in the repeat slice",
+                       release_edge, rpt_in_ready, rpt_out_valid, pc_out_valid, !slice_was_full, slice_beats,
+                       repeat_queue.size()));
+        lose_repeat_beats();
+      end
     end
+    slice_was_full = slice_full;
 
     // Refused beats are held
     if (rpt_hold && (rpt_out_valid !== 1'b1 || {rpt_out_first, rpt_out_last, rpt_out_data} !== rpt_held))
       fail("rpt_out changed while refused");
     if (pc_hold && (pc_out_valid !== 1'b1 || {pc_out_last, pc_out_exp, pc_out_data} !== pc_held))
       fail("pc_out changed while refused");
-    rpt_hold = !port_reset_edge && rpt_out_valid && !rpt_out_ready;
+    rpt_hold = stream_ready_for_checks && !slice_clear_edge && rpt_out_valid && !rpt_out_ready;
     rpt_refused += rpt_hold;
     rpt_held = {rpt_out_first, rpt_out_last, rpt_out_data};
     pc_hold = !port_reset_edge && pc_out_valid && !pc_out_ready;
     pc_refused += pc_hold;
     pc_held = {pc_out_last, pc_out_exp, pc_out_data};
 
-    // Transfers
-    if (rpt_out_valid === 1'b1 && rpt_out_ready)
+    // Transfers, a beat taken at the first edge of a core reset included
+    if (stream_ready_for_checks && rpt_out_valid === 1'b1 && rpt_out_ready)
       check_repeat_beat();
     if (pc_out_valid === 1'b1 && pc_out_ready)
       check_pc_beat();
     if (rpt_in_valid && rpt_in_ready === 1'b1) begin
       rpt_in_taken++;
-      if (!core_reset_edge)
-        repeat_queue.push_back({rpt_in_first, rpt_in_last, rpt_in_data});
+      repeat_queue.push_back({rpt_in_first, rpt_in_last, rpt_in_data});
+      if (core_reset_edge)
+        reset_edge_beats++;
     end
+    if (core_reset_edge && !port_was_reset)
+      slice_carried += repeat_queue.size();
 
-    // Beats in the design are lost at a core reset
-    if (core_reset_edge) begin
+    // The slice's entries are lost only with both domains in reset
+    if (slice_clear_edge) begin
+      slice_cleared += repeat_queue.size();
       repeat_queue.delete();
       repeat_position = 0;
+      stream_ready_for_checks = 1'b1;
+    end
+
+    // Beats in the core are lost at a core reset
+    if (core_reset_edge) begin
       phase_beats = 0;
       if (drop_pending)
         drop_expected();
@@ -1180,6 +1386,8 @@ module ullapool_tb;
     ring_reset_edge = !ring_rst_n || ring_fell || (ring_release_edge >= 1 && ring_release_edge < run_edge);
     ring_fell = 1'b0;
     ring_edge_time = $realtime;
+    if (capture_ring_edges < CAPTURE_EXPIRY_EDGE)
+      capture_ring_edges++;
     if (ring_ready_for_checks && !ring_reset_edge && ring_in_capture)
       start_snapshot();
 
@@ -1286,6 +1494,8 @@ module ullapool_tb;
       endcase
       if (output_hold)
         pc_out_ready = 1'b0;
+      if (repeat_hold)
+        rpt_out_ready = 1'b0;
     end
   endtask
 
@@ -1306,7 +1516,8 @@ module ullapool_tb;
         OP_CORE_RESET: clk_cycles += 64'(command[31:0]) + 40;
         OP_RING_BYTE, OP_RING_LOAD: ring_cycles += 2;
         OP_RING_RESET: ring_cycles += 64'(command[31:0]) + 10;
-        OP_RESET_LATER: clk_cycles += 64'(command[31:0]) + 64'(command[63:48]) * (command[40] ? 9 : 1) + 40;
+        OP_RESET_LATER: clk_cycles += 64'(command[31:0]) * (command[ON_RING_CLK] ? 9 : 1) +
+                                      64'(command[63:48]) * (command[40] || command[ON_RING_CLK] ? 9 : 1) + 40;
         OP_RING_CAPTURE, OP_WAIT_RING_SETTLE, OP_CAPTURE_ONLY: ring_cycles += 50;
         OP_WAIT_PHASE_BEATS: clk_cycles += CYCLES_PER_BLOCK;
         default: clk_cycles += 20;
@@ -1360,7 +1571,7 @@ module ullapool_tb;
             next_clk();
         end
         OP_CORE_RESET:
-          core_reset(command[31:0], command[39:32]);
+          core_reset(command[31:0], command[39:32], command[AT_HALF_PERIOD]);
         OP_RING_RESET:
           ring_reset(command[31:0], command[32]);
         OP_WAIT_RING_SETTLE:
@@ -1395,6 +1606,11 @@ module ullapool_tb;
           idle_clk(0);
           output_hold = command[0];
           pc_out_ready = !command[0];
+        end
+        OP_HOLD_REPEAT: begin
+          idle_clk(0);
+          repeat_hold = command[0];
+          rpt_out_ready = !command[0];
         end
         OP_WAIT_PHASE_BEATS: begin
           idle_clk(1);
@@ -1461,6 +1677,10 @@ module ullapool_tb;
                sections, sections - 1, section < sections ? section : sections - 1);
     if (reference_compare)
       $display("SUMMARY recorded block: %0d phase beats compared with it, %0d wrong", reference_beats, reference_wrong);
+    $display("SUMMARY repeat slice: %0d beats taken at the first edge of a core reset, %0d held in the slice through one, %0d cleared with both domains in reset, %0d lost",
+             reset_edge_beats, slice_carried, slice_cleared, repeat_lost);
+    $display("SUMMARY lanes field: %0d answered captures checked, %0d expired at 0, %0d met a core reset",
+             lanes_answered, lanes_expired, lanes_either);
     if (errors == 0)
       $display("BENCH PASS");
     else
