@@ -911,6 +911,8 @@ RUNS = {
     "saturate_rows": directed("gen_saturation", "run_rows"),
     "saturate_factors": directed("gen_saturation", "run_factors"),
     "drain": directed("gen_drain", "run_drain"),
+    "carrier_change": directed("gen_carrier", "run_carrier_change"),
+    "last_pass": directed("gen_last_pass", "run_last_pass"),
     "random": run_random,
     "ring": run_ring,
 }

@@ -227,7 +227,10 @@ module ullapool_tb;
         add_section("saturate_rows");
         add_section("saturate_factors");
       end
-      "ring": add_section("drain");
+      "ring": begin
+        add_section("drain");
+        add_section("carrier_change");
+      end
       default: ;
     endcase
   endfunction
