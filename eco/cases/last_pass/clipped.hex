@@ -1,0 +1,4 @@
+1400
+1400
+1400
+1400

@@ -1,0 +1,4 @@
+ff01
+ff01
+ff01
+ff01
