@@ -245,6 +245,7 @@ clean:
 include eco/eco.mk
 include eco/cases.mk
 include tools/clips.mk
+include tools/three_lanes.mk
 ifeq ($(GRADE),)
 include flow/ullapool_1200/grade.mk
 include flow/ullapool_4lane/derivative.mk

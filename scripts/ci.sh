@@ -31,6 +31,9 @@ step bounds make check-bounds
 # The patches applied to a copy of the sources and the cases regenerated
 step eco-cases make check-eco-cases
 
+# The 1.4 sources at three lanes, in the bench of 1.4, before the derivative renews their stamp
+step three-lanes make three-lanes
+
 # RELEASE 1.6 DERIVATIVE
 # The four-lane derivative's lock, its patched sources and bench, the saturation reach of both
 # sizes, its flow from synthesis through placement, and the checks of the placed layout. It runs beside the base block's steps to keep CI
