@@ -1,11 +1,10 @@
 # The sources of release 1.4 at three lanes, which no level lays out, in the simulator. The bench of
 # 1.4 with eco/three_lanes/tb.patch builds the top with LANES = 3 and expects 3 in the lanes field.
 # Each run in THREE_LANE_TESTS must end in BENCH PASS; a name that is no run of the bench runs its
-# case folder in tests/cases with +ready=always. core_reset, mid_reset and invalid are left out: they
-# check the repeat slice at a core reset and byte 8 of an expired capture, which do not depend on the
-# lane count.
+# case folder in tests/cases with +ready=always.
 THREE_LANE_DIR := $(ECO_DIR)/lanes_3
-THREE_LANE_TESTS ?= last_pass workload ready_sweep locked exponents ring_reset pivot stall random ring
+THREE_LANE_TESTS ?= last_pass workload ready_sweep locked exponents core_reset ring_reset mid_reset invalid pivot \
+  stall random ring
 
 .PHONY: three-lanes
 three-lanes: $(ECO_DIR)/design.json
@@ -21,10 +20,8 @@ three-lanes: $(ECO_DIR)/design.json
 	  echo "-v $(STDCELL_MODELS)/asap7sc7p5t_$$group.v"; done >> $(THREE_LANE_DIR)/files.f
 	python3 scripts/clips/run_list.py $< --tests "$(THREE_LANE_TESTS)" --case-args "+ready=always" \
 	  > $(THREE_LANE_DIR)/runs.txt
-	# Registers start at 0 as in the sign-off's bench, because the repeat slice's valid is unknown
-	# until the first clk edges of the power-on reset have cleared it
 	{ read -r seconds; failed=""; while read -r name arguments; do \
-	    TMPDIR=/tmp timeout $$seconds $(PIN) poppy sim --timescale 1ns/1ps --threads 1 --x-initial 0 \
+	    TMPDIR=/tmp timeout $$seconds $(PIN) poppy sim --timescale 1ns/1ps --threads 1 \
 	      -f $(THREE_LANE_DIR)/files.f --top ullapool_tb $$arguments > $(THREE_LANE_DIR)/runs/$$name.log 2>&1; \
 	    if [ "$$(tail -1 $(THREE_LANE_DIR)/runs/$$name.log)" = "BENCH PASS" ]; then echo "$$name: BENCH PASS"; \
 	    else echo "$$name: failed"; grep "^ERROR" $(THREE_LANE_DIR)/runs/$$name.log | head -5; \
