@@ -52,11 +52,15 @@ First review
        a synchronously reset ``rpt_in_ready`` still reads 1.
      - high
      - Messages carry a beat count and a first-beat flag, and a cut message
-       is discarded and flagged. The port handshake flops are low from the
-       first edge of reset and release one cycle after the rest.
+       is discarded and flagged. ``rpt_in_ready`` and ``pc_out_valid`` are
+       low from the first edge of reset and release one cycle after the
+       rest. Since release 1.8 the repeat slice keeps its beats through a
+       core reset alone and sends them east, the beat taken at the first
+       edge included (row F-2).
      - ``core_reset``: a reset alone in mid-traffic, a beat offered at the
-       first edge of reset and in the first cycle after it; ``invalid``: a
-       cut message as an east neighbour of a reset instance sees it.
+       first edge of reset and in the first cycle after it, and every beat
+       taken expected east; ``invalid``: a cut message as an east neighbour
+       of a reset instance sees it.
    * - DR-5
      - Only one instance's ``rst_n`` pulses. Its configuration is lost and
        reaches the core again only on the next ring load.
@@ -1116,3 +1120,72 @@ in the release 1.7 run record.
        release build had started, so they wait for the next release.
      - Sign-off coverage of the release 1.7 build (release 1.7 run record,
        Coverage and mutants).
+
+Faults at the ports (release 1.8)
+---------------------------------
+
+Five faults were found at the ports of the 1.4 sources at two, three and
+four lanes, after release 1.7. Each changed the RTL and the interface notes
+and has a bench test that fails on the sources of release 1.7 and passes on
+those of 1.8 (release 1.8 run record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-1
+     - With the output stalled, the port takes three one-beat solve
+       commands of carrier 5 behind a report. Two are queued, and the third
+       waits in the unpacker's beat buffer while a ring load changes the
+       carrier to 6. The unpacker compares the carrier only when a message
+       reaches the head of the buffer, so the third solve is dropped with no
+       flag.
+     - high
+     - The carrier match and set-valid are taken when a beat enters the
+       beat buffer, in the cycle after the port takes it, and kept with the
+       entry (interface notes, Acceptance rules).
+     - Case ``carrier_change``, a section of ``ring``: every block
+       against the model, the third solve last.
+   * - F-2
+     - ``rst_n`` falls half a period before an edge at which a beat is
+       offered. ``rpt_in_ready`` is still high there, so the west neighbour
+       counts the beat as sent, and the core reset clears the slice at the
+       same edge. The beat never leaves east.
+     - high
+     - The slice's entries are cleared only while both resets are low, one
+       edge late. A core reset alone keeps them, and the beat taken at its
+       first edge goes east (interface notes, Resets).
+     - ``core_reset``: a solve command for another carrier offered as
+       ``rst_n`` falls, and the repeat check, which expects every beat that
+       the port takes.
+   * - F-3
+     - Two one-beat solve commands for another carrier wait in the slice
+       behind a low ``rpt_out_ready`` when the core is reset. Both are lost,
+       and no framing rule acts, since no beat of them reaches the east.
+     - high
+     - As F-2.
+     - ``core_reset``: two commands held in the slice through a six-cycle
+       core reset; ``rpt_out_valid`` high exactly while the slice holds
+       beats.
+   * - F-4
+     - A capture that expires with the core in reset returns ``LANES`` in
+       byte 8, where every core field must read 0.
+     - low
+     - Byte 8 goes through the capture answer like the other core fields.
+     - ``core_reset``: a capture inside a core reset of twelve ring
+       cycles; ``invalid``: the expired capture of ``invalid_eco`` on the
+       1.4 sources.
+   * - F-5
+     - At ``LANES`` = 3 the last substitution pass holds one row pair, and
+       lanes 1 and 2 run it on the words of the pass before. Their clip
+       events set the clipped flag for a solve in which no value saturates.
+     - medium
+     - The events of lanes with no row pair in a pass are masked. At two and
+       four lanes no lane is ever without one, and the mask is not built.
+     - Case ``last_pass`` in ``make three-lanes``, the 1.4 bench at three
+       lanes, a CI step.
