@@ -1125,7 +1125,7 @@ Faults at the ports (release 1.8)
 ---------------------------------
 
 Five faults were found at the ports of the 1.4 sources at two, three and
-four lanes, after release 1.7. Each changed the RTL and the interface notes
+four lanes, after release 1.7. Each changed the RTL, and F-1 to F-3 the interface notes,
 and has a bench test that fails on the sources of release 1.7 and passes on
 those of 1.8 (release 1.8 run record).
 
