@@ -8,6 +8,40 @@ cell of its own, ``ullapool_4lane``, in an outline of its own. The
 integration notes give the figures of the latest release of each grade and
 of the derivative, and the run records those of each release.
 
+Release 1.8
+-----------
+
+Release 1.8 mends five faults at the ports in the sources of every level
+and lays out each level again from them: ``ullapool`` (the 1.3 function),
+``ullapool_metal`` (the 1.4 function, again a change of the new 1.3 layout
+in its metal layers alone), the 1.2 GHz grade and ``ullapool_4lane``. The
+outlines, pins, pin order and LEF abstracts are unchanged.
+
+Function
+   - A message is matched against the carrier and set-valid of the shadow
+     set in the cycle after the port takes its first beat, so a ring load
+     no longer drops a solve or report that waits in the unpacker (review
+     row F-1).
+   - A core reset alone keeps the beats of the repeat slice and sends them
+     east, the beat taken at the reset's first edge included. The slice is
+     cleared only while both resets are low, so at power-on both must be
+     low together for two ``clk`` edges (F-2, F-3).
+   - A capture that expires or meets the core in reset reads 0 in byte 8
+     (F-4).
+   - At three lanes the clipped flag no longer counts the idle lanes of the
+     last substitution pass (F-5). At two and four lanes nothing changes.
+
+   Byte 11 still reads 0x14, so the firmware cannot tell a 1.8 instance
+   from one of 1.4 to 1.6 by its status.
+
+Verification
+   The case ``carrier_change`` runs as a section of ``ring``, the
+   ``core_reset`` run holds the reset steps of F-2 to F-4, and the bench
+   expects every beat that the port takes east through a core reset.
+   ``make three-lanes`` runs the 1.4 bench at ``LANES`` = 3 with the case
+   ``last_pass``. The interface notes state the port rules that a verifier
+   needs, among them the moment of the carrier match.
+
 Release 1.7
 -----------
 
