@@ -6,6 +6,8 @@ TOP := ullapool
 BUILD ?= build
 RTL := $(sort $(wildcard rtl/*.sv))
 THREADS ?= 8
+# Extra arguments of every whole sign-off run, such as --record after a change that moves the figures
+SIGNOFF_ARGS ?=
 FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR := $(abspath $(BUILD))
 export FLOW_HOME BUILD_DIR THREADS
@@ -227,7 +229,7 @@ ci:
 # of release 1.6; any of them failing fails the target
 signoff: final gds release-views
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	$(MAKE) --no-print-directory metal-checks || status=1; \

@@ -132,7 +132,7 @@ check-layers: $(BUILD)/final/$(TOP).gds
 	  --out $(BUILD)/final/layers.txt
 
 metal-signoff: metal-layout
-	signoff run signoff/ullapool_metal.toml --out $(ECO_DIR)/signoff/$(TOP) -j $(THREADS)
+	signoff run signoff/ullapool_metal.toml --out $(ECO_DIR)/signoff/$(TOP) -j $(THREADS) $(SIGNOFF_ARGS)
 
 # PICTURE
 # The ECO'd layout's cells, with the used spares marked by group (lanes yellow, core cyan, ring

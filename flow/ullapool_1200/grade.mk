@@ -46,7 +46,7 @@ grade-layout: $(GRADE_DIR)/tree.done
 # SIGN-OFF AND OWN CHECKS
 # The checks read the grade's sign-off report from the grade's build folder
 grade-signoff: grade-layout
-	signoff run signoff/ullapool_1200.toml --out $(GRADE_DIR)/signoff/$(TOP) -j $(THREADS)
+	signoff run signoff/ullapool_1200.toml --out $(GRADE_DIR)/signoff/$(TOP) -j $(THREADS) $(SIGNOFF_ARGS)
 
 grade-checks: grade-layout
 	$(GRADE_MAKE) checks check-floorplan

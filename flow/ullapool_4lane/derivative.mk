@@ -77,7 +77,7 @@ L4_CHECKS := $(filter-out check-lef,$(CHECK_TARGETS)) check-abstract
 L4_JOBS := 4
 
 l4-signoff: l4-layout
-	signoff run signoff/$(L4_TOP).toml --out $(L4_DIR)/signoff/$(L4_TOP) -j $(L4_JOBS)
+	signoff run signoff/$(L4_TOP).toml --out $(L4_DIR)/signoff/$(L4_TOP) -j $(L4_JOBS) $(SIGNOFF_ARGS)
 
 l4-checks: l4-layout
 	$(L4_MAKE) CHECK_TARGETS="$(L4_CHECKS)" checks check-floorplan
