@@ -106,10 +106,10 @@ from = ["u_ring.transfer_weights", "u_ring.transfer_step", "u_ring.transfer_lamb
 to = ["u_config_core.cfg_weights", "u_config_core.cfg_step", "u_config_core.cfg_lambda", "u_config_core.cfg_f0", "u_config_core.cfg_carrier"]
 reason = "the ring's send set is held from one ring cycle before the transfer request until the handshake is idle; the core's shadow set is clocked only on the rising edge of the synchronized request"
 
-# The snapshot's clipped bit (u_config_core.status_clipped) is the spare flop spare_26_dffhqnx1_0
+# The snapshot's clipped bit (u_config_core.status_clipped) is the spare flop spare_45_dffhqnx1_1
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_core.status_flags", "spare_26_dffhqnx1_0", "u_config_core.status_queue", "u_config_core.status_running", "u_config_core.status_solves", "u_config_core.status_wait", "u_config_core.status_output_wait"]
+from = ["u_config_core.status_flags", "spare_45_dffhqnx1_1", "u_config_core.status_queue", "u_config_core.status_running", "u_config_core.status_solves", "u_config_core.status_wait", "u_config_core.status_output_wait"]
 to = ["u_ring.segment"]
 reason = "the core's status snapshot is held from the capture request until the handshake is idle; the ring writes it into the segment only at the edge where the synchronized acknowledge is first seen"
 
