@@ -419,14 +419,6 @@ def main():
             for signal in cell["pins"].values():
                 if signal[0] == "tap" and len(taps[signal[1]][signal[2]]) == 1:
                     points.append(driver_place(taps[signal[1]][signal[2]][0]))
-        # A group whose taps all have copies is anchored on the drivers of every copy
-        if not points:
-            for cell in cells:
-                for signal in cell["pins"].values():
-                    if signal[0] == "tap":
-                        points.extend(driver_place(net) for net in taps[signal[1]][signal[2]])
-        if not points:
-            sys.exit(f"metal_plan: group {group} has no output or tap to anchor it")
         anchor = mean(points)
         groups[group] = (outputs, cells, anchor)
         log.append(f"group {group}: anchor {anchor[0]:.1f} {anchor[1]:.1f} um, {len(cells)} cells")
