@@ -34,11 +34,11 @@ final: $(BUILD)/final/$(TOP).odb
 gds: $(BUILD)/final/$(TOP).gds
 release-views: $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).lef $(BUILD)/final/$(TOP).odb liberty
 
-# The hand-off is that of both grades: 1.0625 GHz from the metal-only change of 1.4 (eco/eco.mk) and
-# 1.2 GHz from release 1.5 (flow/ullapool_1200/grade.mk), and that of the four-lane derivative of
-# release 1.6 (flow/ullapool_4lane/derivative.mk). In a make of an ECO or grade of its own, it is that
-# layout's.
-ifeq ($(FUNCTIONAL_ECO)$(METAL_ECO)$(GRADE),)
+# The hand-off is that of both grades: 1.0625 GHz from the layout of the 1.4 sources
+# (flow/ullapool_metal/level.mk) and 1.2 GHz from the grade (flow/ullapool_1200/grade.mk), and that
+# of the four-lane derivative (flow/ullapool_4lane/derivative.mk). In a make of an ECO, level or grade
+# of its own, it is that layout's.
+ifeq ($(FUNCTIONAL_ECO)$(METAL_LEVEL)$(GRADE),)
 views: grade-views l4-views
 else
 views: release-views
@@ -111,8 +111,8 @@ $(BUILD)/route/inputs.sha256: $(BUILD)/grt/$(TOP).odb flow/route_detail.tcl cons
 $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha256
 	$(call run_stage,flow/route_detail.tcl,$(@D)/log.txt)
 
-# A functional or metal-only ECO replaces these stages (eco/eco.mk)
-ifeq ($(FUNCTIONAL_ECO)$(METAL_ECO),)
+# A functional ECO replaces this stage (eco/eco.mk)
+ifeq ($(FUNCTIONAL_ECO),)
 $(BUILD)/eco/inputs.sha256: $(BUILD)/route/$(TOP).odb flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(COMMON) FORCE
 	$(stamp)
 
@@ -120,13 +120,11 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha256
 	$(call run_stage,flow/eco.tcl,$(@D)/log.txt)
 endif
 
-ifeq ($(METAL_ECO),)
 $(BUILD)/final/inputs.sha256: $(BUILD)/eco/$(TOP).odb flow/final.tcl flow/spares.tcl constraints/func.sdc constraints/shift.sdc $(COMMON) FORCE
 	$(stamp)
 
 $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha256
 	$(call run_stage,flow/final.tcl,$(@D)/log.txt)
-endif
 
 # VIEWS
 # The GDS merge runs in KLayout, on the list of layouts and LEFs that the final stage writes
@@ -224,9 +222,9 @@ ci:
 	scripts/ci.sh
 
 # WHOLE SIGN-OFF
-# The sign-off command and the project's own checks on release 1.3, then on the metal-only change of
-# release 1.4 (eco/eco.mk), then on the 1.2 GHz grade of release 1.5, then on the four-lane derivative
-# of release 1.6; any of them failing fails the target
+# The sign-off command and the project's own checks on the 1.3 sources, then on the 1.4 sources at
+# 941 ps, then on the 1.2 GHz grade, then on the four-lane derivative; any of them failing fails the
+# target
 signoff: final gds release-views
 	@status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
@@ -248,7 +246,8 @@ include eco/eco.mk
 include eco/cases.mk
 include tools/clips.mk
 include tools/three_lanes.mk
-ifeq ($(GRADE),)
+ifeq ($(GRADE)$(METAL_LEVEL),)
+include flow/ullapool_metal/level.mk
 include flow/ullapool_1200/grade.mk
 include flow/ullapool_4lane/derivative.mk
 endif

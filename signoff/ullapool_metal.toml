@@ -7,35 +7,6 @@ synth = "build/patched/synth/ullapool.v"
 def = "build/patched/final/ullapool.def"
 gds = "build/patched/final/ullapool.gds"
 
-# FROZEN
-# Only the metal layers that the changed nets use may differ from the rebuilt 1.3 layout. M1 is left
-# out because each new V1 via counts with its M1 enclosure, although that lies inside a cell pin and
-# the M1 mask stays the same (scripts/eco/compare_layers.py).
-[frozen]
-start = "build/final/ullapool.def"
-keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["V0", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "a metal-only change on the spare cells of release 1.3, so that its base layers and the masks above M6 are reused"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -106,10 +77,9 @@ from = ["u_ring.transfer_weights", "u_ring.transfer_step", "u_ring.transfer_lamb
 to = ["u_config_core.cfg_weights", "u_config_core.cfg_step", "u_config_core.cfg_lambda", "u_config_core.cfg_f0", "u_config_core.cfg_carrier"]
 reason = "the ring's send set is held from one ring cycle before the transfer request until the handshake is idle; the core's shadow set is clocked only on the rising edge of the synchronized request"
 
-# The snapshot's clipped bit (u_config_core.status_clipped) is the spare flop spare_45_dffhqnx1_1
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_core.status_flags", "spare_45_dffhqnx1_1", "u_config_core.status_queue", "u_config_core.status_running", "u_config_core.status_solves", "u_config_core.status_wait", "u_config_core.status_output_wait"]
+from = ["u_config_core.status_flags", "u_config_core.status_clipped", "u_config_core.status_queue", "u_config_core.status_running", "u_config_core.status_solves", "u_config_core.status_wait", "u_config_core.status_output_wait"]
 to = ["u_ring.segment"]
 reason = "the core's status snapshot is held from the capture request until the handshake is idle; the ring writes it into the segment only at the edge where the synchronized acknowledge is first seen"
 
