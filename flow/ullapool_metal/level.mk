@@ -35,3 +35,10 @@ metal-signoff: metal-layout
 
 metal-checks: metal-layout
 	$(METAL_LEVEL_MAKE) checks check-floorplan
+
+# PICTURE
+# The routed layout, small, for the run record
+.PHONY: metal-picture
+metal-picture: metal-layout
+	PICTURE_RESOLUTION=0.5 PICTURE_DEF=$(abspath $(ECO_DIR))/route/$(TOP).def PICTURE_PNG=$(CURDIR)/runs/layout_1_8.png \
+	  $(call run_view,flow/picture.tcl)
