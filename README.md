@@ -4,15 +4,27 @@ Ullapool-CSIR rebuilds the downlink channel of up to 32 layers from Enhanced
 Type II port-selection CSI reports and solves the regularized MMSE precoder of
 8 co-scheduled layers, one 32 x 8 precoder per subband for up to 38 subbands.
 It is one flat ASAP7 macro, `ullapool`, with nine SRAMs, in two grades: a
-1.0625 GHz grade (941 ps, release 1.4) and a 1.2 GHz grade (833 ps,
-release 1.5) of the same function in the same footprint. Release 1.6 adds
-a four-lane derivative, `ullapool_4lane`, a cell of its own in a larger
-outline at 941 ps that solves a subband in 981 cycles instead of 1,771.
-The chip abuts eight instances of one kind west to east, one per carrier. The report
-stream, the configuration ring and the scan chains pass through each
-instance to its east neighbour.
+1.0625 GHz grade (941 ps) and a 1.2 GHz grade (833 ps) of the same function
+in the same footprint. A four-lane derivative, `ullapool_4lane`, is a cell of
+its own in a larger outline at 941 ps that solves a subband in 981 cycles
+instead of 1,771. The chip abuts eight instances of one kind west to east,
+one per carrier. The report stream, the configuration ring and the scan
+chains pass through each instance to its east neighbour.
 
-<img src="runs/spares_1_4.png" width="300" alt="Release 1.4: the cells of the layout, with the spares that the metal-only change uses boxed by group"> <img src="runs/layout_1_5.png" width="280" alt="Release 1.5: the routed layout of the 1.2 GHz grade"> <img src="runs/layout_1_6.png" width="320" alt="Release 1.6: the routed layout of the four-lane derivative">
+<img src="runs/layout_1_8.png" width="300" alt="Release 1.8: the routed layout of the 1.0625 GHz grade"> <img src="runs/layout_1_5.png" width="280" alt="Release 1.5: the routed layout of the 1.2 GHz grade"> <img src="runs/layout_1_6.png" width="320" alt="Release 1.6: the routed layout of the four-lane derivative">
+
+Release 1.8 mends five faults at the ports, found in the sources of every
+level, and lays out each level again from the mended sources: `ullapool`
+(the 1.3 function), `ullapool_metal` (the 1.4 function at 941 ps, the
+1.0625 GHz grade), `ullapool_1200` (the 1.2 GHz grade) and
+`ullapool_4lane`. A solve or report that waits in the unpacker across a ring
+load is no longer dropped, a core reset of one instance no longer loses the
+beats of its repeat slice, an expired capture reads 0 in byte 8, and at
+three lanes the clipped flag no longer counts idle lanes (review rows F-1 to
+F-5). The 1.4 function is no longer a metal-only change of the 1.3 layout
+but a layout of its own, made by the 1.3 flow, settings and constraints, as
+the 1.2 GHz grade is at 833 ps. The outlines, pins, pin order and LEF
+abstracts are unchanged. SIGNOFF_RESULT_1_8
 
 Release 1.7 is a verification release of all four levels: the RTL,
 constraints, flow and layouts stay those of 9618c1c, and the bench grows.
@@ -205,14 +217,11 @@ against 87.9 nJ.
 
 ## Open items
 
-- The release run of 1.6 did not run `--record` again after `--release`,
-  for time; the derivative's rows in `runs/signoff.csv` come from its
-  development build, whose layout the release build reproduced byte for
-  byte.
 - The column value of the LDL^H unit saturates only at its negative bound
   in the bench, and no run takes the factor's branch for a quotient of
   exactly 32767. A model search found a solve for each after the 1.7
-  build had started, and they wait for the next release (review row V-7).
+  build had started. Release 1.8 mends faults alone, so they still wait
+  (review row V-7).
 - In the derivative the control mutant that lets a subband's first pass
   drain without the staging side's ready (`ullapool_matrix_array.sv` line
   702 of the 1.4 sources) survives: the sign-off catches 19 of 20 control
@@ -248,17 +257,12 @@ against 87.9 nJ.
   Its reset steps, and those of the 1.4 sweep in `exponents` that catches a
   lost reset of the IDFT's group pointer, are set for today's IDFT and
   unpacker latency.
-- The 1.4 taps on the lanes' narrowing selects do not go through a spare
-  next to their source, as asked, since no island stands within 7 um of
-  their drivers: the nearest island's gate inputs take them. The design's
-  worst paths keep their slack, but setup through the tapped nets to their
-  1.3 endpoints drops by up to 75.9 ps, to no less than +54.7 ps (review
-  item M-3).
 - The clipped flag counts a `u` as saturated when `round24` takes its clamp,
   which includes two quotients whose rounded value is in range (2^23 - 1
-  without a round-up, -2^23 - 1 with one), because the layout has the
-  clamp's select to tap and not the rounded comparison (review item M-7).
-  The rule stands as the interface notes give it, in both grades. No bench case reaches those two
+  without a round-up, -2^23 - 1 with one). The rule came from the 1.4
+  metal-only change, which had the clamp's select to tap and not the
+  rounded comparison (review item M-7), and stands in the 1.4 sources and
+  the interface notes for every level that has the flag. No bench case reaches those two
   quotients, nor a z or y that rounds exactly onto a bound without a
   clamped u beside it, so hand mutants that move those boundaries by one
   survive the bench (`eco/cases/README.rst`); the sign-off's own mutant
@@ -267,10 +271,12 @@ against 87.9 nJ.
   again from scratch, but only with NumPy 2.4's rounding, and picks the y
   and u solves only among recorded candidate families; the settings inside
   each family were never searched.
-- The 1.2 GHz grade reads 0x14 in byte 11 like the other grade, and its
-  synthesis builds the value into logic, so the firmware cannot tell the
-  grades apart by the status and a metal-only change of the grade cannot
-  set a new revision (review item S-3).
+- Every level with the clipped flag reads 0x14 in byte 11, in release 1.8
+  as in 1.4 to 1.7, because the locked cases of the 1.4 sources hold that
+  value. The firmware can therefore tell neither the grades nor a 1.8
+  instance from an earlier one by the status, and synthesis builds the
+  value into logic, so a metal-only change cannot set a new revision
+  (review item S-3).
 - The two grades share the cell name `ullapool`, so a chip library holds
   one of them, and only pairs of one grade were timed across the joint; a
   row that mixes grades is not supported.
@@ -283,9 +289,6 @@ against 87.9 nJ.
 - The grade's place stage reads a static drop of 2.08% on `VDD` with every
   cell at a default activity at SS; the sign-off's 0.26% at the workload's
   power is the figure held to the limit (review item S-6).
-- The used spare flops of 1.4 stand outside the chains, so stuck-at faults
-  on them and on the 25 spare gates in front of them are not reached by
-  scan, and the snapshot's clipped bit is set only by function.
 - The register banks of the lanes, the LDL^H, the IDFT and the output stage
   are still clocked in every cycle. The power plan estimates at most 8 mW
   more from gating them, and they were left alone because the SRAM gates met
@@ -305,25 +308,28 @@ against 87.9 nJ.
 - A spare flop is the earliest `ring_clk` sink and sets the least
   insertion of the clock figures, and the power breakdown counts the spare
   flops' clock pins but not the leaf buffers that drive them.
-- Synthesis still warns (FLOW-064) that nine outputs can read x in the
-  netlist at power-up, before the first reset, where the RTL gives a value
-  because both arms of a choice agree; the x comes from registers that
-  include the configuration core's capture acknowledge. The bench resets the
-  block before it looks at them, as the chip must.
+- Synthesis warns (FLOW-064) that `rpt_out_first` and one more output can
+  read x in the netlist at power-up, before the first reset, where the RTL
+  gives a value because both arms of a choice agree; the x comes from the
+  repeat slice's valid flags, which only a reset of both domains clears,
+  at its second `clk` edge. The bench resets the block before it looks at
+  them, as the chip must.
 - The locked case files still compare status bytes 9-10 with 0, and byte 1
   bit 5 and byte 11 with 0. The bench takes those bytes out of that
   comparison and checks bytes 9-10 against the wait cycles that it sees at
   the ports, and bit 5 and byte 11 against the patched model's files in
-  `eco/cases/`. The power workload holds
+  `eco/cases/`. The locked file of `invalid_eco` holds `LANES` in byte 8
+  of a capture that expires, where the design returns 0, so the bench takes
+  byte 8 of every capture that may expire out of the comparison and checks
+  it itself. No run yet reaches the bench's branch for a capture that may
+  either expire or be answered, and its check of byte 8 in an answered
+  capture has not been seen to fail. The power workload holds
   `pc_out_ready` high, so the count's power while it counts is an estimate
   (about 20 uW).
 - `rtl` rests 1,505 of its 40,871 compare points on random cycles in 1.3,
   1,502 of 40,883 in 1.4, 1,508 of 40,880 in the 1.2 GHz grade and 2,041
   of 56,939 in the four-lane derivative, in the matrix array, IDFT,
   unpacker and their arithmetic.
-- The 1.4 layout is read back from DEF after the metal change, which drops
-  the dont-touch marks; the metal stage marks the spare gates again, and no
-  later stage repairs the layout.
 - The clock tree is the builder's balanced tree below a central tap, not a
   literal H-tree of equal branches. The respin's tree clocks the SRAMs a
   little later than that of 1.2, and the layout holds 1,263 hold cells
@@ -338,6 +344,42 @@ against 87.9 nJ.
 - The sign-off's DRC ran on 59 of the die's 294 windows (on the derivative
   77 of 384), and LVS traced the metal with no device extracted, since
   ASAP7 has no LVS deck.
+
+## Release 1.8
+
+Release 1.8 changes the sources of every level and lays each level out
+again. What changed is in `doc/release_notes.rst`; in short:
+
+- RTL: the unpacker keeps the carrier match and set-valid of each beat from
+  its arrival (`rtl/ullapool_unpacker.sv`); the repeat slice keeps its beats
+  through a core reset alone and is cleared only while both resets are low,
+  through a second synchronizer of `ring_rst_n` in the `clk` domain
+  (`rtl/ullapool_report_slice.sv`, `rtl/ullapool.sv`); status byte 8 goes
+  through the capture answer (`rtl/ullapool_ring.sv`); and in the 1.4
+  sources the clip events of lanes with no row pair in a pass are masked
+  when `LANES` does not divide 16 (`eco/rtl.patch`).
+- Constraints: `ring_rst_n` is bounded by its 3,200 ps arrival and one core
+  period, into both of its synchronizers, in both grades.
+- Flow: `ullapool_metal` is laid out by the 1.3 stage scripts, settings and
+  constraints on the 1.4 sources (`flow/ullapool_metal/level.mk`, build
+  folder `build/patched`). The 1.3 layout, the grade and the derivative use
+  their flows of release 1.7.
+- Bench: every beat that the port takes is expected east through a core
+  reset, the `core_reset` run holds the reset steps of review rows F-2 to
+  F-4, the case `carrier_change` runs as a section of `ring`, and
+  `make three-lanes` (a CI step) runs every run of the 1.4 bench and the
+  case `last_pass` at `LANES` = 3.
+- Documents: the interface notes (Acceptance rules, Resets, Status capture)
+  and integration notes (Resets), review rows F-1 to F-5, and DR-4.
+
+The rules of the 1.4 metal-only change (`make metal-layout` on the spare
+cells of the 1.3 layout, `check-layers` and `metal-picture` of the used
+spares) left the build with it. Their scripts stay in the tree
+(`eco/metal_change.py`, `scripts/eco/metal_plan.py`,
+`scripts/eco/splice_def.py`, `scripts/eco/compare_layers.py`,
+`scripts/eco/compare_timing.py`, `scripts/eco/mark_used.py` and
+`flow/metal_*.tcl`), outside the build and CI, and run at commit 5db0efa,
+whose `make metal-layout` takes them on the 1.3 layout of that commit.
 
 ## Release 1.7
 
