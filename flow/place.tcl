@@ -17,7 +17,10 @@ check_constraints [file join $::env(BUILD_DIR) place check_setup.txt]
 buffer_ports -inputs -outputs
 
 # GLOBAL PLACEMENT
+# Timing-driven placement drops buffers that it takes for inner ones, among them the port buffers of
+# some inputs, so the inputs left without one are buffered again
 global_placement -timing_driven -routability_driven -density $place_density
+buffer_ports -inputs
 estimate_parasitics -placement
 repair_design
 
