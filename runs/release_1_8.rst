@@ -1,0 +1,101 @@
+Release 1.8 run
+===============
+
+Release 1.8 mends five faults at the ports of the sources of every level
+and lays out each level again: ``ullapool`` (the 1.3 sources),
+``ullapool_metal`` (the 1.4 sources at 941 ps), ``ullapool_1200`` and
+``ullapool_4lane``. Review rows F-1 to F-5 give each fault, its mend and
+its test.
+
+Tests before and after
+----------------------
+
+Each new test was run on the sources of release 1.7 (``rtl/`` and
+``eco/rtl.patch`` of 5db0efa) with the bench of 1.8, and on the sources of
+1.8. On 1.8 every run passes at every level and at three lanes. On 1.7
+they fail as follows (the sign-off's bench of ``ullapool`` unless named):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Row
+     - Test
+     - Failure on the sources of 1.7
+   * - F-1
+     - ``ring``, section ``carrier_change``
+     - ``watchdog: 466106 ns passed at command 437 of 441 (op 06), 24 of
+       25 blocks received`` and ``64 expected precoder beats never
+       arrived``. Every beat that arrived matched the model; the missing
+       block is the third solve's.
+   * - F-2
+     - ``core_reset``, a command offered as ``rst_n`` falls
+     - ``core reset, edge 0 after release: rpt_in_ready 0 rpt_out_valid 0
+       pc_out_valid 0, expected 0 1 0 with 1 beats in the repeat slice``
+       (cycle 27925); the case's own reset at cycle 970, and ``mid_reset``
+       at cycle 1160, fail the same way.
+   * - F-3
+     - ``core_reset``, two commands held in the slice
+     - ``... expected 0 1 0 with 2 beats in the repeat slice`` and
+       ``rpt_out changed while refused`` (cycle 28284).
+   * - F-4
+     - ``core_reset``, a capture inside a reset; ``invalid`` on
+       ``ullapool_metal``
+     - ``bench capture: expired with the core in reset, byte 8 02 and bytes
+       1, 3-7, 9-10 0000000000000000, expected 0`` (cycle 28967); ``capture
+       3: expired with the core in reset, byte 8 02 ...`` (cycle 19131).
+   * - F-5
+     - ``make three-lanes``, case ``last_pass``
+     - ``capture 0: byte 11 14 and clipped bit 1, expected 14 and 0 under
+       mask ff01``, and the same for captures 1 and 2; ``pivot`` and
+       ``ring`` fail at three lanes too.
+
+The case ``last_pass`` takes seed 3604 of its generator because every one
+of its three solves sets the flag on the 1.7 sources; about half of the
+draws leave the idle lanes' stale words in range, so the fault depends on
+the data. The bench's check of byte 8 in an answered bench capture
+compares with the answered case captures of the run, so a fault that
+changes every answered capture alike passes it (a hand mutant that returns
+0 in every byte 8 failed only the case comparisons).
+
+The bench of 1.7 run on the sources of 1.8 fails ``core_reset`` and
+``mid_reset`` (``rpt_out beat ... with no beat offered``), since it
+expected the slice to be cleared by a core reset.
+
+Layout
+------
+
+The first layouts of the mended sources showed three faults of the
+flow, each mended before the release run:
+
+- The first bound of ``ring_rst_n`` into its new synchronizer in the core
+  clock was one core period, but the port's input delay of 3,200 ps
+  against the ring clock counts in that path, so synthesis saw it miss by
+  about 2.1 ns (FLOW-040, FLOW-046 on ``u_stream_reset.second_stage``)
+  and relaxed the whole core clock (FLOW-042). The bound became the
+  arrival plus one core period. A bound with ``-to [get_clocks clk]``
+  then left the timing view of ``ring_rst_n`` against ``clk`` 183 ps off
+  the flat block (``check-views``: ``largest difference 183.0 ps at
+  ring_rst_n clk setup``), because a view can hold only exceptions by
+  their start, so one bound of 4,141 ps now covers the pin into both of
+  its synchronizers.
+- The metal-only change of 1.4 could not be laid on the rebuilt 1.3
+  layout. Its plan found no single copy of the core group's taps (the
+  core reset and the snapshot select had 16 to 23 and 2 to 3 copies) and
+  divided by zero. Anchored on every copy, the plan passed its check
+  (``every changed D pin equals its expression on 1024 vectors``), but on
+  the next 1.3 layout the router left three violations between two
+  changed nets (end-of-line spacing on M2 at 68.2, 113.0 um) after three
+  calls. The 1.4 sources now get the whole 1.3 flow, as the grade does at
+  833 ps, and the metal-only rules left the build.
+- In the four-lane layout timing-driven global placement dropped the port
+  buffer of one input (``ring_in_data[3]``, then ``ring_in_data[1]`` on the
+  next netlist), and the sign-off's electrical check failed: ``1 ports
+  meet logic with no buffer or pad between: ring_in_data[3]``. A probe of
+  the place stage showed the buffer ``input4`` present after
+  ``buffer_ports`` and gone after ``global_placement``. The place stage
+  now buffers the inputs again after global placement; a second
+  ``buffer_ports`` on the outputs would buffer all 213 twice, so it takes
+  the inputs alone.
+
+RESULTS_PLACEHOLDER
