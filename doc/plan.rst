@@ -664,6 +664,12 @@ Clock tree and abutted pair
 Metal-only ECO of release 1.4
 -----------------------------
 
+This section describes release 1.4 as it was built up to commit 5db0efa.
+From release 1.8 on, the 1.4 sources are laid out by the 1.3 flow,
+settings and constraints (level ``ullapool_metal``, in ``build/patched``),
+and the metal-only rules are no longer part of the build. Their scripts
+stay in the tree and run at 5db0efa.
+
 Release 1.4 adds the clipped flag (status byte 1, bit 5) and the layout
 revision (status byte 11) to the routed 1.3 layout, in its metal layers
 alone, so that the 1.3 base layers are reused. No cell is added, removed,
