@@ -372,9 +372,9 @@ again. What changed is in `doc/release_notes.rst`; in short:
 - Documents: the interface notes (Acceptance rules, Resets, Status capture)
   and integration notes (Resets), review rows F-1 to F-5, and DR-4.
 
-The rules of the 1.4 metal-only change (`make metal-layout` on the spare
-cells of the 1.3 layout, `check-layers` and `metal-picture` of the used
-spares) left the build with it. Their scripts stay in the tree
+The rules of the 1.4 metal-only change (its plan, edit, route and final
+stages on the spare cells of the 1.3 layout, `check-layers` and the
+picture of the used spares) left the build with it. Their scripts stay in the tree
 (`eco/metal_change.py`, `scripts/eco/metal_plan.py`,
 `scripts/eco/splice_def.py`, `scripts/eco/compare_layers.py`,
 `scripts/eco/compare_timing.py`, `scripts/eco/mark_used.py` and
@@ -633,21 +633,23 @@ layout. Beside these it runs the four-lane derivative's sign-off checks of
 function and its flow through placement, the saturation bounds of the
 specification (`make check-bounds`) and the clip tables of both sizes
 (`make clips`, `make l4-clips`), which fail unless every reachable
-narrowing saturates in every lane and part. Every bench run of CI and of
-`make signoff` replays its sections, so CI runs all the cases of release
-1.7.
+narrowing saturates in every lane and part, and every run of the 1.4
+bench at three lanes (`make three-lanes`). Every bench run of CI and of
+`make signoff` replays its sections, so CI runs all the cases.
 It ends with a line `ci: N passed, N failed`.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, the 1.3
-layout, the 1.4 change, the 1.2 GHz grade and the four-lane derivative, and runs the whole sign-off
-and the project's own checks on each (`make checks`: reset from unknown, threshold
-mix, clock tree, macro drop, views, abutted pair, scan flush and the frozen
-LEF abstract, on 1.4 also the layer comparison, and on the grade also the
-floorplan check). Other targets: `synth`, `place`, `cts`,
+layout, the layout of the 1.4 sources, the 1.2 GHz grade and the four-lane
+derivative, and runs the whole sign-off and the project's own checks on
+each (`make checks`: reset from unknown, threshold mix, clock tree, macro
+drop, views, abutted pair, scan flush and the frozen LEF abstract, and on
+all but the 1.3 layout also the floorplan check). `SIGNOFF_ARGS=--record`
+renews `runs/signoff.csv` in the same run. Other targets: `synth`, `place`, `cts`,
 `route`, `eco`, `final`, `gds`, `views`, `picture`, `picture-spares`,
-`checks`, `pin-table`, `power-activity`, for release 1.4 `eco-sources`,
-`check-eco-cases`, `metal-layout`, `metal-signoff`, `metal-checks` and
-`metal-picture`, `eco-search` (not in CI), for release 1.5 `grade-layout`,
+`checks`, `pin-table`, `power-activity`, for the 1.4 sources `eco-sources`,
+`check-eco-cases`, `metal-layout`, `metal-signoff`, `metal-checks`,
+`metal-picture` (the routed layout of the 1.0625 GHz grade), `eco-search`
+(not in CI) and `three-lanes`, for release 1.5 `grade-layout`,
 `grade-signoff`, `grade-checks`, `grade-place`, `grade-equivalence`,
 `grade-early` and `grade-picture`, for release 1.6 `l4-layout`,
 `l4-signoff`, `l4-checks` and `l4-phases`, for release 1.7 `clips`,
