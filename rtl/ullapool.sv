@@ -64,19 +64,19 @@ module ullapool #(
   // STREAM RESET
   // The entries of the repeat slice are cleared only while both domains are in reset, as at
   // power-on, so that a reset of either domain alone loses no beat that the slice has taken.
-  // The ring reset has a second synchronizer in the core clock for this.
-  logic stream_ring_rst_n;
+  // The ring domain's reset reaches the core clock as a level through a two-flop synchronizer,
+  // which has no reset of its own, since it must follow the ring reset while the core is held.
+  logic ring_reset_seen_n;
   logic stream_rst_n;
 
-  ullapool_reset_sync u_stream_reset (
-    .clk       (clk),
-    .raw_rst_n (ring_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n     (stream_ring_rst_n),
-    .port_rst_n()
+  ullapool_sync_bit u_sync_ring_reset (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .async_in(ring_domain_rst_n),
+    .sync_out(ring_reset_seen_n)
   );
 
-  assign stream_rst_n = core_rst_n | stream_ring_rst_n;
+  assign stream_rst_n = core_rst_n | ring_reset_seen_n;
 
   // CONFIGURATION RING
   logic         transfer_request;

@@ -64,11 +64,10 @@ modes = ["func"]
 reason = "outside pin, asynchronous ring reset into its two-flop synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_stream_reset.first_stage", "u_stream_reset.second_stage"]
-modes = ["func"]
-reason = "outside pin, asynchronous ring reset into the two-flop synchronizer in the core clock that, with the core reset, clears the repeat slice"
+scheme = "synchroniser"
+from = ["u_ring_reset.second_stage"]
+to = ["u_sync_ring_reset.first_stage"]
+reason = "the ring domain's reset level into the core clock through a two-flop synchronizer, so that the repeat slice is cleared only while both domains are in reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -82,13 +82,10 @@ set_output_delay {*}$ring -min 0 $ring_scan_out
 
 # RESETS
 # rst_n and ring_rst_n are asynchronous and reach only the clear pins of their two-flop reset
-# synchronizers, so no hold is required of them. One core period bounds the assertion of rst_n.
-# ring_rst_n clears its own synchronizer and the stream's in the core clock, and a view can give a
-# pin one bound only, so the core period bounds it into both, counted from its arrival of 3,200 ps
-# against the ring clock.
+# synchronizers, so no hold is required of them; one period of their clock bounds the assertion
 set_max_delay 833 -ignore_clock_latency -from $core_reset
 set_false_path -hold -from $core_reset
-set_max_delay 4033 -ignore_clock_latency -from $ring_reset
+set_max_delay 8000 -ignore_clock_latency -from $ring_reset
 set_false_path -hold -from $ring_reset
 
 # RING AND CORE CROSSINGS
