@@ -1158,10 +1158,12 @@ module ullapool_tb;
   int   exact_releases = 0;
   int   port_run_edge = PORT_RUN_EDGE;
 
-  // The repeat slice is cleared only with both domains in reset, one edge after
-  // the ring reset's synchronizer in the core clock and the core's are both seen low
-  bit   stream_ring_fell = 1'b0;          // ring_rst_n fell since the last clk edge
-  int   stream_release_edge = -1;         // as release_edge, for ring_rst_n counted in clk edges
+  // The repeat slice is cleared only with both domains in reset, one edge after the core's
+  // reset and the ring domain's, passed through two clk flops, are both seen low
+  bit   ring_domain_first = 1'b1;         // the ring reset synchronizer, as the design has it
+  bit   ring_domain_second = 1'b1;
+  bit   ring_seen_first = 1'b1;           // its level through two clk flops
+  bit   ring_seen_second = 1'b1;
   bit   stream_was_held = 1'b0;           // both domains in reset at the previous edge
   bit   slice_clear_edge = 1'b0;          // the slice's entries are cleared at this edge
   bit   slice_was_full = 1'b0;            // two beats refused at the previous edge
@@ -1174,8 +1176,21 @@ module ullapool_tb;
   always @(negedge rst_n)
     core_fell = 1'b1;
 
-  always @(negedge ring_rst_n)
-    stream_ring_fell = 1'b1;
+  always @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      ring_domain_first <= 1'b0;
+      ring_domain_second <= 1'b0;
+    end else begin
+      ring_domain_first <= 1'b1;
+      ring_domain_second <= ring_domain_first;
+    end
+  end
+
+  // Scan mode takes the ring reset straight from the pin
+  always @(posedge clk) begin
+    ring_seen_first <= scan_mode ? ring_rst_n : ring_domain_second;
+    ring_seen_second <= ring_seen_first;
+  end
 
   task automatic track_core_reset();
     port_was_reset = port_reset_edge;
@@ -1195,22 +1210,10 @@ module ullapool_tb;
     track_stream_reset();
   endtask
 
+  // Called before this edge's updates, so ring_seen_second is the level after the last edge
   task automatic track_stream_reset();
     bit ring_held;
-    int run_edge;
-    run_edge = scan_mode ? SCAN_RUN_EDGE : CORE_RUN_EDGE;
-    if (scan_mode)
-      stream_ring_fell = 1'b0;
-    if (!ring_rst_n)
-      stream_release_edge = 0;
-    else if (stream_ring_fell)
-      stream_release_edge = 1;
-    else if (stream_release_edge >= 0 && stream_release_edge < run_edge)
-      stream_release_edge++;
-    else
-      stream_release_edge = -1;
-    ring_held = !ring_rst_n || stream_ring_fell || (stream_release_edge >= 1 && stream_release_edge < run_edge);
-    stream_ring_fell = 1'b0;
+    ring_held = !ring_seen_second;
     slice_clear_edge = stream_was_held;
     stream_was_held = ring_held && core_held();
   endtask
