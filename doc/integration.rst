@@ -352,9 +352,9 @@ synchronized reset synchronously, so it is cleared at the next edge of its
 clock. ``rpt_in_ready`` and ``pc_out_valid`` are low from the first ``clk``
 edge after ``rst_n`` falls and leave reset one cycle after the rest of the
 core. The repeat slice, ``rpt_out_valid`` included, is cleared only while
-both resets are low, through a second synchronizer of ``ring_rst_n`` in the
-``clk`` domain, so at power-on the chip must hold both resets low together
-for at least two ``clk`` edges.
+both resets are low, and takes the ring domain's reset through two ``clk``
+flops, so at power-on the chip must hold both resets low together for at
+least four ``clk`` edges.
 
 Because the synchronizer clears without a clock, a pulse shorter than a
 clock period still resets the domain, and the bench runs one that holds no
@@ -388,23 +388,20 @@ and load the whole ring again afterwards. A transfer or capture in flight is
 dropped. The core keeps its configuration and goes on with its solves, and
 the report stream runs on.
 
-The block's own constraints bound ``rst_n`` by one core period (941 ps),
-and ``ring_rst_n`` by its arrival of 3.2 ns after ``ring_clk`` and one core
-period more (4,141 ps), into its own synchronizer and into the stream's in
-the ``clk`` domain, with the clock latency left out. They check no hold on
-either, since each reaches only the clear pins of synchronizers. In mode
-``shift`` the bound is 10 ns.
+The block's own constraints bound each reset by one period of its clock with
+the clock latency left out (941 ps for ``rst_n``, 8 ns for ``ring_rst_n``)
+and check no hold on them, since each reaches only the clear pins of its
+synchronizer. In mode ``shift`` the bound is 10 ns.
 
 A Liberty view can state an input only against its clock pin with the tree's
-latency folded in, so the views give ``rst_n`` a setup (recovery) arc
-against ``clk``, and ``ring_rst_n`` one against ``ring_clk`` and one against
-``clk``, at the block's pin, and no hold arc. The chip constrains the two
-resets as follows:
+latency folded in, so the views give each reset a setup (recovery) arc
+against ``clk`` or ``ring_clk`` at the block's pin and no hold arc. The chip
+constrains the two resets as follows:
 
-- time the release of ``rst_n`` against ``clk``, and of ``ring_rst_n``
-  against ``ring_clk`` and ``clk``, through the views. The block's budget
-  leaves 376.4 ps of the 941 ps period to the chip for ``rst_n``, and 3.2 ns
-  after the ``ring_clk`` edge for ``ring_rst_n``.
+- time the release of ``rst_n`` against ``clk`` and of ``ring_rst_n``
+  against ``ring_clk`` through the views. The block's budget leaves 376.4 ps
+  of the 941 ps period to the chip for ``rst_n``, and 3.2 ns of 8 ns for
+  ``ring_rst_n``.
 - declare the hold (removal) of both a false path, since the synchronizer
   takes any release time, and give the assertion no timing.
 - not apply the block's latency-free bound through the views, which cannot
@@ -710,8 +707,8 @@ configuration ring                 ``ring_clk``  4 ns        4 ns
 ``scan_in[15]``, ``scan_out[15]``  ``ring_clk``  3.2 ns      4 ns
 =================================  ============  ==========  ==========
 
-``rst_n`` is bounded by one core period (833 ps) and ``ring_rst_n`` by its
-3.2 ns arrival and one core period more (4,033 ps), as in the other grade. Across the joint of two 1.2 GHz
+``rst_n`` is bounded by one core period (833 ps) and ``ring_rst_n`` by one
+ring period, as in the other grade. Across the joint of two 1.2 GHz
 instances on one clock net the pair keeps +154.7 ps of setup at SS and
 +83.7 ps of hold at FF in ``func``, and +9,243.7 ps and +73.4 ps in
 ``shift`` (check-abutted). In ``shift`` the capture paths between the two

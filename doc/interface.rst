@@ -433,17 +433,17 @@ Ring reset (``ring_rst_n`` alone):
   The core keeps its shadow and active sets and goes on with its solves.
 - The report stream runs on, and the repeat slice keeps its beats.
 
-Both resets low, as at power-on, also clear the repeat slice. It is cleared
-at the second ``clk`` edge after the later of the two falls, so the beats in
-it are lost, and it leaves reset when either reset is released. The ring
-reset reaches the slice through a synchronizer of its own in the ``clk``
-domain. At power-on both resets must be low together for at least two
-``clk`` edges.
+Both resets low, as at power-on, also clear the repeat slice, and the beats
+in it are lost. The slice takes the ring domain's reset through two ``clk``
+flops, so it is cleared at the second ``clk`` edge after the later of the two
+falls when that is the fall of ``rst_n``, and at the fourth when it is the
+fall of ``ring_rst_n``. It leaves reset when either reset is released. At
+power-on both resets must be low together for at least four ``clk`` edges.
 
 With ``scan_mode`` high the synchronizers are bypassed, and all the logic of
 a domain, the handshake flops included, takes its reset pin as it is at each
-clock edge. The repeat slice is then cleared one edge after an edge at which
-both pins are low. The logic then runs from the first edge after the rise, and a
+clock edge. The repeat slice is then cleared at the second edge at which
+``rst_n`` is low and ``ring_rst_n`` has been low for two edges. The logic then runs from the first edge after the rise, and a
 pulse that holds no clock edge has no effect. The functional mode keeps
 ``scan_mode`` low.
 

@@ -13,8 +13,9 @@ Release 1.8
 
 Release 1.8 mends five faults at the ports in the sources of every level
 and lays out each level again from them: ``ullapool`` (the 1.3 function),
-``ullapool_metal`` (the 1.4 function, again a change of the new 1.3 layout
-in its metal layers alone), the 1.2 GHz grade and ``ullapool_4lane``. The
+``ullapool_metal`` (the 1.4 function, now a layout of its own by the 1.3
+flow instead of a metal-only change of the 1.3 layout), the 1.2 GHz grade
+and ``ullapool_4lane``. The
 outlines, pins, pin order and LEF abstracts are unchanged.
 
 Function
@@ -25,7 +26,7 @@ Function
    - A core reset alone keeps the beats of the repeat slice and sends them
      east, the beat taken at the reset's first edge included. The slice is
      cleared only while both resets are low, so at power-on both must be
-     low together for two ``clk`` edges (F-2, F-3).
+     low together for four ``clk`` edges (F-2, F-3).
    - A capture that expires or meets the core in reset reads 0 in byte 8
      (F-4).
    - At three lanes the clipped flag no longer counts the idle lanes of the

@@ -353,17 +353,16 @@ again. What changed is in `doc/release_notes.rst`; in short:
 - RTL: the unpacker keeps the carrier match and set-valid of each beat from
   its arrival (`rtl/ullapool_unpacker.sv`); the repeat slice keeps its beats
   through a core reset alone and is cleared only while both resets are low,
-  through a second synchronizer of `ring_rst_n` in the `clk` domain
-  (`rtl/ullapool_report_slice.sv`, `rtl/ullapool.sv`); status byte 8 goes
+  through the ring domain's reset, which a two-flop synchronizer passes to
+  the `clk` domain (`rtl/ullapool_report_slice.sv`, `rtl/ullapool.sv`); status byte 8 goes
   through the capture answer (`rtl/ullapool_ring.sv`); and in the 1.4
   sources the clip events of lanes with no row pair in a pass are masked
   when `LANES` does not divide 16 (`eco/rtl.patch`).
-- Constraints: `ring_rst_n` is bounded by its 3,200 ps arrival and one core
-  period, into both of its synchronizers, in both grades.
 - Flow: `ullapool_metal` is laid out by the 1.3 stage scripts, settings and
   constraints on the 1.4 sources (`flow/ullapool_metal/level.mk`, build
   folder `build/patched`). The 1.3 layout, the grade and the derivative use
-  their flows of release 1.7.
+  their flows of release 1.7, whose place stage now buffers again the
+  inputs that timing-driven placement left without a port buffer.
 - Bench: every beat that the port takes is expected east through a core
   reset, the `core_reset` run holds the reset steps of review rows F-2 to
   F-4, the case `carrier_change` runs as a section of `ring`, and
