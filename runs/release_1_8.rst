@@ -68,17 +68,22 @@ Layout
 The first layouts of the mended sources showed three faults of the
 flow, each mended before the release run:
 
-- The first bound of ``ring_rst_n`` into its new synchronizer in the core
-  clock was one core period, but the port's input delay of 3,200 ps
-  against the ring clock counts in that path, so synthesis saw it miss by
-  about 2.1 ns (FLOW-040, FLOW-046 on ``u_stream_reset.second_stage``)
-  and relaxed the whole core clock (FLOW-042). The bound became the
-  arrival plus one core period. A bound with ``-to [get_clocks clk]``
-  then left the timing view of ``ring_rst_n`` against ``clk`` 183 ps off
-  the flat block (``check-views``: ``largest difference 183.0 ps at
-  ring_rst_n clk setup``), because a view can hold only exceptions by
-  their start, so one bound of 4,141 ps now covers the pin into both of
-  its synchronizers.
+- The slice was first cleared through a second reset synchronizer of
+  ``ring_rst_n`` in the core clock. Bounded by one core period, that path
+  also carried the port's input delay of 3,200 ps against the ring clock,
+  so synthesis saw it miss by about 2.1 ns (FLOW-040, FLOW-046 on
+  ``u_stream_reset.second_stage``) and relaxed the whole core clock
+  (FLOW-042). With the bound at the arrival plus one core period, the
+  timing views then differed from the flat block (``check-views``:
+  ``largest difference 183.0 ps at ring_rst_n clk setup`` with a bound
+  ``-to [get_clocks clk]``, which a view cannot hold, and ``190.8 ps`` with
+  one bound by the port alone, since the check leaves the latency-free
+  reset bounds out and the ring-to-core bound then times a ring-clock input
+  at a core register). A port that reaches registers of two clocks cannot
+  be stated by one view. The slice now takes the ring domain's own reset
+  through a two-flop synchronizer of its level (``u_sync_ring_reset``), so
+  ``ring_rst_n`` reaches only its own synchronizer again, and its
+  constraints are those of release 1.7.
 - The metal-only change of 1.4 could not be laid on the rebuilt 1.3
   layout. Its plan found no single copy of the core group's taps (the
   core reset and the snapshot select had 16 to 23 and 2 to 3 copies) and
