@@ -912,6 +912,7 @@ RUNS = {
     "saturate_factors": directed("gen_saturation", "run_factors"),
     "drain": directed("gen_drain", "run_drain"),
     "carrier_change": directed("gen_carrier", "run_carrier_change"),
+    "stray_entries": directed("gen_stray", "run_stray_entries"),
     "last_pass": directed("gen_last_pass", "run_last_pass"),
     "random": run_random,
     "ring": run_ring,

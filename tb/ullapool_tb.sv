@@ -227,6 +227,8 @@ module ullapool_tb;
         add_section("saturate_rows");
         add_section("saturate_factors");
       end
+      "invalid":
+        add_section("stray_entries");
       "ring": begin
         add_section("drain");
         add_section("carrier_change");

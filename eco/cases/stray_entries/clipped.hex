@@ -1,0 +1,5 @@
+1400
+1400
+1400
+1400
+1400

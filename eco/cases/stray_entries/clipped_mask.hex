@@ -1,0 +1,5 @@
+ff01
+ff01
+ff01
+ff01
+ff01
