@@ -103,4 +103,109 @@ flow, each mended before the release run:
   ``buffer_ports`` on the outputs would buffer all 213 twice, so it takes
   the inputs alone.
 
-RESULTS_PLACEHOLDER
+Sign-off
+--------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran from a clean clone of
+884ff3e on an empty build folder and ended with exit status 0 after
+139 minutes. It built and signed off each level in turn, renewing
+its rows of ``runs/signoff.csv``, and ran the project's own checks after
+each (``checks passed`` each time)::
+
+    SIGNOFF PASS ullapool: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ullapool_metal: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS ullapool_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS ullapool_4lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+``record`` is not applicable in a run that writes the file. The
+configuration of ``ullapool_metal`` no longer has a ``[frozen]`` table,
+since its layout is no longer a metal-only change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure (sign-off)
+     - ``ullapool``
+     - ``ullapool_metal``
+     - ``ullapool_1200``
+     - ``ullapool_4lane``
+   * - setup slack at SS
+     - +28.3 ps (1.7: +34.0)
+     - +33.2 ps (+34.0)
+     - +32.8 ps (+26.9)
+     - +29.6 ps (+31.6)
+   * - hold slack at FF
+     - +9.9 ps (+9.0)
+     - +10.2 ps (+9.0)
+     - +6.0 ps (+8.2)
+     - +8.9 ps (+9.4)
+   * - power on the workload, TT
+     - 52.91 mW (52.71)
+     - 52.94 mW (52.72)
+     - 59.62 mW (60.03)
+     - 68.0 mW (67.72); 62.77 nJ a subband
+   * - synthesized cells
+     - 70,827
+     - 70,328
+     - 71,212
+     - 100,530
+   * - cells, buffers and ties aside (size)
+     - 70,690
+     - 70,231
+     - 71,083
+     - 100,410
+   * - static drop, VDD / VSS
+     - 0.22% / 0.21%
+     - 0.22% / 0.21%
+     - 0.25% / 0.30%
+     - 0.23% / 0.24%
+   * - coverage, lines / branches
+     - 99.6% / 99.3%
+     - 99.6% / 99.3%
+     - 99.6% / 99.3%
+     - 99.6% / 99.4%
+   * - mutants, all / control
+     - 28 of 30 / 20 of 20
+     - 28 of 30 / 20 of 20
+     - 28 of 30 / 20 of 20
+     - 28 of 30 / 20 of 20
+
+The mutant draw left one survivor besides the unpacker's write gate with an
+inverted clock (equivalent at the ports, as before): the set-valid bit
+stored with entry 3 of the unpacker's beat buffer stuck at 0. No run put a
+stray beat into entry 3 and read the framing flag before another beat
+could set it. The case ``stray_entries`` (a section of ``invalid``) puts
+one stray beat into each of the four entries and reads each back by a
+capture. With that bit stuck at 0 in a copy of the sources, ``invalid``
+fails (``capture 66 byte 1: got 00, expected 01 under mask ff``), and
+without the case the same copy passes all twelve runs. The case came after
+the release build had started, so the mutant figures above are those of
+884ff3e; the function checks at the landed commit are below.
+
+At the landed commit CI ran the sign-off's lock, design, bench, coverage
+and mutant checks on ``ullapool``, ``ullapool_metal`` and
+``ullapool_4lane``, and a run of its own did the same on
+``ullapool_1200``: FUNCTION_RESULTS
+
+The picture of the 1.0625 GHz grade's routed layout is
+``runs/layout_1_8.png`` (``make metal-picture``). Files of the build are
+under ``build/`` of the release clone and are not committed.
+
+Not run
+-------
+
+- ``--release`` was not run on any level, for time.
+- The 1.3 layout is no longer the one released at b994dde, and the 1.4
+  function no longer shares its base layers, so an instance of 1.8 is a
+  new mask set at every level. Byte 11 still reads 0x14 (interface notes,
+  Status capture), so the firmware cannot tell a 1.8 instance by its
+  status.
+- The solves for the column value's positive bound and for a factor
+  quotient of exactly 32767 (review row V-7) are still not cases.
+- The drain mutant of the matrix array (review row V-5) is not in the
+  1.8 draw of the derivative, which caught 20 of 20 control mutants, and it
+  was not planted by hand again.
+- The bench's check of byte 8 in a capture that may either expire or be
+  answered is reached by no run, and its check of an answered bench
+  capture compares with the run's own answered captures.

@@ -212,6 +212,56 @@ clocks before the clock tree. Hold is at FF once a clock tree exists.
      - 0
      - as 1.3 to 1.6
      - as 1.3 to 1.6
+   * - `release_1_8`_ (first release run, stopped after ``ullapool``: its sign-off passed, ``check-views`` failed on ``ring_rst_n`` against ``clk``)
+     - 401ea69
+     - GDS
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 0
+     - not kept
+     - not kept
+   * - `release_1_8`_ (``ullapool``, the 1.3 sources: ``make signoff`` from a clean clone with ``--record``)
+     - 884ff3e
+     - GDS
+     - +28.3
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 78,727
+     - 15,847
+   * - `release_1_8`_ (``ullapool_metal``, the 1.4 sources by the 1.3 flow: the same run)
+     - 884ff3e
+     - GDS
+     - +33.2
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 78,678
+     - 15,861
+   * - `release_1_8`_ (``ullapool_1200``, 1.2 GHz grade: the same run)
+     - 884ff3e
+     - GDS
+     - +32.8
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 78,983
+     - 15,957
+   * - `release_1_8`_ (``ullapool_4lane``: the same run)
+     - 884ff3e
+     - GDS
+     - +29.6
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 113,471
+     - 21,057
 
 Whole sign-off runs on the final layout are in `whole_signoff`_, and the
 project's own checks in `own_checks`_. The slack of the eight rows before
@@ -252,3 +302,4 @@ figure held (`release_1_7`_).
 .. _release_1_5: release_1_5.rst
 .. _release_1_6: release_1_6.rst
 .. _release_1_7: release_1_7.rst
+.. _release_1_8: release_1_8.rst

@@ -24,7 +24,14 @@ three lanes the clipped flag no longer counts idle lanes (review rows F-1 to
 F-5). The 1.4 function is no longer a metal-only change of the 1.3 layout
 but a layout of its own, made by the 1.3 flow, settings and constraints, as
 the 1.2 GHz grade is at 833 ps. The outlines, pins, pin order and LEF
-abstracts are unchanged. SIGNOFF_RESULT_1_8
+abstracts are unchanged. Release 1.8 is signed off at commit 884ff3e:
+`make signoff` from a clean clone, with `SIGNOFF_ARGS=--record`, gave
+**SIGNOFF PASS** on `ullapool`, `ullapool_metal`, `ullapool_1200` and
+`ullapool_4lane`, with every one of the project's own checks passing on
+each, in 139 minutes, and renewed `runs/signoff.csv`
+(`runs/release_1_8.rst`). The commits after it add the case
+`stray_entries`, which changes the bench alone and catches a mutant that
+survived the release run, and the records and documents.
 
 Release 1.7 is a verification release of all four levels: the RTL,
 constraints, flow and layouts stay those of 9618c1c, and the bench grows.
