@@ -10,16 +10,18 @@ routes none of them between instances. The clocks, resets, scan controls and
 the precoder stream enter or leave every instance on its south edge, and the
 supplies come down from the chip's M8 and M9 grid onto the block's M7 straps.
 
-The figures below come from the release runs: the 1.3 layout that
-``make signoff`` built from a clean checkout, and the 1.4 layout, the same
-changed in its metal layers alone, each with its whole sign-off, the
-project's own checks and the hand-off views made from it. A figure marked
-with release 1.3 is one that the 1.4 run gave again unchanged (runs,
-release 1.4, which compares the two). Every release has the outline, pins and abstract of
-release 1.0, so an instance of any release can stand in any place of the
-row. Pin offsets are frozen in the pin table of the flow, which the floorplan check holds. Offsets
-are in um from the south-west corner of the instance. The section on the 1.2 GHz grade gives the figures of release 1.5 that
-differ.
+The figures below come from the release run of 1.8, in which
+``make signoff`` laid out every level again from a clean checkout, each with
+its whole sign-off, the project's own checks and the hand-off views made
+from it (runs, release 1.8). Those of the 1.0625 GHz grade come from
+``ullapool_metal``, the 1.4 sources laid out by the 1.3 flow in
+``build/patched``, which takes the place of the metal-only change of the
+1.3 layout that releases 1.4 to 1.7 shipped. Every release has the outline,
+pins and abstract of release 1.0, so an instance of any release can stand
+in any place of the row. Pin offsets are frozen in the pin table of the
+flow, which the floorplan check holds. Offsets are in um from the
+south-west corner of the instance. The sections on the 1.2 GHz grade and
+the four-lane derivative give the figures of their own layouts.
 
 Array
 -----
@@ -58,13 +60,13 @@ directly. While it is low the slice holds up to two beats and then drops
 time.
 
 Timing across the joint was checked on a flat pair of instances with both
-clock pins on one net (check-abutted, runs, release 1.3):
+clock pins on one net (check-abutted, runs, release 1.8):
 
 ==========  ==============  ==============
 mode        setup at SS     hold at FF
 ==========  ==============  ==============
-``func``    +303.4 ps       +82.4 ps
-``shift``   +9,081.3 ps     +68.6 ps
+``func``    +346.6 ps       +76.7 ps
+``shift``   +9,160.8 ps     +85.7 ps
 ==========  ==============  ==============
 
 Any skew that the chip's clock tree leaves between the clock pins of two
@@ -273,8 +275,8 @@ and no derates, for an ideal edge at the pin. Each macro clock pin is fed by
 a clock gate of its own that opens only for an access, and in mode ``shift``
 every gate is open. Least is the earliest early arrival, greatest the latest
 late one, and mean and skew are over the late arrivals
-(``build/handoff/clocks_CORNER.txt``, runs, release 1.3). The sinks include
-the 138 spare flops on ``clk`` and the 56 on ``ring_clk``. The Liberty
+(``build/patched/handoff/clocks_CORNER.txt``, runs, release 1.8). The sinks
+include the 138 spare flops on ``clk`` and the 60 on ``ring_clk``. The Liberty
 views state the same least and greatest figures as the clock tree paths of
 ``clk`` and ``ring_clk``.
 
@@ -291,51 +293,51 @@ views state the same least and greatest figures as the clock tree paths of
      - Skew
    * - ``clk``
      - SS
-     - 12,922
-     - 181.3
-     - 207.9
-     - 199.2
-     - 15.3
+     - 12,937
+     - 173.6
+     - 209.8
+     - 193.5
+     - 25.2
    * - ``clk``
      - TT
-     - 12,922
-     - 140.7
-     - 162.6
-     - 154.3
-     - 13.3
+     - 12,937
+     - 132.1
+     - 164.3
+     - 150.1
+     - 25.0
    * - ``clk``
      - FF
-     - 12,922
-     - 116.7
-     - 136.9
-     - 128.8
-     - 13.7
+     - 12,937
+     - 108.5
+     - 140.0
+     - 125.3
+     - 26.3
    * - ``ring_clk``
      - SS
-     - 587
-     - 192.5
-     - 210.5
-     - 208.0
-     - 7.1
+     - 591
+     - 168.1
+     - 184.2
+     - 182.1
+     - 8.4
    * - ``ring_clk``
      - TT
-     - 587
-     - 151.1
-     - 166.8
-     - 164.2
-     - 8.3
+     - 591
+     - 133.8
+     - 147.9
+     - 144.7
+     - 8.5
    * - ``ring_clk``
      - FF
-     - 587
-     - 126.8
-     - 141.7
-     - 138.9
-     - 9.9
+     - 591
+     - 111.7
+     - 128.2
+     - 123.8
+     - 12.4
 
 With the specification's driver on the clock pin (``BUFx8_ASAP7_75t_R``)
-the greatest insertion of ``clk`` at SS is 232.7 ps and its skew 15.3 ps,
-and of ``ring_clk`` 233.6 ps and 7.1 ps, against the limits of 350 and
-80 ps (check-clock-tree, runs, release 1.3). The two modes use the same
+the greatest insertion of ``clk`` at SS is 233.0 ps and its skew 25.1 ps,
+and of ``ring_clk`` 207.4 ps and 8.4 ps, against the limits of 350 and
+80 ps (check-clock-tree, runs, release 1.8). The two modes use the same
 tree and give the same figures (``clocks_shift_CORNER.txt``).
 
 The block's port budgets are counted from the mean arrival at its
@@ -428,8 +430,9 @@ u or y value of the substitution saturates at its 24-bit narrowing in any
 row of a solve, and tells the ring controller that the loading is too low
 for the channel. It is sticky like the other flags: a capture's snapshot
 clears it, and so does a core reset, while a ring reset alone leaves it.
-Byte 11 reads the layout revision, 0x14 for release 1.4 and 0 before, so
-that the firmware can tell which layout an instance holds; a capture that
+Byte 11 reads the layout revision, 0x14 from release 1.4 and 0 before, so
+that the firmware can tell an instance with the flag from an earlier one,
+but not a 1.8 instance from one of 1.4 to 1.7; a capture that
 the ring ignores just after a ring reset leaves the reset segment, whose
 byte 11 is 0. Bytes 12 to 23 stay 0. The interface notes give the flag's
 timing against the snapshot edge and what each capture after a reset
@@ -442,30 +445,28 @@ The block has 16 scan chains. Chain i runs from ``scan_in[i]`` on the west
 edge to ``scan_out[i]`` on the east edge, so in the row ``scan_out[i]`` of
 instance k feeds ``scan_in[i]`` of instance k + 1. The chip sees 16 chains,
 each the eight instance chains joined west to east. Lengths come from the
-scan stitch of the release layout (runs, release 1.3), and the row lengths
-are eight times those.
+scan stitch of the release layout (``build/patched/scan/chains.txt``, runs,
+release 1.8), and the row lengths are eight times those.
 
 ================  ==============  ===================  =================
 chain             clock           flops per instance   flops in the row
 ================  ==============  ===================  =================
-0-3, 5-8, 10-13   ``clk``         851                  6,808
-4, 9, 14          ``clk``         852                  6,816
+0-3, 5-8, 10-13   ``clk``         852                  6,816
+4, 9, 14          ``clk``         853                  6,824
 15                ``ring_clk``    523                  4,184
 ================  ==============  ===================  =================
 
-A full load therefore takes 6,816 shift cycles (7,048 in release 1.2).
+A full load therefore takes 6,824 shift cycles (6,816 in releases 1.3 to
+1.7, 7,048 in release 1.2).
 Each scan port is timed on
 its own chain's clock in both modes, so ``scan_in[15]`` and ``scan_out[15]``
 are on ``ring_clk``. Each link of a chain runs
-from QN to SI and inverts, so a chain of odd length (every chain but 4, 9
-and 14) passes its data inverted through one instance. The 10 bit
-synchronizer flops, the 4 reset synchronizer flops and the 194 spare flops
-of each instance are outside the chains. Four of those spare flops carry the
-1.4 change (each lane's clip event, the sticky flag and its snapshot bit),
-so scan neither loads nor unloads them, and stuck-at faults on their pins
-and on the 25 spare gates in front of them are not reached by the chains
-(``check-scan`` names them). The ring gates of the change feed segment
-flops on the chains and stay observable.
+from QN to SI and inverts, so a chain of odd length (chains 4, 9, 14 and 15)
+passes its data inverted through one instance. The 10 bit synchronizer
+flops, the 4 reset synchronizer flops and the 198 spare flops of each
+instance are outside the chains (``check-scan`` names them). The flops of
+the clipped flag (each lane's clip event, the sticky flag and its snapshot
+bit) are scan flops on the chains, like every register of the function.
 
 =============  ============  ============  =====================================================
 port           ``func``      ``shift``     role
@@ -488,33 +489,34 @@ budget is that of every shift input: it may change no earlier than the mean
 clock arrival at the instance's registers after an edge (0 ns) and must be
 settled 4 ns after it (40% of the 10 ns period), counted from the mean
 arrival of ``clk`` and of ``ring_clk`` alike. Inside the block it is a
-buffered tree of 837 cells in 10 levels, whose worst setup slack at SS is
-+4,758.6 ps and worst hold slack at FF +29.8 ps by the flow's extraction
-(``build/final/scan_en.txt``); the sign-off's figures are in the release
-record. The shift views time it.
+buffered tree of 742 cells in 12 levels, whose worst setup slack at SS is
++4,674.8 ps and worst hold slack at FF +44.5 ps by the flow's extraction
+(``build/patched/final/scan_en.txt``); the sign-off's figures are in the
+release record. The shift views time it.
 
 The chip must keep two skews small in shift, because the chains have no
 lockup latch and the tester pulses both clocks together:
 
 - between neighbouring instances: the east instance's clock pins may be
-  at most 68.6 ps later than the west one's, the joint's hold slack in
+  at most 85.7 ps later than the west one's, the joint's hold slack in
   shift at FF above;
 - between ``clk`` and ``ring_clk`` of one instance, because the capture
   paths between the two domains are timed on the same edge. By the flow's
-  extraction at FF, the ``ring_clk`` pin may be at most 33.3 ps later than
-  the ``clk`` pin, and the ``clk`` pin at most 19.0 ps later than the
-  ``ring_clk`` pin (``build/final/scan_en.txt``). The block's own trees are
-  already in these figures.
+  extraction at FF, the ``ring_clk`` pin may be at most 22.9 ps later than
+  the ``clk`` pin, and the ``clk`` pin at most 30.0 ps later than the
+  ``ring_clk`` pin (``build/patched/final/scan_en.txt``). The block's own
+  trees are already in these figures.
 
 Spare cells
 -----------
 
 From release 1.3 the block holds 69 islands of spare cells for metal-only
-changes, on a grid of 20.95 x 21.60 um over the standard-cell area and clear
-of the macros, the keep-out and the rows of the port buffers. Every site
-has an island within 13.7 um, and 30 gates and 4 flops of each clock whose
-registers stand within 10 um of it lie wholly within 30 um (runs, release
-1.3, with the table of every spare and its place).
+changes (1,440 cells in release 1.8), on a grid of 20.95 x 21.60 um over the
+standard-cell area and clear of the macros, the keep-out and the rows of the
+port buffers. Every site has an island within 13.37 um, and 30 gates and 4
+flops of each clock whose registers stand within 10 um of it lie wholly
+within 30 um (``build/patched/final/spares.txt``, which lists every spare
+and its place).
 
 =====================  ========  =============================================
 cell                   count     note
@@ -525,7 +527,7 @@ AOI22x1, OAI22x1       2 each
 XOR2x1                 2
 AO22x1, INVx1          1 each    a two-input mux, since the kit has none
 DFFHQNx1 on ``clk``    2         plain flop, D tied, clock on a tree leaf
-DFFHQNx1 on            2         in the 28 islands near the ring
+DFFHQNx1 on            2         in the 30 islands near the ring
 ``ring_clk``
 TIELOx1, TIEHIx1       1 each    every spare input hangs on the TIELO
 =====================  ========  =============================================
@@ -536,17 +538,10 @@ leakage and, for the flops, the clock. A change takes a spare's inputs off
 the tie net and wires it in M1 to M6. The spare flops stand in no chain, so
 state that a change puts into them is not reached by scan.
 
-Release 1.4 uses 46 gates and 4 ``clk`` flops in 10 islands (6, 7, 13, 14,
-16, 17, 25, 26, 33 and 43), so 1,386 spares are left, and every site still
-finds 30 gates and 4 flops of each local clock within 30 um for a second
-change of the same size (``build/patched/final/spares.txt``). The islands'
-TIEHI cells are unused; a constant 1 of the change is an inverter on its
-island's tie-low. The change reroutes 96 nets on M2 to M6 and keeps every
-other net's wiring, so the masks of V1, M2, V2, M3, V3, M4, V4, M5, V5 and
-M6 change, and the base layers, M1, V6 to V8 and M7 to M9 are those of 1.3
-(a layer-by-layer comparison of the two GDS files). Each bit of the
-revision byte is one gate input on a tie net, so a later metal-only change
-sets the byte again by moving those inputs alone.
+Release 1.8 uses no spare. The 1.4 function is synthesized into a layout
+of its own, new on every layer, so all 1,440 spares are free for a later
+change. Synthesis builds the revision byte into logic, so a metal-only
+change cannot set it again.
 
 Power
 -----
@@ -555,7 +550,7 @@ The block's supply pins are vertical M7 straps of ``VDD`` and ``VSS``. The
 chip's M8 and M9 grid must land on them, and M7 in the block holds nothing
 else (signals use M1 to M6).
 
-.. list-table:: M7 supply straps (release layout, runs, release 1.3)
+.. list-table:: M7 supply straps (LEF abstract of release 1.0, check-lef)
    :header-rows: 1
    :widths: 10 18 10 10 10 24
 
@@ -584,34 +579,37 @@ each instance, so across a joint the ``VDD`` strap at 133.448 um is followed
 by the next instance's ``VSS`` strap 6.144 um away, where the pairs inside
 an instance repeat every 4.32 um.
 
-Each instance draws 52.7 mW at TT on the sign-off's power workload (52.72
-mW in release 1.4, 52.71 mW in 1.3 and 52.21 mW in 1.2), so the row of
-eight draws about 422 mW (release 1.0: 77.3 mW and 619 mW). The 0.50 mW of
-1.3 over 1.2 is the clock of the 194 spare flops and the tree that reaches
-them. The 1.4 change adds 6 uW, for the switching of its gates and of the
-longer tapped nets. The workload holds
-``pc_out_ready`` high, so the output wait count adds only the clock of its
-flops. The block's static drop was computed with ideal supplies on its 31
-M7 pin shapes of each net (runs, release 1.3):
+Each instance draws 52.9 mW at TT on the sign-off's power workload (52.94 mW
+by sign-off power in release 1.8, against 52.72 mW in 1.4, 52.71 mW in 1.3
+and 52.21 mW in 1.2), so the row of eight draws about 424 mW (release 1.0:
+77.3 mW and 619 mW). The 0.50 mW of 1.3 over 1.2 is the clock of the 194
+spare flops and the tree that reaches them. The layout of 1.8 draws 0.22 mW
+more than the 1.4 change, 0.13 mW more in the clock tree and 0.10 mW more in
+buffers and inverters (``scripts/power/breakdown.py`` on the sign-off's
+instance table). The workload holds ``pc_out_ready`` high, so the output
+wait count adds only the clock of its flops. The block's static drop was
+computed with ideal supplies on its 31 M7 pin shapes of each net (sign-off
+ir, runs, release 1.8):
 
 =======  ========  ========  ===============================  =================
 rail     drop      of 0.7 V  worst at                         share of 2% limit
 =======  ========  ========  ===============================  =================
 ``VDD``  1.52 mV   0.217%    factor store, (132.332, 89.52)   11%
-``VSS``  1.46 mV   0.208%    factor store, (132.332, 89.52)   10%
+``VSS``  1.45 mV   0.208%    factor store, (132.332, 89.52)   10%
 =======  ========  ========  ===============================  =================
 
 The chip's grid above the M7 pins therefore has about 1.78% of its 2% budget
 left on ``VDD`` and 1.79% on ``VSS``.
 
 The SRAMs' power is an assumption. The sign-off adds 3 mW for each
-``fakeram_256x64`` and 2 mW for each other macro (20 mW over the nine) to the
-power that the kit's typical views give them on the workload, and the drop
-uses the same figures. On that basis the nine macros take 24.6 mW of the
-block's 52.7 mW at TT on the workload, of which 20 mW is that allowance
-(runs, release 1.3). The kit's views charge each clock edge at a macro pin
-whatever the enable, and the gates stop the edges of the cycles with no
-access. The chip should redo this with the power of its own SRAMs.
+``fakeram_256x64`` and 2 mW for each other macro (20 mW over the nine) to
+the power that the kit's typical views give them on the workload, and the
+drop uses the same figures. On that basis the nine macros take 24.6 mW of
+the block's 52.9 mW at TT on the workload, of which 20 mW is that allowance
+(sign-off power, runs, release 1.8). The kit's views charge each clock edge
+at a macro pin whatever the enable, and the gates stop the edges of the
+cycles with no access. The chip should redo this with the power of its own
+SRAMs.
 
 1.2 GHz grade
 -------------
@@ -620,7 +618,8 @@ Release 1.5 adds a grade of the block for a core clock of 833 ps
 (1.2 GHz). It is a new layout of the 1.4 sources, with the outline, pins,
 pin order and LEF abstract of 1.0 byte for byte, so it stands in any place
 of the row and the chip's floorplan, pin map and supply straps are the same.
-The function, status and scan are those of 1.4 (16 chains of 523 to 852
+Release 1.8 lays it out again from the mended 1.4 sources. The function,
+status and scan are those of the 1.0625 GHz grade (16 chains of 523 to 853
 flops). Its views are in ``build/views/ullapool_1200/`` and those of the
 1.0625 GHz grade in ``build/views/ullapool_1062/``, each file named with its
 grade. The cell in both is ``ullapool``, so a chip library holds one grade,
@@ -632,7 +631,7 @@ capture), so the firmware cannot tell them apart by it. The chip knows the
 grade from the part that it placed.
 
 The figures below come from the whole sign-off of ``ullapool_1200`` and
-the own checks of its layout (runs, release 1.5).
+the own checks of its layout (runs, release 1.8).
 
 .. list-table:: Insertion delay of the 1.2 GHz grade in ps (``clocks_CORNER.txt``)
    :header-rows: 1
@@ -647,52 +646,52 @@ the own checks of its layout (runs, release 1.5).
      - Skew
    * - ``clk``
      - SS
-     - 12,925
-     - 164.1
-     - 210.8
-     - 190.2
-     - 33.5
+     - 12,936
+     - 179.1
+     - 208.5
+     - 198.5
+     - 18.8
    * - ``clk``
      - TT
-     - 12,925
-     - 130.6
-     - 165.2
-     - 149.4
-     - 25.5
+     - 12,936
+     - 138.8
+     - 164.3
+     - 154.5
+     - 17.7
    * - ``clk``
      - FF
-     - 12,925
-     - 109.8
-     - 140.3
-     - 126.1
-     - 24.2
+     - 12,936
+     - 115.8
+     - 139.0
+     - 129.5
+     - 17.4
    * - ``ring_clk``
      - SS
-     - 585
-     - 183.4
-     - 199.2
-     - 197.1
-     - 6.9
+     - 593
+     - 193.1
+     - 209.4
+     - 207.7
+     - 8.7
    * - ``ring_clk``
      - TT
-     - 585
-     - 141.1
-     - 156.9
-     - 154.5
-     - 9.0
+     - 593
+     - 150.9
+     - 165.5
+     - 163.4
+     - 9.4
    * - ``ring_clk``
      - FF
-     - 585
-     - 116.7
-     - 133.0
-     - 130.2
+     - 593
+     - 126.0
+     - 140.8
+     - 138.3
      - 10.9
 
 With the specification's driver on the clock pin the greatest insertion of
-``clk`` at SS is 236.5 ps and its skew 33.7 ps, and of ``ring_clk``
-220.5 ps and 6.9 ps (limits 350 and 80 ps). The mean of ``clk`` is 9 ps
-earlier than in the 1.0625 GHz grade, so the chip balances its tree to the
-grade's own clock files.
+``clk`` at SS is 233.1 ps and its skew 18.8 ps, and of ``ring_clk`` 233.6 ps
+and 8.7 ps (limits 350 and 80 ps, check-clock-tree). The mean of ``clk`` at
+SS is 5 ps later than in the 1.0625 GHz grade, so the chip balances its tree
+to the grade's own clock files.
 
 The port budgets follow the period. Each counts from the mean clock arrival
 at the registers:
@@ -709,20 +708,21 @@ configuration ring                 ``ring_clk``  4 ns        4 ns
 
 ``rst_n`` is bounded by one core period (833 ps) and ``ring_rst_n`` by one
 ring period, as in the other grade. Across the joint of two 1.2 GHz
-instances on one clock net the pair keeps +154.7 ps of setup at SS and
-+83.7 ps of hold at FF in ``func``, and +9,243.7 ps and +73.4 ps in
+instances on one clock net the pair keeps +218.1 ps of setup at SS and
++77.6 ps of hold at FF in ``func``, and +9,209.7 ps and +61.9 ps in
 ``shift`` (check-abutted). In ``shift`` the capture paths between the two
-clocks inside an instance hold at FF with 24.8 ps (``clk`` to ``ring_clk``)
-and 32.6 ps (``ring_clk`` to ``clk``), so the chip keeps the skew between
-an instance's two clock pins below those figures.
+clocks inside an instance hold at FF with 26.5 ps (``clk`` to ``ring_clk``)
+and 21.9 ps (``ring_clk`` to ``clk``) (``build/g1200/final/scan_en.txt``),
+so the chip keeps the skew between an instance's two clock pins below those
+figures.
 
-Each instance draws 60.0 mW at TT on the workload (22.9 mW of it the
-specification's allowance for the nine SRAMs, scaled by 1200/1062.5), so
-the row of eight draws about 480 mW, against a budget of 69.5 mW an
-instance. The static drop with ideal supplies on the M7 pins is 0.26%
-(1.83 mV, at a clock buffer near the south edge) on ``VDD`` and 0.24%
-(1.66 mV, at the factor store) on ``VSS``, which leaves the chip's grid
-1.74% of the 2% budget.
+Each instance draws 59.6 mW at TT on the workload (22.9 mW of it the
+specification's allowance for the nine SRAMs, scaled by 1200/1062.5), so the
+row of eight draws about 477 mW, against a budget of 69.5 mW an instance
+(sign-off power). The static drop with ideal supplies on the M7 pins is
+0.25% (1.73 mV, at the factor store) on ``VDD`` and 0.30% (2.12 mV, at a
+clock buffer) on ``VSS``, which leaves the chip's grid 1.70% of the 2%
+budget (sign-off ir).
 
 Four-lane derivative
 --------------------
@@ -741,8 +741,12 @@ base block's, so a row does not mix the two.
 Firmware tells the derivative apart by byte 8 of the status, which reads 4
 (interface notes, Status capture). Byte 11 reads 0x14, as in 1.4.
 
-The figures below come from the whole sign-off of ``ullapool_4lane`` and
-the own checks of its layout (runs, release 1.6).
+Release 1.8 lays it out again from the mended sources. The insertion delay,
+the hold of the paths between its two clocks and the chain lengths below
+come from that layout (runs, release 1.8). The insertion with the
+specification's driver, the joint's slacks, the cycles, the power, the
+energy and the drop are still those of the whole sign-off and own checks of
+the release 1.6 layout (runs, release 1.6).
 
 Outline, pins and abstract
    The outline is 155.520 x 233.280 um (36,279.7 um2) with the same
@@ -769,51 +773,51 @@ Outline, pins and abstract
      - Skew
    * - ``clk``
      - SS
-     - 18,322
-     - 209.4
-     - 247.8
-     - 230.6
-     - 25.7
+     - 18,333
+     - 209.8
+     - 256.9
+     - 235.4
+     - 34.2
    * - ``clk``
      - TT
-     - 18,322
-     - 162.0
-     - 191.5
-     - 177.7
-     - 20.5
+     - 18,333
+     - 160.7
+     - 196.6
+     - 181.0
+     - 26.7
    * - ``clk``
      - FF
-     - 18,322
-     - 134.4
-     - 161.8
-     - 148.3
-     - 20.8
+     - 18,333
+     - 133.7
+     - 164.6
+     - 150.8
+     - 24.0
    * - ``ring_clk``
      - SS
-     - 599
-     - 198.7
-     - 216.3
-     - 213.1
-     - 6.5
+     - 601
+     - 202.2
+     - 219.8
+     - 217.5
+     - 8.2
    * - ``ring_clk``
      - TT
-     - 599
-     - 158.2
-     - 174.0
-     - 170.8
-     - 7.8
+     - 601
+     - 161.5
+     - 177.1
+     - 175.1
+     - 7.2
    * - ``ring_clk``
      - FF
-     - 599
-     - 133.3
-     - 149.7
-     - 146.6
-     - 9.7
+     - 601
+     - 136.0
+     - 154.0
+     - 151.0
+     - 10.7
 
 With the specification's driver on the clock pin the greatest insertion of
-``clk`` at SS is 269.4 ps and its skew 25.7 ps, and of ``ring_clk``
-239.7 ps and 6.5 ps (limits 350 and 80 ps). The mean of ``clk`` at SS is
-31.4 ps later than in the 1.4 block (230.6 against 199.2 ps), so the chip
+``clk`` at SS is 269.4 ps and its skew 25.7 ps, and of ``ring_clk`` 239.7 ps
+and 6.5 ps (limits 350 and 80 ps). The mean of ``clk`` at SS is 41.9 ps
+later than in the 1.0625 GHz grade (235.4 against 193.5 ps), so the chip
 balances its tree to the derivative's own clock files.
 
 The port budgets are those of the base block (Pins): 376 ps for the report
@@ -825,12 +829,12 @@ instances on one clock net the pair keeps +290.8 ps of setup at SS and
 ``shift`` (check-abutted).
 
 In ``shift`` the two clock pins of a derivative instance may stand up to
-80 ps apart either way, in place of the 19.0 ps and 33.3 ps of the base
-block (Scan). Its
-shift constraints time every path between ``clk`` and ``ring_clk``
-registers with 80 ps more uncertainty than the clocks' own, and those paths
-hold at FF with 40.9 ps (``clk`` to ``ring_clk``) and 36.6 ps (``ring_clk``
-to ``clk``) still to spare. The chip therefore needs to match the two
+80 ps apart either way, in place of the 30.0 ps and 22.9 ps of the
+1.0625 GHz grade (Scan). Its shift constraints time every path between
+``clk`` and ``ring_clk`` registers with 80 ps more uncertainty than the
+clocks' own, and those paths hold at FF with 39.8 ps (``clk`` to
+``ring_clk``) and 33.3 ps (``ring_clk`` to ``clk``) still to spare
+(``build/l4/final/scan_en.txt``). The chip therefore needs to match the two
 clock pins no more closely than it balances the instances. Between
 neighbouring derivatives the east instance's clock pins may be at most
 92.1 ps later than the west one's, the joint's hold slack in ``shift`` at
@@ -842,8 +846,9 @@ about 542 mW. A subband costs 62.5 nJ (1.4: 87.9 nJ), since the work takes
 0.55 of the time. The static drop with ideal supplies on the M7 pins is
 0.23% (1.63 mV) on ``VDD`` and 0.23% (1.61 mV) on ``VSS``, both at the
 factor store, which leaves the chip's grid 1.77% of the 2% budget.
-The 16 chains hold 1,208 or 1,209 ``clk`` flops (chains 0 to 14) and 523
-``ring_clk`` flops (chain 15), so a load takes 1,209 shift cycles.
+Chains 0 to 14 hold 1,209 ``clk`` flops each and chain 15 holds
+523 ``ring_clk`` flops, so a load takes 1,209 shift cycles
+(``build/l4/scan/chains.txt``).
 
 What rests on estimates
 -----------------------
@@ -852,25 +857,25 @@ What rests on estimates
   and FF, with their cell delays derated by 10% early and late in both modes,
   so every path through an SRAM is an estimate, as are their power and drop.
 - The DRC deck ran on 59 of the die's 294 windows and found no violation
-  in the rules it judges. The 68,907 markers in 15 rules that the kit's
-  stock blocks also break were not judged (runs, release 1.3). The other
-  235 windows were not checked.
+  in the rules it judges. The 69,550 markers in 15 rules that the kit's
+  stock blocks also break were not judged (sign-off drc, runs, release 1.8).
+  The other 235 windows were not checked.
 - ASAP7 has no LVS deck. The GDS's metal and vias were traced to the cells'
-  pins with no device extracted, and gave no short, no open among 82,079 nets
-  and a label on each of the 333 ports (runs, release 1.3).
+  pins with no device extracted, and gave no short, no open among 82,640 nets
+  and a label on each of the 333 ports (sign-off lvs, runs, release 1.8).
 - The SRAMs are black boxes, checked as their LEF pins, and their cells are
   empty in the GDS. The chip merges its own SRAM layouts.
 - The final netlist was proved equal to its synthesis with ``scan_en``
-  and ``scan_mode`` at 0, and compared with the RTL, where 1,505 of 40,871
-  points rest on random cycles (runs, release 1.3). The chains were checked
-  by our own shift simulation of all 16 chains (check-scan, runs, release
-  1.3).
+  and ``scan_mode`` at 0, and compared with the RTL, where 1,501 of 40,916
+  points rest on random cycles (sign-off rtl, runs, release 1.8). The chains
+  were checked by our own shift simulation of all 16 chains (check-scan,
+  runs, release 1.8).
 - Switching activity comes from a simulation without cell delays, so glitch
-  power is left out of the 52.7 mW (runs, release 1.3).
+  power is left out of the 52.9 mW (sign-off power, runs, release 1.8).
 - The Liberty views were compared with the extracted flat block at SS, TT
-  and FF, each port and clock pair on its own: 652 arcs of ``func`` and 656
-  of ``shift`` at each corner, all within 0.8 ps (check-views, runs, release
-  1.3). Arcs timed on neither side have a reason each: in both modes the
+  and FF, each port and clock pair on its own: 652 arcs of ``func`` and 657
+  of ``shift`` at each corner, all within 0.5 ps (check-views, runs, release
+  1.8). Arcs timed on neither side have a reason each: in both modes the
   hold of the two resets and ``scan_mode``, and in ``func`` ``scan_en``,
   which ``func`` holds at 0.
 - The ``scan_en`` figures under Scan and the skew limits between ``clk``
