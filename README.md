@@ -113,54 +113,51 @@ ba44969, 1.1 at 9545ed6 and 1.0 at c53a042. `signoff/pending` is empty.
 
 ## Targets and results
 
-The 1.0625 GHz figures come from the whole sign-off of `ullapool_metal` and
-the own checks of the 1.4 layout (`runs/release_1_4.rst`), and the 1.2 GHz
-figures from the whole sign-off of `ullapool_1200` and the own checks of
-the grade's layout (`runs/release_1_5.rst`), and the four-lane figures
-from the whole sign-off of `ullapool_4lane` and the own checks of its
-layout (`runs/release_1_6.rst`); `runs/signoff.csv` holds the recorded rows
-of each. The 1.3 figures, which 1.4 keeps but for the change,
-are in `runs/release_1_3.rst`. Timing is at SS with 5% on-chip variation
-unless a fast corner is named.
+The 1.0625 GHz and 1.2 GHz figures come from the release 1.8 build, in
+which `make signoff` laid out each level again from a clean checkout: the
+whole sign-off and the own checks of `ullapool_metal` (the 1.4 sources by
+the 1.3 flow) and of `ullapool_1200` (release 1.8 run record). The
+four-lane figures are still those of the whole sign-off and own checks of
+the release 1.6 layout (`runs/release_1_6.rst`). `runs/signoff.csv` holds
+the recorded rows of each. Every 1.8 level is a new layout on every layer,
+so the metal layers that the 1.4 change kept are no longer a target.
+Timing is at SS with 5% on-chip variation unless a fast corner is named.
 
-| Target | Limit | 1.0625 GHz, release 1.4 (da51cb1) | 1.2 GHz, release 1.5 | 4 lanes, release 1.6 | From |
+| Target | Limit | 1.0625 GHz (`ullapool_metal`) | 1.2 GHz (`ullapool_1200`) | 4 lanes, release 1.6 | From |
 | --- | --- | --- | --- | --- | --- |
-| Power on the workload, TT | at most 69.5 mW | 52.72 mW | 60.03 mW | 67.72 mW; 62.5 nJ a subband, at most 87.9 nJ | sign-off power |
-| Core clock, setup | 941 ps or 833 ps, slack at least 0 | +34.0 ps at 941 ps | +26.9 ps at 833 ps | +31.6 ps at 941 ps | sign-off slack |
-| Hold, `func` and `shift` | slack at least 0 at FF | +9.0 ps | +8.2 ps | +9.4 ps | sign-off slack |
-| Scan shift, 100 MHz | slack at least 0 | setup +4.57 ns; `scan_en` setup +4,758.5 ps at SS, hold +29.8 ps at FF | setup +4.11 ns; `scan_en` setup +4,090.2 ps at SS, hold +34.9 ps at FF | setup +3.72 ns; `scan_en` setup +3,708.2 ps at SS, hold +36.3 ps at FF | sign-off slack, `final/scan_en.txt` |
+| Power on the workload, TT | at most 69.5 mW | 52.94 mW | 59.62 mW | 67.72 mW; 62.5 nJ a subband, at most 87.9 nJ | sign-off power |
+| Core clock, setup | 941 ps or 833 ps, slack at least 0 | +33.2 ps at 941 ps | +32.8 ps at 833 ps | +31.6 ps at 941 ps | sign-off slack |
+| Hold, `func` and `shift` | slack at least 0 at FF | +10.2 ps | +6.0 ps | +9.4 ps | sign-off slack |
+| Scan shift, 100 MHz | slack at least 0 | setup +4.69 ns; `scan_en` setup +4,674.8 ps at SS, hold +44.5 ps at FF | setup +4.60 ns; `scan_en` setup +4,582.6 ps at SS, hold +29.8 ps at FF | setup +3.72 ns; `scan_en` setup +3,708.2 ps at SS, hold +36.3 ps at FF | sign-off slack, `final/scan_en.txt` |
 | Port budgets | report and precoder 376 ps or 333 ps, ring 4 ns, 40% in shift | met | met | met (those of 1.4) | sign-off sdc, clocks and slack |
-| Clock insertion at SS | at most 350 ps | 232.7 ps (`clk`), 233.7 ps (`ring_clk`) | 236.5 ps (`clk`), 220.5 ps (`ring_clk`) | 269.4 ps (`clk`), 239.7 ps (`ring_clk`) | `check-clock-tree` |
-| Clock skew at SS | at most 80 ps | 15.3 ps (`clk`), 7.1 ps (`ring_clk`) | 33.7 ps (`clk`), 6.9 ps (`ring_clk`) | 25.7 ps (`clk`), 6.5 ps (`ring_clk`) | `check-clock-tree` (SRAM pins included) |
-| SLVT share | at most 32% | 7.44% | 12.54% | 9.17% | `check-vt` |
+| Clock insertion at SS | at most 350 ps | 233.0 ps (`clk`), 207.4 ps (`ring_clk`) | 233.1 ps (`clk`), 233.6 ps (`ring_clk`) | 269.4 ps (`clk`), 239.7 ps (`ring_clk`) | `check-clock-tree` |
+| Clock skew at SS | at most 80 ps | 25.1 ps (`clk`), 8.4 ps (`ring_clk`) | 18.8 ps (`clk`), 8.7 ps (`ring_clk`) | 25.7 ps (`clk`), 6.5 ps (`ring_clk`) | `check-clock-tree` (SRAM pins included) |
+| SLVT share | at most 32% | 8.61% | 11.44% | 9.17% | `check-vt` |
 | Outline | 1.5 times as tall as wide, at most 28,013 um2 | 136.512 x 205.200 um, 28,012 um2 | the same | 155.520 x 233.280 um, 36,280 um2, at most 36,280 um2 | sign-off goals |
 | Pins, pin order and LEF abstract | those of 1.0 | the same, byte for byte | the same, byte for byte | its own: east pins at their west partners' offsets and layers, keep-out free | `check-lef` |
-| Static drop | at most 2% per rail | 0.22% (1.52 mV) | 0.26% (1.83 mV) | 0.23% (1.63 mV) | sign-off ir |
-| Liberty views against flat timing | 5 ps or 3% | `func` 652 arcs, `shift` 656 arcs at SS, TT and FF within 0.8 ps | the same arcs within 0.4 ps | the same arcs within 0.9 ps | `check-views` |
+| Static drop | at most 2% per rail | 0.22% (1.52 mV) | 0.30% (2.12 mV) | 0.23% (1.63 mV) | sign-off ir |
+| Liberty views against flat timing | 5 ps or 3% | `func` 652 arcs, `shift` 657 arcs at SS, TT and FF within 0.5 ps | the same arcs within 0.7 ps | the same arcs within 0.9 ps | `check-views` |
 | Throughput | `subband_cycles * lanes` at most 4,200 | 1,771 x 2 = 3,542 | 1,771 x 2 = 3,542 | 981 x 4 = 3,924; at most 1,050 cycles a subband | bench `workload` |
 | Solver wait | 0 cycles | 0 | 0 | 0 | bench `workload` |
 | Lanes | 2 to 4 | 2 | 2 | 4 (exactly 4) | bench `workload` |
-| Size | about 50,000 placed cells (estimate) | 78,186 placed, the 1.3 layout with none added, removed, moved or resized | 69,414 synthesized, 77,627 placed (1,434 spares) | 100,351 synthesized, 113,067 placed (1,888 spares), ceiling 220,000 | sign-off size and placement |
-| Spare cells | 1 to 2% of the placed cells, an island within 20 um of any site | 46 gates and 4 flops of 1.3's 1,436 used in 10 islands, 1,386 left | 1,434 cells (1.85%) in 69 islands, farthest site 13.4 um | 1,888 cells (1.67%) in 91 islands, farthest site 15.3 um | `final/spares.txt` |
-| Metal layers changed | 1.4: metal only, M7 and the grid unchanged | V1, M2, V2, M3, V3, M4, V4, M5, V5, M6; 96 nets rerouted | a new layout on every layer | a new layout on every layer | `check-layers`, sign-off frozen and goals |
-| Abutted pair | slack at least 0 across the joint | `func` +303.4 / +82.4 ps, `shift` +9,081.2 / +68.6 ps | `func` +154.7 / +83.7 ps, `shift` +9,243.7 / +73.4 ps | `func` +290.8 / +66.8 ps, `shift` +9,165.3 / +92.1 ps | `check-abutted` (setup at SS / hold at FF) |
-| Full scan | 16 chains | 523 to 852 flops, flushed; the 4 used spare flops are off them | 523 to 852 flops, flushed | 1,208 or 1,209 (`clk`) and 523 (`ring_clk`) flops, flushed | `check-scan` |
+| Size | about 50,000 placed cells (estimate) | 70,328 synthesized, 78,669 placed (1,440 spares) | 71,212 synthesized, 78,974 placed (1,442 spares) | 100,351 synthesized, 113,067 placed (1,888 spares), ceiling 220,000 | sign-off size and placement |
+| Spare cells | 1 to 2% of the placed cells, an island within 20 um of any site | 1,440 cells (1.83%) in 69 islands, farthest site 13.4 um, none used | 1,442 cells (1.83%) in 69 islands, farthest site 13.6 um, none used | 1,888 cells (1.67%) in 91 islands, farthest site 15.3 um | `final/spares.txt`, sign-off placement |
+| Abutted pair | slack at least 0 across the joint | `func` +346.6 / +76.7 ps, `shift` +9,160.8 / +85.7 ps | `func` +218.1 / +77.6 ps, `shift` +9,209.7 / +61.9 ps | `func` +290.8 / +66.8 ps, `shift` +9,165.3 / +92.1 ps | `check-abutted` (setup at SS / hold at FF) |
+| Full scan | 16 chains | 523 to 853 flops, flushed | 523 to 853 flops, flushed | 1,208 or 1,209 (`clk`) and 523 (`ring_clk`) flops, flushed | `check-scan` |
 | DRC, LVS | clean | pass | pass | pass | sign-off drc, lvs |
-| Coverage | 90% lines and branches | 99.4%, 99.1% | 99.4%, 99.1% | 99.4%, 99.2% | sign-off coverage |
-| Mutants | 85% and 70% caught | 96.7% (29 of 30), 100% (20 of 20) | 96.7% (29 of 30), 100% (20 of 20) | 96.7% (29 of 30), 95% (19 of 20) | sign-off mutants |
+| Coverage | 90% lines and branches | 99.6%, 99.3% | 99.6%, 99.3% | 99.4%, 99.2% | sign-off coverage |
+| Mutants | 85% and 70% caught | 93.3% (28 of 30), 100% (20 of 20) | 93.3% (28 of 30), 100% (20 of 20) | 96.7% (29 of 30), 95% (19 of 20) | sign-off mutants |
 
 The placed count includes the scan, clock tree, repair buffers and spare
 cells. The locked size ceiling of 100,000 cells is twice the estimate, which
 was low at two lanes, the smallest accepted lane count.
 
-The 1.4 change draws 6 uW more on the workload, for the switching of its
-gates and of the tapped nets, whose rerouted wires are longer; the workload
-never saturates a value, so the flag's own flops do not toggle. Setup at SS
-stays +34.0 ps on the same lane multiplier path, and hold at FF +9.0 ps on
-the same output-stage path. Setup through the 24 tapped `clk` nets to their
-1.3 endpoints drops by up to 75.9 ps (lane 0's `_013080_`, to +215.0 ps),
-and every one keeps at least +54.7 ps; the ring's taps and old segment D
-nets keep at least 6.5 ns (`build/patched/final/changed_timing_compare.txt`).
+Release 1.8 lays out the 1.4 sources by the 1.3 flow instead of changing the
+1.3 layout in its metal, so the 1.0625 GHz column is a layout of its own. It
+draws 52.94 mW on the workload (1.4: 52.72 mW). Setup at SS is +33.2 ps, on
+a path inside lane 0 (1.4: +34.0 ps on a lane multiplier), and hold at FF
++10.2 ps, on a path from the solve queue into the unpacker (1.4: +9.0 ps in
+the output stage), by sign-off slack.
 
 RTL freeze for 1.0 is at commit 6809063. Release 1.1 changed the RTL once,
 at c844d0b, and release 1.3 once more, when it folded in the 1.2 change
@@ -183,30 +180,35 @@ scaled by 1200/1062.5 to 22.90 mW, and leakage rises by 0.05 mW. Of its
 standard-cell leakage at TT, SLVT gives 0.098 mW (1.4: 0.056 mW), LVT
 0.020 mW and RVT 0.007 mW; the SRAMs' own 1.16 mW is unchanged.
 
-| Group, mW at TT | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5, 1.2 GHz | 1.6, 4 lanes |
-| --- | --- | --- | --- | --- | --- | --- | --- |
-| SRAM macros | 29.81 | 4.61 | 4.61 | 4.61 | 4.61 | 5.04 | 5.71 |
-| flops | 15.77 | 15.76 | 15.78 | 15.79 | 15.79 | 17.86 | 22.92 |
-| clock tree and clock gates | 6.31 | 6.36 | 6.37 | 6.71 | 6.71 | 7.61 | 9.60 |
-| other buffers and inverters | 2.00 | 1.94 | 1.94 | 1.96 | 1.97 | 2.41 | 3.53 |
-| other logic | 3.44 | 3.51 | 3.51 | 3.46 | 3.46 | 4.01 | 5.72 |
-| spare cells (flop clock pins, leakage, the change's gates) |  |  |  | 0.18 | 0.18 | 0.20 | 0.24 |
-| fixed macro allowance of the sign-off | 20.00 | 20.00 | 20.00 | 20.00 | 20.00 | 22.90 | 20.00 |
-| total | 77.32 | 52.18 | 52.21 | 52.71 | 52.72 | 60.03 | 67.72 |
-| of which leakage | 1.24 | 1.25 | 1.25 | 1.24 | 1.24 | 1.29 | 1.30 |
+Release 1.8 lays out the 1.4 sources afresh: the 1.0625 GHz grade draws
+52.94 mW, 0.22 mW more than 1.4, 0.13 mW more in the clock tree and 0.10 mW
+more in buffers and inverters. In the same build the 1.3 sources
+(`ullapool`) draw 52.91 mW and the 1.2 GHz grade 59.62 mW (sign-off power).
 
-| Unit, mW at TT | 1.0 | 1.1 | 1.2 | 1.3 | 1.5, 1.2 GHz | 1.6, 4 lanes |
-| --- | --- | --- | --- | --- | --- | --- |
-| channel buffer | 12.23 | 2.53 | 2.53 | 2.53 | 2.77 | 3.07 |
-| top level (clock tree, repair buffers, all logic) | 11.72 | 11.76 | 11.77 | 12.08 | 13.99 | 18.83 |
-| output stage | 7.83 | 2.51 | 2.51 | 2.51 | 2.80 | 2.82 |
-| coefficient store | 5.98 | 0.44 | 0.44 | 0.44 | 0.46 | 0.57 |
-| factor store | 5.87 | 1.27 | 1.27 | 1.26 | 1.40 | 1.40 |
-| each lane | 3.6 | 3.6 | 3.6 | 3.61 | 4.08 | 3.55 |
-| LDL^H | 2.89 | 2.89 | 2.89 | 2.89 | 3.28 | 2.93 |
-| IDFT | 2.16 | 2.16 | 2.16 | 2.16 | 2.45 | 2.22 |
-| configuration core |  | 0.06 | 0.08 | 0.08 | 0.09 | 0.08 |
-| spare cells |  |  |  | 0.18 | 0.20 | 0.24 |
+| Group, mW at TT | 1.0 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5, 1.2 GHz | 1.6, 4 lanes | 1.8 |
+| --- | --- | --- | --- | --- | --- | --- | --- | --- |
+| SRAM macros | 29.81 | 4.61 | 4.61 | 4.61 | 4.61 | 5.04 | 5.71 | 4.60 |
+| flops | 15.77 | 15.76 | 15.78 | 15.79 | 15.79 | 17.86 | 22.92 | 15.79 |
+| clock tree and clock gates | 6.31 | 6.36 | 6.37 | 6.71 | 6.71 | 7.61 | 9.60 | 6.84 |
+| other buffers and inverters | 2.00 | 1.94 | 1.94 | 1.96 | 1.97 | 2.41 | 3.53 | 2.07 |
+| other logic | 3.44 | 3.51 | 3.51 | 3.46 | 3.46 | 4.01 | 5.72 | 3.46 |
+| spare cells (flop clock pins, leakage, the change's gates) |  |  |  | 0.18 | 0.18 | 0.20 | 0.24 | 0.18 |
+| fixed macro allowance of the sign-off | 20.00 | 20.00 | 20.00 | 20.00 | 20.00 | 22.90 | 20.00 | 20.00 |
+| total | 77.32 | 52.18 | 52.21 | 52.71 | 52.72 | 60.03 | 67.72 | 52.94 |
+| of which leakage | 1.24 | 1.25 | 1.25 | 1.24 | 1.24 | 1.29 | 1.30 | 1.25 |
+
+| Unit, mW at TT | 1.0 | 1.1 | 1.2 | 1.3 | 1.5, 1.2 GHz | 1.6, 4 lanes | 1.8 |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| channel buffer | 12.23 | 2.53 | 2.53 | 2.53 | 2.77 | 3.07 | 2.52 |
+| top level (clock tree, repair buffers, all logic) | 11.72 | 11.76 | 11.77 | 12.08 | 13.99 | 18.83 | 12.34 |
+| output stage | 7.83 | 2.51 | 2.51 | 2.51 | 2.80 | 2.82 | 2.51 |
+| coefficient store | 5.98 | 0.44 | 0.44 | 0.44 | 0.46 | 0.57 | 0.44 |
+| factor store | 5.87 | 1.27 | 1.27 | 1.26 | 1.40 | 1.40 | 1.25 |
+| each lane | 3.6 | 3.6 | 3.6 | 3.61 | 4.08 | 3.55 | 3.60 |
+| LDL^H | 2.89 | 2.89 | 2.89 | 2.89 | 3.28 | 2.93 | 2.89 |
+| IDFT | 2.16 | 2.16 | 2.16 | 2.16 | 2.45 | 2.22 | 2.16 |
+| configuration core |  | 0.06 | 0.08 | 0.08 | 0.09 | 0.08 | 0.08 |
+| spare cells |  |  |  | 0.18 | 0.20 | 0.24 | 0.18 |
 
 Synthesis flattens the logic, so only flops and macros keep their unit. The
 1.0 breakdown is in `runs/power_1_0.rst` and the 1.1 breakdown in
@@ -217,7 +219,9 @@ changed layout (`runs/release_1_4.rst`). The unit table is that of 1.3 in
 1.4 as well, within 0.01 mW; the spare cells' 0.18 mW holds 0.8 uW of the
 change's gates. The 1.5 figures come from the sign-off of the 1.2 GHz grade
 (`runs/release_1_5.rst`), and the 1.6 figures from the sign-off of the
-four-lane derivative (`runs/release_1_6.rst`). The derivative draws
+four-lane derivative (`runs/release_1_6.rst`). The 1.8 figures come from
+the sign-off of `ullapool_metal` in the release 1.8 build (release 1.8 run
+record). The derivative draws
 15.0 mW more than 1.4 for 40% more registers and clock sinks, working
 through the same workload in 0.58 of the time, so a subband costs 62.5 nJ
 against 87.9 nJ.
@@ -241,11 +245,11 @@ against 87.9 nJ.
   change of the bench alone leaves the derivative's bench stale. CI and
   the release build start empty; the make rule is frozen in 1.7 (review
   row V-6).
-- The derivative holds 4,058 hold buffers (1.4: 1,260), 2,262 of them on
-  the paths into the ring and the configuration core that the 80 ps shift
-  offset makes short; the plan had budgeted a few hundred for the offset
-  (review item L-7). Its `scan_en` tree has 24 levels (1.3: 10), within
-  its timing.
+- The derivative holds 4,122 hold buffers (1.0625 GHz grade: 1,815). In
+  release 1.6, 2,262 of its 4,058 were on the paths into the ring and the
+  configuration core that the 80 ps shift offset makes short; the plan had
+  budgeted a few hundred for the offset (review item L-7). Its `scan_en`
+  tree has 22 levels (1.0625 GHz grade: 12), within its timing.
 - The derivative's placer did not put one lane under each buffer SRAM as
   the plan drew it: lanes 0 and 3 share the middle and east, lanes 1 and 2
   the south, and the LDL^H the west at the factor store's height. No path
@@ -267,13 +271,13 @@ against 87.9 nJ.
 - The clipped flag counts a `u` as saturated when `round24` takes its clamp,
   which includes two quotients whose rounded value is in range (2^23 - 1
   without a round-up, -2^23 - 1 with one). The rule came from the 1.4
-  metal-only change, which had the clamp's select to tap and not the
-  rounded comparison (review item M-7), and stands in the 1.4 sources and
-  the interface notes for every level that has the flag. No bench case reaches those two
-  quotients, nor a z or y that rounds exactly onto a bound without a
-  clamped u beside it, so hand mutants that move those boundaries by one
-  survive the bench (`eco/cases/README.rst`); the sign-off's own mutant
-  draw catches 29 of 30 and 20 of 20.
+  metal-only change, which had the clamp's select to tap and not the rounded
+  comparison (review item M-7), and stands in the 1.4 sources and the
+  interface notes for every level that has the flag. No bench case reaches
+  those two quotients, nor a z or y that rounds exactly onto a bound without
+  a clamped u beside it, so hand mutants that move those boundaries by one
+  survive the bench (`eco/cases/README.rst`); the sign-off's own mutant draw
+  catches 28 of 30 and 20 of 20.
 - `make eco-search` (not in CI) finds the directed z table of `pivot_eco`
   again from scratch, but only with NumPy 2.4's rounding, and picks the y
   and u solves only among recorded candidate families; the settings inside
@@ -288,14 +292,14 @@ against 87.9 nJ.
   one of them, and only pairs of one grade were timed across the joint; a
   row that mixes grades is not supported.
 - No metal-only change of the 1.2 GHz grade has been planned. Its setup
-  margin (+26.9 ps) is below what a tap cost in 1.4 (up to 75.9 ps), so
+  margin (+32.8 ps) is below what a tap cost in 1.4 (up to 75.9 ps), so
   such a change must tap nets with that much slack or buffer them at the
   source (review item S-11).
 - The grade's closure plan was written after its first layout had run, so
   its review judged a plan whose first attempt had already met every target.
-- The grade's place stage reads a static drop of 2.08% on `VDD` with every
-  cell at a default activity at SS; the sign-off's 0.26% at the workload's
-  power is the figure held to the limit (review item S-6).
+- The grade's place stage reads a static drop of 2.24% on `VDD` with every
+  cell at a default activity at SS; the sign-off's 0.25% on `VDD` at the
+  workload's power is the figure held to the limit (review item S-6).
 - The register banks of the lanes, the LDL^H, the IDFT and the output stage
   are still clocked in every cycle. The power plan estimates at most 8 mW
   more from gating them, and they were left alone because the SRAM gates met
@@ -308,8 +312,8 @@ against 87.9 nJ.
   period in shift would lift that limit, but changes the tester's protocol
   and was not done. The scan chains have no lockup latch, so neighbouring
   instances are bound by the joint's hold slack in shift too.
-- The `scan_en` figures (setup +4,758.6 ps at SS, hold +29.8 ps at FF, and
-  +4,090.2 ps and +34.9 ps in the 1.2 GHz grade) are the flow's, on its own
+- The `scan_en` figures (setup +4,674.8 ps at SS, hold +44.5 ps at FF, and
+  +4,582.6 ps and +29.8 ps in the 1.2 GHz grade) are the flow's, on its own
   extraction; the sign-off times `scan_en` and passes
   but reports only each corner's worst path.
 - A spare flop is the earliest `ring_clk` sink and sets the least
@@ -333,24 +337,25 @@ against 87.9 nJ.
   capture has not been seen to fail. The power workload holds
   `pc_out_ready` high, so the count's power while it counts is an estimate
   (about 20 uW).
-- `rtl` rests 1,505 of its 40,871 compare points on random cycles in 1.3,
-  1,502 of 40,883 in 1.4, 1,508 of 40,880 in the 1.2 GHz grade and 2,041
-  of 56,939 in the four-lane derivative, in the matrix array, IDFT,
-  unpacker and their arithmetic.
+- In release 1.8 `rtl` rests 1,508 of 40,904 of its compare points on random
+  cycles in the 1.3 sources, 1,501 of 40,916 in the 1.0625 GHz grade, 1,502
+  of 40,913 in the 1.2 GHz grade and 2,041 of 56,939 (release 1.6) in the
+  four-lane derivative, in the matrix array, IDFT, unpacker and their
+  arithmetic.
 - The clock tree is the builder's balanced tree below a central tap, not a
   literal H-tree of equal branches. The respin's tree clocks the SRAMs a
   little later than that of 1.2, and the layout holds 1,263 hold cells
   against 1,074 (review item R-4).
 - The SRAMs have typical timing views only, so every path through them, and
   their power and drop, are estimates.
-- The thinnest margin is hold at FF, +9.0 ps in the 1.0625 GHz grade (1.2:
-  +9.4 ps), +8.2 ps in the 1.2 GHz grade and +9.4 ps in the four-lane
-  derivative. The grade's `clk` skew is
-  33.7 ps (1.3: 15.3 ps), and its `scan_en` tree has 18 levels of buffers
-  (1.3: 10), both within their limits.
+- The thinnest margin is hold at FF, +10.2 ps in the 1.0625 GHz grade (1.2:
+  +9.4 ps), +6.0 ps in the 1.2 GHz grade and +9.4 ps in the four-lane
+  derivative of release 1.6. The grade's `clk` skew is 18.8 ps (1.0625 GHz
+  grade: 25.1 ps), and its `scan_en` tree has 11 levels of buffers
+  (1.0625 GHz grade: 12), both within their limits.
 - The sign-off's DRC ran on 59 of the die's 294 windows (on the derivative
-  77 of 384), and LVS traced the metal with no device extracted, since
-  ASAP7 has no LVS deck.
+  of release 1.6, 77 of 384), and LVS traced the metal with no device
+  extracted, since ASAP7 has no LVS deck.
 
 ## Release 1.8
 
