@@ -127,18 +127,17 @@ Acceptance rules
 
 A message is open from its first beat until its last beat, or until the beat
 count of its header is reached, whichever comes first. A solve command counts
-one beat, and a message of type 2 or 3 stays open until its last beat. A
-beats field of 0 or 1 reaches the count at the header, and a field of 0 raises
-the framing flag whether or not the header carries ``rpt_in_last``. Every
-type carries its carrier in bits 4:2. An
-instance acts only on messages whose carrier equals that of its shadow set,
-and only while that set is valid. It compares the carrier, and takes
-set-valid from the same set, in the ``clk`` cycle after the port takes the
-message's first beat, so a ring load that lands while the message waits in
-the unpacker does not change its outcome. A stray beat takes set-valid for
-the framing flag in the same way. Every other message is
-repeated and otherwise ignored, and raises no flag however it is framed, but
-beats after its count is reached are stray beats.
+one beat, and a message of type 2 or 3 stays open until its last beat. A beats
+field of 0 or 1 reaches the count at the header, and a field of 0 raises the
+framing flag whether or not the header carries ``rpt_in_last``. Every type
+carries its carrier in bits 4:2. An instance acts only on messages whose
+carrier equals that of its shadow set, and only while that set is valid. It
+compares the carrier, and takes set-valid from the same set, in the ``clk``
+cycle after the port takes the message's first beat, so a ring load that lands
+while the message waits in the unpacker does not change its outcome. A stray
+beat takes set-valid for the framing flag in the same way. Every other message
+is repeated and otherwise ignored, and raises no flag however it is framed,
+but beats after its count is reached are stray beats.
 
 ================================================  ==================================================
 case                                              outcome
@@ -170,12 +169,13 @@ buffer of its last subband (status byte 5 bit 2).
 
 A report that passes the format and lock checks clears its slot's valid bit at
 its header, so a report that is later discarded leaves the slot invalid. A
-report that fails either check leaves the slot as it was. Valid is set once the last coefficient word
-of a clean report is in the coefficient store. Messages are handled in stream
-order, so a solve that follows a report for one of its slots sees that slot
-valid. The unpacker raises a flag within 1,000 ``clk`` cycles of the beat that
-causes it, and queues a clean solve within 1,000 cycles of its beat, unless a
-solve command ahead of it waits for room in the queue.
+report that fails either check leaves the slot as it was. Valid is set once
+the last coefficient word of a clean report is in the coefficient store.
+Messages are handled in stream order, so a solve that follows a report for one
+of its slots sees that slot valid. The unpacker raises a flag within 1,000
+``clk`` cycles of the beat that causes it, and queues a clean solve within
+1,000 cycles of its beat, unless a solve command ahead of it waits for room in
+the queue.
 
 After a core reset the unpacker has no open message. Beats before the next
 beat marked first are discarded without a flag, and a complete message that
@@ -440,12 +440,12 @@ falls when that is the fall of ``rst_n``, and at the fourth when it is the
 fall of ``ring_rst_n``. It leaves reset when either reset is released. At
 power-on both resets must be low together for at least four ``clk`` edges.
 
-With ``scan_mode`` high the synchronizers are bypassed, and all the logic of
-a domain, the handshake flops included, takes its reset pin as it is at each
+With ``scan_mode`` high the synchronizers are bypassed, and all the logic of a
+domain, the handshake flops included, takes its reset pin as it is at each
 clock edge. The repeat slice is then cleared at the second edge at which
-``rst_n`` is low and ``ring_rst_n`` has been low for two edges. The logic then runs from the first edge after the rise, and a
-pulse that holds no clock edge has no effect. The functional mode keeps
-``scan_mode`` low.
+``rst_n`` is low and ``ring_rst_n`` has been low for two edges. The logic then
+runs from the first edge after the rise, and a pulse that holds no clock edge
+has no effect. The functional mode keeps ``scan_mode`` low.
 
 Requests that meet
 ------------------
