@@ -183,10 +183,15 @@ without the case the same copy passes all twelve runs. The case came after
 the release build had started, so the mutant figures above are those of
 884ff3e; the function checks at the landed commit are below.
 
-At the landed commit CI ran the sign-off's lock, design, bench, coverage
-and mutant checks on ``ullapool``, ``ullapool_metal`` and
-``ullapool_4lane``, and a run of its own did the same on
-``ullapool_1200``: FUNCTION_RESULTS
+CI ran the sign-off's lock, design, bench, coverage and mutant checks on
+``ullapool``, ``ullapool_metal`` and ``ullapool_4lane`` at commit 450ea80,
+and a run of its own did the same on ``ullapool_1200`` at 3fa3a48, which
+differs from 450ea80 in documents alone. Each level caught 29 of 30 mutants
+and 20 of 20 control mutants. The one survivor at each level is the write
+gate of entry 3 with an inverted clock, which is equivalent at the ports.
+Line and branch coverage were 99.61% and 99.29% on ``ullapool``, 99.62%
+and 99.29% on ``ullapool_metal`` and ``ullapool_1200``, and 99.61% and
+99.37% on ``ullapool_4lane``. CI passed all 24 of its steps in 24 minutes.
 
 The picture of the 1.0625 GHz grade's routed layout is
 ``runs/layout_1_8.png`` (``make metal-picture``). Files of the build are

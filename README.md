@@ -277,7 +277,7 @@ against 87.9 nJ.
   those two quotients, nor a z or y that rounds exactly onto a bound without
   a clamped u beside it, so hand mutants that move those boundaries by one
   survive the bench (`eco/cases/README.rst`); the sign-off's own mutant draw
-  catches 28 of 30 and 20 of 20.
+  catches 29 of 30 and 20 of 20 (CI at 450ea80).
 - `make eco-search` (not in CI) finds the directed z table of `pivot_eco`
   again from scratch, but only with NumPy 2.4's rounding, and picks the y
   and u solves only among recorded candidate families; the settings inside
