@@ -1125,9 +1125,9 @@ Faults at the ports (release 1.8)
 ---------------------------------
 
 Five faults were found at the ports of the 1.4 sources at two, three and
-four lanes, after release 1.7. Each changed the RTL, and F-1 to F-3 the interface notes,
-and has a bench test that fails on the sources of release 1.7 and passes on
-those of 1.8 (release 1.8 run record).
+four lanes, after release 1.7. Each changed the RTL, and F-1 to F-3 the
+interface notes, and has a bench test that fails on the sources of release
+1.7 and passes on those of 1.8 (release 1.8 run record).
 
 .. list-table::
    :header-rows: 1
@@ -1150,7 +1150,10 @@ those of 1.8 (release 1.8 run record).
        beat buffer, in the cycle after the port takes it, and kept with the
        entry (interface notes, Acceptance rules).
      - Case ``carrier_change``, a section of ``ring``: every block
-       against the model, the third solve last.
+       against the model, the third solve last. Case ``stray_entries``, a
+       section of ``invalid``: a stray beat in each of the four entries,
+       each read back by a capture, which catches the stored set-valid of
+       any entry stuck at 0 (release 1.8 run record).
    * - F-2
      - ``rst_n`` falls half a period before an edge at which a beat is
        offered. ``rpt_in_ready`` is still high there, so the west neighbour

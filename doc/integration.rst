@@ -741,12 +741,9 @@ base block's, so a row does not mix the two.
 Firmware tells the derivative apart by byte 8 of the status, which reads 4
 (interface notes, Status capture). Byte 11 reads 0x14, as in 1.4.
 
-Release 1.8 lays it out again from the mended sources. The insertion delay,
-the hold of the paths between its two clocks and the chain lengths below
-come from that layout (runs, release 1.8). The insertion with the
-specification's driver, the joint's slacks, the cycles, the power, the
-energy and the drop are still those of the whole sign-off and own checks of
-the release 1.6 layout (runs, release 1.6).
+Release 1.8 lays it out again from the mended sources, and every figure
+below comes from the whole sign-off and own checks of that layout (runs,
+release 1.8).
 
 Outline, pins and abstract
    The outline is 155.520 x 233.280 um (36,279.7 um2) with the same
@@ -815,8 +812,8 @@ Outline, pins and abstract
      - 10.7
 
 With the specification's driver on the clock pin the greatest insertion of
-``clk`` at SS is 269.4 ps and its skew 25.7 ps, and of ``ring_clk`` 239.7 ps
-and 6.5 ps (limits 350 and 80 ps). The mean of ``clk`` at SS is 41.9 ps
+``clk`` at SS is 278.7 ps and its skew 34.2 ps, and of ``ring_clk`` 244.8 ps
+and 8.2 ps (limits 350 and 80 ps). The mean of ``clk`` at SS is 41.9 ps
 later than in the 1.0625 GHz grade (235.4 against 193.5 ps), so the chip
 balances its tree to the derivative's own clock files.
 
@@ -824,8 +821,8 @@ The port budgets are those of the base block (Pins): 376 ps for the report
 and precoder streams, 376.4 ps for the scan ports of chains 0 to 14, 4 ns
 for the ring and 40% of the period in ``shift``, each counted from the
 mean clock arrival at the registers. Across the joint of two derivative
-instances on one clock net the pair keeps +290.8 ps of setup at SS and
-+66.8 ps of hold at FF in ``func``, and +9,165.3 ps and +92.1 ps in
+instances on one clock net the pair keeps +355.6 ps of setup at SS and
++78.1 ps of hold at FF in ``func``, and +9,062.1 ps and +82.2 ps in
 ``shift`` (check-abutted).
 
 In ``shift`` the two clock pins of a derivative instance may stand up to
@@ -837,15 +834,16 @@ clocks' own, and those paths hold at FF with 39.8 ps (``clk`` to
 (``build/l4/final/scan_en.txt``). The chip therefore needs to match the two
 clock pins no more closely than it balances the instances. Between
 neighbouring derivatives the east instance's clock pins may be at most
-92.1 ps later than the west one's, the joint's hold slack in ``shift`` at
+82.2 ps later than the west one's, the joint's hold slack in ``shift`` at
 FF.
 
-Each instance draws 67.7 mW at TT on the workload (20.0 mW of it the
+Each instance draws 68.0 mW at TT on the workload (20.0 mW of it the
 specification's allowance for the nine SRAMs), so the row of eight draws
-about 542 mW. A subband costs 62.5 nJ (1.4: 87.9 nJ), since the work takes
+about 544 mW. A subband costs 62.8 nJ (1.4: 87.9 nJ), since the work takes
 0.55 of the time. The static drop with ideal supplies on the M7 pins is
-0.23% (1.63 mV) on ``VDD`` and 0.23% (1.61 mV) on ``VSS``, both at the
-factor store, which leaves the chip's grid 1.77% of the 2% budget.
+0.23% (1.63 mV, at the factor store) on ``VDD`` and 0.24% (1.66 mV, at a
+clock buffer) on ``VSS``, which leaves the chip's grid 1.76% of the 2%
+budget.
 Chains 0 to 14 hold 1,209 ``clk`` flops each and chain 15 holds
 523 ``ring_clk`` flops, so a load takes 1,209 shift cycles
 (``build/l4/scan/chains.txt``).

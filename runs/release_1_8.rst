@@ -149,7 +149,7 @@ since its layout is no longer a metal-only change.
      - 70,827
      - 70,328
      - 71,212
-     - 100,530
+     - 100,531
    * - cells, buffers and ties aside (size)
      - 70,690
      - 70,231
@@ -192,6 +192,22 @@ gate of entry 3 with an inverted clock, which is equivalent at the ports.
 Line and branch coverage were 99.61% and 99.29% on ``ullapool``, 99.62%
 and 99.29% on ``ullapool_metal`` and ``ullapool_1200``, and 99.61% and
 99.37% on ``ullapool_4lane``. CI passed all 24 of its steps in 24 minutes.
+
+The derivative was laid out again in a clean clone of commit 28aba05,
+whose sources, constraints and flow are those of 884ff3e (``make
+l4-layout THREADS=8``). Its whole sign-off (``make l4-signoff``, four jobs,
+100 minutes beside the CI run) gave **SIGNOFF PASS** on ``ullapool_4lane``
+with 30 checks passed and ``frozen``, ``antenna``, ``rebuilt`` and
+``levels`` not applicable, and ``make l4-checks`` passed. Its setup and hold
+slacks, power, energy, cell counts, areas, wire length and endpoint counts
+equal the rows that the release run recorded in ``runs/signoff.csv``. The
+README's four-lane column and the integration notes' derivative section
+take their figures from this build: clock insertion with the
+specification's driver 278.7 ps (``clk``) and 244.8 ps (``ring_clk``) at
+SS, skews 34.2 and 8.2 ps, the joint +355.6 / +78.1 ps in ``func`` and
++9,062.1 / +82.2 ps in ``shift``, static drop 0.23% / 0.24%, 1,890 spare
+cells (farthest site 16.2 um), 4,122 hold buffers, and 2,039 of 56,972
+compare points of ``rtl`` on random cycles.
 
 The picture of the 1.0625 GHz grade's routed layout is
 ``runs/layout_1_8.png`` (``make metal-picture``). Files of the build are

@@ -117,36 +117,38 @@ The 1.0625 GHz and 1.2 GHz figures come from the release 1.8 build, in
 which `make signoff` laid out each level again from a clean checkout: the
 whole sign-off and the own checks of `ullapool_metal` (the 1.4 sources by
 the 1.3 flow) and of `ullapool_1200` (release 1.8 run record). The
-four-lane figures are still those of the whole sign-off and own checks of
-the release 1.6 layout (`runs/release_1_6.rst`). `runs/signoff.csv` holds
+four-lane figures come from the whole sign-off and own checks of the
+derivative's 1.8 layout, rebuilt from a clean clone at commit 28aba05 (the
+sources and flow of 884ff3e), whose sign-off figures equal the recorded
+rows of the release build (release 1.8 run record). `runs/signoff.csv` holds
 the recorded rows of each. Every 1.8 level is a new layout on every layer,
 so the metal layers that the 1.4 change kept are no longer a target.
 Timing is at SS with 5% on-chip variation unless a fast corner is named.
 
-| Target | Limit | 1.0625 GHz (`ullapool_metal`) | 1.2 GHz (`ullapool_1200`) | 4 lanes, release 1.6 | From |
+| Target | Limit | 1.0625 GHz (`ullapool_metal`) | 1.2 GHz (`ullapool_1200`) | 4 lanes (`ullapool_4lane`) | From |
 | --- | --- | --- | --- | --- | --- |
-| Power on the workload, TT | at most 69.5 mW | 52.94 mW | 59.62 mW | 67.72 mW; 62.5 nJ a subband, at most 87.9 nJ | sign-off power |
-| Core clock, setup | 941 ps or 833 ps, slack at least 0 | +33.2 ps at 941 ps | +32.8 ps at 833 ps | +31.6 ps at 941 ps | sign-off slack |
-| Hold, `func` and `shift` | slack at least 0 at FF | +10.2 ps | +6.0 ps | +9.4 ps | sign-off slack |
-| Scan shift, 100 MHz | slack at least 0 | setup +4.69 ns; `scan_en` setup +4,674.8 ps at SS, hold +44.5 ps at FF | setup +4.60 ns; `scan_en` setup +4,582.6 ps at SS, hold +29.8 ps at FF | setup +3.72 ns; `scan_en` setup +3,708.2 ps at SS, hold +36.3 ps at FF | sign-off slack, `final/scan_en.txt` |
+| Power on the workload, TT | at most 69.5 mW | 52.94 mW | 59.62 mW | 68.00 mW; 62.8 nJ a subband, at most 87.9 nJ | sign-off power |
+| Core clock, setup | 941 ps or 833 ps, slack at least 0 | +33.2 ps at 941 ps | +32.8 ps at 833 ps | +29.6 ps at 941 ps | sign-off slack |
+| Hold, `func` and `shift` | slack at least 0 at FF | +10.2 ps | +6.0 ps | +8.9 ps | sign-off slack |
+| Scan shift, 100 MHz | slack at least 0 | setup +4.69 ns; `scan_en` setup +4,674.8 ps at SS, hold +44.5 ps at FF | setup +4.60 ns; `scan_en` setup +4,582.6 ps at SS, hold +29.8 ps at FF | setup +3.98 ns; `scan_en` setup +3,971.9 ps at SS, hold +33.6 ps at FF | sign-off slack, `final/scan_en.txt` |
 | Port budgets | report and precoder 376 ps or 333 ps, ring 4 ns, 40% in shift | met | met | met (those of 1.4) | sign-off sdc, clocks and slack |
-| Clock insertion at SS | at most 350 ps | 233.0 ps (`clk`), 207.4 ps (`ring_clk`) | 233.1 ps (`clk`), 233.6 ps (`ring_clk`) | 269.4 ps (`clk`), 239.7 ps (`ring_clk`) | `check-clock-tree` |
-| Clock skew at SS | at most 80 ps | 25.1 ps (`clk`), 8.4 ps (`ring_clk`) | 18.8 ps (`clk`), 8.7 ps (`ring_clk`) | 25.7 ps (`clk`), 6.5 ps (`ring_clk`) | `check-clock-tree` (SRAM pins included) |
-| SLVT share | at most 32% | 8.61% | 11.44% | 9.17% | `check-vt` |
+| Clock insertion at SS | at most 350 ps | 233.0 ps (`clk`), 207.4 ps (`ring_clk`) | 233.1 ps (`clk`), 233.6 ps (`ring_clk`) | 278.7 ps (`clk`), 244.8 ps (`ring_clk`) | `check-clock-tree` |
+| Clock skew at SS | at most 80 ps | 25.1 ps (`clk`), 8.4 ps (`ring_clk`) | 18.8 ps (`clk`), 8.7 ps (`ring_clk`) | 34.2 ps (`clk`), 8.2 ps (`ring_clk`) | `check-clock-tree` (SRAM pins included) |
+| SLVT share | at most 32% | 8.61% | 11.44% | 9.18% | `check-vt` |
 | Outline | 1.5 times as tall as wide, at most 28,013 um2 | 136.512 x 205.200 um, 28,012 um2 | the same | 155.520 x 233.280 um, 36,280 um2, at most 36,280 um2 | sign-off goals |
 | Pins, pin order and LEF abstract | those of 1.0 | the same, byte for byte | the same, byte for byte | its own: east pins at their west partners' offsets and layers, keep-out free | `check-lef` |
-| Static drop | at most 2% per rail | 0.22% (1.52 mV) | 0.30% (2.12 mV) | 0.23% (1.63 mV) | sign-off ir |
+| Static drop | at most 2% per rail | 0.22% (1.52 mV) | 0.30% (2.12 mV) | 0.24% (1.66 mV) | sign-off ir |
 | Liberty views against flat timing | 5 ps or 3% | `func` 652 arcs, `shift` 657 arcs at SS, TT and FF within 0.5 ps | the same arcs within 0.7 ps | the same arcs within 0.9 ps | `check-views` |
 | Throughput | `subband_cycles * lanes` at most 4,200 | 1,771 x 2 = 3,542 | 1,771 x 2 = 3,542 | 981 x 4 = 3,924; at most 1,050 cycles a subband | bench `workload` |
 | Solver wait | 0 cycles | 0 | 0 | 0 | bench `workload` |
 | Lanes | 2 to 4 | 2 | 2 | 4 (exactly 4) | bench `workload` |
-| Size | about 50,000 placed cells (estimate) | 70,328 synthesized, 78,669 placed (1,440 spares) | 71,212 synthesized, 78,974 placed (1,442 spares) | 100,351 synthesized, 113,067 placed (1,888 spares), ceiling 220,000 | sign-off size and placement |
-| Spare cells | 1 to 2% of the placed cells, an island within 20 um of any site | 1,440 cells (1.83%) in 69 islands, farthest site 13.4 um, none used | 1,442 cells (1.83%) in 69 islands, farthest site 13.6 um, none used | 1,888 cells (1.67%) in 91 islands, farthest site 15.3 um | `final/spares.txt`, sign-off placement |
-| Abutted pair | slack at least 0 across the joint | `func` +346.6 / +76.7 ps, `shift` +9,160.8 / +85.7 ps | `func` +218.1 / +77.6 ps, `shift` +9,209.7 / +61.9 ps | `func` +290.8 / +66.8 ps, `shift` +9,165.3 / +92.1 ps | `check-abutted` (setup at SS / hold at FF) |
-| Full scan | 16 chains | 523 to 853 flops, flushed | 523 to 853 flops, flushed | 1,208 or 1,209 (`clk`) and 523 (`ring_clk`) flops, flushed | `check-scan` |
+| Size | about 50,000 placed cells (estimate) | 70,328 synthesized, 78,669 placed (1,440 spares) | 71,212 synthesized, 78,974 placed (1,442 spares) | 100,531 synthesized, 113,462 placed (1,890 spares), ceiling 220,000 | sign-off size and placement |
+| Spare cells | 1 to 2% of the placed cells, an island within 20 um of any site | 1,440 cells (1.83%) in 69 islands, farthest site 13.4 um, none used | 1,442 cells (1.83%) in 69 islands, farthest site 13.6 um, none used | 1,890 cells (1.67%) in 91 islands, farthest site 16.2 um, none used | `final/spares.txt`, sign-off placement |
+| Abutted pair | slack at least 0 across the joint | `func` +346.6 / +76.7 ps, `shift` +9,160.8 / +85.7 ps | `func` +218.1 / +77.6 ps, `shift` +9,209.7 / +61.9 ps | `func` +355.6 / +78.1 ps, `shift` +9,062.1 / +82.2 ps | `check-abutted` (setup at SS / hold at FF) |
+| Full scan | 16 chains | 523 to 853 flops, flushed | 523 to 853 flops, flushed | 1,209 (`clk`) and 523 (`ring_clk`) flops, flushed | `check-scan` |
 | DRC, LVS | clean | pass | pass | pass | sign-off drc, lvs |
-| Coverage | 90% lines and branches | 99.6%, 99.3% | 99.6%, 99.3% | 99.4%, 99.2% | sign-off coverage |
-| Mutants | 85% and 70% caught | 93.3% (28 of 30), 100% (20 of 20) | 93.3% (28 of 30), 100% (20 of 20) | 96.7% (29 of 30), 95% (19 of 20) | sign-off mutants |
+| Coverage | 90% lines and branches | 99.6%, 99.3% | 99.6%, 99.3% | 99.6%, 99.4% | sign-off coverage |
+| Mutants | 85% and 70% caught | 93.3% (28 of 30) in the release build, 96.7% (29 of 30) at 450ea80; 100% (20 of 20) | the same | 96.7% (29 of 30), 100% (20 of 20) | sign-off mutants |
 
 The placed count includes the scan, clock tree, repair buffers and spare
 cells. The locked size ceiling of 100,000 cells is twice the estimate, which
@@ -221,10 +223,11 @@ change's gates. The 1.5 figures come from the sign-off of the 1.2 GHz grade
 (`runs/release_1_5.rst`), and the 1.6 figures from the sign-off of the
 four-lane derivative (`runs/release_1_6.rst`). The 1.8 figures come from
 the sign-off of `ullapool_metal` in the release 1.8 build (release 1.8 run
-record). The derivative draws
-15.0 mW more than 1.4 for 40% more registers and clock sinks, working
-through the same workload in 0.58 of the time, so a subband costs 62.5 nJ
-against 87.9 nJ.
+record). The derivative of release 1.6 drew 15.0 mW more than 1.4 for 40%
+more registers and clock sinks, working through the same workload in 0.58
+of the time, so a subband cost 62.5 nJ against 87.9 nJ. Its 1.8 layout
+draws 68.00 mW, and a subband costs 62.8 nJ (sign-off power; its breakdown
+was not made).
 
 ## Open items
 
@@ -233,13 +236,15 @@ against 87.9 nJ.
   exactly 32767. A model search found a solve for each after the 1.7
   build had started. Release 1.8 mends faults alone, so they still wait
   (review row V-7).
-- In the derivative the control mutant that lets a subband's first pass
+- The control mutant of the matrix array that lets a subband's first pass
   drain without the staging side's ready (`ullapool_matrix_array.sv` line
-  702 of the 1.4 sources) survives: the sign-off catches 19 of 20 control
-  mutants. The case `drain` reaches the state in which it acts and shows
-  that it writes nothing early and changes no beat; it only moves later
-  port events one cycle earlier, which the interface notes leave free
-  (review row V-5).
+  702 of the 1.4 sources) survived the release 1.6 draw of the derivative.
+  The 1.8 draw does not hold it, so the derivative's sign-off catches 20
+  of 20 control mutants, and it was not planted by hand again. The case
+  `drain` reaches the state in which it acts and showed on 1.7 that it
+  writes nothing early and changes no beat; it only moves later port
+  events one cycle earlier, which the interface notes leave free (review
+  row V-5).
 - The derivative's patched sources follow a change of the 1.4
   `design.json`, not of the 1.4 sources, so in a kept build folder a
   change of the bench alone leaves the derivative's bench stale. CI and
@@ -339,8 +344,8 @@ against 87.9 nJ.
   (about 20 uW).
 - In release 1.8 `rtl` rests 1,508 of 40,904 of its compare points on random
   cycles in the 1.3 sources, 1,501 of 40,916 in the 1.0625 GHz grade, 1,502
-  of 40,913 in the 1.2 GHz grade and 2,041 of 56,939 (release 1.6) in the
-  four-lane derivative, in the matrix array, IDFT, unpacker and their
+  of 40,913 in the 1.2 GHz grade and 2,039 of 56,972 in the four-lane
+  derivative, in the matrix array, IDFT, unpacker and their
   arithmetic.
 - The clock tree is the builder's balanced tree below a central tap, not a
   literal H-tree of equal branches. The respin's tree clocks the SRAMs a
@@ -349,12 +354,12 @@ against 87.9 nJ.
 - The SRAMs have typical timing views only, so every path through them, and
   their power and drop, are estimates.
 - The thinnest margin is hold at FF, +10.2 ps in the 1.0625 GHz grade (1.2:
-  +9.4 ps), +6.0 ps in the 1.2 GHz grade and +9.4 ps in the four-lane
-  derivative of release 1.6. The grade's `clk` skew is 18.8 ps (1.0625 GHz
+  +9.4 ps), +6.0 ps in the 1.2 GHz grade and +8.9 ps in the four-lane
+  derivative. The grade's `clk` skew is 18.8 ps (1.0625 GHz
   grade: 25.1 ps), and its `scan_en` tree has 11 levels of buffers
   (1.0625 GHz grade: 12), both within their limits.
-- The sign-off's DRC ran on 59 of the die's 294 windows (on the derivative
-  of release 1.6, 77 of 384), and LVS traced the metal with no device
+- The sign-off's DRC ran on 59 of the die's 294 windows (on the derivative,
+  77 of 384), and LVS traced the metal with no device
   extracted, since ASAP7 has no LVS deck.
 
 ## Release 1.8
