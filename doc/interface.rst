@@ -137,7 +137,10 @@ cycle after the port takes the message's first beat, so a ring load that lands
 while the message waits in the unpacker does not change its outcome. A stray
 beat takes set-valid for the framing flag in the same way. Every other message
 is repeated and otherwise ignored, and raises no flag however it is framed,
-but beats after its count is reached are stray beats.
+but beats after its count is reached are stray beats. The lock check of a
+report is made when the unpacker reaches its header, after the messages ahead
+of it, so a report that waits behind a solve command waiting for room in the
+queue can find its slot released.
 
 ================================================  ==================================================
 case                                              outcome
@@ -435,10 +438,10 @@ Ring reset (``ring_rst_n`` alone):
 
 Both resets low, as at power-on, also clear the repeat slice, and the beats
 in it are lost. The slice takes the ring domain's reset through two ``clk``
-flops, so it is cleared at the second ``clk`` edge after the later of the two
-falls when that is the fall of ``rst_n``, and at the fourth when it is the
-fall of ``ring_rst_n``. It leaves reset when either reset is released. At
-power-on both resets must be low together for at least four ``clk`` edges.
+flops, so it is cleared at the later of the second ``clk`` edge after the fall
+of ``rst_n`` and the fourth after the fall of ``ring_rst_n``. It leaves reset
+when either reset is released. At power-on both resets must be low together
+for at least four ``clk`` edges.
 
 With ``scan_mode`` high the synchronizers are bypassed, and all the logic of a
 domain, the handshake flops included, takes its reset pin as it is at each
